@@ -1,0 +1,534 @@
+.. ============================================================================
+.. spec.rst
+.. Opossum-L2TLB block specification
+.. ============================================================================
+
+=============================
+Opossum-L2TLB specification
+=============================
+
+1 Design
+========
+
+Opossum-L2TLB is the second-level TLB of the secure client core. It answers
+two lookup ports, one for instruction and one for data L1 TLB misses, from
+4,096 entries held in two banks of eight ways. Each way is one 256x128 SRAM
+macro, and each bank has one 256x64 macro for replacement state and set
+epochs. Misses go to the page walker, and their answers wait in a fully
+associative speculative fill buffer until the ROB retires the instruction
+that asked. Up to four security domains are isolated by way masks and by a
+set index hashed under each domain's 64-bit key. Keys, way masks and rekey
+control sit behind an AXI4-Lite slave.
+
+The block is implemented flat, as one level (``l2tlb``), on ASAP7 at
+1.15 GHz. The fill buffer size is the parameter ``FILL_ENTRIES`` (default
+48, range 16 to 56).
+
+2 Ports
+=======
+
+All ports except ``axi_*`` are sampled and driven on the rising edge of
+``clk_core``. The ``axi_*`` ports belong to ``clk_axi``. Every output is
+driven from a register.
+
+2.1 Lookup ports
+----------------
+
+The instruction port uses the prefix ``ilk_`` and the data port ``dlk_``.
+Both ports have the signals below.
+
+====================  =====  =====  ==========================================
+Signal                Dir    Width  Meaning
+====================  =====  =====  ==========================================
+``*_req_valid``       in     1      request present
+``*_req_ready``       out    1      block accepts a request this cycle
+``*_req_vpn``         in     36     virtual page number (4 KB pages)
+``*_req_asid``        in     16     address space identifier
+``*_req_domain``      in     2      security domain
+``*_req_rob``         in     9      ROB tag of the instruction
+``*_rsp_valid``       out    1      response present (no ready, always taken)
+``*_rsp_rob``         out    9      ROB tag of the request answered
+``*_rsp_ppn``         out    40     physical page number of the requested VPN
+``*_rsp_size``        out    2      page size (0: 4 KB, 1: 2 MB, 2: 1 GB)
+``*_rsp_perm``        out    4      permissions {user, execute, write, read}
+``*_rsp_attr``        out    8      attributes, bit 0 is the global bit
+``*_rsp_fault``       out    1      the walker reported a fault
+====================  =====  =====  ==========================================
+
+A request transfers in a cycle in which valid and ready are both high.
+Ready never depends on valid in the same cycle. On a fault response, ppn,
+size, perm and attr are zero.
+
+2.2 Retire and squash
+---------------------
+
+The ROB sits across the core, so these inputs have the longest budget.
+
+======================  =====  =====  ========================================
+Signal                  Dir    Width  Meaning
+======================  =====  =====  ========================================
+``rob_retire_valid``    in     1      retire this tag and every older one
+``rob_retire_tag``      in     9
+``rob_squash_valid``    in     1      squash this tag and every younger one
+``rob_squash_tag``      in     9
+======================  =====  =====  ========================================
+
+2.3 Page walker
+---------------
+
+The walker answers every request exactly once, in any order and after any
+delay of at least one cycle. Its answers have no ready.
+
+======================  =====  =====  ========================================
+Signal                  Dir    Width  Meaning
+======================  =====  =====  ========================================
+``ptw_req_valid``       out    1      walk request
+``ptw_req_ready``       in     1      walker accepts
+``ptw_req_vpn``         out    36
+``ptw_req_asid``        out    16
+``ptw_req_domain``      out    2
+``ptw_req_id``          out    6      walk id, the fill buffer entry index
+``ptw_rsp_valid``       in     1      walk answer
+``ptw_rsp_id``          in     6
+``ptw_rsp_ppn``         in     40     4 KB frame of ``ptw_req_vpn``
+``ptw_rsp_size``        in     2      0: 4 KB, 1: 2 MB, 2: 1 GB (3 never)
+``ptw_rsp_perm``        in     4
+``ptw_rsp_attr``        in     8      bit 0 is the global bit
+``ptw_rsp_fault``       in     1
+``ptw_flush_req``       out    1      flush of earlier walks requested
+``ptw_flush_ack``       in     1      no answer to an earlier walk can arrive
+======================  =====  =====  ========================================
+
+The walker does not share ``rst_core_n``. After a core reset the block
+raises ``ptw_flush_req`` and keeps it high until it samples
+``ptw_flush_ack`` high. It issues no walk and ignores every walk answer
+while ``ptw_flush_req`` is high, and lowers it in the cycle after the
+acknowledge. An acknowledge outside a flush is ignored.
+
+2.4 Invalidation
+----------------
+
+======================  =====  =====  ========================================
+Signal                  Dir    Width  Meaning
+======================  =====  =====  ========================================
+``inv_req_valid``       in     1
+``inv_req_ready``       out    1      low from acceptance until after inv_done
+``inv_req_kind``        in     2      0: page, 1: ASID, 2: domain, 3: all
+``inv_req_vpn``         in     36     page kind only
+``inv_req_asid``        in     16     page and ASID kinds
+``inv_req_domain``      in     2      page, ASID and domain kinds
+``inv_done``            out    1      one-cycle pulse, invalidation complete
+======================  =====  =====  ========================================
+
+2.5 Configuration, clocks, resets and scan
+------------------------------------------
+
+The AXI4-Lite slave has a 12-bit address and 32-bit data: ``axi_awvalid``,
+``axi_awready``, ``axi_awaddr[11:0]``, ``axi_awprot[2:0]``, ``axi_wvalid``,
+``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``,
+``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``,
+``axi_araddr[11:0]``, ``axi_arprot[2:0]``, ``axi_rvalid``, ``axi_rready``,
+``axi_rdata[31:0]``, ``axi_rresp[1:0]``. The prot inputs are ignored.
+
+==================  =====  =====  ============================================
+Signal              Dir    Width  Meaning
+==================  =====  =====  ============================================
+``clk_core``        in     1      core clock, 869.565 ps
+``clk_axi``         in     1      AXI clock, 1739.13 ps, rising with every
+                                  other rising edge of ``clk_core``
+``rst_core_n``      in     1      core domain reset, active low
+``rst_axi_n``       in     1      AXI domain reset, active low
+``scan_mode``       in     1      scan test mode
+``scan_en``         in     1      scan shift enable
+``scan_in``         in     8      chain inputs
+``scan_out``        out    8      chain outputs (tied low in the RTL)
+==================  =====  =====  ============================================
+
+3 Clocks and resets
+===================
+
+3.1 Clocks
+----------
+
+``clk_axi`` is produced outside the block from the same source as
+``clk_core`` at half its rate, and its rising edges coincide with every
+other rising edge of ``clk_core``. The two domains are related, so paths
+between them are timed as ordinary synchronous paths and no synchronizer
+stands between them. A value that crosses from ``clk_axi`` to ``clk_core``
+is held for two core cycles, and the core side acts on it once.
+
+3.2 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer in its own domain on both its edges, so the internal
+reset asserts and releases on a clock edge and every flop of the domain
+takes it in the same cycle. Every flop is reset synchronously, because the
+kit's scan flops have no asynchronous reset. In scan mode the synchronizer
+output follows the pin, so the resets are controllable.
+
+The minimum reset lengths below cover the synchronizer and one cycle of
+internal reset.
+
+===============  ==========================  =================================
+Reset            Minimum low time            Internal reset follows the pin
+===============  ==========================  =================================
+``rst_core_n``   4 ``clk_core`` cycles       2 to 3 ``clk_core`` cycles later
+``rst_axi_n``    4 ``clk_axi`` cycles        2 to 3 ``clk_axi`` cycles later
+===============  ==========================  =================================
+
+A core reset alone clears the configuration registers to their reset
+values, the fill buffer, the replacement log, the engines, the lookup
+pipeline and the counters. It then runs the init sequence, which writes
+every set of every macro to zero in 256 cycles, both banks in parallel,
+and then the walker flush of section 2.3. The lookup and invalidation ports
+are not ready from the start of the internal reset until init ends. While
+the core domain is in reset or init, the AXI slave holds ``axi_awready``
+and ``axi_arready`` low, and a transfer that it had accepted before ends
+with SLVERR (a write may or may not have been applied before the reset,
+which clears the registers in either case).
+
+An AXI reset alone clears the slave's handshake state and keeps the
+configuration. During it every AXI output is low. A write whose address
+and data had both been handed to the core domain before the internal AXI
+reset asserts is applied whole. Any other write is not applied.
+
+Both resets together have both effects. The ROB, the L1 TLBs and the
+invalidation requester share ``rst_core_n``.
+
+4 Lookup pipeline
+=================
+
+4.1 Stages
+----------
+
+A lookup passes five stages after the cycle in which it transfers. The
+bank bit is computed between the input pins and the port register, so the
+port register holds each request with its bank.
+
+=====  =======================================================================
+Stage  Work
+=====  =======================================================================
+L0     port register with bank bit, key and epoch; bank arbitration; hash
+       round one; fill buffer credit
+L1     hash round two; set address, way enables and lookup key driven along
+       the bank; the macros sample the address at the end of L1
+L2     macro read; each way compares its own tag and registers hit and data
+L3     hit data OR-reduced along the bank; fill buffer searched by both
+       ports; merge; a miss allocates its entry in this cycle; an array hit
+       logs its replacement update
+L4     response register, which drives the ``*_rsp_*`` pins
+=====  =======================================================================
+
+A request that transfers in cycle 0 loads the port register at the end of
+cycle 0. The macros sample its set address two cycles later, at the end of
+cycle 2. A hit, in the array or in the fill buffer, is driven on the
+response pins in cycle 5. The hit latency is counted from the request's
+transfer cycle to its response cycle, and is at most 6.
+
+4.2 Bank arbitration and ready
+------------------------------
+
+Each bank serves one lookup a cycle, so the peak is two lookups a cycle
+when the ports select different banks. When both port registers hold new
+requests for the same bank, the instruction port wins if the data port won
+the last such conflict, and the data port otherwise. The loser holds in its
+port register for one cycle and wins the next cycle against any other
+request. No accepted request waits more than one cycle, so the worst hit
+latency is six cycles.
+
+Ready is registered. It is low in a cycle when any of the following holds:
+
+- the port register will still be occupied (its request lost arbitration),
+- fewer than three fill buffer entries are free of reservation,
+- a fill response waits on the port and the port opens a response slot,
+- an install, a probe or an engine access waits for a bank slot (both
+  ports drop ready until no request for that bank remains in the port
+  registers, and then the engine takes the slot),
+- the core domain is in reset or init.
+
+Installs, probes and sweeps never delay an accepted request, and each
+waits at most three cycles for its slot.
+
+5 Entries and hashing
+=====================
+
+5.1 Entry word
+--------------
+
+Every way macro word holds one entry. Bits not listed are written zero.
+
+===========  ==========  =====================================================
+Bits         Field       Meaning
+===========  ==========  =====================================================
+0            valid
+36:1         vpn         VPN that missed
+52:37        asid
+53           global      copy of attr bit 0
+55:54        domain
+57:56        epoch       domain epoch at install
+59:58        size        page size as returned by the walker
+99:60        ppn         4 KB frame of vpn
+103:100      perm
+111:104      attr
+127:112      spare       zero
+===========  ==========  =====================================================
+
+5.2 Metadata word
+-----------------
+
+The metadata macro of each bank holds one word for each set. For domain
+``d`` (0 to 3), bits ``9d+6:9d`` hold the 7-bit tree pseudo-LRU state and
+bits ``9d+8:9d+7`` the set epoch. Bits 63:36 are zero.
+
+5.3 Bank bit and set hash
+-------------------------
+
+Let ``V`` be the 36-bit VPN and ``K`` the 64-bit key of the request's
+domain. The bank bit is a keyed parity:
+
+``bank = V[0] xor (xor of all bits of V & K[35:0])``
+
+The set index is a keyed hash in two rounds. Round one is
+
+``A = V xor K[35:0]``,
+``M[i] = A[i] xor (not A[(i+1) mod 36] and A[(i+2) mod 36])`` for i = 0 to 35,
+
+and round two is
+
+``B = M xor K[63:28]``,
+``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]`` for
+j = 0 to 7, where ``B[j+32]`` counts only for j below 4.
+
+With every key at its reset value of zero, consecutive VPNs alternate
+banks. The set index hashes the VPN alone, so a global entry is found from
+every ASID.
+
+6 Translation
+=============
+
+The array holds 4 KB entries. A 2 MB or 1 GB page is installed as the 4 KB
+entry of the VPN that missed, with its size kept, and sets the domain's
+large-page flag. The fill buffer keeps the walker's answer as returned and
+matches any VPN inside the page.
+
+An array entry hits a lookup when it is valid, its VPN equals the lookup's
+VPN, its domain equals the lookup's domain, its ASID equals the lookup's or
+it is global, and its epoch is the domain's current epoch. A fill buffer
+entry hits a lookup when it is filled and neither squashed, poisoned nor
+faulted, its domain matches, its ASID matches or its attr bit 0 is set, and
+its VPN matches under its size (all 36 bits for 4 KB, bits 35:9 for 2 MB,
+bits 35:18 for 1 GB).
+
+The response PPN is always the 4 KB frame of the requested VPN. For a
+large page, its low 9 (2 MB) or 18 (1 GB) bits come from the requested VPN
+and the rest from the stored PPN.
+
+``WAYMASK[d]`` names the ways that domain d reads and replaces in both
+banks. Only those macros are enabled for its lookups. The victim is the
+lowest invalid or stale way in the mask, else the domain's pseudo-LRU
+choice in that set. A set epoch that differs from the domain's epoch marks
+the domain's pseudo-LRU state in that set as zero. Which way is replaced is
+not visible at the ports except through the hit rate.
+
+7 Speculation
+=============
+
+7.1 Fill buffer
+---------------
+
+The fill buffer holds ``FILL_ENTRIES`` entries and is searched by both
+ports in L3 every cycle. An entry holds the request (VPN, ASID, domain),
+its epoch, bank and set, ROB tag and port, the walker's answer, and a state
+(walking, waiting on a primary, filled, faulted) with retired, squashed,
+answered and poisoned flags. The walk id is the entry index.
+
+- Credit. Each lookup reserves an entry when it transfers, and a hit
+  returns the reservation in L3. A miss allocates its reserved entry in L3.
+- Merge. A miss whose request (VPN, ASID, domain) equals that of a walking,
+  unpoisoned entry takes its own entry, waits on that primary and is filled
+  with its answer. A miss that matches only poisoned entries walks again.
+  Misses of both ports in one cycle are compared, and the data port's miss
+  merges onto the instruction port's. A walker answer in that cycle is
+  forwarded to the entries it allocates.
+- Answer. A filled or faulted entry answers on its own port in a free
+  response slot. The first answer waiting on a port leaves within eight
+  cycles of its walker answer, and further ones at least one every eight
+  cycles.
+- Freeing. A faulted entry is freed once it has answered. A filled entry is
+  freed when it has installed or cannot install. When a lookup waits for
+  credit and no entry is free, the oldest entry that has answered and waits
+  only to install gives up its install and is freed. An entry never gives
+  up its slot before it has answered.
+
+7.2 Retire and squash
+---------------------
+
+The age of a tag is ``(tag - last_retired - 1) mod 512``, where
+``last_retired`` is the last retired tag (511 after a core reset). At most
+512 instructions are in flight. A retire of tag ``r`` marks every entry and
+log record whose tag's age is at most that of ``r`` as retired, and sets
+``last_retired`` to ``r``. A squash of tag ``s`` drops every lookup in L0
+to L4, entry and log record whose tag's age is at least that of ``s``. When
+both are valid in one cycle, the retire is applied first. The core retires
+a tag only after each lookup carrying it or an older tag has been answered.
+
+A squash in cycle c removes every younger lookup whose response would
+leave after cycle c, and a response driven in cycle c itself is still
+sent. A lookup that transfers in cycle c is removed too. The retire and
+squash inputs are also registered, and entries and log records follow one
+cycle later, which is invisible at the ports.
+
+A squashed lookup allocates nothing, logs nothing and is not answered. A
+squashed entry sends no answer. A squashed walking entry is freed when its
+walk returns, and the answer still fills the entries that merged onto it.
+
+7.3 Install
+-----------
+
+A retired, filled entry installs into its bank and set. The install reads
+the masked ways of the set and the metadata word, skips the write if an
+equal valid entry is present, chooses the victim and writes the way and the
+metadata, in two bank slots. Faulted, squashed, poisoned and stale-epoch
+entries never install. Installs of a domain wait while its sweep runs, and
+an install is dropped if the domain's mask is empty. Each bank has at most
+one install and one metadata read-modify-write in flight.
+
+An entry remains searchable in the fill buffer until every lookup that read
+the array before its write has passed L3.
+
+7.4 Replacement log
+-------------------
+
+Array hits record bank, set, way, domain and ROB tag in a log of 16
+records. Retired records of one bank, set and domain coalesce, and one
+metadata read-modify-write commits them in order. A squash drops the
+younger records. A full log drops new records and counts them in
+``LOG_DROPPED``. Replacement is a hint, so a dropped record costs hit rate
+only.
+
+8 Rekey, sweep and invalidation
+===============================
+
+8.1 Rekey
+---------
+
+Software writes ``KEY_NEXT[d]`` and then sets bit d of ``REKEY``. If no
+sweep runs for domain d, the block switches ``KEY[d]`` to ``KEY_NEXT[d]``,
+increments ``EPOCH[d]`` (mod 4), poisons every fill buffer entry of d and
+starts d's sweep, all at one clock edge. Otherwise the write ends with
+SLVERR and nothing changes. A request takes the key and epoch of domain d
+in the cycle in which it enters the port register. A request whose epoch
+is no longer current when it reaches L3 does not hit the array, and its
+entry never installs.
+
+8.2 Sweep
+---------
+
+The sweep engine visits every set of both banks in parallel. For each set
+it reads the ways of the domain's mask and writes zero to those that hold
+the domain under a stale epoch, in two cycles a set. A pass of 256 sets
+takes 512 cycles, and the sweep ends within 600 cycles of the rekey. The
+engine has its own set address bus in each bank and owns the swept ways
+while it runs, so the other domains' ways keep serving lookups at full
+rate. The domain's own lookups skip the array during its sweep, and its
+installs wait until the sweep ends. A domain rekeyed during another's sweep
+joins the pass at the current set and leaves after a full circle.
+
+8.3 Invalidation
+----------------
+
+One invalidation runs at a time. Every kind poisons the matching fill
+buffer entries at once. A poisoned entry neither hits, nor accepts a merge,
+nor installs, and a walk in flight answers its own requester only.
+
+=========  ===========================================  ======================
+Kind       Array                                        Fill buffer poisoned
+=========  ===========================================  ======================
+page       probe the set of the VPN, hashed under the   entries of the domain
+           domain's key, and clear entries of the       with equal VPN[35:18],
+           domain with that VPN and the ASID or global  any ASID or state
+           (a sweep of the domain's ways comparing
+           under the stored size while the large-page
+           flag is set)
+ASID       sweep of the domain's ways, clearing         entries of the domain
+           entries with the ASID that are not global    with the ASID
+domain     write-only sweep of the domain's ways        entries of the domain
+all        write-only sweep of every way                every entry
+=========  ===========================================  ======================
+
+A large-page install sets the domain's large-page flag. Only the end of a
+domain or all sweep clears it. An ASID sweep leaves it set.
+
+``inv_done`` rises once no matching entry remains in the array or the fill
+buffer, every lookup that read a cleared entry has left L4, and every
+poisoned entry that was walking has had its answer and sent its response or
+been dropped. After ``inv_done``, no response carries a translation that
+the invalidation covered, unless the walker returned it after the
+invalidation was accepted.
+
+8.4 Way masks
+-------------
+
+The four masks must be disjoint. A ``WAYMASK`` write ends with SLVERR and
+changes nothing if the new masks overlap, if it adds to one domain a way
+that another domain's mask holds before the write, or if any sweep runs.
+Ways that a write removes from a domain are swept write-only (256 cycles)
+before any mask may take them again. A rekey sweep therefore touches only
+the domain's current ways.
+
+9 Configuration registers
+=========================
+
+The registers live in the core domain. Addresses are byte offsets, and
+every register is 32 bits. An access to an unmapped address or a write to
+a read-only register ends with SLVERR, and such a read returns zero. Byte
+strobes select the bytes written.
+
+========  ===============  ====  ========  ===================================
+Offset    Name             Acc   Reset     Content
+========  ===============  ====  ========  ===================================
+0x000     STATUS           RO    0         bit 0 init done, bit 1 any sweep
+                                           busy, bits 5:2 rekey sweep busy by
+                                           domain, bit 6 mask sweep busy,
+                                           bit 7 invalidation busy, bit 8
+                                           walker flush pending
+0x004     REKEY            RW    0         write 1 to bit d (3:0) to rekey
+                                           domain d; reads rekey sweep busy
+0x008     WAYMASK          RW    C0300C03  bits 8d+7:8d are domain d's mask
+0x00C     EPOCH            RO    0         bits 2d+1:2d are domain d's epoch
+0x010     KEY_NEXT0_LO     WO    0         domain 0 next key bits 31:0
+0x014     KEY_NEXT0_HI     WO    0         domain 0 next key bits 63:32
+0x018     KEY_NEXT1_LO     WO    0
+0x01C     KEY_NEXT1_HI     WO    0
+0x020     KEY_NEXT2_LO     WO    0
+0x024     KEY_NEXT2_HI     WO    0
+0x028     KEY_NEXT3_LO     WO    0
+0x02C     KEY_NEXT3_HI     WO    0
+0x040     LOOKUPS          RO    0         accepted lookups, both ports
+0x044     ARRAY_HITS       RO    0
+0x048     BUFFER_HITS      RO    0
+0x04C     WALKS            RO    0         walk requests issued
+0x050     LOG_DROPPED      RO    0         replacement records dropped
+0x054     INSTALLS         RO    0         entries written into the array
+========  ===============  ====  ========  ===================================
+
+Write-only registers read as zero with OKAY. Counters wrap at 2^32. The
+keys themselves (``KEY[d]``) cannot be read. The slave handles one read
+and one write at a time, and a write is applied once both its address and
+its data have arrived, in one core cycle.
+
+10 Scan and clock gating
+========================
+
+Scan is full, in eight balanced chains. Flops are swapped to scan flops
+after the floorplan and stitched by location after global placement. A
+chain passes between the clock domains only through a lockup latch and
+never ends on a synchronizer's first stage. ``scan_en`` opens every clock
+gate, and ``scan_mode`` bypasses the reset synchronizers. In functional
+mode both are low.
+
+Clock gates (``l2tlb_clock_gate``) gate every register group with its own
+enable: fill buffer entries, key and mask registers, log records, way hit
+registers and pipeline stages. SRAMs sit behind ``l2tlb_sram_256x128`` and
+``l2tlb_sram_256x64``, and reset synchronizers behind ``l2tlb_sync_reset``.
