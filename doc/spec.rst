@@ -99,9 +99,9 @@ Signal                  Dir    Width  Meaning
 ``ptw_flush_ack``       in     1      no answer to an earlier walk can arrive
 ======================  =====  =====  ========================================
 
-The walker does not share ``rst_core_n``. After a core reset the block
-raises ``ptw_flush_req`` and keeps it high until it samples
-``ptw_flush_ack`` high. It issues no walk and ignores every walk answer
+The walker does not share ``rst_core_n``. The block raises ``ptw_flush_req`` from the start of a
+core reset and keeps it high until it samples ``ptw_flush_ack`` high after
+the reset, so the flush can end during init. It issues no walk and ignores every walk answer
 while ``ptw_flush_req`` is high, and lowers it in the cycle after the
 acknowledge. An acknowledge outside a flush is ignored.
 
@@ -181,12 +181,15 @@ A core reset alone clears the configuration registers to their reset
 values, the fill buffer, the replacement log, the engines, the lookup
 pipeline and the counters. It then runs the init sequence, which writes
 every set of every macro to zero in 256 cycles, both banks in parallel,
-and then the walker flush of section 2.3. The lookup and invalidation ports
+while the walker flush of section 2.3 runs. The lookup and invalidation ports
 are not ready from the start of the internal reset until init ends. While
 the core domain is in reset or init, the AXI slave holds ``axi_awready``
 and ``axi_arready`` low, and a transfer that it had accepted before ends
 with SLVERR (a write may or may not have been applied before the reset,
-which clears the registers in either case).
+which clears the registers in either case). A response that was already
+presented when the core reset began keeps its value until it is taken.
+Core-domain outputs other than ``ptw_flush_req`` are low during reset and
+init.
 
 An AXI reset alone clears the slave's handshake state and keeps the
 configuration. During it every AXI output is low. A write whose address
@@ -356,10 +359,11 @@ answered and poisoned flags. The walk id is the entry index.
   cycles of its walker answer, and further ones at least one every eight
   cycles.
 - Freeing. A faulted entry is freed once it has answered. A filled entry is
-  freed when it has installed or cannot install. When a lookup waits for
-  credit and no entry is free, the oldest entry that has answered and waits
-  only to install gives up its install and is freed. An entry never gives
-  up its slot before it has answered.
+  freed when it has installed or cannot install. While a port holds ready
+  low for credit, the oldest entry that has answered and waits only to
+  install gives up its install and is freed, at most one every three
+  cycles. Retired entries go first. An entry never gives up its slot before
+  it has answered.
 
 7.2 Retire and squash
 ---------------------
@@ -370,8 +374,10 @@ The age of a tag is ``(tag - last_retired - 1) mod 512``, where
 log record whose tag's age is at most that of ``r`` as retired, and sets
 ``last_retired`` to ``r``. A squash of tag ``s`` drops every lookup in L0
 to L4, entry and log record whose tag's age is at least that of ``s``. When
-both are valid in one cycle, the retire is applied first. The core retires
-a tag only after each lookup carrying it or an older tag has been answered.
+both are valid in one cycle, the retire is applied first. A squash never
+drops a retired entry or log record. The core retires a tag only after each
+lookup carrying it or an older tag has been answered, never squashes a
+retired tag, and may reuse a squashed tag at once.
 
 A squash in cycle c removes every younger lookup whose response would
 leave after cycle c, and a response driven in cycle c itself is still
@@ -380,8 +386,11 @@ squash inputs are also registered, and entries and log records follow one
 cycle later, which is invisible at the ports.
 
 A squashed lookup allocates nothing, logs nothing and is not answered. A
-squashed entry sends no answer. A squashed walking entry is freed when its
-walk returns, and the answer still fills the entries that merged onto it.
+squashed entry sends no answer. Every new primary walks exactly once, even
+if it is squashed or poisoned before its request leaves, and a walk request
+holds its payload until the walker accepts it. A squashed walking entry is
+freed when its walk returns, and the answer still fills the entries that
+merged onto it.
 
 7.3 Install
 -----------
@@ -390,8 +399,10 @@ A retired, filled entry installs into its bank and set. The install reads
 the masked ways of the set and the metadata word, skips the write if an
 equal valid entry is present, chooses the victim and writes the way and the
 metadata, in two bank slots. Faulted, squashed, poisoned and stale-epoch
-entries never install. Installs of a domain wait while its sweep runs, and
-an install is dropped if the domain's mask is empty. Each bank has at most
+entries never install, and an install drops its write if the entry has
+become poisoned or stale by its write slot. Installs of a domain wait while
+any sweep covers its ways, and an install is dropped if the domain's mask
+is empty. Each bank has at most
 one install and one metadata read-modify-write in flight.
 
 An entry remains searchable in the fill buffer until every lookup that read
@@ -417,7 +428,9 @@ Software writes ``KEY_NEXT[d]`` and then sets bit d of ``REKEY``. If no
 sweep runs for domain d, the block switches ``KEY[d]`` to ``KEY_NEXT[d]``,
 increments ``EPOCH[d]`` (mod 4), poisons every fill buffer entry of d and
 starts d's sweep, all at one clock edge. Otherwise the write ends with
-SLVERR and nothing changes. A request takes the key and epoch of domain d
+SLVERR and nothing changes. A write that names several domains is refused
+whole if any of them sweeps, and a write that names none changes nothing
+and ends with OKAY. A request takes the key and epoch of domain d
 in the cycle in which it enters the port register. A request whose epoch
 is no longer current when it reaches L3 does not hit the array, and its
 entry never installs.
@@ -439,7 +452,9 @@ joins the pass at the current set and leaves after a full circle.
 ----------------
 
 One invalidation runs at a time. Every kind poisons the matching fill
-buffer entries at once. A poisoned entry neither hits, nor accepts a merge,
+buffer entries at once, including entries allocated or filled in the
+acceptance cycle. A walker answer in the acceptance cycle counts as given
+before it. A poisoned entry neither hits, nor accepts a merge,
 nor installs, and a walk in flight answers its own requester only.
 
 =========  ===========================================  ======================
@@ -462,8 +477,8 @@ domain or all sweep clears it. An ASID sweep leaves it set.
 
 ``inv_done`` rises once no matching entry remains in the array or the fill
 buffer, every lookup that read a cleared entry has left L4, and every
-poisoned entry that was walking has had its answer and sent its response or
-been dropped. After ``inv_done``, no response carries a translation that
+poisoned entry that was walking or held an unsent answer has had its answer
+and sent its response or been dropped. After ``inv_done``, no response carries a translation that
 the invalidation covered, unless the walker returned it after the
 invalidation was accepted.
 
@@ -532,3 +547,472 @@ Clock gates (``l2tlb_clock_gate``) gate every register group with its own
 enable: fill buffer entries, key and mask registers, log records, way hit
 registers and pipeline stages. SRAMs sit behind ``l2tlb_sram_256x128`` and
 ``l2tlb_sram_256x64``, and reset synchronizers behind ``l2tlb_sync_reset``.
+
+11 Floorplan
+============
+
+11.1 Outline
+------------
+
+The outline follows from a starting utilization of 62%, taken as the
+standard cells after synthesis and scan plus the macros, over the core
+area. Padding is not counted in it. The standard cell area is an estimate
+until the first synthesis, and the outline is fixed at RTL freeze. The
+derivation is given below.
+
+=================================  ==============  ===========================
+Quantity                           Value           Basis
+=================================  ==============  ===========================
+256x128 macro                      1,404.48 um2    16.72 x 84.00 um, LEF
+256x64 macro                       702.24 um2      16.72 x 42.00 um, LEF
+Macro area                         23,876 um2      16 + 2 macros
+Scan flops                         12,000          estimate
+Scan flop area                     4,370 um2       0.3645 um2 each (25 sites)
+Other cells                        73,000          estimate
+Other cell area                    8,100 um2       0.111 um2 each, estimate
+Standard cell area                 12,500 um2      about 85,000 instances
+Core area needed                   58,670 um2      (23,876 + 12,500) / 0.62
+Core height                        120.96 um       448 rows of 0.27 um
+Core width                         483.84 um       8,960 sites of 0.054 um
+Core area                          58,525 um2      4.00 to 1
+Utilization                        62.2%           estimate
+=================================  ==============  ===========================
+
+The die equals the core, so that the pins sit on the core edge and the
+macros stand flush with the south edge. Coordinates below are in um from
+the die origin at the south-west corner.
+
+11.2 Regions
+------------
+
+The block holds four regions from west to east. Each bank has four facing
+pairs of way macros and its metadata macro at the inner end, all flush with
+the south edge.
+
+=====================  ================  =======  ============================
+Region                 x (um)            Width    Content
+=====================  ================  =======  ============================
+Configuration column   0 to 12.00        12.00    AXI slave and registers,
+                                                  reset synchronizers, scan
+                                                  and clock entry
+Bank 0                 12.00 to 202.48   190.48   four way pairs, metadata
+                                                  macro at the east end
+Center                 202.48 to 293.36  90.88    lookup ports, hashes, fill
+                                                  buffer, responses, walker
+                                                  and invalidation logic
+Bank 1                 293.36 to 483.84  190.48   mirror of bank 0
+=====================  ================  =======  ============================
+
+A pair places a way macro in MY on the west and one in R0 on the east, so
+that both face their pins across a channel. Pairs stand back to back with
+no gap, because no pins lie on those edges and no row fits between them.
+The bank width is 4 x (16.72 + 10.00 + 16.72) + 16.72 = 190.48 um. The
+metadata macro faces the center (MY in bank 0, R0 in bank 1).
+
+==========================  ================  ================================
+Area                        Size (um)         Content
+==========================  ================  ================================
+Channel (8)                 10.00 x 84.00     compare logic, hit registers
+                                              and hold buffers of two ways
+North strip (2)             173.76 x 36.96    bank buses, bus drivers and
+                                              repeaters
+Inner end (2)               16.72 x 78.96     bank arbiter, install and
+                                              metadata engine, log, sweep
+                                              logic
+==========================  ================  ================================
+
+The north strip is 120.96 - 84.00 = 36.96 um high. The inner end stands
+above the metadata macro (42.00 um high) and joins the north strip.
+
+11.3 Center check
+-----------------
+
+The center is the densest region. The estimate below is checked against
+the first synthesis before the outline is frozen.
+
+====================================  ============  ==========================
+Content                               Area (um2)    Basis
+====================================  ============  ==========================
+Fill buffer flops, padded             2,680         6,816 scan flops (48 x 142
+                                                    bits), 27 sites each
+Fill buffer logic, padded             3,590         31,000 cells, 0.100 um2,
+                                                    15% padding, estimate
+Fill buffer at 70% local density      8,960
+Ports, hashes and responses at 70%    1,130         6,000 cells, estimate
+Walker and invalidation ports at 70%  210           1,000 cells, estimate
+Total                                 10,300
+Center                                10,993        90.88 x 120.96
+====================================  ============  ==========================
+
+The estimate fills 94% of the center, so the check is expected to bind. If
+the first synthesis shows that the center's content needs more than its
+area, the channels narrow to 8.00 um. Each bank is then 182.48 um wide and
+the center 106.88 um (12,928 um2, 80% of it used). A channel holds about
+210 um2 of padded cells, which is 25% of a 10.00 um channel and 31% of an
+8.00 um one, and the vertical bus drops then use more
+of the M5 and M7 tracks over the macros (section 11.6).
+
+11.4 Pins
+---------
+
+Pins sit on M4 on the west edge and on M5 on the north and south edges, so
+no pin lies on M6 or M7. They are spaced at four tracks (0.192 um). North
+and south pins stand over the center, because the macros reach the south
+edge and the L0 and L4 registers face the north pins.
+
+=========  =================================================  ======  ========
+Edge       Ports                                              Pins    Span
+=========  =================================================  ======  ========
+North      ``ilk_`` (130), ``dlk_`` (130), ``rob_`` (20)      280     53.8 um
+South      ``ptw_`` (126), ``inv_`` (59)                      185     35.5 um
+West       ``axi_`` (112), clocks, resets and scan (22)       134     25.7 um
+=========  =================================================  ======  ========
+
+Both clocks enter at mid-height on the west edge (y = 60.48 um).
+
+11.5 Reserved tracks
+--------------------
+
+One track in four on M6 and on M7 is reserved for the core's routing over
+the block. Tracks are numbered from the die origin on each layer's grid.
+Track k of M6 (horizontal) lies at y = 0.016 + 0.064 k um, and track k of
+M7 (vertical) at x = 0.016 + 0.064 k um. A track is reserved when k mod 4
+is 3, that is at 0.208 + 0.256 n um.
+
+==========  ==========  ========  ========  ========
+Layer       Direction   Tracks    Reserved  Usable
+==========  ==========  ========  ========  ========
+M6          horizontal  1,890     472       1,418
+M7          vertical    7,560     1,890     5,670
+==========  ==========  ========  ========  ========
+
+No metal of the block lies on a reserved track, supplies included. The
+reserved tracks are routing obstructions in the block's database, and via
+stack pads on M6 and M7 stand on other tracks.
+
+11.6 Bus tracks
+---------------
+
+Each bank carries about 294 bus wires between the center and its ways. The
+count is an estimate from the signal list below.
+
+==========================  =====  ==========================================
+Bus                         Wires  Content
+==========================  =====  ==========================================
+Set address                 8      lookup, install and probe slots
+Sweep address and control   14     the engine's own set bus
+Way controls                16     chip and write enables
+Lookup key                  56     VPN, ASID, domain, epoch
+Write data                  128
+Return data                 56     hit and the OR-reduced translation
+Way status                  16     valid and stale flags for installs
+Total                       294
+==========================  =====  ==========================================
+
+The buses run east and west on M4 in the north strip and on M6 over the
+macros, where M5 to M7 are free. They drop to each channel on M5 and M7
+over the pair. The table gives the capacity with the reserved tracks taken
+out.
+
+================================  ========  ========  ========  =====  =======
+Resource                          Tracks    Reserved  Usable    Wires  Use
+================================  ========  ========  ========  =====  =======
+M4, north strip (36.96 um)        770       0         770       294    38%
+M6, north strip                   577       144       433       0      spare
+M6, over the macros (84.00 um)    1,312     328       984       294    30%
+M5 and M7, over one pair          1,583     170       1,413     260    18%
+================================  ========  ========  ========  =====  =======
+
+A pair and its channel are 43.44 um wide, which gives 905 M5 tracks and
+678 M7 tracks. The power via stacks over the macros take an estimated 3%
+of the M6 tracks there (section 12.2), which the table leaves out.
+
+11.7 Macro supply
+-----------------
+
+The macros' VDD and VSS pins are M4 stripes across their width, every
+0.768 um. M8 straps run east and west over each macro, each laid over one
+of the macro's M4 stripes of its net, and via stacks join the two along
+the overlap. No strap lies on M2 to M7. With a strap of each net every
+5.376 um (seven stripes) and stacks about every 2 um, a 256x128 macro has
+about 15 straps and 120 stacks on each net.
+
+12 Clock and power
+==================
+
+12.1 Clock tree
+---------------
+
+``clk_core`` enters at mid-height on the west edge. The trunk rises in the
+configuration column to the north strip and runs east on M6 to the center,
+with its buffers in the strip, because no cell can stand over the macros.
+From the center a balanced tree on M6 and M7 reaches the final buffer
+level in each north strip and channel. Final buffer nets use M2 to M5.
+Macro clock pins join the register tree. ``clk_axi`` is balanced to the
+same insertion.
+
+The targets are below. Insertion and skew are measured by the project's
+clock script over every sink, macro clock pins included.
+
+=========================  ===========================================
+Target                     Value
+=========================  ===========================================
+Insertion delay            380 ps mean at SS, within 20 ps
+Skew                       60 ps over every sink
+Trunk and tree layers      M6 and M7 only, above the final level
+Trunk wire                 double width (64 nm), double spacing (80 nm)
+=========================  ===========================================
+
+The reach from the west edge to bank 1's outer channel is about 500 um. An
+LVT line over it takes 355 to 405 ps before derate, which exceeds the
+insertion target before the final level is counted. SLVT buffers at
+double width and spacing take about 0.33 ps/um, or about 165 ps for the
+reach. The final level and its nets add about 100 ps, and the rest up to
+380 ps is padded at the root. All three figures are estimates.
+
+A trunk wire on M6 or M7 stands on a track with k mod 4 equal to 1. Its
+edges and double spacing then keep within tracks 0 to 2 of its group, and
+it keeps 80 nm from the reserved tracks on both sides.
+
+12.2 Power grid
+---------------
+
+Power uses M1 rails and straps on M8 and M9 only, joined by via stacks.
+M9 straps run north and south, one pair every 10.8 um, and every 5.4 um
+over the center. Every M9 strap is a supply pin of the block over its full
+length. Stacks join each M9 strap to every M1 rail of its net that it
+crosses. M8 straps join the M9 straps and feed the macros (section 11.7).
+
+The static drop budget is 2% of 0.63 V, or 12.6 mV on each rail at SS. The
+current is 51 mW of macros (16 x 3.0 mW and 2 x 1.5 mW, 81 mA) and an
+estimated 40 mW of standard cells, which the workload's power run
+replaces. The budget is shared along the path to a standard cell and
+along the path to a macro as below.
+
+=========================  ==========  ==========  ===========================
+Part                       Cell path   Macro path  Estimate
+=========================  ==========  ==========  ===========================
+M9 and M8 straps           5.0 mV      5.0 mV      measured only
+Via stacks                 3.2 mV      2.0 mV      3.1 mV to a rail (32 uA
+                                                   over 98 ohm), 1.6 mV to a
+                                                   macro (4.76 mA over 120
+                                                   stacks of 40 ohm)
+M1 rail between stacks     3.2 mV                  3.0 mV over 10.8 um
+Margin                     1.2 mV      5.6 mV
+Total                      12.6 mV     12.6 mV
+=========================  ==========  ==========  ===========================
+
+The rail estimates take three times the average current density, as in
+the fill buffer, and the via and rail resistances of the flow's RC
+settings. Over the center the 5.4 um strap pitch cuts them to about 1.6 mV
+and 0.8 mV. The sign-off drop uses the kit's own resistances.
+
+12.3 Padding and threshold voltage
+----------------------------------
+
+Every cell with five or more signal pins, scan flops and clock gates
+included, gets one site (0.054 um) of padding on each side. A scan flop
+grows from 25 to 27 sites and a five-pin gate such as AO22 from 9 to 11.
+Padding adds an estimated 960 um2, or about 8% of the standard cell area,
+and up to 15% in the fill buffer.
+
+LVT is the base. Timing repair and the clock tree may use SLVT, up to 25%
+of instances. The clock tree needs an estimated 2,000 SLVT buffers, which
+is 2.4% of the instances.
+
+13 Size and timing
+==================
+
+13.1 Cell estimate
+------------------
+
+The estimate below is for ``FILL_ENTRIES`` = 48. Every figure is an
+estimate until the first synthesis.
+
+=================================================  ==========
+Unit                                               Cells
+=================================================  ==========
+Fill buffer, 48 entries, two search ports          38,000
+16 way slices (compare, hit registers)             7,000
+Two ports, hashes and responses                    6,000
+Two bank arbiters and bus drivers                  3,000
+Install, metadata, replacement log, retire         6,500
+Sweep and invalidation                             1,500
+AXI slave and configuration                        4,000
+Hold buffers at macro inputs                       8,000
+Scan, clock tree and repair                        10,000
+Total                                              84,000
+=================================================  ==========
+
+The hold buffers follow from 2,356 macro inputs (138 on each 256x128
+macro and 74 on each 256x64) and the macros' 50 ps hold time plus skew,
+which takes about three buffers an input at the fast corner, or about
+7,100 cells.
+
+13.2 Fill buffer size
+---------------------
+
+The fill buffer costs about 790 cells an entry, so 16 entries take about a
+third off the total. ``FILL_ENTRIES`` is set at the first synthesis, after
+scan, to the value in 16 to 56 whose instance count comes nearest 85,000,
+and it must also pass the center check of section 11.3. If synthesis gives
+more than about 110,000 cells at 16 entries, the value may go below the
+range, because sign-off fits this machine only up to that size.
+
+13.3 Stage budgets
+------------------
+
+Each stage has the time below for logic and wire. The figures use the
+Liberty of the LVT scan flop at SS with 40 ps input slew and 6 fF load,
+and are estimates.
+
+====================================  ==========
+Item                                  Time (ps)
+====================================  ==========
+Period                                869.6
+Setup uncertainty                     -25.0
+Scan flop clock to output             -95.0
+Scan flop setup                       -30.0
+OCV, 5% of data and unshared clock    -45.0
+Left for logic and wire               674.6
+====================================  ==========
+
+A path that ends at a macro has the macro's setup of 55 ps (50 ps
+derated by 10%) in place of the flop's, and a path that starts at a macro
+has its read of 240 ps (218 ps derated) in place of the clock to output.
+
+=====  ===========================================  =========  =====  ======
+Stage  Path                                         Estimate   Left   Margin
+=====  ===========================================  =========  =====  ======
+L0     port register, hash round one (100 ps) in    230        675    445
+       parallel with arbitration and credit
+       (200 ps), wire in the center (30 ps)
+L1     hash round two (200 ps), 200 um of           350        650    300
+       buffered drive (150 ps), to macro address
+L2     compare (200 ps) and channel wire (20 ps)    220        530    310
+       after the macro read
+L3     fill buffer search (450 ps), merge and       600        675    75
+       allocation (150 ps), in parallel with the
+       OR along the bank (300 ps)
+L4     response register to the north pins          60         305    245
+=====  ===========================================  =========  =====  ======
+
+L3 is the critical stage, with no spare cycle behind it. The hit bound
+leaves no room for a wire stage, so it must close in one cycle as
+placed and routed.
+
+13.4 Port budgets
+-----------------
+
+The port budgets leave the time below inside the block, after 25 ps (50 ps
+for AXI) of uncertainty, setup or clock to output, and OCV.
+
+=============================  =========  ======  ==========  =====  ======
+Port                           Budget     Left    Path        Est.   Margin
+=============================  =========  ======  ==========  =====  ======
+Lookup request in              390 ps     410     parity and  340    70
+                                                  ready
+Lookup response out            435 ps     305     pin wire    60     245
+Retire and squash in           480 ps     320     squash      240    80
+                                                  kill
+Walker, invalidation in        350 ps     450     pin         50     400
+                                                  register
+Walker, invalidation out       350 ps     390     pin wire    60     330
+AXI in (on ``clk_axi``)        700 ps     940     pin         50     890
+                                                  register
+AXI out (on ``clk_axi``)       700 ps     874     pin wire    60     814
+=============================  =========  ======  ==========  =====  ======
+
+The lookup input path is the tightest. A request's bank parity (280 ps
+with the domain's key select) feeds both the port register and the
+conflict check that sets the registered ready for the next cycle (60 ps).
+The squash path reaches the response register, because a squash stops a
+response due in the next cycle. Entries and log records take the
+registered squash a cycle later.
+
+14 Verification
+===============
+
+14.1 Models
+-----------
+
+The fill, merge, retire, squash, install, invalidation and rekey protocol
+is model-checked in Murphi before its RTL. The message model
+(``model/murphi/l2tlb_message.m``) treats an unexpected message as an
+error, and the pipeline model (``model/murphi/l2tlb_pipeline.m``) steps
+the bank pipeline cycle by cycle with the stalls and bypasses of section
+4. Both run at two entries, one set, two ways and two domains, and check
+ownership, data, order and deadlock. ``make model`` runs them outside CI.
+Each counterexample becomes a testbench case. A SystemVerilog reference
+model of the specification predicts every response for the testbench.
+
+14.2 Testbench runs
+-------------------
+
+The self-checking testbench is written from the specification and the
+interface document by an author other than the RTL's. Its runs are below.
+
+========================  ====================================================
+Run                       Content
+========================  ====================================================
+``+test=workload``        bank-disjoint hits on both ports every cycle, a
+                          rekey under full load, the figures of section 14.3
+``+test=random``          random traffic on every port, seeds 1 and 2
+``+test=invalidate``      every kind of invalidation against walks, fills,
+                          installs and large pages
+``+test=rekey``           rekeys in flight, joined sweeps, way mask moves
+``+test=buffer_full``     the fill buffer full of walking, filled and
+                          faulted entries
+``+test=reset``           each reset alone and together, at minimum length,
+                          in each cycle of an AXI transfer
+``+test=review``          the cases of the design review
+``+test=axi``             register access, refused writes, response codes
+========================  ====================================================
+
+14.3 Figures
+------------
+
+The workload run prints the figures below, which the locked goals bound.
+
+============================  =========  =====================================
+Figure                        Goal       Measured as
+============================  =========  =====================================
+``lookups_per_kcycle``        >= 1980    transfers per 1,000 cycles, both
+                                         ports
+``hit_latency_max``           <= 6       cycles from transfer to response,
+                                         worst hit of the run
+``sweep_cycles_max``          <= 600     cycles from the ``REKEY`` response
+                                         to the first read showing the
+                                         sweep done
+============================  =========  =====================================
+
+The sweep figure includes the polling of ``REKEY`` over AXI, so it is an
+upper bound on the sweep's own length.
+
+14.4 Sign-off and the project's checks
+--------------------------------------
+
+Sign-off measures most targets. The project's own scripts cover the rest,
+as the table shows.
+
+=========================================  ===================================
+Target                                     Measured by
+=========================================  ===================================
+Testbench on RTL and netlists, coverage,   sign-off
+mutants, equivalence, clock crossings
+Setup and hold in both modes at SS and     sign-off
+FF, 5% OCV, port budgets, port-register
+skew, slew, capacitance and fanout
+Placement, routing, power grid, static     sign-off
+IR drop, DRC and LVS
+Workload figures (section 14.3)            testbench, judged by sign-off
+Clock insertion 380 ps and skew 60 ps      project clock script
+over every sink
+Trunk layers, reserved tracks, padding     project rule report on the final
+                                           database
+SLVT share                                 project script
+Utilization, keep-outs, pin sides, macro   floorplan check script (CI)
+orientation, chains, routing layers
+Scan shift through every chain             project scan simulation
+No control output unknown after reset      project four-state simulation
+=========================================  ===================================

@@ -1,0 +1,222 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings against the plan and their cover
+.. ============================================================================
+
+=============================
+Opossum-L2TLB design review
+=============================
+
+1 Review
+========
+
+The plan of Opossum-L2TLB was reviewed twice before its RTL, each time
+against the requirements alone and by working concrete cases through it.
+The first review covered ordinary operation, limits, errors and mode
+changes, and the budgets, and gave findings R1 to R13. The second gave
+cases S1 to S6. Every case held against the plan, and the specification
+now carries a fix for each. A finding stays open until the test or run
+named for it passes.
+
+Severity is high where a wrong translation, a hang or a missed target
+follows, and medium where only the hit rate suffers. Tests are testbench
+runs (``+test=NAME``). The message and pipeline models are the Murphi
+models ``model/murphi/l2tlb_message.m`` and ``model/murphi/l2tlb_pipeline.m``.
+Stage names are those of the specification, section 4.1.
+
+2 Findings
+==========
+
+The table below lists every finding with its cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix in the specification
+     - Covered by
+   * - R1
+     - high
+     - Both ports sent four hits to one bank over two cycles. The bank was
+       known only after the hash, so held requests queued behind each other
+       and the last hit returned 7 to 8 cycles after its transfer.
+     - The bank bit is a keyed parity computed before the port register,
+       and arbitration happens in L0. A held request wins the next cycle
+       (sections 4.1, 4.2, 5.3).
+     - ``+test=review`` (same-bank bursts on both ports with installs
+       pending), ``+test=workload`` (figure ``hit_latency_max``)
+   * - R2
+     - high
+     - A 2 MB page was held as 4 KB entries of two of its VPNs in two
+       hashed sets. A page invalidation probed only one set, and the other
+       entry still hit with the old PPN.
+     - A large-page install sets the domain's large-page flag, and while it
+       is set a page invalidation sweeps the domain and compares under the
+       stored size (sections 6, 8.3).
+     - ``+test=invalidate``
+   * - R3
+     - high
+     - The fill buffer was searched three stages before allocation. Two
+       misses to one VPN a cycle apart both walked, and a merged miss could
+       wait for ever or take a reused entry's answer.
+     - Search, merge and allocation share L3. Same-cycle misses of both
+       ports are compared, and a walker answer in that cycle is forwarded
+       (sections 4.1, 7.1).
+     - Pipeline model, ``+test=review`` (back-to-back misses on one and on
+       both ports, a miss in the cycle of its primary's answer),
+       ``+test=random``
+   * - R4
+     - high
+     - A squash of tag 100 missed a lookup with tag 105 in flight. It
+       allocated an unsquashed entry, answered the reissued tag 105 with
+       the old page and installed at its retirement.
+     - A squash removes lookups in L0 to L4, entries and log records. A
+       removed lookup allocates, logs and answers nothing (section 7.2).
+     - ``+test=review`` (a squash in the transfer cycle and in each stage,
+       tag reissued), message model
+   * - R5
+     - high
+     - A filled entry poisoned by a page invalidation still matched the
+       search after ``inv_done`` and answered a later lookup with the old
+       PPN.
+     - Poisoned entries neither hit nor accept merges, and ``inv_done``
+       waits for every lookup that read a cleared entry (section 8.3).
+     - ``+test=invalidate``, message model
+   * - R6
+     - high
+     - A miss after ``inv_done`` merged onto a walk that had read the old
+       PTE, was filled with the old PPN and installed it.
+     - A miss that matches only poisoned entries walks again (sections
+       7.1, 8.3).
+     - ``+test=invalidate`` (a second walk and the new PPN), message model
+   * - R7
+     - high
+     - A core reset alone left walk 3 outstanding. After init a new miss
+       took entry 3, and the old walk's answer filled it with the wrong
+       page.
+     - After a core reset the block raises ``ptw_flush_req`` and issues no
+       walk until ``ptw_flush_ack`` (section 2.3).
+     - ``+test=reset`` (late answers to old walks from the walker model)
+   * - R8
+     - high
+     - With 47 entries waiting to install, the credit rule freed the
+       oldest entry before its response left. With 48 faulted entries
+       nothing could be freed and the core hung.
+     - A faulted entry is freed once it has answered, and only an answered
+       entry that waits to install may give up its slot (section 7.1).
+     - ``+test=buffer_full``, message model (deadlock check)
+   * - R9
+     - high
+     - A core reset alone between an AXI write's data and its response
+       cleared the slave's handshake state, so the response never came.
+     - Only ``rst_axi_n`` clears AXI state. During a core reset or init
+       the slave accepts nothing and ends accepted transfers with SLVERR
+       (section 3.2).
+     - ``+test=reset``, ``+test=axi``
+   * - R10
+     - high
+     - At 62% a 485 x 121 um core left a 70 um center, and the padded
+       fill buffer alone needed about 99% of it.
+     - Banks packed to 190.48 um, center widened to 90.88 um, bank
+       engines moved to the inner ends of the north strips. The padded
+       fill buffer is checked against the center after the first
+       synthesis (section 11).
+     - Placement run record with the fill buffer region's padded density,
+       floorplan check script
+   * - R11
+     - high
+     - An LVT clock trunk over the 500 um reach took 355 to 405 ps before
+       derate, above the 380 ps insertion target.
+     - Trunk and tree levels use SLVT buffers at double width and spacing,
+       padded to 380 ps (section 12).
+     - Clock tree run record, with insertion and skew from the project's
+       clock script at every corner
+   * - R12
+     - high
+     - The sixth cycle of the hit bound was kept both for a wire stage and
+       for arbitration, and an install on a saturated bank either delayed a
+       held lookup to 7 cycles or starved.
+     - No wire stage is kept, so L2 and L3 close in one cycle each. Engines
+       take slots as in S4 (sections 4.2, 13).
+     - Routed timing of the L2 and L3 paths, ``+test=review`` (same-bank
+       stream with installs pending)
+   * - R13
+     - medium
+     - At peak, each bank's 990 array hits per 1,000 cycles each needed a
+       two-slot metadata update, so at least half of the replacement
+       records were dropped.
+     - Retired records of one set and domain coalesce into one update, and
+       ``LOG_DROPPED`` counts the rest (section 7.4). No limit on the
+       dropped share is set.
+     - ``+test=workload`` (dropped share from ``LOG_DROPPED``)
+   * - S1
+     - high
+     - An ASID sweep cleared the large-page flag while another ASID's
+       large-page entry stayed. A later page invalidation of another VPN in
+       that page only probed, and the old entry still hit.
+     - Only the end of a domain or all sweep clears the flag, and an ASID
+       sweep leaves it set (section 8.3).
+     - ``+test=invalidate`` (the sequence with two ASIDs)
+   * - S2
+     - high
+     - A walk in flight returned a large page after a page invalidation
+       of another VPN in it. The walking entry did not match, so it was not
+       poisoned and served the old page after ``inv_done``.
+     - A page invalidation poisons entries of the domain with equal
+       VPN[35:18], any ASID or state, and ``inv_done`` waits for their
+       answers (section 8.3).
+     - ``+test=invalidate``, message model
+   * - S3
+     - high
+     - The hash took two stages after arbitration, so the macros sampled
+       the address three cycles after the port register, and a held hit
+       took seven cycles from transfer to response.
+     - Hash round one runs in L0 beside arbitration and round two in L1.
+       The macros sample at the end of the second cycle, and a hit leaves
+       in cycle 5, or 6 after a lost arbitration (section 4.1).
+     - ``+test=workload`` (figure ``hit_latency_max``), ``+test=review``,
+       L0 and L1 paths in the placement and routed timing runs
+   * - S4
+     - high
+     - An install took the slot before two held requests, so one waited
+       two cycles and its hit took 7. A stream of same-bank requests on both
+       ports kept a held request present and starved installs and probes.
+     - For a waiting engine both ports drop ready until the bank's port
+       registers are empty. No accepted request is delayed, and the engine
+       waits at most 3 cycles (section 4.2).
+     - ``+test=review`` (same-bank streams with installs and page probes
+       pending, asserting the hit bound and ``inv_done``)
+   * - S5
+     - high
+     - Ways moved from domain 0 to domain 1 were still in domain 0's
+       sweep footprint. A rekey of domain 0 took a way that held domain 1's
+       entry, so domain 1 stalled or missed and could install a duplicate.
+     - Masks are disjoint, removed ways are swept before reuse, and a
+       conflicting ``WAYMASK`` write is refused. A rekey sweep touches only
+       the domain's current ways (section 8.4).
+     - ``+test=rekey`` (mask move, install, rekey, hits of the other
+       domain within 6 cycles), ``+test=axi`` (refused writes)
+   * - S6
+     - high
+     - A reset asserted asynchronously reached synchronously reset flops
+       at an arbitrary time. Core flops cleared at different edges, and the
+       running AXI slave could report a lost write as OKAY.
+     - Both edges of each reset pass a two-stage synchronizer, and the
+       minimum reset lengths include its delay (section 3.2).
+     - ``+test=reset`` (minimum lengths, alone and together, in each cycle
+       of an AXI transfer), sign-off timing of the reset paths, the
+       four-state reset simulation
+
+3 Budgets that held
+===================
+
+The first review also recomputed the pin counts on every edge, the bus
+tracks on M4 to M7 with the reserved tracks and the power via stacks, the
+stage budgets, hold at the macro inputs, the static IR drop and the
+600-cycle sweep, and found no fault in them. It noted that a stage leaves
+nearer 680 ps than 760 ps for logic and wire once the scan flop's
+clock-to-output is counted, and every stage still fit. Section 13 of the
+specification repeats these budgets for the pipeline as it now stands.
