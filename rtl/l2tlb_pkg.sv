@@ -69,6 +69,9 @@ package l2tlb_pkg;
     logic               valid;
   } entry_t;
 
+  // Functions take whole keys and VPNs and use only some of their bits
+  /* verilator lint_off UNUSEDSIGNAL */
+
   // --------------------------------------------------------------------------
   // Keyed bank bit, computed ahead of the port register
   // --------------------------------------------------------------------------
@@ -132,6 +135,8 @@ package l2tlb_pkg;
       default: return ppn;
     endcase
   endfunction
+
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // --------------------------------------------------------------------------
   // ROB tag age from the last retired tag

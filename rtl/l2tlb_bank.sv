@@ -1,0 +1,460 @@
+// ============================================================================
+// l2tlb_bank.sv
+// One bank: eight ways, metadata, install and log
+// ============================================================================
+
+module l2tlb_bank
+  import l2tlb_pkg::*;
+  import l2tlb_bank_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic                            clk,
+  input  logic                            reset,
+
+  // L0 slot
+  input  logic                            slot_lookup,
+  input  logic                            slot_engine,
+  output logic                            engine_wants_slot,
+  input  logic                            lookup_port,
+  input  logic [VPN_W-1:0]                lookup_vpn,
+  input  logic [VPN_W-1:0]                lookup_round_one,
+  input  logic [ASID_W-1:0]               lookup_asid,
+  input  logic [DOM_W-1:0]                lookup_domain,
+  input  logic [EPOCH_W-1:0]              lookup_epoch,
+  input  logic [ROB_W-1:0]                lookup_rob,
+  // round two takes the upper key bits only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [KEY_W-1:0]                lookup_key,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Configuration
+  input  logic [DOMAINS-1:0][WAYS-1:0]    waymask,
+  input  logic [DOMAINS-1:0][EPOCH_W-1:0] epoch,
+  // the probe hash runs in the sweep engine
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [DOMAINS-1:0][KEY_W-1:0]   key,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Retire and squash, registered
+  input  logic                            retire_valid_q,
+  input  logic [ROB_W-1:0]                retire_tag_q,
+  input  logic                            squash_valid_q,
+  input  logic [ROB_W-1:0]                squash_tag_q,
+  input  logic [ROB_W-1:0]                last_retired,
+
+  // L3 result
+  output logic                            l3_valid,
+  output logic                            l3_port,
+  output logic                            l3_hit,
+  output logic                            l3_stale,
+  output logic [2:0]                      l3_way,
+  output logic [SET_W-1:0]                l3_set,
+  output xlate_t                          l3_xlate,
+  output logic [VPN_W-1:0]                l3_vpn,
+  output logic [ASID_W-1:0]               l3_asid,
+  output logic [DOM_W-1:0]                l3_domain,
+  output logic [EPOCH_W-1:0]              l3_epoch,
+  output logic [ROB_W-1:0]                l3_rob,
+
+  // Install from the fill buffer
+  input  logic                            install_valid,
+  input  logic [ID_W-1:0]                 install_index,
+  input  entry_t                          install_entry,
+  input  logic [SET_W-1:0]                install_set,
+  output logic                            install_accept,
+  input  logic                            install_cancel,
+  output logic                            install_done,
+  output logic [ID_W-1:0]                 install_done_index,
+
+  // Sweep engine
+  input  logic [DOMAINS-1:0]              domain_sweeping,
+  input  logic [WAYS-1:0]                 sweep_ways,
+  input  logic [SET_W-1:0]                sweep_set,
+  input  logic [WAYS-1:0]                 sweep_read,
+  input  logic [WAYS-1:0]                 sweep_write,
+  input  logic [WAYS-1:0]                 sweep_clear,
+  input  logic [DOMAINS-1:0]              sweep_rekey,
+  input  logic                            sweep_match_asid,
+  input  logic                            sweep_match_page,
+  input  logic [DOM_W-1:0]                sweep_domain,
+  input  logic [ASID_W-1:0]               sweep_asid,
+  input  logic [VPN_W-1:0]                sweep_vpn,
+  input  logic [1:0]                      sweep_probe_valid,
+  input  logic [SET_W-1:0]                sweep_probe_set,
+  output logic                            sweep_probe_done,
+
+  // Init and status
+  output logic                            init_done,
+  output logic                            log_dropped,
+  output logic                            install_written,
+  output logic                            large_page_set,
+  output logic [DOM_W-1:0]                large_page_domain
+);
+
+  // L1
+  logic                  l1_lookup_q;
+  logic                  l1_port_q;
+  logic [VPN_W-1:0]      l1_vpn_q;
+  logic [VPN_W-1:0]      l1_round_one_q;
+  logic [VPN_W-1:0]      l1_key_q;
+  logic [ASID_W-1:0]     l1_asid_q;
+  logic [DOM_W-1:0]      l1_domain_q;
+  logic [EPOCH_W-1:0]    l1_epoch_q;
+  logic [ROB_W-1:0]      l1_rob_q;
+  logic [SET_W-1:0]      l1_set;
+
+  // L2
+  logic                  l2_lookup_q;
+  logic                  l2_port_q;
+  logic [ROB_W-1:0]      l2_rob_q;
+  logic [SET_W-1:0]      l2_set_q;
+  logic [VPN_W-1:0]      key_vpn_q;
+  logic [ASID_W-1:0]     key_asid_q;
+  logic [DOM_W-1:0]      key_domain_q;
+  logic [EPOCH_W-1:0]    key_epoch_q;
+  logic                  key_global_q;
+
+  // L3
+  logic                  l3_lookup_q;
+
+  // Init
+  logic [SET_W-1:0]      init_set_q;
+  logic                  init_done_q;
+
+  // Ways
+  lookup_bus_t           lookup_bus;
+  sweep_bus_t            sweep_bus;
+  logic [WAYS-1:0]       lookup_ways;
+  logic [WAYS-1:0]       way_read;
+  logic [WAYS-1:0]       way_write;
+  logic [WAYS-1:0]       way_fill;
+  logic [WAYS-1:0]       way_hit;
+  logic [WAYS-1:0]       way_equal;
+  logic [WAYS-1:0]       way_live;
+  logic [WAYS-1:0]       way_probe;
+  xlate_t [WAYS-1:0]     way_xlate;
+  xlate_t                merged_xlate;
+
+  // Engine
+  logic                  engine_read;
+  logic                  engine_write;
+  logic [SET_W-1:0]      engine_set;
+  logic [WAYS-1:0]       engine_read_ways;
+  logic [WAYS-1:0]       engine_write_ways;
+  logic [WAYS-1:0]       engine_fill_ways;
+  entry_t                engine_entry;
+
+  // Metadata
+  logic                  meta_enable;
+  logic                  meta_write_enable;
+  logic [SET_W-1:0]      meta_address;
+  logic [META_W-1:0]     meta_write_data;
+  logic [META_W-1:0]     meta_read_data;
+  logic                  meta_read_last_q;
+  logic [META_W-1:0]     meta_q;
+  logic                  install_meta_read;
+  logic                  install_meta_write;
+  logic [META_W-1:0]     install_meta_word;
+  logic                  meta_free;
+  logic                  commit_ready;
+  logic                  commit_busy;
+  logic                  commit_start;
+  logic                  commit_write;
+  logic [SET_W-1:0]      commit_set;
+  logic [META_W-1:0]     commit_word;
+
+  function automatic logic squashed(input logic [ROB_W-1:0] tag);
+    return squash_valid_q & (tag_age(tag, last_retired) >= tag_age(squash_tag_q, last_retired));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Init
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      init_set_q  <= '0;
+      init_done_q <= 1'b0;
+    end else if (!init_done_q) begin
+      init_set_q  <= init_set_q + 1'b1;
+      init_done_q <= init_set_q == '1;
+    end
+  end
+
+  assign init_done = init_done_q;
+
+  // --------------------------------------------------------------------------
+  // L1: hash round two, set and way enables
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l1_lookup_q <= 1'b0;
+    end else begin
+      l1_lookup_q <= slot_lookup & ~squashed(lookup_rob);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_lookup) begin
+      l1_port_q      <= lookup_port;
+      l1_vpn_q       <= lookup_vpn;
+      l1_round_one_q <= lookup_round_one;
+      l1_key_q       <= lookup_key[KEY_W-1:KEY_W-VPN_W];
+      l1_asid_q      <= lookup_asid;
+      l1_domain_q    <= lookup_domain;
+      l1_epoch_q     <= lookup_epoch;
+      l1_rob_q       <= lookup_rob;
+    end
+  end
+
+  assign l1_set = hash_round_two(l1_round_one_q, {l1_key_q, (KEY_W - VPN_W)'(0)});
+
+  // A sweeping domain reads no way, and a swept way serves no lookup
+  assign lookup_ways = waymask[l1_domain_q] & ~sweep_ways & {WAYS{l1_lookup_q & ~domain_sweeping[l1_domain_q]}};
+
+  assign way_read  = engine_read_ways | lookup_ways;
+  assign way_write = engine_write_ways | {WAYS{~init_done_q}};
+  assign way_fill  = engine_fill_ways;
+
+  always_comb begin
+    lookup_bus.set = l1_set;
+    if (!init_done_q) begin
+      lookup_bus.set = init_set_q;
+    end else if (engine_read | engine_write) begin
+      lookup_bus.set = engine_set;
+    end
+    lookup_bus.entry       = engine_entry;
+    lookup_bus.vpn         = key_vpn_q;
+    lookup_bus.asid        = key_asid_q;
+    lookup_bus.domain      = key_domain_q;
+    lookup_bus.epoch       = key_epoch_q;
+    lookup_bus.global_page = key_global_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // L2: compare key along the bank
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l2_lookup_q <= 1'b0;
+    end else begin
+      l2_lookup_q <= l1_lookup_q & ~squashed(l1_rob_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l1_lookup_q) begin
+      l2_port_q <= l1_port_q;
+      l2_rob_q  <= l1_rob_q;
+      l2_set_q  <= l1_set;
+    end
+  end
+
+  // An install read compares against the new entry
+  always_ff @(posedge clk) begin
+    if (engine_read) begin
+      key_vpn_q    <= engine_entry.vpn;
+      key_asid_q   <= engine_entry.asid;
+      key_domain_q <= engine_entry.domain;
+      key_epoch_q  <= engine_entry.epoch;
+      key_global_q <= engine_entry.global_page;
+    end else if (l1_lookup_q) begin
+      key_vpn_q    <= l1_vpn_q;
+      key_asid_q   <= l1_asid_q;
+      key_domain_q <= l1_domain_q;
+      key_epoch_q  <= l1_epoch_q;
+      key_global_q <= 1'b0;
+    end
+  end
+
+  always_comb begin
+    sweep_bus.ways       = sweep_ways;
+    sweep_bus.set        = sweep_set;
+    sweep_bus.read       = sweep_read;
+    sweep_bus.write      = sweep_write;
+    sweep_bus.clear      = sweep_clear;
+    sweep_bus.rekey      = sweep_rekey;
+    sweep_bus.match_asid = sweep_match_asid;
+    sweep_bus.match_page = sweep_match_page;
+    sweep_bus.domain     = sweep_domain;
+    sweep_bus.asid       = sweep_asid;
+    sweep_bus.vpn        = sweep_vpn;
+  end
+
+  // --------------------------------------------------------------------------
+  // Ways
+  // --------------------------------------------------------------------------
+
+  l2tlb_way #(.WAY(0)) u_way0 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[0]), .equal(way_equal[0]), .live(way_live[0]),
+    .probe_match(way_probe[0]), .xlate(way_xlate[0])
+  );
+
+  l2tlb_way #(.WAY(1)) u_way1 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[1]), .equal(way_equal[1]), .live(way_live[1]),
+    .probe_match(way_probe[1]), .xlate(way_xlate[1])
+  );
+
+  l2tlb_way #(.WAY(2)) u_way2 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[2]), .equal(way_equal[2]), .live(way_live[2]),
+    .probe_match(way_probe[2]), .xlate(way_xlate[2])
+  );
+
+  l2tlb_way #(.WAY(3)) u_way3 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[3]), .equal(way_equal[3]), .live(way_live[3]),
+    .probe_match(way_probe[3]), .xlate(way_xlate[3])
+  );
+
+  l2tlb_way #(.WAY(4)) u_way4 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[4]), .equal(way_equal[4]), .live(way_live[4]),
+    .probe_match(way_probe[4]), .xlate(way_xlate[4])
+  );
+
+  l2tlb_way #(.WAY(5)) u_way5 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[5]), .equal(way_equal[5]), .live(way_live[5]),
+    .probe_match(way_probe[5]), .xlate(way_xlate[5])
+  );
+
+  l2tlb_way #(.WAY(6)) u_way6 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[6]), .equal(way_equal[6]), .live(way_live[6]),
+    .probe_match(way_probe[6]), .xlate(way_xlate[6])
+  );
+
+  l2tlb_way #(.WAY(7)) u_way7 (
+    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus), .epoch, .hit(way_hit[7]), .equal(way_equal[7]), .live(way_live[7]),
+    .probe_match(way_probe[7]), .xlate(way_xlate[7])
+  );
+
+  // --------------------------------------------------------------------------
+  // L3: way merge
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      l3_lookup_q <= 1'b0;
+    end else begin
+      l3_lookup_q <= l2_lookup_q & ~squashed(l2_rob_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (l2_lookup_q) begin
+      l3_port   <= l2_port_q;
+      l3_rob    <= l2_rob_q;
+      l3_set    <= l2_set_q;
+      l3_vpn    <= key_vpn_q;
+      l3_asid   <= key_asid_q;
+      l3_domain <= key_domain_q;
+      l3_epoch  <= key_epoch_q;
+    end
+  end
+
+  always_comb begin
+    merged_xlate = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      merged_xlate = merged_xlate | way_xlate[way];
+    end
+  end
+
+  assign l3_valid = l3_lookup_q & ~squashed(l3_rob);
+  assign l3_stale = l3_epoch != epoch[l3_domain];
+  assign l3_hit   = l3_valid & (way_hit != '0) & ~l3_stale;
+  assign l3_way   = way_number(way_hit);
+  assign l3_xlate = merged_xlate;
+
+  // --------------------------------------------------------------------------
+  // Install and probe engine
+  // --------------------------------------------------------------------------
+
+  l2tlb_install u_install (
+    .clk, .reset,
+    .init_done          (init_done_q),
+    .install_valid, .install_index, .install_entry, .install_set, .install_accept, .install_cancel,
+    .install_done, .install_done_index,
+    .probe_request      (sweep_probe_valid[BANK]),
+    .probe_set          (sweep_probe_set),
+    .probe_domain       (sweep_domain),
+    .probe_done         (sweep_probe_done),
+    .engine_wants_slot, .slot_engine, .engine_read, .engine_write, .engine_set,
+    .engine_read_ways, .engine_write_ways, .engine_fill_ways, .engine_entry,
+    .way_hit, .way_equal, .way_live, .way_probe,
+    .meta_read_word     (meta_q),
+    .meta_read          (install_meta_read),
+    .meta_write         (install_meta_write),
+    .meta_write_word    (install_meta_word),
+    .commit_ready, .commit_busy, .commit_start, .meta_free,
+    .waymask, .epoch, .domain_sweeping, .sweep_ways,
+    .install_written, .large_page_set, .large_page_domain
+  );
+
+  // --------------------------------------------------------------------------
+  // Replacement log
+  // --------------------------------------------------------------------------
+
+  l2tlb_repl_log u_log (
+    .clk, .reset,
+    .record_valid       (l3_hit),
+    .record_set         (l3_set),
+    .record_way         (l3_way),
+    .record_domain      (l3_domain),
+    .record_rob         (l3_rob),
+    .retire_valid_q, .retire_tag_q, .squash_valid_q, .squash_tag_q, .last_retired,
+    .meta_free,
+    .meta_read_word     (meta_q),
+    .epoch,
+    .commit_ready, .commit_busy, .commit_start, .commit_write, .commit_set, .commit_word,
+    .log_dropped
+  );
+
+  // --------------------------------------------------------------------------
+  // Metadata macro
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    meta_enable       = 1'b1;
+    meta_write_enable = 1'b1;
+    meta_address      = init_set_q;
+    meta_write_data   = '0;
+    if (init_done_q) begin
+      meta_enable       = install_meta_read | install_meta_write | commit_start | commit_write;
+      meta_write_enable = install_meta_write | commit_write;
+      meta_address      = (install_meta_read | install_meta_write) ? engine_set : commit_set;
+      meta_write_data   = install_meta_write ? install_meta_word : commit_word;
+    end
+  end
+
+  l2tlb_sram_256x64 u_meta (
+    .clk          (clk),
+    .chip_enable  (meta_enable),
+    .write_enable (meta_write_enable),
+    .address      (meta_address),
+    .write_data   (meta_write_data),
+    .read_data    (meta_read_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_read_last_q <= 1'b0;
+    end else begin
+      meta_read_last_q <= meta_enable & ~meta_write_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_read_last_q) begin
+      meta_q <= meta_read_data;
+    end
+  end
+
+endmodule
