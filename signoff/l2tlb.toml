@@ -11,8 +11,8 @@ patience = 2
 related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
-synth = "build/l2tlb/synth/l2tlb.v"
-def   = "build/l2tlb/final/l2tlb.def"
+synth = "build/l2tlb/1_synth.v"
+def   = "build/l2tlb/6_dplace.def"
 gds   = "build/l2tlb/final/l2tlb.gds"
 
 # ----------------------------------------------------------------------------
@@ -21,11 +21,11 @@ gds   = "build/l2tlb/final/l2tlb.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/l2tlb_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/l2tlb_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -40,13 +40,48 @@ name  = "fakeram_256x64"
 model = ["model/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------------
+
+# The scan ports carry data only in shift mode, but every port needs a
+# budget in every mode, so they take the walker ports' budget in func mode.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["func"]
 reason = "reset pins are asynchronous and pass a two-stage synchronizer on both edges"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_axi_n"]
+modes  = ["shift"]
+reason = "scan mode bypasses the synchronizers so that the resets are controllable"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches join the chain sections of clk_core and clk_axi"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -1,0 +1,181 @@
+# ----------------------------------------------------------------------------
+# common.tcl
+# Procedures shared by the layout stages
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set build    $::env(BUILD)
+set reports  $::env(REPORTS)
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Kit views for a new design
+proc read_kit_views {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+    read_kit_timing
+}
+
+# Timing views, slow corner
+proc read_kit_timing {} {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(REPAIR_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+}
+
+# Wire values of the kit
+proc read_kit_parasitics {} {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# Stage database in, with timing
+proc open_stage {name} {
+    read_db $::build/$name.odb
+    read_kit_timing
+    read_sdc $::env(FUNC_SDC)
+    read_kit_parasitics
+}
+
+# Stage database out
+proc save_stage {name {def 0}} {
+    write_db $::build/$name.odb
+    if {$def} {
+        write_def $::build/$name.def
+    }
+}
+
+# Tool hook of a stage, where the tool needs one
+proc run_hook {stage} {
+    if {[info exists ::env(PNR_HOOKS)]} {
+        set hook [file join $::env(PNR_HOOKS) $stage.tcl]
+        if {[file exists $hook]} {
+            source $hook
+        }
+    }
+}
+
+# Supply pins of every cell
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+# Placement padding: one site each side of every master with five or more
+# signal pins, and of every scan flop and clock gate whatever its pins.
+proc apply_padding {} {
+    set padded {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} {
+                continue
+            }
+            set pins 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+                    incr pins
+                }
+            }
+            set lib_cell [get_lib_cells -quiet */[$master getName]]
+            set gate [expr {$lib_cell ne "" && [get_property $lib_cell is_clock_gate]}]
+            set scan [string match $::scan_cells [$master getName]]
+            if {$pins >= 5 || $gate || $scan} {
+                lappend padded [$master getName]
+            }
+        }
+    }
+    set_placement_padding -masters $padded -left 1 -right 1
+    set out [open $::reports/padded_masters.txt w]
+    puts $out [join [lsort -unique $padded] \n]
+    close $out
+}
+
+# Unit of an instance or pin name: its leading module instances
+proc unit_of {name} {
+    set unit {}
+    foreach part [lrange [split [string map {\\ {}} $name] ./] 0 end-1] {
+        if {![regexp {^(u|g)_} $part] || [llength $unit] == 2} {
+            break
+        }
+        lappend unit $part
+    }
+    return [expr {[llength $unit] ? [join $unit .] : "(top)"}]
+}
+
+# Setup summary, worst paths and worst endpoints by unit
+proc report_placed_timing {prefix} {
+    set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > ${prefix}_paths.txt
+    report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format end -digits 1 > ${prefix}_ends.txt
+    report_checks -path_delay min -group_path_count 10 -digits 1 > ${prefix}_hold_paths.txt
+
+    set failing [dict create]
+    set worst [dict create]
+    set in [open ${prefix}_ends.txt]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+) \(\S+\)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+)} $line -> end slack]} {
+            set unit [unit_of $end]
+            dict incr failing $unit
+            if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+                dict set worst $unit $slack
+            }
+        }
+    }
+    close $in
+
+    set out [open ${prefix}_summary.txt w]
+    puts $out [format "%-28s %10.1f" wns_ps [expr {min(0.0, $wns)}]]
+    puts $out [format "%-28s %10.1f" worst_slack_ps $wns]
+    puts $out [format "%-28s %10.1f" tns_ps $tns]
+    puts $out ""
+    puts $out [format "%-28s %10s %10s" unit failing_ends worst_ps]
+    foreach unit [lsort [dict keys $failing]] {
+        puts $out [format "%-28s %10d %10.1f" $unit [dict get $failing $unit] [dict get $worst $unit]]
+    }
+    close $out
+}
+
+# Instances by threshold voltage
+proc report_vt_mix {file} {
+    set counts [dict create L 0 SL 0 other 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> vt]} {
+            dict incr counts $vt
+        } else {
+            dict incr counts other
+        }
+    }
+    set total [tcl::mathop::+ {*}[dict values $counts]]
+    set out [open $file w]
+    dict for {vt count} $counts {
+        puts $out [format "%-8s %8d %6.1f%%" $vt $count [expr {100.0 * $count / $total}]]
+    }
+    close $out
+}
+
+# Instances of the RAM macros
+proc ram_instances {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $::ram_masters} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+    return [expr {round($um * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}

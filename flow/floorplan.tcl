@@ -1,0 +1,334 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Outline, macros, pins, tracks, taps and power grid
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_kit_views
+read_verilog $build/1_synth.v
+link_design $::env(DESIGN)
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL" && $site ne ""} {
+        break
+    }
+}
+set site_width  [um [$site getWidth]]
+set row_height  [um [$site getHeight]]
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+proc snap_near {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+# ============================================================================
+# Outline
+# ============================================================================
+
+set utilization  0.62
+set aspect       4.0
+set core_margin  1.35
+
+# Cell area as after scan: each flop is counted at the size of its scan twin.
+set twin [dict create {*}$scan_swap]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    regexp {^([^_]+)_(.*)$} [$master getName] -> base suffix
+    if {[dict exists $twin $base]} {
+        set scan_master [[ord::get_db] findMaster [dict get $twin $base]_$suffix]
+        set area [expr {[um [$scan_master getWidth]] * [um [$scan_master getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# A 4:1 die around a core that holds cells and macros at the starting
+# utilization.
+set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set m $core_margin
+set die_height [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_target))) / 8.0}]
+set core_height [snap_near [expr {$die_height - 2 * $m}] [expr {2 * $row_height}]]
+set core_width  [snap_near [expr {$core_target / $core_height}] $site_width]
+set die_width   [expr {$core_width + 2 * $m}]
+set die_height  [expr {$core_height + 2 * $m}]
+
+initialize_floorplan -site $kit_site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set config_width  12.0
+set channel_width 10.0
+
+# Bank 0, west to east: four facing pairs (MY, R0) with their pin edges
+# across a channel, then the metadata macro with its pins towards the
+# center. Bank 1 is its mirror against the east core edge.
+set way_width  [um [[[ord::get_db] findMaster fakeram_256x128] getWidth]]
+set meta_width [um [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
+set bank_x0 [expr {$core_x0 + $config_width}]
+set way_offset {}
+set x 0.0
+foreach pair {0 1 2 3} {
+    lappend way_offset $x MY
+    set x [snap_up [expr {$x + $way_width + $channel_width}] $site_width]
+    lappend way_offset $x R0
+    set x [snap_up [expr {$x + $way_width}] $site_width]
+}
+set meta_offset $x
+set bank_width [expr {$meta_offset + $meta_width}]
+
+proc place_ram {inst bank offset orient} {
+    set width [um [[$inst getMaster] getWidth]]
+    if {$bank == 0} {
+        set x [expr {$::bank_x0 + $offset}]
+    } else {
+        set x [expr {$::core_x1 - $offset - $width}]
+        set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $::core_y0] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+}
+
+foreach inst [ram_instances] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {u_bank(\d)} $name -> bank]} {
+        error "macro $name is in no bank"
+    }
+    if {[regexp {u_way(\d)} $name -> way]} {
+        place_ram $inst $bank [lindex $way_offset [expr {2 * $way}]] [lindex $way_offset [expr {2 * $way + 1}]]
+    } else {
+        place_ram $inst $bank $meta_offset MY
+    }
+}
+
+set center_x0 [expr {$bank_x0 + $bank_width}]
+set center_x1 [expr {$core_x1 - $bank_width}]
+
+# ============================================================================
+# Rows and taps
+# ============================================================================
+
+# Channel rows keep clear of the macros' pin edges by two sites. Every row
+# piece ends in tap cells, so the short channel rows are tapped too.
+set ram_halo_x 1.08
+set ram_halo_y [expr {2 * $row_height}]
+tapcell -distance $kit_tap_distance -tapcell_master $kit_tap -endcap_master $kit_tap \
+    -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Clock ports enter at mid-height on the west edge.
+set mid_y [expr {$die_height / 2}]
+set pin_pitch [expr {2 * [um [[$tech findLayer $pin_layer_hor] getPitch]]}]
+place_pin -pin_name clk_core -layer $pin_layer_hor -location [list 0 $mid_y] -force_to_die_boundary
+place_pin -pin_name clk_axi  -layer $pin_layer_hor -location [list 0 [expr {$mid_y - 4 * $pin_pitch}]] -force_to_die_boundary
+
+proc ports_like {patterns} {
+    set found {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend found [get_name $port]
+        }
+    }
+    return $found
+}
+
+# North edge: lookup ports either side of retire and squash, over the center
+set span [expr {$center_x1 - $center_x0}]
+set north_a [expr {$center_x0 + 0.45 * $span}]
+set north_b [expr {$center_x0 + 0.55 * $span}]
+set_io_pin_constraint -pin_names [ports_like ilk_*] -region top:$center_x0-$north_a
+set_io_pin_constraint -pin_names [ports_like rob_*] -region top:$north_a-$north_b
+set_io_pin_constraint -pin_names [ports_like dlk_*] -region top:$north_b-$center_x1
+
+# South edge: walker and invalidation, over the center
+set south_mid [expr {$center_x0 + 0.6 * $span}]
+set_io_pin_constraint -pin_names [ports_like ptw_*] -region bottom:$center_x0-$south_mid
+set_io_pin_constraint -pin_names [ports_like inv_*] -region bottom:$south_mid-$center_x1
+
+# West edge: configuration, resets and scan
+set_io_pin_constraint -pin_names [ports_like {axi_* rst_* scan_*}] -region left:*
+
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+connect_supplies
+set_voltage_domain -name Core -power VDD -ground VSS
+
+# M1 rails under M9 straps, joined by one-cut via stacks whose M2 to M8
+# metal is kept to the least width. VDD and VSS straps alternate every
+# 2.56 um, a whole number of four-track groups on M7, and each stack sits
+# midway between two reserved M7 tracks (the offset places a strap's
+# centre line). The pitch also puts a strap of each
+# net over every channel between facing macros. M8 carries no straps: it
+# runs parallel to both the rails and the macro supply pins, and straps
+# there would short the stacks of the other net.
+set strap_width  1.2
+set strap_pitch  5.12
+set thin_layers  {M2 M3 M4 M5 M6 M7 M8}
+
+set m7 [$tech findLayer M7]
+set m7_tracks [[$block findTrackGrid $m7] getGridX]
+set m7_origin [um [lindex $m7_tracks 0]]
+set m7_pitch  [expr {[um [lindex $m7_tracks 1]] - $m7_origin}]
+set group     [expr {$reserved_period * $m7_pitch}]
+set stack_x   [expr {$m7_origin + ($reserved_phase + $reserved_period / 2.0) * $m7_pitch}]
+set m9_offset [expr {$stack_x - $core_x0}]
+set m9_offset [expr {$m9_offset - floor($m9_offset / $group) * $group + $group}]
+
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $m9_offset
+add_pdn_connect -grid core -layers {M1 M9} -max_columns 1 -min_width_layers $thin_layers
+
+# Macro supply pins run on M4 along the macro, so they are joined to the M9
+# straps that cross them.
+define_pdn_grid -name rams -macro -default -voltage_domains Core -halo {0 0 0 0}
+add_pdn_connect -grid rams -layers {M4 M9} -max_columns 1 -min_width_layers [lrange $thin_layers 3 end]
+
+pdngen
+
+# ============================================================================
+# Reserved tracks
+# ============================================================================
+
+# Each reserved track is a routing obstruction across the die, cut where the
+# block's own supply via stacks stand on it.
+set die [$block getDieArea]
+set reserved_count [dict create]
+set reserved_cut [dict create]
+foreach layer_name $reserved_layers {
+    dict set reserved_count $layer_name 0
+    dict set reserved_cut $layer_name 0
+    set layer [$tech findLayer $layer_name]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    set half [expr {[$layer getWidth] / 2}]
+    set spacing [$layer getSpacing]
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    if {$horizontal} {
+        set start [$die xMin]
+        set end   [$die xMax]
+    } else {
+        set start [$die yMin]
+        set end   [$die yMax]
+    }
+
+    # Supply shapes on this layer, by the reserved tracks that they reach
+    set gaps [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+                foreach shape $shapes {
+                    if {[[$shape getTechLayer] getName] ne $layer_name} {
+                        continue
+                    }
+                    if {$horizontal} {
+                        lassign [list [$shape yMin] [$shape yMax] [$shape xMin] [$shape xMax]] across0 across1 along0 along1
+                    } else {
+                        lassign [list [$shape xMin] [$shape xMax] [$shape yMin] [$shape yMax]] across0 across1 along0 along1
+                    }
+                    set first [expr {int(ceil(double($across0 - $spacing - $half - $origin) / $pitch))}]
+                    set last  [expr {int(floor(double($across1 + $spacing + $half - $origin) / $pitch))}]
+                    for {set index $first} {$index <= $last} {incr index} {
+                        if {$index >= 0 && $index % $reserved_period == $reserved_phase} {
+                            dict lappend gaps $index [list [expr {$along0 - $spacing}] [expr {$along1 + $spacing}]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    for {set index $reserved_phase} {$index < [llength $tracks]} {incr index $reserved_period} {
+        dict incr reserved_count $layer_name
+        set track [lindex $tracks $index]
+        set low  [expr {$track - $half}]
+        set high [expr {$track + $half}]
+        set pieces {}
+        set from $start
+        if {[dict exists $gaps $index]} {
+            dict incr reserved_cut $layer_name
+            foreach gap [lsort -integer -index 0 [dict get $gaps $index]] {
+                lassign $gap gap0 gap1
+                if {$gap0 > $from} {
+                    lappend pieces [list $from $gap0]
+                }
+                if {$gap1 > $from} {
+                    set from $gap1
+                }
+            }
+        }
+        if {$from < $end} {
+            lappend pieces [list $from $end]
+        }
+        foreach piece $pieces {
+            lassign $piece along0 along1
+            if {$horizontal} {
+                odb::dbObstruction_create $block $layer $along0 $low $along1 $high
+            } else {
+                odb::dbObstruction_create $block $layer $low $along0 $high $along1
+            }
+        }
+    }
+}
+
+# ============================================================================
+# Report and save
+# ============================================================================
+
+set report [open $reports/floorplan.txt w]
+puts $report [format "%-24s %10.3f" cell_area_um2 $cell_area]
+puts $report [format "%-24s %10.3f" macro_area_um2 $macro_area]
+puts $report [format "%-24s %10.3f" core_width_um $core_width]
+puts $report [format "%-24s %10.3f" core_height_um $core_height]
+puts $report [format "%-24s %10.3f" die_width_um $die_width]
+puts $report [format "%-24s %10.3f" die_height_um $die_height]
+puts $report [format "%-24s %10.3f" utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-24s %10.3f" bank_width_um $bank_width]
+puts $report [format "%-24s %10.3f" center_width_um [expr {$center_x1 - $center_x0}]]
+puts $report [format "%-24s %10.3f" center_x0_um $center_x0]
+puts $report [format "%-24s %10.3f" center_x1_um $center_x1]
+foreach layer_name $reserved_layers {
+    puts $report [format "%-24s %10d" reserved_tracks_$layer_name [dict get $reserved_count $layer_name]]
+    puts $report [format "%-24s %10d" reserved_cut_$layer_name [dict get $reserved_cut $layer_name]]
+}
+close $report
+
+run_hook floorplan
+save_stage 2_floorplan 1
