@@ -413,7 +413,9 @@ the array before its write has passed L3.
 
 Array hits record bank, set, way, domain and ROB tag in a log of 16
 records. Retired records of one bank, set and domain coalesce, and one
-metadata read-modify-write commits them in order. A squash drops the
+metadata read-modify-write commits them in order. An install's metadata
+write is the bank's one read-modify-write in flight, so a commit never
+overlaps an install. A squash drops the
 younger records. A full log drops new records and counts them in
 ``LOG_DROPPED``. Replacement is a hint, so a dropped record costs hit rate
 only.
@@ -432,8 +434,9 @@ SLVERR and nothing changes. A write that names several domains is refused
 whole if any of them sweeps, and a write that names none changes nothing
 and ends with OKAY. A request takes the key and epoch of domain d
 in the cycle in which it enters the port register. A request whose epoch
-is no longer current when it reaches L3 does not hit the array, and its
-entry never installs.
+is no longer current when it reaches L3 does not hit the array, and it
+allocates its entry poisoned, so the entry answers its own lookup and never
+hits, merges or installs.
 
 8.2 Sweep
 ---------
