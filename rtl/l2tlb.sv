@@ -116,16 +116,28 @@ module l2tlb
   logic                            core_reset;
   logic                            axi_reset;
 
-  // Retire and squash
-  logic                            retire_valid_q;
-  logic [ROB_W-1:0]                retire_tag_q;
-  logic                            squash_valid_q;
-  logic [ROB_W-1:0]                squash_tag_q;
-  logic [ROB_W-1:0]                last_retired;
-  logic [ROB_W-1:0]                squash_base;
+  // Retire and squash, one register copy per consuming unit
+  localparam int RETIRE_CENTER = 0;
+  localparam int RETIRE_FILL   = 1;
+  localparam int RETIRE_BANK0  = 2;
+  localparam int RETIRE_BANK1  = 3;
+  localparam int RETIRE_COPIES = 4;
+
+  // the center copy of the retire only forms the squash base
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [RETIRE_COPIES-1:0]            retire_valid_q;
+  logic [RETIRE_COPIES-1:0][ROB_W-1:0] retire_tag_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [RETIRE_COPIES-1:0]            squash_valid_q;
+  logic [RETIRE_COPIES-1:0][ROB_W-1:0] squash_tag_q;
+  logic [RETIRE_COPIES-1:0][ROB_W-1:0] last_retired;
+  logic                                squash_wraps;
+  logic [ROB_W-1:0]                    squash_base;
+  logic                                pin_squash_wraps;
 
   // Configuration
   logic [DOMAINS-1:0][KEY_W-1:0]   key;
+  logic [DOMAINS-1:0][VPN_W-1:0]   bank_key;
   logic [DOMAINS-1:0][EPOCH_W-1:0] epoch;
   logic [DOMAINS-1:0][WAYS-1:0]    waymask;
   logic [DOMAINS-1:0]              mask_empty;
@@ -292,7 +304,9 @@ module l2tlb
   // Retire and squash
   // ==========================================================================
 
-  l2tlb_retire_track u_retire (
+  l2tlb_retire_track #(
+    .COPIES (RETIRE_COPIES)
+  ) u_retire (
     .clk              (clk_core),
     .reset            (core_reset),
     .rob_retire_valid (rob_retire_valid),
@@ -304,7 +318,9 @@ module l2tlb
     .squash_valid_q   (squash_valid_q),
     .squash_tag_q     (squash_tag_q),
     .last_retired     (last_retired),
-    .squash_base      (squash_base)
+    .squash_wraps     (squash_wraps),
+    .squash_base      (squash_base),
+    .pin_squash_wraps (pin_squash_wraps)
   );
 
   // ==========================================================================
@@ -324,10 +340,12 @@ module l2tlb
     .req_domain     (ilk_req_domain),
     .req_rob        (ilk_req_rob),
     .key            (key),
+    .bank_key       (bank_key),
     .epoch          (epoch),
-    .squash_valid_q (squash_valid_q),
-    .squash_tag_q   (squash_tag_q),
-    .last_retired   (last_retired),
+    .rob_squash_valid (rob_squash_valid),
+    .rob_squash_tag   (rob_squash_tag),
+    .squash_base      (squash_base),
+    .pin_squash_wraps (pin_squash_wraps),
     .win            (win[0]),
     .lose_next      (lose_next[0]),
     .ready_allowed  (ready_allowed[0]),
@@ -357,10 +375,12 @@ module l2tlb
     .req_domain     (dlk_req_domain),
     .req_rob        (dlk_req_rob),
     .key            (key),
+    .bank_key       (bank_key),
     .epoch          (epoch),
-    .squash_valid_q (squash_valid_q),
-    .squash_tag_q   (squash_tag_q),
-    .last_retired   (last_retired),
+    .rob_squash_valid (rob_squash_valid),
+    .rob_squash_tag   (rob_squash_tag),
+    .squash_base      (squash_base),
+    .pin_squash_wraps (pin_squash_wraps),
     .win            (win[1]),
     .lose_next      (lose_next[1]),
     .ready_allowed  (ready_allowed[1]),
@@ -395,7 +415,6 @@ module l2tlb
     .request_rob       (request_rob),
     .request_epoch     (request_epoch),
     .request_key       (request_key),
-    .transfer          (transfer),
     .next_valid        (next_valid),
     .next_bank         (next_bank),
     .engine_wants_slot (engine_wants_slot),
@@ -428,6 +447,7 @@ module l2tlb
   ) u_bank0 (
     .clk                (clk_core),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .slot_lookup        (slot_lookup[0]),
     .slot_engine        (slot_engine[0]),
     .engine_wants_slot  (engine_wants_slot[0]),
@@ -442,11 +462,11 @@ module l2tlb
     .waymask            (waymask),
     .epoch              (epoch),
     .key                (key),
-    .retire_valid_q     (retire_valid_q),
-    .retire_tag_q       (retire_tag_q),
-    .squash_valid_q     (squash_valid_q),
-    .squash_tag_q       (squash_tag_q),
-    .last_retired       (last_retired),
+    .retire_valid_q     (retire_valid_q[RETIRE_BANK0]),
+    .retire_tag_q       (retire_tag_q[RETIRE_BANK0]),
+    .squash_valid_q     (squash_valid_q[RETIRE_BANK0]),
+    .squash_tag_q       (squash_tag_q[RETIRE_BANK0]),
+    .last_retired       (last_retired[RETIRE_BANK0]),
     .l3_valid           (l3_valid[0]),
     .l3_port            (l3_port[0]),
     .l3_hit             (l3_hit[0]),
@@ -494,6 +514,7 @@ module l2tlb
   ) u_bank1 (
     .clk                (clk_core),
     .reset              (core_reset),
+    .scan_en            (scan_en),
     .slot_lookup        (slot_lookup[1]),
     .slot_engine        (slot_engine[1]),
     .engine_wants_slot  (engine_wants_slot[1]),
@@ -508,11 +529,11 @@ module l2tlb
     .waymask            (waymask),
     .epoch              (epoch),
     .key                (key),
-    .retire_valid_q     (retire_valid_q),
-    .retire_tag_q       (retire_tag_q),
-    .squash_valid_q     (squash_valid_q),
-    .squash_tag_q       (squash_tag_q),
-    .last_retired       (last_retired),
+    .retire_valid_q     (retire_valid_q[RETIRE_BANK1]),
+    .retire_tag_q       (retire_tag_q[RETIRE_BANK1]),
+    .squash_valid_q     (squash_valid_q[RETIRE_BANK1]),
+    .squash_tag_q       (squash_tag_q[RETIRE_BANK1]),
+    .last_retired       (last_retired[RETIRE_BANK1]),
     .l3_valid           (l3_valid[1]),
     .l3_port            (l3_port[1]),
     .l3_hit             (l3_hit[1]),
@@ -614,11 +635,12 @@ module l2tlb
   ) u_fill_buffer (
     .clk                (clk_core),
     .reset              (core_reset),
-    .retire_valid_q     (retire_valid_q),
-    .retire_tag_q       (retire_tag_q),
-    .squash_valid_q     (squash_valid_q),
-    .squash_tag_q       (squash_tag_q),
-    .last_retired       (last_retired),
+    .scan_en            (scan_en),
+    .retire_valid_q     (retire_valid_q[RETIRE_FILL]),
+    .retire_tag_q       (retire_tag_q[RETIRE_FILL]),
+    .squash_valid_q     (squash_valid_q[RETIRE_FILL]),
+    .squash_tag_q       (squash_tag_q[RETIRE_FILL]),
+    .last_retired       (last_retired[RETIRE_FILL]),
     .search_valid       (search_valid),
     .search_array_hit   (search_array_hit),
     .search_stale       (search_stale),
@@ -683,23 +705,25 @@ module l2tlb
     .clk              (clk_core),
     .reset            (core_reset),
     .test_enable      (scan_en),
-    .l3_valid         (l3_valid),
-    .l3_port          (l3_port),
+    .win              (win),
+    .request_bank     (request_bank),
+    .request_vpn      (request_vpn),
+    .request_asid     (request_asid),
+    .request_domain   (request_domain),
+    .request_epoch    (request_epoch),
+    .request_rob      (request_rob),
+    .epoch            (epoch),
     .l3_hit           (l3_hit),
-    .l3_stale         (l3_stale),
     .l3_set           (l3_set),
     .l3_xlate         (l3_xlate),
-    .l3_vpn           (l3_vpn),
-    .l3_asid          (l3_asid),
-    .l3_domain        (l3_domain),
-    .l3_epoch         (l3_epoch),
-    .l3_rob           (l3_rob),
     .rob_squash_valid (rob_squash_valid),
     .rob_squash_tag   (rob_squash_tag),
     .squash_base      (squash_base),
-    .squash_valid_q   (squash_valid_q),
-    .squash_tag_q     (squash_tag_q),
-    .last_retired     (last_retired),
+    .pin_squash_wraps (pin_squash_wraps),
+    .squash_valid_q   (squash_valid_q[RETIRE_CENTER]),
+    .squash_tag_q     (squash_tag_q[RETIRE_CENTER]),
+    .last_retired     (last_retired[RETIRE_CENTER]),
+    .squash_wraps     (squash_wraps),
     .search_valid     (search_valid),
     .search_array_hit (search_array_hit),
     .search_stale     (search_stale),
@@ -725,6 +749,27 @@ module l2tlb
     .array_hit_event  (array_hit_event),
     .buffer_hit_event (buffer_hit_event)
   );
+
+  // The response unit's lookup copies agree with the banks
+  for (genvar bank = 0; bank < 2; bank++) begin : g_l3_check
+    logic copy_here;
+    logic copy_port;
+
+    assign copy_here = (search_valid[0] & (search_bank[0] == bank[0]))
+                     | (search_valid[1] & (search_bank[1] == bank[0]));
+    assign copy_port = search_valid[1] & (search_bank[1] == bank[0]);
+
+    l3_copy_valid : assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      l3_valid[bank] == copy_here);
+    l3_copy_lookup : assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0)
+      l3_valid[bank] |-> (l3_port[bank] == copy_port)
+                      && (l3_vpn[bank] == search_vpn[copy_port])
+                      && (l3_asid[bank] == search_asid[copy_port])
+                      && (l3_domain[bank] == search_domain[copy_port])
+                      && (l3_epoch[bank] == search_epoch[copy_port])
+                      && (l3_rob[bank] == search_rob[copy_port])
+                      && (l3_stale[bank] == search_stale[copy_port]));
+  end
 
   assign ilk_rsp_valid = rsp_valid[0];
   assign ilk_rsp_rob   = rsp_rob[0];
@@ -812,6 +857,7 @@ module l2tlb
     .log_dropped_event (log_dropped),
     .install_event     (install_written),
     .key               (key),
+    .bank_key          (bank_key),
     .epoch             (epoch),
     .waymask           (waymask),
     .mask_empty        (mask_empty),

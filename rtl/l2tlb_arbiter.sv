@@ -23,7 +23,6 @@ module l2tlb_arbiter
   input  logic [1:0][KEY_W-1:0]         request_key,
 
   // Requests of the next cycle
-  input  logic [1:0]                    transfer,
   input  logic [1:0]                    next_valid,
   input  logic [1:0]                    next_bank,
 
@@ -65,7 +64,6 @@ module l2tlb_arbiter
   logic                  next_winner;
   logic [1:0]            engine_blocked;
   logic                  credit_ok;
-  logic                  credit_short;
   logic [1:0]            won_one_ago;
   logic [1:0]            won_two_ago;
   logic [1:0]            slots_taken;
@@ -154,24 +152,16 @@ module l2tlb_arbiter
     end
   end
 
-  // The transfers of this cycle select among three precomputed compares
-  assign spare = $signed({2'b00, free_entries}) - $signed({3'b000, reserved});
-
-  always_comb begin
-    case (transfer)
-      2'b00:   credit_ok = spare >= 8'sd3;
-      2'b11:   credit_ok = spare >= 8'sd5;
-      default: credit_ok = spare >= 8'sd4;
-    endcase
-  end
-
-  assign credit_short = ~credit_ok;
+  // Both ports are assumed to transfer in this cycle, so the check keeps
+  // three entries for the next cycle without waiting for the valid pins.
+  assign spare     = $signed({2'b00, free_entries}) - $signed({3'b000, reserved});
+  assign credit_ok = spare >= 8'sd5;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_wait <= 1'b0;
     end else begin
-      credit_wait <= credit_short & |request_pending;
+      credit_wait <= ~credit_ok & |request_pending;
     end
   end
 
@@ -181,7 +171,8 @@ module l2tlb_arbiter
 
   // A port's response slot in L3 is free when its request did not win three
   // cycles before. Ready drops only when each of the next four L3 cycles is
-  // already taken by a lookup of the port.
+  // already taken by a lookup of the port. A predicted loss already holds
+  // ready low, so the slot term leaves lose_next out.
   always_ff @(posedge clk) begin
     if (reset) begin
       won_one_ago <= '0;
@@ -192,7 +183,7 @@ module l2tlb_arbiter
     end
   end
 
-  assign slots_taken    = won_two_ago & won_one_ago & win & next_valid & ~lose_next;
+  assign slots_taken    = won_two_ago & won_one_ago & win & next_valid;
   assign answer_blocked = answer_waiting & slots_taken;
 
   // A walker answer drops ready on both ports for one cycle. That leaves a

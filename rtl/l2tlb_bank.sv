@@ -11,6 +11,7 @@ module l2tlb_bank
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   // L0 slot
   input  logic                            slot_lookup,
@@ -118,6 +119,21 @@ module l2tlb_bank
   // L3
   logic                  l3_lookup_q;
 
+  // Clock gates
+  logic                  l1_clk;
+  logic                  l2_clk;
+  logic                  l3_clk;
+  logic                  meta_clk;
+  logic                  meta_data_clk;
+
+  // Way masks, a cycle behind the configuration
+  logic [DOMAINS-1:0][WAYS-1:0] waymask_q;
+
+  // Sweep key, a cycle behind the engine
+  logic [DOM_W-1:0]      sweep_domain_q;
+  logic [ASID_W-1:0]     sweep_asid_q;
+  logic [VPN_W-1:0]      sweep_vpn_q;
+
   // Init
   logic [SET_W-1:0]      init_set_q;
   logic                  init_done_q;
@@ -149,14 +165,22 @@ module l2tlb_bank
   logic                  meta_enable;
   logic                  meta_write_enable;
   logic [SET_W-1:0]      meta_address;
+  // the word above the four domain fields is always zero
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [META_W-1:0]     meta_write_data;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [META_W-1:0]     meta_read_data;
+  logic                  meta_enable_q;
+  logic                  meta_write_enable_q;
+  logic [SET_W-1:0]      meta_address_q;
+  logic [META_FIELD_W*DOMAINS-1:0] meta_write_data_q;
   logic                  meta_read_last_q;
-  logic [META_W-1:0]     meta_q;
+  logic [META_FIELD_W*DOMAINS-1:0] meta_q;
   logic                  install_meta_read;
   logic                  install_meta_write;
   logic [META_W-1:0]     install_meta_word;
   logic                  meta_free;
+  logic                  meta_owned;
   logic                  commit_ready;
   logic                  commit_busy;
   logic                  commit_start;
@@ -188,31 +212,45 @@ module l2tlb_bank
   // L1: hash round two, set and way enables
   // --------------------------------------------------------------------------
 
+  // The port register already drops a lookup that this cycle's squash covers
   always_ff @(posedge clk) begin
     if (reset) begin
       l1_lookup_q <= 1'b0;
     end else begin
-      l1_lookup_q <= slot_lookup & ~squashed(lookup_rob);
+      l1_lookup_q <= slot_lookup;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_lookup) begin
-      l1_port_q      <= lookup_port;
-      l1_vpn_q       <= lookup_vpn;
-      l1_round_one_q <= lookup_round_one;
-      l1_key_q       <= lookup_key[KEY_W-1:KEY_W-VPN_W];
-      l1_asid_q      <= lookup_asid;
-      l1_domain_q    <= lookup_domain;
-      l1_epoch_q     <= lookup_epoch;
-      l1_rob_q       <= lookup_rob;
-    end
+  l2tlb_clock_gate u_l1_gate (
+    .clk         (clk),
+    .enable      (slot_lookup),
+    .test_enable (scan_en),
+    .gated_clk   (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    l1_port_q      <= lookup_port;
+    l1_vpn_q       <= lookup_vpn;
+    l1_round_one_q <= lookup_round_one;
+    l1_key_q       <= lookup_key[KEY_W-1:KEY_W-VPN_W];
+    l1_asid_q      <= lookup_asid;
+    l1_domain_q    <= lookup_domain;
+    l1_epoch_q     <= lookup_epoch;
+    l1_rob_q       <= lookup_rob;
   end
 
   assign l1_set = hash_round_two(l1_round_one_q, {l1_key_q, (KEY_W - VPN_W)'(0)});
 
+  // The masks come from the configuration column at the far end of the
+  // block, so the bank keeps a copy. A way leaves a mask only into a sweep
+  // that owns it from the write on, and a way that joins a mask is empty,
+  // so the copy may follow a cycle late.
+  always_ff @(posedge clk) begin
+    waymask_q <= waymask;
+  end
+
   // A sweeping domain reads no way, and a swept way serves no lookup
-  assign lookup_ways = waymask[l1_domain_q] & ~sweep_ways & {WAYS{l1_lookup_q & ~domain_sweeping[l1_domain_q]}};
+  assign lookup_ways = waymask_q[l1_domain_q] & ~sweep_ways & {WAYS{l1_lookup_q & ~domain_sweeping[l1_domain_q]}};
 
   assign way_read  = engine_read_ways | lookup_ways;
   assign way_write = engine_write_ways | {WAYS{~init_done_q}};
@@ -245,29 +283,42 @@ module l2tlb_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l1_lookup_q) begin
-      l2_port_q <= l1_port_q;
-      l2_rob_q  <= l1_rob_q;
-      l2_set_q  <= l1_set;
-    end
+  l2tlb_clock_gate u_l2_gate (
+    .clk         (clk),
+    .enable      (l1_lookup_q | engine_read),
+    .test_enable (scan_en),
+    .gated_clk   (l2_clk)
+  );
+
+  always_ff @(posedge l2_clk) begin
+    l2_port_q <= l1_port_q;
+    l2_rob_q  <= l1_rob_q;
+    l2_set_q  <= l1_set;
   end
 
   // An install read compares against the new entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge l2_clk) begin
     if (engine_read) begin
       key_vpn_q    <= engine_entry.vpn;
       key_asid_q   <= engine_entry.asid;
       key_domain_q <= engine_entry.domain;
       key_epoch_q  <= engine_entry.epoch;
       key_global_q <= engine_entry.global_page;
-    end else if (l1_lookup_q) begin
+    end else begin
       key_vpn_q    <= l1_vpn_q;
       key_asid_q   <= l1_asid_q;
       key_domain_q <= l1_domain_q;
       key_epoch_q  <= l1_epoch_q;
       key_global_q <= 1'b0;
     end
+  end
+
+  // The sweep key stays put from the poison to the end of the invalidation,
+  // so a copy beside the ways serves their compares
+  always_ff @(posedge clk) begin
+    sweep_domain_q <= sweep_domain;
+    sweep_asid_q   <= sweep_asid;
+    sweep_vpn_q    <= sweep_vpn;
   end
 
   always_comb begin
@@ -279,9 +330,9 @@ module l2tlb_bank
     sweep_bus.rekey      = sweep_rekey;
     sweep_bus.match_asid = sweep_match_asid;
     sweep_bus.match_page = sweep_match_page;
-    sweep_bus.domain     = sweep_domain;
-    sweep_bus.asid       = sweep_asid;
-    sweep_bus.vpn        = sweep_vpn;
+    sweep_bus.domain     = sweep_domain_q;
+    sweep_bus.asid       = sweep_asid_q;
+    sweep_bus.vpn        = sweep_vpn_q;
   end
 
   // --------------------------------------------------------------------------
@@ -289,49 +340,49 @@ module l2tlb_bank
   // --------------------------------------------------------------------------
 
   l2tlb_way #(.WAY(0)) u_way0 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[0]), .equal(way_equal[0]), .live(way_live[0]),
     .probe_match(way_probe[0]), .xlate(way_xlate[0])
   );
 
   l2tlb_way #(.WAY(1)) u_way1 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[1]), .equal(way_equal[1]), .live(way_live[1]),
     .probe_match(way_probe[1]), .xlate(way_xlate[1])
   );
 
   l2tlb_way #(.WAY(2)) u_way2 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[2]), .equal(way_equal[2]), .live(way_live[2]),
     .probe_match(way_probe[2]), .xlate(way_xlate[2])
   );
 
   l2tlb_way #(.WAY(3)) u_way3 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[3]), .equal(way_equal[3]), .live(way_live[3]),
     .probe_match(way_probe[3]), .xlate(way_xlate[3])
   );
 
   l2tlb_way #(.WAY(4)) u_way4 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[4]), .equal(way_equal[4]), .live(way_live[4]),
     .probe_match(way_probe[4]), .xlate(way_xlate[4])
   );
 
   l2tlb_way #(.WAY(5)) u_way5 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[5]), .equal(way_equal[5]), .live(way_live[5]),
     .probe_match(way_probe[5]), .xlate(way_xlate[5])
   );
 
   l2tlb_way #(.WAY(6)) u_way6 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[6]), .equal(way_equal[6]), .live(way_live[6]),
     .probe_match(way_probe[6]), .xlate(way_xlate[6])
   );
 
   l2tlb_way #(.WAY(7)) u_way7 (
-    .clk, .reset, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
     .sweep(sweep_bus), .epoch, .hit(way_hit[7]), .equal(way_equal[7]), .live(way_live[7]),
     .probe_match(way_probe[7]), .xlate(way_xlate[7])
   );
@@ -348,16 +399,21 @@ module l2tlb_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (l2_lookup_q) begin
-      l3_port   <= l2_port_q;
-      l3_rob    <= l2_rob_q;
-      l3_set    <= l2_set_q;
-      l3_vpn    <= key_vpn_q;
-      l3_asid   <= key_asid_q;
-      l3_domain <= key_domain_q;
-      l3_epoch  <= key_epoch_q;
-    end
+  l2tlb_clock_gate u_l3_gate (
+    .clk         (clk),
+    .enable      (l2_lookup_q),
+    .test_enable (scan_en),
+    .gated_clk   (l3_clk)
+  );
+
+  always_ff @(posedge l3_clk) begin
+    l3_port   <= l2_port_q;
+    l3_rob    <= l2_rob_q;
+    l3_set    <= l2_set_q;
+    l3_vpn    <= key_vpn_q;
+    l3_asid   <= key_asid_q;
+    l3_domain <= key_domain_q;
+    l3_epoch  <= key_epoch_q;
   end
 
   always_comb begin
@@ -389,12 +445,14 @@ module l2tlb_bank
     .engine_wants_slot, .slot_engine, .engine_read, .engine_write, .engine_set,
     .engine_read_ways, .engine_write_ways, .engine_fill_ways, .engine_entry,
     .way_hit, .way_equal, .way_live, .way_probe,
-    .meta_read_word     (meta_q),
+    .meta_read_word     (META_W'(meta_q)),
+    .meta_read_data,
     .meta_read          (install_meta_read),
     .meta_write         (install_meta_write),
     .meta_write_word    (install_meta_word),
-    .commit_ready, .commit_busy, .commit_start, .meta_free,
-    .waymask, .epoch, .domain_sweeping, .sweep_ways,
+    .commit_ready, .commit_busy, .commit_start, .meta_free, .meta_owned,
+    .waymask            (waymask_q),
+    .domain_sweeping, .sweep_ways,
     .install_written, .large_page_set, .large_page_domain
   );
 
@@ -403,7 +461,7 @@ module l2tlb_bank
   // --------------------------------------------------------------------------
 
   l2tlb_repl_log u_log (
-    .clk, .reset,
+    .clk, .reset, .scan_en,
     .record_valid       (l3_hit),
     .record_set         (l3_set),
     .record_way         (l3_way),
@@ -411,7 +469,7 @@ module l2tlb_bank
     .record_rob         (l3_rob),
     .retire_valid_q, .retire_tag_q, .squash_valid_q, .squash_tag_q, .last_retired,
     .meta_free,
-    .meta_read_word     (meta_q),
+    .meta_read_data,
     .epoch,
     .commit_ready, .commit_busy, .commit_start, .commit_write, .commit_set, .commit_word,
     .log_dropped
@@ -421,25 +479,54 @@ module l2tlb_bank
   // Metadata macro
   // --------------------------------------------------------------------------
 
+  // The zero fill runs a set ahead of the ways' fill, so that it writes the
+  // macro in the same 256 cycles as the ways
   always_comb begin
     meta_enable       = 1'b1;
     meta_write_enable = 1'b1;
-    meta_address      = init_set_q;
+    meta_address      = init_set_q + 1'b1;
     meta_write_data   = '0;
-    if (init_done_q) begin
-      meta_enable       = install_meta_read | install_meta_write | commit_start | commit_write;
-      meta_write_enable = install_meta_write | commit_write;
-      meta_address      = (install_meta_read | install_meta_write) ? engine_set : commit_set;
-      meta_write_data   = install_meta_write ? install_meta_word : commit_word;
+    if (reset) begin
+      meta_address = '0;
+    end else if (!init_done_q) begin
+      meta_enable = init_set_q != '1;
+    end else begin
+      meta_enable       = meta_owned ? (install_meta_read | install_meta_write) : (commit_start | commit_write);
+      meta_write_enable = meta_owned ? install_meta_write : commit_write;
+      meta_address      = meta_owned ? engine_set : commit_set;
+      meta_write_data   = meta_owned ? install_meta_word : commit_word;
     end
+  end
+
+  // The macro inputs come from flops beside it, a cycle after the choice
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta_enable_q <= 1'b1;
+    end else begin
+      meta_enable_q <= meta_enable;
+    end
+  end
+
+  // The gate opens on a wider, earlier condition than the access itself
+  l2tlb_clock_gate u_meta_gate (
+    .clk         (clk),
+    .enable      (reset | ~init_done_q | meta_owned | commit_ready | commit_busy),
+    .test_enable (scan_en),
+    .gated_clk   (meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
+    meta_write_enable_q <= meta_write_enable;
+    meta_address_q      <= meta_address;
+    meta_write_data_q   <= meta_write_data[META_FIELD_W*DOMAINS-1:0];
   end
 
   l2tlb_sram_256x64 u_meta (
     .clk          (clk),
-    .chip_enable  (meta_enable),
-    .write_enable (meta_write_enable),
-    .address      (meta_address),
-    .write_data   (meta_write_data),
+    .chip_enable  (meta_enable_q),
+    .write_enable (meta_write_enable_q),
+    .address      (meta_address_q),
+    .write_data   (META_W'(meta_write_data_q)),
     .read_data    (meta_read_data)
   );
 
@@ -447,13 +534,30 @@ module l2tlb_bank
     if (reset) begin
       meta_read_last_q <= 1'b0;
     end else begin
-      meta_read_last_q <= meta_enable & ~meta_write_enable;
+      meta_read_last_q <= meta_enable_q & ~meta_write_enable_q;
     end
   end
 
+  l2tlb_clock_gate u_meta_data_gate (
+    .clk         (clk),
+    .enable      (meta_read_last_q),
+    .test_enable (scan_en),
+    .gated_clk   (meta_data_clk)
+  );
+
+  always_ff @(posedge meta_data_clk) begin
+    meta_q <= meta_read_data[META_FIELD_W*DOMAINS-1:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
-    if (meta_read_last_q) begin
-      meta_q <= meta_read_data;
+    if (!reset) begin
+      assert (!(slot_lookup && squashed(lookup_rob)));
+      assert (!l3_lookup_q || $onehot0(way_hit));
+      assert (!((install_meta_read | install_meta_write) & (commit_start | commit_write)));
     end
   end
 

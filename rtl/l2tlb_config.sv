@@ -45,6 +45,7 @@ module l2tlb_config
 
   // Configuration
   output logic [DOMAINS-1:0][KEY_W-1:0]   key,
+  output logic [DOMAINS-1:0][VPN_W-1:0]   bank_key,
   output logic [DOMAINS-1:0][EPOCH_W-1:0] epoch,
   output logic [DOMAINS-1:0][WAYS-1:0]    waymask,
   output logic [DOMAINS-1:0]              mask_empty,
@@ -72,12 +73,16 @@ module l2tlb_config
   localparam logic [31:0] WAYMASK_RESET        = 32'hC030_0C03;
   localparam int          COUNTERS             = 6;
 
+  logic [11:0]                          write_word;
+  logic [11:0]                          read_word;
   logic                                 act_write;
   logic                                 act_read;
   logic [31:0]                          byte_mask;
   logic [DOMAINS-1:0][WAYS-1:0]         merged_mask;
   logic                                 masks_overlap;
   logic                                 mask_taken;
+  logic                                 masks_overlap_q;
+  logic                                 mask_taken_q;
   logic                                 write_rekey;
   logic                                 write_waymask;
   logic [7:0]                           write_key_next;
@@ -143,15 +148,19 @@ module l2tlb_config
 
   assign byte_mask = {{8{write_strobe[3]}}, {8{write_strobe[2]}}, {8{write_strobe[1]}}, {8{write_strobe[0]}}};
 
-  assign write_rekey     = write_address == ADDRESS_REKEY;
-  assign write_waymask   = write_address == ADDRESS_WAYMASK;
-  assign write_read_only = (write_address == ADDRESS_STATUS) | (write_address == ADDRESS_EPOCH)
-                         | (write_address == ADDRESS_LOOKUPS) | (write_address == ADDRESS_ARRAY_HITS)
-                         | (write_address == ADDRESS_BUFFER_HITS) | (write_address == ADDRESS_WALKS)
-                         | (write_address == ADDRESS_LOG_DROPPED) | (write_address == ADDRESS_INSTALLS);
+  // Byte lanes of a word share its offset
+  assign write_word = {write_address[11:2], 2'b00};
+  assign read_word  = {read_address[11:2], 2'b00};
+
+  assign write_rekey     = write_word == ADDRESS_REKEY;
+  assign write_waymask   = write_word == ADDRESS_WAYMASK;
+  assign write_read_only = (write_word == ADDRESS_STATUS) | (write_word == ADDRESS_EPOCH)
+                         | (write_word == ADDRESS_LOOKUPS) | (write_word == ADDRESS_ARRAY_HITS)
+                         | (write_word == ADDRESS_BUFFER_HITS) | (write_word == ADDRESS_WALKS)
+                         | (write_word == ADDRESS_LOG_DROPPED) | (write_word == ADDRESS_INSTALLS);
 
   for (genvar index = 0; index < 8; index++) begin : g_key_next_decode
-    assign write_key_next[index] = write_address == ADDRESS_KEY_NEXT + 12'(4 * index);
+    assign write_key_next[index] = write_word == ADDRESS_KEY_NEXT + 12'(4 * index);
   end
 
   assign write_mapped = write_rekey | write_waymask | (|write_key_next) | write_read_only;
@@ -185,7 +194,15 @@ module l2tlb_config
     end
   end
 
-  assign waymask_error    = masks_overlap | mask_taken | sweep_busy;
+  // The address and data of a write settle at least one AXI cycle before its
+  // request rises, and the masks change only by a write, so the mask checks
+  // are registered ahead and the crossing path ends at these flops.
+  always_ff @(posedge clk) begin
+    masks_overlap_q <= masks_overlap;
+    mask_taken_q    <= mask_taken;
+  end
+
+  assign waymask_error    = masks_overlap_q | mask_taken_q | sweep_busy;
   assign waymask_load     = act_write & write_waymask & ~waymask_error;
   assign mask_removed     = waymask & ~merged_mask;
   assign mask_sweep_start = waymask_load & (|mask_removed);
@@ -245,6 +262,7 @@ module l2tlb_config
   for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_key
     logic                key_clk;
     logic [KEY_W-1:0]    key_register;
+    logic [VPN_W-1:0]    bank_key_register;
     logic [EPOCH_W-1:0]  epoch_register;
 
     l2tlb_clock_gate u_gate (
@@ -264,8 +282,20 @@ module l2tlb_config
       end
     end
 
-    assign key[domain]   = key_register;
-    assign epoch[domain] = epoch_register;
+    // The ports' bank parity reads its own copy of the low key bits, so that
+    // these flops can be placed at the lookup pins, away from the key's
+    // other readers.
+    always_ff @(posedge key_clk) begin
+      if (reset) begin
+        bank_key_register <= '0;
+      end else begin
+        bank_key_register <= {key_next[2 * domain + 1][VPN_W-33:0], key_next[2 * domain]};
+      end
+    end
+
+    assign key[domain]      = key_register;
+    assign bank_key[domain] = bank_key_register;
+    assign epoch[domain]    = epoch_register;
   end
 
   // --------------------------------------------------------------------------
@@ -323,7 +353,7 @@ module l2tlb_config
   always_comb begin
     next_read_data  = '0;
     next_read_error = 1'b0;
-    case (read_address)
+    case (read_word)
       ADDRESS_STATUS:      next_read_data = {23'd0, flush_pending, invalidation_busy, mask_sweep_busy,
                                              rekey_sweeping, sweep_busy, core_ready};
       ADDRESS_REKEY:       next_read_data = {28'd0, rekey_sweeping};

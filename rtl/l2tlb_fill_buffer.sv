@@ -10,6 +10,7 @@ module l2tlb_fill_buffer
 ) (
   input  logic                   clk,
   input  logic                   reset,
+  input  logic                   scan_en,
 
   input  logic                   retire_valid_q,
   input  logic [8:0]             retire_tag_q,
@@ -23,7 +24,10 @@ module l2tlb_fill_buffer
   input  logic [1:0][35:0]       search_vpn,
   input  logic [1:0][15:0]       search_asid,
   input  logic [1:0][1:0]        search_domain,
+  // staleness arrives as search_stale
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0][1:0]        search_epoch,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]             search_bank,
   input  logic [1:0][7:0]        search_set,
   input  logic [1:0][8:0]        search_rob,
@@ -72,16 +76,31 @@ module l2tlb_fill_buffer
   input  logic [1:0]             inv_poison_kind,
   input  logic [1:0]             inv_poison_domain,
   input  logic [15:0]            inv_poison_asid,
+  // a page poison compares bits 35:18 only
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [35:0]            inv_poison_vpn,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                   poisoned_pending,
 
   output logic                   flush_pending,
   output logic                   walk_issued
 );
 
-  localparam int XLATE_W = PPN_W + SIZE_W + PERM_W + ATTR_W;
-  localparam int COUNT_W = 6;
-  localparam int AGE_KEY_W = ROB_W + 1;
+  localparam int XLATE_W   = PPN_W + SIZE_W + PERM_W + ATTR_W;
+  localparam int COUNT_W   = 6;
+  localparam int AGE_KEY_W = ROB_W + 2;
+
+  typedef struct packed {
+    logic [VPN_W-1:0]  vpn;
+    logic [ASID_W-1:0] asid;
+    logic [DOM_W-1:0]  domain;
+    logic              bank;
+    logic [SET_W-1:0]  set;
+    logic [ROB_W-1:0]  rob;
+    logic              port;
+    logic              stale;
+    logic [ID_W-1:0]   primary;
+  } request_t;
 
   typedef enum logic [2:0] {
     STATE_FREE    = 3'd0,
@@ -105,6 +124,15 @@ module l2tlb_fill_buffer
     return vector & ~below;
   endfunction
 
+  function automatic logic [ENTRIES-1:0] last_one(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] above;
+    above = vector >> 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      above = above | (above >> shift);
+    end
+    return vector & ~above;
+  endfunction
+
   function automatic logic [ID_W-1:0] index_of(input logic [ENTRIES-1:0] onehot);
     logic [ID_W-1:0] index;
     index = '0;
@@ -114,26 +142,44 @@ module l2tlb_fill_buffer
     return index;
   endfunction
 
-  function automatic logic poison_hit(input logic [17:0]       page,
-                                      input logic [ASID_W-1:0] asid,
-                                      input logic [DOM_W-1:0]  domain,
-                                      input logic [3:0]        rekey,
-                                      input logic              inv_valid,
-                                      input logic [1:0]        inv_kind,
-                                      input logic [DOM_W-1:0]  inv_domain,
-                                      input logic [ASID_W-1:0] inv_asid,
-                                      input logic [17:0]       inv_page);
-    logic same_domain;
-    logic inv_match;
-    same_domain = domain == inv_domain;
-    case (inv_kind)
-      INV_PAGE:   inv_match = same_domain && (page == inv_page);
-      INV_ASID:   inv_match = same_domain && (asid == inv_asid);
-      INV_DOMAIN: inv_match = same_domain;
-      default:    inv_match = 1'b1;
-    endcase
-    return rekey[domain] | (inv_valid & inv_match);
-  endfunction
+  // --------------------------------------------------------------------------
+  // Poison request, registered
+  // --------------------------------------------------------------------------
+
+  // A poison is applied to the entries one cycle after its pulse. Until the
+  // flags take it, the registered request masks the matching entries, so
+  // searches and merges see it from the same cycle as before.
+  logic [3:0]        rekey_q;
+  logic              inv_valid_q;
+  logic [1:0]        inv_kind_q;
+  logic [DOM_W-1:0]  inv_domain_q;
+  logic [ASID_W-1:0] inv_asid_q;
+  logic [17:0]       inv_page_q;
+  logic              poison_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rekey_q     <= '0;
+      inv_valid_q <= 1'b0;
+    end else begin
+      rekey_q     <= rekey_poison;
+      inv_valid_q <= inv_poison_valid;
+    end
+  end
+
+  l2tlb_clock_gate u_poison_gate (
+    .clk         (clk),
+    .enable      (inv_poison_valid),
+    .test_enable (scan_en),
+    .gated_clk   (poison_clk)
+  );
+
+  always_ff @(posedge poison_clk) begin
+    inv_kind_q   <= inv_poison_kind;
+    inv_domain_q <= inv_poison_domain;
+    inv_asid_q   <= inv_poison_asid;
+    inv_page_q   <= inv_poison_vpn[35:18];
+  end
 
   // --------------------------------------------------------------------------
   // Entry registers
@@ -144,8 +190,8 @@ module l2tlb_fill_buffer
   logic [ENTRIES-1:0]  entry_squashed;
   logic [ENTRIES-1:0]  entry_answered;
   logic [ENTRIES-1:0]  entry_poisoned;
-  logic [ENTRIES-1:0]  entry_stale;
   logic [ENTRIES-1:0]  entry_installing;
+  logic [ENTRIES-1:0]  entry_wrapped;
 
   logic [VPN_W-1:0]    entry_vpn       [ENTRIES];
   logic [ASID_W-1:0]   entry_asid      [ENTRIES];
@@ -154,6 +200,7 @@ module l2tlb_fill_buffer
   logic [SET_W-1:0]    entry_set       [ENTRIES];
   logic [ROB_W-1:0]    entry_rob       [ENTRIES];
   logic [ENTRIES-1:0]  entry_port;
+  logic [ENTRIES-1:0]  entry_stale;
   logic [ID_W-1:0]     entry_primary   [ENTRIES];
   xlate_t              entry_xlate     [ENTRIES];
 
@@ -169,10 +216,15 @@ module l2tlb_fill_buffer
   logic [ENTRIES-1:0] state_faulted;
   logic [ENTRIES-1:0] large_2m;
   logic [ENTRIES-1:0] large_1g;
+  logic [ENTRIES-1:0] poison_match;
+  logic [ENTRIES-1:0] poisoned;
   logic [ENTRIES-1:0] searchable;
   logic [ENTRIES-1:0] mergeable;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_decode
+    logic same_domain;
+    logic inv_match;
+
     assign state_free[i]    = entry_state[i] == STATE_FREE;
     assign state_queued[i]  = entry_state[i] == STATE_QUEUED;
     assign state_sent[i]    = entry_state[i] == STATE_SENT;
@@ -183,37 +235,60 @@ module l2tlb_fill_buffer
     assign large_2m[i] = entry_xlate[i].size == SIZE_2M;
     assign large_1g[i] = entry_xlate[i].size == SIZE_1G;
 
-    assign searchable[i] = state_filled[i] & ~entry_poisoned[i] & ~entry_squashed[i];
-    assign mergeable[i]  = (state_queued[i] | state_sent[i]) & ~entry_poisoned[i];
+    // Poison match
+    assign same_domain = entry_domain[i] == inv_domain_q;
+
+    always_comb begin
+      case (inv_kind_q)
+        INV_PAGE:   inv_match = same_domain && (entry_vpn[i][35:18] == inv_page_q);
+        INV_ASID:   inv_match = same_domain && (entry_asid[i] == inv_asid_q);
+        INV_DOMAIN: inv_match = same_domain;
+        default:    inv_match = 1'b1;
+      endcase
+    end
+
+    assign poison_match[i] = ~state_free[i] & (rekey_q[entry_domain[i]] | (inv_valid_q & inv_match));
+    assign poisoned[i]     = entry_poisoned[i] | poison_match[i];
+
+    assign searchable[i] = state_filled[i] & ~poisoned[i] & ~entry_squashed[i];
+    assign mergeable[i]  = (state_queued[i] | state_sent[i]) & ~poisoned[i];
   end
 
   // --------------------------------------------------------------------------
-  // Retire, squash and poison
+  // Retire and squash
   // --------------------------------------------------------------------------
 
-  logic [ROB_W-1:0]   retire_age;
-  logic [ROB_W-1:0]   squash_age;
-  logic [ROB_W-1:0]   entry_age [ENTRIES];
+  // Tag order: a tag at or below last_retired has wrapped, so {wrapped, tag}
+  // orders tags by age. Each entry keeps its wrapped bit and renews it on
+  // every retire, which leaves only tag compares per entry.
+  logic               retire_wrapped;
+  logic               squash_wrapped;
+  logic [ROB_W-1:0]   retired_next;
+  logic [ENTRIES-1:0] rob_below_retire;
+  logic [ENTRIES-1:0] rob_above_squash;
   logic [ENTRIES-1:0] retire_now;
   logic [ENTRIES-1:0] squash_now;
-  logic [ENTRIES-1:0] poison_now;
 
-  assign retire_age = tag_age(retire_tag_q, last_retired);
-  assign squash_age = tag_age(squash_tag_q, last_retired);
+  assign retire_wrapped = retire_tag_q <= last_retired;
+  assign squash_wrapped = squash_tag_q <= last_retired;
+  assign retired_next   = retire_valid_q ? retire_tag_q : last_retired;
 
   // Retired entries are never squashed, because their tags fall behind
   // last_retired and would read as the youngest.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_order
-    assign entry_age[i] = tag_age(entry_rob[i], last_retired);
+    logic retire_hit;
+    logic squash_hit;
 
-    assign retire_now[i] = retire_valid_q & ~state_free[i] & (entry_age[i] <= retire_age);
-    assign squash_now[i] = squash_valid_q & ~state_free[i] & ~entry_retired[i] & ~retire_now[i]
-                           & (entry_age[i] >= squash_age);
+    assign rob_below_retire[i] = entry_rob[i] <= retire_tag_q;
+    assign rob_above_squash[i] = entry_rob[i] >= squash_tag_q;
 
-    assign poison_now[i] = ~state_free[i]
-                           & poison_hit(entry_vpn[i][35:18], entry_asid[i], entry_domain[i], rekey_poison,
-                                        inv_poison_valid, inv_poison_kind, inv_poison_domain,
-                                        inv_poison_asid, inv_poison_vpn[35:18]);
+    assign retire_hit = (~entry_wrapped[i] & retire_wrapped)
+                        | ((entry_wrapped[i] == retire_wrapped) & rob_below_retire[i]);
+    assign squash_hit = (entry_wrapped[i] & ~squash_wrapped)
+                        | ((entry_wrapped[i] == squash_wrapped) & rob_above_squash[i]);
+
+    assign retire_now[i] = retire_valid_q & ~state_free[i] & retire_hit;
+    assign squash_now[i] = squash_valid_q & ~state_free[i] & ~entry_retired[i] & ~retire_now[i] & squash_hit;
   end
 
   // --------------------------------------------------------------------------
@@ -306,28 +381,30 @@ module l2tlb_fill_buffer
   // Free entry picks
   // --------------------------------------------------------------------------
 
+  // Two free entries are picked a cycle ahead. The instruction port takes
+  // the first, the data port the second, or the first when it is the only
+  // one, so an allocation only gates ready one-hot vectors.
   logic [ENTRIES-1:0] pick_first;
   logic [ENTRIES-1:0] pick_second;
-  logic [ID_W-1:0]    pick_first_index;
-  logic [ID_W-1:0]    pick_second_index;
   logic               pick_first_valid;
   logic               pick_second_valid;
+  logic [ID_W-1:0]    pick_first_index;
+  logic [ENTRIES-1:0] data_pick;
   logic [ENTRIES-1:0] spare_pool;
-  logic [ENTRIES-1:0] spare_first;
-  logic [ENTRIES-1:0] spare_second;
+  logic [ENTRIES-1:0] spare_low;
+  logic [ENTRIES-1:0] spare_high;
+  logic               spare_low_valid;
+  logic               spare_high_valid;
   logic [COUNT_W-1:0] free_count;
-  logic [1:0]         used_count;
 
-  // The two picks are registered a cycle ahead from entries free at the
-  // time, so an allocation only selects between ready one-hot vectors.
-  assign pick_first_valid  = pick_first != '0;
-  assign pick_second_valid = pick_second != '0;
-  assign pick_first_index  = index_of(pick_first);
-  assign pick_second_index = index_of(pick_second);
+  assign pick_first_index = index_of(pick_first);
+  assign data_pick        = pick_second_valid ? pick_second : pick_first;
 
-  assign spare_pool   = state_free & ~pick_first & ~pick_second;
-  assign spare_first  = first_one(spare_pool);
-  assign spare_second = first_one(spare_pool & ~spare_first);
+  assign spare_pool       = state_free & ~pick_first & ~pick_second;
+  assign spare_low        = first_one(spare_pool);
+  assign spare_high       = last_one(spare_pool) & ~spare_low;
+  assign spare_low_valid  = spare_pool != '0;
+  assign spare_high_valid = spare_high != '0;
 
   always_comb begin
     free_count = '0;
@@ -345,38 +422,34 @@ module l2tlb_fill_buffer
   logic [1:0]              forward;
   logic                    same_request;
   logic                    merge_sibling;
-  logic [1:0]              new_primary;
   logic [1:0][ENTRIES-1:0] allocate;
-  logic [1:0][ID_W-1:0]    allocate_index;
   logic [1:0][ID_W-1:0]    primary_index;
-  logic [1:0]              allocate_poison;
+  logic [1:0]              wrapped_new;
   state_t                  allocate_state [2];
   logic [ENTRIES-1:0]      request_load;
-  logic [ENTRIES-1:0]      answer_load;
+  logic [1:0]              used_count;
+  logic [3:0][ENTRIES-1:0] next_first;
+  logic [3:0][ENTRIES-1:0] next_second;
+  logic [3:0]              next_first_valid;
+  logic [3:0]              next_second_valid;
+  request_t [1:0]          request;
 
   for (genvar p = 0; p < 2; p++) begin : g_miss
-    assign miss[p]        = search_valid[p] & ~search_array_hit[p] & ~buffer_hit[p];
+    assign miss[p]        = search_valid[p] & ~search_array_hit[p] & (search_hit[p] == '0);
     assign merge_found[p] = merge_match[p] != '0;
     assign forward[p]     = (merge_match[p] & rsp_primary) != '0;
-
-    assign allocate_poison[p] = poison_hit(search_vpn[p][35:18], search_asid[p], search_domain[p], rekey_poison,
-                                           inv_poison_valid, inv_poison_kind, inv_poison_domain,
-                                           inv_poison_asid, inv_poison_vpn[35:18]);
+    assign wrapped_new[p] = search_rob[p] <= retired_next;
   end
 
   // Same-cycle misses of both ports
   assign same_request = (search_vpn[0] == search_vpn[1]) & (search_asid[0] == search_asid[1])
                         & (search_domain[0] == search_domain[1]);
 
-  assign new_primary[0] = miss[0] & ~merge_found[0];
-  assign merge_sibling  = miss[1] & ~merge_found[1] & new_primary[0] & same_request;
-  assign new_primary[1] = miss[1] & ~merge_found[1] & ~merge_sibling;
+  assign merge_sibling = miss[1] & ~merge_found[1] & miss[0] & ~merge_found[0] & same_request;
 
   // Entry picks
-  assign allocate[0]       = miss[0] ? pick_first : '0;
-  assign allocate[1]       = ~miss[1] ? '0 : (miss[0] ? pick_second : pick_first);
-  assign allocate_index[0] = pick_first_index;
-  assign allocate_index[1] = miss[0] ? pick_second_index : pick_first_index;
+  assign allocate[0] = {ENTRIES{miss[0]}} & pick_first;
+  assign allocate[1] = {ENTRIES{miss[1]}} & data_pick;
 
   assign primary_index[0] = index_of(merge_match[0]);
   assign primary_index[1] = merge_found[1] ? index_of(merge_match[1]) : pick_first_index;
@@ -393,33 +466,74 @@ module l2tlb_fill_buffer
     end
   end
 
-  assign used_count = 2'(miss[0]) + 2'(miss[1]);
-
   assign request_load = allocate[0] | allocate[1];
-  assign answer_load  = rsp_fill | (allocate[0] & {ENTRIES{forward[0]}}) | (allocate[1] & {ENTRIES{forward[1]}});
+
+  // Requests as the picked entries take them
+  for (genvar p = 0; p < 2; p++) begin : g_request
+    assign request[p].vpn     = search_vpn[p];
+    assign request[p].asid    = search_asid[p];
+    assign request[p].domain  = search_domain[p];
+    assign request[p].bank    = search_bank[p];
+    assign request[p].set     = search_set[p];
+    assign request[p].rob     = search_rob[p];
+    assign request[p].port    = 1'(p);
+    assign request[p].stale   = search_stale[p];
+    assign request[p].primary = primary_index[p];
+  end
+
+  assign used_count   = 2'(miss[0]) + 2'(miss[1]);
+
+  // Next picks for every pattern of misses come from registered state, so
+  // the misses only select among them.
+  always_comb begin
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      logic keep_first;
+      logic keep_second;
+
+      keep_first  = pick_first_valid & ~pattern[0] & ~(pattern[1] & ~pick_second_valid);
+      keep_second = pick_second_valid & ~pattern[1];
+
+      if (keep_first) begin
+        next_first[pattern] = pick_first;
+      end else if (keep_second) begin
+        next_first[pattern] = pick_second;
+      end else begin
+        next_first[pattern] = spare_low;
+      end
+
+      if (keep_first && keep_second) begin
+        next_second[pattern] = pick_second;
+      end else if (keep_first || keep_second) begin
+        next_second[pattern] = spare_low;
+      end else begin
+        next_second[pattern] = spare_high;
+      end
+
+      next_first_valid[pattern]  = keep_first | keep_second | spare_low_valid;
+      next_second_valid[pattern] = (keep_first & keep_second)
+                                   | ((keep_first ^ keep_second) & spare_low_valid)
+                                   | (~keep_first & ~keep_second & spare_high_valid);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pick_first   <= '0;
-      pick_second  <= '0;
-      free_entries <= '0;
+      pick_first        <= '0;
+      pick_second       <= '0;
+      pick_first_valid  <= 1'b0;
+      pick_second_valid <= 1'b0;
+      free_entries      <= '0;
     end else begin
-      case (used_count)
-        2'd0: begin
-          pick_first  <= pick_first_valid ? pick_first : spare_first;
-          pick_second <= pick_second_valid ? pick_second : (pick_first_valid ? spare_first : spare_second);
-        end
-        2'd1: begin
-          pick_first  <= pick_second_valid ? pick_second : spare_first;
-          pick_second <= pick_second_valid ? spare_first : spare_second;
-        end
-        default: begin
-          pick_first  <= spare_first;
-          pick_second <= spare_second;
-        end
-      endcase
+      pick_first        <= next_first[miss];
+      pick_second       <= next_second[miss];
+      pick_first_valid  <= next_first_valid[miss];
+      pick_second_valid <= next_second_valid[miss];
 
-      free_entries <= free_count - COUNT_W'(used_count);
+      case (used_count)
+        2'd0:    free_entries <= free_count;
+        2'd1:    free_entries <= free_count - COUNT_W'(1);
+        default: free_entries <= free_count - COUNT_W'(2);
+      endcase
     end
   end
 
@@ -432,13 +546,10 @@ module l2tlb_fill_buffer
   logic [1:0][ROB_W-1:0]   answer_rob_q;
   xlate_t [1:0]            answer_xlate_q;
   logic [1:0]              answer_fault_q;
-  logic [1:0]              answer_squash;
   logic [1:0]              answer_taken_port;
   logic [ENTRIES-1:0]      answer_taken;
   logic [ENTRIES-1:0]      answer_ready;
-  logic [ENTRIES-1:0]      squashed_any;
 
-  assign squashed_any = entry_squashed | squash_now;
   assign answer_ready = (state_filled | state_faulted) & ~entry_answered & ~entry_squashed;
 
   for (genvar p = 0; p < 2; p++) begin : g_answer
@@ -449,6 +560,9 @@ module l2tlb_fill_buffer
     logic [ENTRIES-1:0] forward_pick;
     logic [ENTRIES-1:0] select;
     logic               refill;
+    logic               squashed;
+    logic               answer_wrapped;
+    logic               answer_clk;
     logic [ROB_W-1:0]   select_rob;
     logic [XLATE_W-1:0] select_xlate;
 
@@ -458,7 +572,7 @@ module l2tlb_fill_buffer
     assign stored_found = candidate != '0;
 
     // A primary answered this cycle goes straight into an idle register
-    assign forward_pick = rsp_primary & own_port & ~squashed_any;
+    assign forward_pick = rsp_primary & own_port & ~entry_squashed;
     assign select       = stored_found ? stored_pick : forward_pick;
 
     always_comb begin
@@ -470,8 +584,15 @@ module l2tlb_fill_buffer
       end
     end
 
-    assign answer_squash[p]     = squash_valid_q & (tag_age(answer_rob_q[p], last_retired) >= squash_age);
-    assign answer_valid[p]      = answer_held[p] & ~answer_squash[p];
+    // The registered squash hides the answer at once, and the entry's own
+    // flag hides it from the next cycle.
+    assign answer_wrapped = answer_rob_q[p] <= last_retired;
+    assign squashed       = (squash_valid_q & ((answer_wrapped & ~squash_wrapped)
+                                               | ((answer_wrapped == squash_wrapped)
+                                                  & (answer_rob_q[p] >= squash_tag_q))))
+                            | ((answer_slot[p] & entry_squashed) != '0);
+
+    assign answer_valid[p]      = answer_held[p] & ~squashed;
     assign answer_taken_port[p] = answer_take[p] & answer_valid[p];
     assign refill               = ~answer_held[p] | answer_taken_port[p];
 
@@ -479,19 +600,24 @@ module l2tlb_fill_buffer
       if (reset) begin
         answer_held[p] <= 1'b0;
       end else if (refill) begin
-        answer_held[p] <= (select & ~squash_now) != '0;
+        answer_held[p] <= select != '0;
       end else begin
-        answer_held[p] <= ~answer_squash[p];
+        answer_held[p] <= ~squashed;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (refill) begin
-        answer_slot[p]    <= select;
-        answer_rob_q[p]   <= select_rob;
-        answer_xlate_q[p] <= stored_found ? xlate_t'(select_xlate) : rsp_xlate;
-        answer_fault_q[p] <= stored_found ? ((stored_pick & state_faulted) != '0) : ptw_rsp_fault;
-      end
+    l2tlb_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (refill),
+      .test_enable (scan_en),
+      .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+      answer_slot[p]    <= select;
+      answer_rob_q[p]   <= select_rob;
+      answer_xlate_q[p] <= stored_found ? xlate_t'(select_xlate) : rsp_xlate;
+      answer_fault_q[p] <= stored_found ? ((stored_pick & state_faulted) != '0) : ptw_rsp_fault;
     end
 
     assign answer_rob[p]   = answer_rob_q[p];
@@ -506,6 +632,7 @@ module l2tlb_fill_buffer
   // Install channels, one per bank
   // --------------------------------------------------------------------------
 
+  logic [ENTRIES-1:0]      install_ready;
   logic [ENTRIES-1:0]      install_ok;
   logic [ENTRIES-1:0]      no_install;
   logic [1:0]              install_held;
@@ -532,19 +659,21 @@ module l2tlb_fill_buffer
 
     assign domain_open = ~domain_sweeping[entry_domain[i]] & ~mask_empty[entry_domain[i]];
 
-    assign install_ok[i] = state_filled[i] & entry_retired[i] & entry_answered[i] & ~entry_poisoned[i]
-                           & ~entry_squashed[i] & ~entry_stale[i] & domain_open & ~entry_installing[i];
+    assign install_ready[i] = state_filled[i] & entry_retired[i] & entry_answered[i] & ~entry_poisoned[i]
+                              & ~entry_squashed[i] & ~entry_stale[i] & domain_open & ~entry_installing[i];
+    assign install_ok[i]    = install_ready[i] & ~poison_match[i];
 
-    assign no_install[i] = entry_poisoned[i] | poison_now[i] | entry_stale[i] | mask_empty[entry_domain[i]];
+    assign no_install[i] = poisoned[i] | entry_stale[i] | mask_empty[entry_domain[i]];
 
     assign install_finished[i] = state_filled[i] & entry_installing[i]
                                  & ((install_done[0] & ~entry_bank[i] & (install_done_index[0] == ID_W'(i)))
                                     | (install_done[1] & entry_bank[i] & (install_done_index[1] == ID_W'(i))));
   end
 
-  // The banks take turns at the shared pick, one cycle each
+  // The banks take turns at the shared pick, one cycle each. A poison still
+  // pending in the registered request withdraws the offer a cycle later.
   assign turn_bank         = install_turn ? entry_bank : ~entry_bank;
-  assign install_candidate = install_ok & turn_bank & ~(install_held[install_turn] ? install_slot[install_turn] : '0);
+  assign install_candidate = install_ready & turn_bank & ~(install_held[install_turn] ? install_slot[install_turn] : '0);
   assign install_pick      = first_one(install_candidate);
 
   always_comb begin
@@ -575,7 +704,12 @@ module l2tlb_fill_buffer
   for (genvar b = 0; b < 2; b++) begin : g_install
     logic               live;
     logic               refill;
+    logic               install_clk;
     logic [ENTRIES-1:0] bank_vector;
+    logic [ENTRIES-1:0] slot_q;
+    logic [ID_W-1:0]    index_q;
+    logic [SET_W-1:0]   set_q;
+    entry_t             entry_q;
 
     assign bank_vector = (b == 0) ? ~entry_bank : entry_bank;
 
@@ -585,7 +719,7 @@ module l2tlb_fill_buffer
     assign install_taken[b] = install_accept[b] & live;
     assign refill           = (install_turn == 1'(b)) & (~live | install_taken[b]);
 
-    assign install_cancel[b] = (entry_installing & bank_vector & entry_poisoned & state_filled) != '0;
+    assign install_cancel[b] = (entry_installing & bank_vector & poisoned & state_filled) != '0;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -597,24 +731,34 @@ module l2tlb_fill_buffer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (refill) begin
-        install_slot[b]                    <= install_pick;
-        install_index[b]                   <= index_of(install_pick);
-        install_set[b]                     <= pick_set;
-        install_entry[b].spare             <= '0;
-        install_entry[b].attr              <= pick_fields.attr;
-        install_entry[b].perm              <= pick_fields.perm;
-        install_entry[b].ppn               <= pick_fields.ppn;
-        install_entry[b].size              <= pick_fields.size;
-        install_entry[b].epoch             <= epoch[pick_domain];
-        install_entry[b].domain            <= pick_domain;
-        install_entry[b].global_page       <= pick_fields.attr[0];
-        install_entry[b].asid              <= pick_asid;
-        install_entry[b].vpn               <= pick_vpn;
-        install_entry[b].valid             <= 1'b1;
-      end
+    l2tlb_clock_gate u_install_gate (
+      .clk         (clk),
+      .enable      (refill),
+      .test_enable (scan_en),
+      .gated_clk   (install_clk)
+    );
+
+    always_ff @(posedge install_clk) begin
+      slot_q              <= install_pick;
+      index_q             <= index_of(install_pick);
+      set_q               <= pick_set;
+      entry_q.spare       <= '0;
+      entry_q.attr        <= pick_fields.attr;
+      entry_q.perm        <= pick_fields.perm;
+      entry_q.ppn         <= pick_fields.ppn;
+      entry_q.size        <= pick_fields.size;
+      entry_q.epoch       <= epoch[pick_domain];
+      entry_q.domain      <= pick_domain;
+      entry_q.global_page <= pick_fields.attr[0];
+      entry_q.asid        <= pick_asid;
+      entry_q.vpn         <= pick_vpn;
+      entry_q.valid       <= 1'b1;
     end
+
+    assign install_slot[b]  = slot_q;
+    assign install_index[b] = index_q;
+    assign install_set[b]   = set_q;
+    assign install_entry[b] = entry_q;
   end
 
   assign install_started = ({ENTRIES{install_taken[0]}} & install_slot[0])
@@ -637,8 +781,9 @@ module l2tlb_fill_buffer
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       age_key[AGE_KEY_W-1][i] = ~entry_retired[i];
+      age_key[ROB_W][i]       = entry_wrapped[i];
       for (int k = 0; k < ROB_W; k++) begin
-        age_key[k][i] = ~entry_retired[i] & entry_age[i][k];
+        age_key[k][i] = entry_rob[i][k];
       end
     end
   end
@@ -672,10 +817,11 @@ module l2tlb_fill_buffer
   // Walk requests
   // --------------------------------------------------------------------------
 
-  logic               queue_valid;
-  logic [ID_W-1:0]    queue_index;
+  logic               walk_pick_valid;
+  logic [ENTRIES-1:0] walk_pick;
   logic               walk_handshake;
   logic               walk_load;
+  logic               walk_clk;
   logic [ENTRIES-1:0] walk_sent;
   logic [VPN_W-1:0]   walk_vpn;
   logic [ASID_W-1:0]  walk_asid;
@@ -684,24 +830,20 @@ module l2tlb_fill_buffer
   l2tlb_fill_walk_queue #(
     .ENTRIES (ENTRIES)
   ) u_walk_queue (
-    .clk          (clk),
-    .reset        (reset),
-    .push_first   (new_primary[0] | new_primary[1]),
-    .push_second  (new_primary[0] & new_primary[1]),
-    .first_index  (new_primary[0] ? allocate_index[0] : allocate_index[1]),
-    .second_index (allocate_index[1]),
-    .pop          (walk_load),
-    .head_valid   (queue_valid),
-    .head_index   (queue_index)
+    .clk        (clk),
+    .reset      (reset),
+    .waiting    (state_queued),
+    .take       (walk_load),
+    .pick_valid (walk_pick_valid),
+    .pick       (walk_pick)
   );
 
+  // An entry counts as sent once its request is loaded, because the walker
+  // cannot answer before the request transfers.
   assign walk_handshake = ptw_req_valid & ptw_req_ready;
-  assign walk_load      = ~ptw_flush_req & queue_valid & (~ptw_req_valid | walk_handshake);
+  assign walk_load      = ~ptw_flush_req & walk_pick_valid & (~ptw_req_valid | walk_handshake);
   assign walk_issued    = walk_handshake;
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_walk_sent
-    assign walk_sent[i] = walk_handshake & (ptw_req_id == ID_W'(i));
-  end
+  assign walk_sent      = {ENTRIES{walk_load}} & walk_pick;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -718,19 +860,24 @@ module l2tlb_fill_buffer
     walk_asid   = '0;
     walk_domain = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      walk_vpn    = walk_vpn | ({VPN_W{queue_index == ID_W'(i)}} & entry_vpn[i]);
-      walk_asid   = walk_asid | ({ASID_W{queue_index == ID_W'(i)}} & entry_asid[i]);
-      walk_domain = walk_domain | ({DOM_W{queue_index == ID_W'(i)}} & entry_domain[i]);
+      walk_vpn    = walk_vpn | ({VPN_W{walk_pick[i]}} & entry_vpn[i]);
+      walk_asid   = walk_asid | ({ASID_W{walk_pick[i]}} & entry_asid[i]);
+      walk_domain = walk_domain | ({DOM_W{walk_pick[i]}} & entry_domain[i]);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (walk_load) begin
-      ptw_req_id     <= queue_index;
-      ptw_req_vpn    <= walk_vpn;
-      ptw_req_asid   <= walk_asid;
-      ptw_req_domain <= walk_domain;
-    end
+  l2tlb_clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (walk_load),
+    .test_enable (scan_en),
+    .gated_clk   (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    ptw_req_id     <= index_of(walk_pick);
+    ptw_req_vpn    <= walk_vpn;
+    ptw_req_asid   <= walk_asid;
+    ptw_req_domain <= walk_domain;
   end
 
   // Walker flush after reset
@@ -748,77 +895,107 @@ module l2tlb_fill_buffer
   // Entry update
   // --------------------------------------------------------------------------
 
-  logic [ENTRIES-1:0] answered_any;
   logic [ENTRIES-1:0] release_entry;
-
-  assign answered_any = entry_answered | answer_taken;
 
   // An entry offered to a bank stays until the offer is withdrawn or the
   // bank reports it done, even when a poison arrives in the accept cycle.
-  assign release_entry = (state_sent & rsp_primary & squashed_any)
-                         | (state_waiting & squashed_any)
-                         | (state_faulted & (answered_any | squashed_any))
+  assign release_entry = (state_sent & rsp_primary & entry_squashed)
+                         | (state_waiting & entry_squashed)
+                         | (state_faulted & (entry_answered | entry_squashed))
                          | (state_filled & ~entry_installing & ~install_pending
-                            & (squashed_any | (answered_any & no_install) | evict))
+                            & (entry_squashed | (entry_answered & no_install) | evict))
                          | install_finished;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic request_port;
+    logic     picked;
+    logic     request_clk;
+    logic     answer_clk;
+    request_t incoming;
+    logic     incoming_wrapped;
+    request_t request_q;
+    xlate_t   xlate_q;
 
-    assign request_port = allocate[1][i];
+    // The picked entries take the requests every cycle, because they are
+    // free until an allocation marks them, and the walker answer is taken by
+    // every entry not holding one. Only the state decides which is kept.
+    assign picked = pick_first[i] | pick_second[i];
+
+    // A lone pick serves whichever port misses
+    assign incoming         = allocate[1][i] ? request[1] : request[0];
+    assign incoming_wrapped = allocate[1][i] ? wrapped_new[1] : wrapped_new[0];
+
+    l2tlb_clock_gate u_request_gate (
+      .clk         (clk),
+      .enable      (picked),
+      .test_enable (scan_en),
+      .gated_clk   (request_clk)
+    );
+
+    l2tlb_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (rsp_live & ~state_filled[i] & ~state_faulted[i]),
+      .test_enable (scan_en),
+      .gated_clk   (answer_clk)
+    );
 
     // Request fields
-    always_ff @(posedge clk) begin
-      if (request_load[i]) begin
-        entry_vpn[i]     <= search_vpn[request_port];
-        entry_asid[i]    <= search_asid[request_port];
-        entry_domain[i]  <= search_domain[request_port];
-        entry_bank[i]    <= search_bank[request_port];
-        entry_set[i]     <= search_set[request_port];
-        entry_rob[i]     <= search_rob[request_port];
-        entry_port[i]    <= request_port;
-        entry_primary[i] <= primary_index[request_port];
-      end
+    always_ff @(posedge request_clk) begin
+      request_q <= incoming;
     end
+
+    assign entry_vpn[i]     = request_q.vpn;
+    assign entry_asid[i]    = request_q.asid;
+    assign entry_domain[i]  = request_q.domain;
+    assign entry_bank[i]    = request_q.bank;
+    assign entry_set[i]     = request_q.set;
+    assign entry_rob[i]     = request_q.rob;
+    assign entry_port[i]    = request_q.port;
+    assign entry_stale[i]   = request_q.stale;
+    assign entry_primary[i] = request_q.primary;
 
     // Walker answer
+    always_ff @(posedge answer_clk) begin
+      xlate_q <= rsp_xlate;
+    end
+
+    assign entry_xlate[i] = xlate_q;
+
+    // Tag order, renewed on every retire
     always_ff @(posedge clk) begin
-      if (answer_load[i]) begin
-        entry_xlate[i] <= rsp_xlate;
+      if (picked) begin
+        entry_wrapped[i] <= incoming_wrapped;
+      end else if (retire_valid_q) begin
+        entry_wrapped[i] <= rob_below_retire[i];
       end
     end
 
-    // State and flags
+    // State and flags, cleared while the entry is a free pick
     always_ff @(posedge clk) begin
       if (reset) begin
-        entry_state[i]      <= STATE_FREE;
+        entry_state[i] <= STATE_FREE;
+      end else if (request_load[i]) begin
+        entry_state[i] <= allocate_state[allocate[1][i]];
+      end else if (release_entry[i]) begin
+        entry_state[i] <= STATE_FREE;
+      end else if (walk_sent[i]) begin
+        entry_state[i] <= STATE_SENT;
+      end else if (rsp_fill[i]) begin
+        entry_state[i] <= rsp_state;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || picked) begin
         entry_retired[i]    <= 1'b0;
         entry_squashed[i]   <= 1'b0;
         entry_answered[i]   <= 1'b0;
         entry_poisoned[i]   <= 1'b0;
-        entry_stale[i]      <= 1'b0;
-        entry_installing[i] <= 1'b0;
-      end else if (request_load[i]) begin
-        entry_state[i]      <= allocate_state[request_port];
-        entry_retired[i]    <= 1'b0;
-        entry_squashed[i]   <= 1'b0;
-        entry_answered[i]   <= 1'b0;
-        entry_poisoned[i]   <= allocate_poison[request_port];
-        entry_stale[i]      <= search_stale[request_port];
         entry_installing[i] <= 1'b0;
       end else begin
-        if (release_entry[i]) begin
-          entry_state[i] <= STATE_FREE;
-        end else if (walk_sent[i]) begin
-          entry_state[i] <= STATE_SENT;
-        end else if (rsp_fill[i]) begin
-          entry_state[i] <= rsp_state;
-        end
-
         entry_retired[i]    <= entry_retired[i] | retire_now[i];
-        entry_squashed[i]   <= squashed_any[i];
-        entry_answered[i]   <= answered_any[i];
-        entry_poisoned[i]   <= entry_poisoned[i] | poison_now[i];
+        entry_squashed[i]   <= entry_squashed[i] | squash_now[i];
+        entry_answered[i]   <= entry_answered[i] | answer_taken[i];
+        entry_poisoned[i]   <= poisoned[i];
         entry_installing[i] <= (entry_installing[i] | install_started[i]) & ~install_finished[i];
       end
     end
@@ -828,7 +1005,7 @@ module l2tlb_fill_buffer
   // Poison status
   // --------------------------------------------------------------------------
 
-  assign poisoned_pending = (entry_poisoned & (state_queued | state_sent | state_waiting | answer_ready)) != '0;
+  assign poisoned_pending = (poisoned & (state_queued | state_sent | state_waiting | answer_ready)) != '0;
 
   // --------------------------------------------------------------------------
   // Checks
@@ -840,8 +1017,10 @@ module l2tlb_fill_buffer
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      // allocation only into free entries, and never beyond the credit
-      assert ((request_load & ~state_free) == '0);
+      // picks are free, distinct and never beyond the credit
+      assert (((pick_first | pick_second) & ~state_free) == '0);
+      assert ((pick_first & pick_second) == '0);
+      assert (!pick_second_valid || pick_first_valid);
       assert (!miss[0] || pick_first_valid);
       assert (!miss[1] || (miss[0] ? pick_second_valid : pick_first_valid));
       assert ((allocate[0] & allocate[1]) == '0);
@@ -853,7 +1032,7 @@ module l2tlb_fill_buffer
       // one answer per entry, and no entry leaves before it answered
       assert ((answer_taken & entry_answered) == '0);
       assert ((answer_taken & ~(state_filled | state_faulted)) == '0);
-      assert ((release_entry & ~answered_any & ~squashed_any) == '0);
+      assert ((release_entry & ~entry_answered & ~entry_squashed) == '0);
       assert ((release_entry & (entry_installing | install_pending) & ~install_finished) == '0);
       assert ((answer_slot[0] & answer_slot[1] & {ENTRIES{answer_held[0] & answer_held[1]}}) == '0);
       assert (!answer_held[0] || ((answer_slot[0] & entry_retired) == '0));

@@ -16,7 +16,8 @@ module l2tlb_fill_oldest #(
   output logic [ENTRIES-1:0]            oldest
 );
 
-  localparam int STAGES = (KEY_W + 1) / 2;
+  localparam int STEP   = 2;
+  localparam int STAGES = (KEY_W + STEP - 1) / STEP;
 
   logic [ENTRIES-1:0] survivor [STAGES];
 
@@ -44,11 +45,11 @@ module l2tlb_fill_oldest #(
   // Candidates that left since a stage are dropped at the next one, so the
   // result may lag a change by a few cycles but is always a live candidate.
   for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int HIGH = KEY_W - 1 - 2 * s;
+    localparam int HIGH = KEY_W - 1 - STEP * s;
+    localparam int LOW  = (HIGH >= STEP - 1) ? HIGH - STEP + 1 : 0;
 
     logic [ENTRIES-1:0] incoming;
-    logic [ENTRIES-1:0] after_high;
-    logic [ENTRIES-1:0] after_low;
+    logic [ENTRIES-1:0] narrowed;
 
     if (s == 0) begin : g_first
       assign incoming = candidate;
@@ -56,19 +57,18 @@ module l2tlb_fill_oldest #(
       assign incoming = survivor[s - 1] & candidate;
     end
 
-    assign after_high = narrow(incoming, key_bits[HIGH]);
-
-    if (HIGH > 0) begin : g_pair
-      assign after_low = narrow(after_high, key_bits[HIGH - 1]);
-    end else begin : g_single
-      assign after_low = after_high;
+    always_comb begin
+      narrowed = incoming;
+      for (int k = HIGH; k >= LOW; k--) begin
+        narrowed = narrow(narrowed, key_bits[k]);
+      end
     end
 
     always_ff @(posedge clk) begin
       if (reset) begin
         survivor[s] <= '0;
       end else begin
-        survivor[s] <= after_low;
+        survivor[s] <= narrowed;
       end
     end
   end

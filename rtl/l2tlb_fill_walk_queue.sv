@@ -1,100 +1,62 @@
 // ============================================================================
 // l2tlb_fill_walk_queue.sv
-// Walk ids waiting for the walker, in allocation order
+// Round-robin pick of entries waiting to walk
 // ============================================================================
 
-module l2tlb_fill_walk_queue
-  import l2tlb_pkg::*;
-#(
+module l2tlb_fill_walk_queue #(
   parameter int ENTRIES = 48
 ) (
-  input  logic            clk,
-  input  logic            reset,
+  input  logic               clk,
+  input  logic               reset,
 
-  input  logic            push_first,
-  input  logic            push_second,
-  input  logic [ID_W-1:0] first_index,
-  input  logic [ID_W-1:0] second_index,
+  input  logic [ENTRIES-1:0] waiting,
 
-  input  logic            pop,
-  output logic            head_valid,
-  output logic [ID_W-1:0] head_index
+  input  logic               take,
+  output logic               pick_valid,
+  output logic [ENTRIES-1:0] pick
 );
 
-  localparam logic [ID_W-1:0] LAST = ID_W'(ENTRIES - 1);
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] upper;
+  logic [ENTRIES-1:0] above_last;
+  logic [ENTRIES-1:0] choice;
+  logic               refill;
 
-  logic [ID_W-1:0] slot [ENTRIES];
-  logic [ID_W-1:0] write_pointer;
-  logic [ID_W-1:0] read_pointer;
-  logic [ID_W-1:0] count;
-
-  logic [ID_W-1:0] write_after;
-  logic [ID_W-1:0] write_after_two;
-  logic [ID_W-1:0] read_after;
-  logic [ID_W-1:0] push_count;
-  logic [ID_W-1:0] pop_count;
+  function automatic logic [ENTRIES-1:0] first_one(input logic [ENTRIES-1:0] vector);
+    logic [ENTRIES-1:0] below;
+    below = vector << 1;
+    for (int shift = 1; shift < ENTRIES; shift = shift * 2) begin
+      below = below | (below << shift);
+    end
+    return vector & ~below;
+  endfunction
 
   // --------------------------------------------------------------------------
-  // Pointers
+  // Next pick
   // --------------------------------------------------------------------------
 
-  assign write_after     = (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
-  assign write_after_two = (write_after == LAST) ? '0 : write_after + 1'b1;
-  assign read_after      = (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+  // The held pick is leaving or empty whenever a new one is chosen, so it is
+  // never offered twice.
+  assign candidate = waiting & ~pick;
+  assign upper     = candidate & above_last;
+  assign choice    = (upper != '0) ? first_one(upper) : first_one(candidate);
+  assign refill    = ~pick_valid | take;
 
-  assign push_count = ID_W'(push_first) + ID_W'(push_second);
-  assign pop_count  = ID_W'(pop);
+  // --------------------------------------------------------------------------
+  // Pick registers
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_pointer <= '0;
-      read_pointer  <= '0;
-      count         <= '0;
-    end else begin
-      if (push_second) begin
-        write_pointer <= write_after_two;
-      end else if (push_first) begin
-        write_pointer <= write_after;
+      pick_valid <= 1'b0;
+      pick       <= '0;
+      above_last <= '0;
+    end else if (refill) begin
+      pick_valid <= candidate != '0;
+      pick       <= choice;
+      if (candidate != '0) begin
+        above_last <= ~((choice << 1) - 1'b1);
       end
-
-      if (pop) begin
-        read_pointer <= read_after;
-      end
-
-      count <= count + push_count - pop_count;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Slots
-  // --------------------------------------------------------------------------
-
-  for (genvar s = 0; s < ENTRIES; s++) begin : g_slot
-    logic load_first;
-    logic load_second;
-
-    assign load_first  = push_first & (write_pointer == ID_W'(s));
-    assign load_second = push_second & (write_after == ID_W'(s));
-
-    always_ff @(posedge clk) begin
-      if (load_first) begin
-        slot[s] <= first_index;
-      end else if (load_second) begin
-        slot[s] <= second_index;
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Head
-  // --------------------------------------------------------------------------
-
-  assign head_valid = count != '0;
-
-  always_comb begin
-    head_index = '0;
-    for (int s = 0; s < ENTRIES; s++) begin
-      head_index = head_index | ({ID_W{read_pointer == ID_W'(s)}} & slot[s]);
     end
   end
 
@@ -104,9 +66,9 @@ module l2tlb_fill_walk_queue
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!pop || head_valid);
-      assert (!push_second || push_first);
-      assert (7'(count) + 7'(push_count) <= 7'(ENTRIES) + 7'(pop_count));
+      assert (!take || pick_valid);
+      assert ((pick & (pick - 1'b1)) == '0);
+      assert (!pick_valid || ((pick & waiting) != '0));
     end
   end
 

@@ -20,12 +20,14 @@ module l2tlb_lookup_port
 
   // Domain keys and epochs
   input  logic [DOMAINS-1:0][KEY_W-1:0]   key,
+  input  logic [DOMAINS-1:0][VPN_W-1:0]   bank_key,
   input  logic [DOMAINS-1:0][EPOCH_W-1:0] epoch,
 
-  // Registered squash
-  input  logic                            squash_valid_q,
-  input  logic [ROB_W-1:0]                squash_tag_q,
-  input  logic [ROB_W-1:0]                last_retired,
+  // Squash pins and their window
+  input  logic                            rob_squash_valid,
+  input  logic [ROB_W-1:0]                rob_squash_tag,
+  input  logic [ROB_W-1:0]                squash_base,
+  input  logic                            pin_squash_wraps,
 
   // Arbitration and ready conditions
   input  logic                            win,
@@ -48,10 +50,11 @@ module l2tlb_lookup_port
   output logic [KEY_W-1:0]                request_key
 );
 
-  logic                 occupied;
-  logic                 killed;
   logic                 stays;
+  logic [ROB_W-1:0]     next_rob;
+  logic                 next_killed;
   logic [KEY_W-1:0]     pin_key;
+  logic [DOMAINS-1:0]   domain_bank;
   logic                 pin_bank;
   logic                 data_clk;
 
@@ -59,19 +62,16 @@ module l2tlb_lookup_port
   // Bank bit ahead of the port register
   // --------------------------------------------------------------------------
 
+  // The parity of every domain is formed in parallel, and the late domain
+  // pins only select among the four.
+  for (genvar domain = 0; domain < DOMAINS; domain++) begin : g_domain_bank
+    assign domain_bank[domain] = bank_bit(req_vpn, KEY_W'(bank_key[domain]));
+  end
+
   assign transfer = req_valid & req_ready;
   assign pin_key  = key[req_domain];
-  assign pin_bank = bank_bit(req_vpn, pin_key);
-
-  // --------------------------------------------------------------------------
-  // Squash in the port register
-  // --------------------------------------------------------------------------
-
-  assign killed = occupied & squash_valid_q
-                & (tag_age(request_rob, last_retired) >= tag_age(squash_tag_q, last_retired));
-
-  assign request_valid = occupied & ~killed;
-  assign stays         = request_valid & ~win;
+  assign pin_bank = domain_bank[req_domain];
+  assign stays    = request_valid & ~win;
 
   // --------------------------------------------------------------------------
   // Next cycle's request
@@ -81,16 +81,26 @@ module l2tlb_lookup_port
   assign next_bank  = transfer ? pin_bank : request_bank;
 
   // --------------------------------------------------------------------------
+  // Squash
+  // --------------------------------------------------------------------------
+
+  // The squash pins of this cycle are the registered squash of the next, so
+  // the request is dropped as it enters the register and request_valid
+  // comes straight from a flop.
+  assign next_rob    = transfer ? req_rob : request_rob;
+  assign next_killed = rob_squash_valid & tag_in_window(next_rob, rob_squash_tag, squash_base, pin_squash_wraps);
+
+  // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      occupied     <= 1'b0;
-      request_held <= 1'b0;
+      request_valid <= 1'b0;
+      request_held  <= 1'b0;
     end else begin
-      occupied     <= next_valid;
-      request_held <= stays;
+      request_valid <= next_valid & ~next_killed;
+      request_held  <= stays;
     end
   end
 

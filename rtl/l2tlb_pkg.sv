@@ -146,4 +146,17 @@ package l2tlb_pkg;
     return tag - last_retired - 1'b1;
   endfunction
 
+  // A tag is inside the circular window from first to last. The ages of
+  // tags at least as young as a squashed tag form the window from the
+  // squashed tag to the last retired one, so the test needs two compares and
+  // no subtraction. The wraps flag is first > last.
+  function automatic logic tag_in_window(input logic [ROB_W-1:0] tag, input logic [ROB_W-1:0] first,
+                                         input logic [ROB_W-1:0] last, input logic wraps);
+    logic from_first;
+    logic to_last;
+    from_first = tag >= first;
+    to_last    = tag <= last;
+    return wraps ? (from_first | to_last) : (from_first & to_last);
+  endfunction
+
 endpackage

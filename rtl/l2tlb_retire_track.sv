@@ -5,55 +5,76 @@
 
 module l2tlb_retire_track
   import l2tlb_pkg::*;
-(
-  input  logic             clk,
-  input  logic             reset,
+#(
+  parameter int COPIES = 1
+) (
+  input  logic                         clk,
+  input  logic                         reset,
 
   // ROB pins
-  input  logic             rob_retire_valid,
-  input  logic [ROB_W-1:0] rob_retire_tag,
-  input  logic             rob_squash_valid,
-  input  logic [ROB_W-1:0] rob_squash_tag,
+  input  logic                         rob_retire_valid,
+  input  logic [ROB_W-1:0]             rob_retire_tag,
+  input  logic                         rob_squash_valid,
+  input  logic [ROB_W-1:0]             rob_squash_tag,
 
-  // Registered retire and squash
-  output logic             retire_valid_q,
-  output logic [ROB_W-1:0] retire_tag_q,
-  output logic             squash_valid_q,
-  output logic [ROB_W-1:0] squash_tag_q,
-  output logic [ROB_W-1:0] last_retired,
+  // Registered retire and squash, one copy per consuming unit
+  output logic [COPIES-1:0]            retire_valid_q,
+  output logic [COPIES-1:0][ROB_W-1:0] retire_tag_q,
+  output logic [COPIES-1:0]            squash_valid_q,
+  output logic [COPIES-1:0][ROB_W-1:0] squash_tag_q,
+  output logic [COPIES-1:0][ROB_W-1:0] last_retired,
 
-  // Age base for this cycle's squash pins
-  output logic [ROB_W-1:0] squash_base
+  // Registered squash window wraps past tag zero
+  output logic                         squash_wraps,
+
+  // Age base and window of this cycle's squash pins
+  output logic [ROB_W-1:0]             squash_base,
+  output logic                         pin_squash_wraps
 );
 
-  // Pin registers
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      retire_valid_q <= 1'b0;
-      squash_valid_q <= 1'b0;
-    end else begin
-      retire_valid_q <= rob_retire_valid;
-      squash_valid_q <= rob_squash_valid;
+  // --------------------------------------------------------------------------
+  // Register copies
+  // --------------------------------------------------------------------------
+
+  // Each copy is placed next to its unit, so that the wide compares in the
+  // fill buffer and the banks do not share one register's fan-out.
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        retire_valid_q[copy] <= 1'b0;
+        squash_valid_q[copy] <= 1'b0;
+      end else begin
+        retire_valid_q[copy] <= rob_retire_valid;
+        squash_valid_q[copy] <= rob_squash_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      retire_tag_q[copy] <= rob_retire_tag;
+      squash_tag_q[copy] <= rob_squash_tag;
+    end
+
+    // It follows the registered retire, so it still holds the tag before
+    // retire_tag_q while that retire is being applied.
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        last_retired[copy] <= '1;
+      end else if (retire_valid_q[copy]) begin
+        last_retired[copy] <= retire_tag_q[copy];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    retire_tag_q <= rob_retire_tag;
-    squash_tag_q <= rob_squash_tag;
-  end
+  // --------------------------------------------------------------------------
+  // Squash window
+  // --------------------------------------------------------------------------
 
-  // Last retired tag
-  // It follows the registered retire, so it still holds the tag before
-  // retire_tag_q while that retire is being applied.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      last_retired <= '1;
-    end else if (retire_valid_q) begin
-      last_retired <= retire_tag_q;
-    end
-  end
+  // Every tag retired before this cycle, and the last retired tag of the next
+  assign squash_base      = retire_valid_q[0] ? retire_tag_q[0] : last_retired[0];
+  assign pin_squash_wraps = rob_squash_tag > squash_base;
 
-  // Every tag retired before this cycle
-  assign squash_base = retire_valid_q ? retire_tag_q : last_retired;
+  always_ff @(posedge clk) begin
+    squash_wraps <= pin_squash_wraps;
+  end
 
 endmodule

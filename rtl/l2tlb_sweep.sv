@@ -74,61 +74,70 @@ module l2tlb_sweep
     IDLE,
     POISON,
     SETTLE,
+    SETTLE_LATE,
     DECIDE,
     PROBE,
     SWEEP,
     DRAIN
   } state_t;
 
-  // Pass
-  logic [SET_W-1:0]             set_q;
-  logic                         running_q;
-  logic                         write_phase_q;
-  logic [WAYS-1:0]              read_q;
-  logic [WAYS-1:0]              write_q;
-  logic [WAYS-1:0]              clear_q;
-  logic [WAYS-1:0]              owned_q;
-  logic [SWEEPS-1:0]            pending_q;
-  logic [SWEEPS-1:0]            active_q;
-  logic [SWEEPS-1:0][SET_W-1:0] join_q;
-  logic [WAYS-1:0]              mask_ways_q;
+  localparam int PAIR_W = SET_W - 1;
 
-  logic [SWEEPS-1:0][WAYS-1:0]  sweep_ways_of;
-  logic [SWEEPS-1:0]            compares;
-  logic [SWEEPS-1:0]            starts;
-  logic [SWEEPS-1:0]            leaving;
-  logic [SWEEPS-1:0]            joining;
-  logic [SWEEPS-1:0]            pending_d;
-  logic [SWEEPS-1:0]            active_d;
-  logic                         end_of_set;
-  logic                         boundary;
-  logic [SET_W-1:0]             next_set;
-  logic [WAYS-1:0]              compare_ways;
-  logic [WAYS-1:0]              clear_ways;
-  logic [WAYS-1:0]              owned_d;
+  // Pass
+  logic [PAIR_W-1:0]             pair_q;
+  logic [1:0]                    phase_q;
+  logic                          running_q;
+  logic [SET_W-1:0]              set_q;
+  logic [WAYS-1:0]               read_q;
+  logic [WAYS-1:0]               write_q;
+  logic [WAYS-1:0]               clear_q;
+  logic [WAYS-1:0]               owned_q;
+  logic [SWEEPS-1:0]             pending_q;
+  logic [SWEEPS-1:0]             active_q;
+  logic [SWEEPS-1:0][PAIR_W-1:0] join_q;
+  logic [WAYS-1:0]               mask_ways_q;
+
+  logic [SWEEPS-1:0][WAYS-1:0]   sweep_ways_of;
+  logic [SWEEPS-1:0]             compares;
+  logic [SWEEPS-1:0]             starts;
+  logic [SWEEPS-1:0]             leaving;
+  logic [SWEEPS-1:0]             joining;
+  logic [SWEEPS-1:0]             pending_d;
+  logic [SWEEPS-1:0]             active_d;
+  logic                          end_of_pair;
+  logic                          boundary;
+  logic [PAIR_W-1:0]             next_pair;
+  logic [1:0]                    next_phase;
+  logic [WAYS-1:0]               compare_ways;
+  logic [WAYS-1:0]               clear_ways;
+  logic [WAYS-1:0]               owned_d;
 
   // Invalidation
-  state_t                       state_q;
-  state_t                       state_d;
-  logic                         ready_q;
-  logic                         done_q;
-  logic                         poison_q;
-  logic [1:0]                   kind_q;
-  logic [VPN_W-1:0]             vpn_q;
-  logic [ASID_W-1:0]            asid_q;
-  logic [DOM_W-1:0]             domain_q;
-  logic                         probe_bank_q;
-  logic [SET_W-1:0]             probe_set_q;
-  logic [1:0]                   drain_q;
-  logic [DOMAINS-1:0]           large_page_q;
-  logic                         accept;
-  logic                         wait_rekey;
-  logic                         use_probe;
-  logic                         drained;
-  logic [WAYS-1:0]              invalidation_ways;
-  logic [DOMAINS-1:0]           invalidation_domains;
-  logic [DOMAINS-1:0]           large_page_clear;
-  logic [DOMAINS-1:0]           large_page_new;
+  state_t                        state_q;
+  state_t                        state_d;
+  logic                          ready_q;
+  logic                          done_q;
+  logic                          poison_q;
+  logic [1:0]                    kind_q;
+  logic [VPN_W-1:0]              vpn_q;
+  logic [ASID_W-1:0]             asid_q;
+  logic [DOM_W-1:0]              domain_q;
+  logic                          probe_bank_q;
+  logic [SET_W-1:0]              probe_set_q;
+  logic [VPN_W-1:0]              probe_round_one_q;
+  logic [3:0]                    probe_parity_q;
+  logic [1:0]                    drain_q;
+  logic                          match_asid_q;
+  logic                          match_page_q;
+  logic [DOMAINS-1:0]            large_page_q;
+  logic                          accept;
+  logic                          wait_rekey;
+  logic                          use_probe;
+  logic                          drained;
+  logic [WAYS-1:0]               invalidation_ways;
+  logic [DOMAINS-1:0]            invalidation_domains;
+  logic [DOMAINS-1:0]            large_page_clear;
+  logic [DOMAINS-1:0]            large_page_new;
 
   // --------------------------------------------------------------------------
   // Sweeps and their ways
@@ -164,15 +173,19 @@ module l2tlb_sweep
   // Pass over the sets
   // --------------------------------------------------------------------------
 
-  // A sweep joins at the next set to start and leaves after a full circle.
-  // A sweep started again while it runs joins again and restarts its circle.
-  assign end_of_set = running_q & write_phase_q;
-  assign boundary   = ~running_q | end_of_set;
-  assign next_set   = set_q + SET_W'(end_of_set);
+  // The pass takes the sets in pairs. With a compare sweep in it, a pair
+  // takes four cycles (read, read, write, write), because each compare is
+  // registered before its write. A pass of write-only sweeps writes one set
+  // a cycle. A sweep joins at the next pair to start and leaves after a full
+  // circle. A sweep started again while it runs joins again and restarts
+  // its circle.
+  assign end_of_pair = running_q & (phase_q == 2'd3);
+  assign boundary    = ~running_q | end_of_pair;
+  assign next_pair   = pair_q + PAIR_W'(end_of_pair);
 
   always_comb begin
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
-      leaving[sweep] = end_of_set & active_q[sweep] & (join_q[sweep] == set_q + 1'b1);
+      leaving[sweep] = end_of_pair & active_q[sweep] & (join_q[sweep] == pair_q + 1'b1);
       joining[sweep] = boundary & pending_q[sweep] & init_done;
     end
   end
@@ -200,45 +213,49 @@ module l2tlb_sweep
     end
   end
 
-  // A compare sweep reads a set in one cycle and writes it in the next. A
-  // pass of write-only sweeps clears one set a cycle.
+  // Phases 0 and 1 read the even and odd set, phases 2 and 3 write them
+  always_comb begin
+    if (!boundary) begin
+      next_phase = phase_q + 1'b1;
+    end else if ((active_d & compares) != '0) begin
+      next_phase = 2'd0;
+    end else begin
+      next_phase = 2'd2;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      set_q         <= '0;
-      running_q     <= 1'b0;
-      write_phase_q <= 1'b0;
-      read_q        <= '0;
-      write_q       <= '0;
-      clear_q       <= '0;
-      owned_q       <= '0;
-      pending_q     <= '0;
-      active_q      <= '0;
+      pair_q    <= '0;
+      phase_q   <= '0;
+      running_q <= 1'b0;
+      set_q     <= '0;
+      read_q    <= '0;
+      write_q   <= '0;
+      clear_q   <= '0;
+      owned_q   <= '0;
+      pending_q <= '0;
+      active_q  <= '0;
     end else begin
-      set_q     <= next_set;
+      pair_q    <= next_pair;
+      phase_q   <= next_phase;
       running_q <= active_d != '0;
+      set_q     <= {next_pair, next_phase[0]};
       owned_q   <= owned_d;
       pending_q <= pending_d;
       active_q  <= active_d;
       if (active_d == '0) begin
-        write_phase_q <= 1'b0;
-        read_q        <= '0;
-        write_q       <= '0;
-        clear_q       <= '0;
-      end else if (running_q & ~write_phase_q) begin
-        write_phase_q <= 1'b1;
-        read_q        <= '0;
-        write_q       <= read_q;
-        clear_q       <= clear_ways;
-      end else if ((active_d & compares) != '0) begin
-        write_phase_q <= 1'b0;
-        read_q        <= compare_ways;
-        write_q       <= '0;
-        clear_q       <= '0;
+        read_q  <= '0;
+        write_q <= '0;
+        clear_q <= '0;
+      end else if (!next_phase[1]) begin
+        read_q  <= compare_ways;
+        write_q <= '0;
+        clear_q <= '0;
       end else begin
-        write_phase_q <= 1'b1;
-        read_q        <= '0;
-        write_q       <= '0;
-        clear_q       <= clear_ways;
+        read_q  <= '0;
+        write_q <= compare_ways;
+        clear_q <= clear_ways;
       end
     end
   end
@@ -246,7 +263,7 @@ module l2tlb_sweep
   always_ff @(posedge clk) begin
     for (int sweep = 0; sweep < SWEEPS; sweep++) begin
       if (joining[sweep]) begin
-        join_q[sweep] <= next_set;
+        join_q[sweep] <= next_pair;
       end
     end
   end
@@ -299,9 +316,10 @@ module l2tlb_sweep
   // Invalidation sequence
   // --------------------------------------------------------------------------
 
-  // The choice between probe and sweep waits two cycles after the poison.
-  // An install written before the poison has set its large-page flag by then,
-  // and a later one is cancelled.
+  // The choice between probe and sweep waits three cycles after the poison.
+  // An install written up to one cycle after the poison has set its
+  // large-page flag by then, because the install engine registers the
+  // cancel, and a later one is cancelled.
   assign wait_rekey = (kind_q != INV_ALL) & rekey_sweeping[domain_q];
   assign use_probe  = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
   assign drained    = (drain_q == 2'd3) & ~poisoned_pending;
@@ -314,8 +332,9 @@ module l2tlb_sweep
           state_d = POISON;
         end
       end
-      POISON:  state_d = SETTLE;
-      SETTLE:  state_d = DECIDE;
+      POISON:      state_d = SETTLE;
+      SETTLE:      state_d = SETTLE_LATE;
+      SETTLE_LATE: state_d = DECIDE;
       DECIDE: begin
         if (!wait_rekey) begin
           state_d = use_probe ? PROBE : SWEEP;
@@ -363,17 +382,37 @@ module l2tlb_sweep
   // Page probe
   // --------------------------------------------------------------------------
 
+  // Round one and the parity are registered every cycle. A key that changed
+  // in the last cycle also starts its sweep, so the decision then waits.
+  always_ff @(posedge clk) begin
+    probe_round_one_q <= hash_round_one(vpn_q, key[domain_q]);
+    for (int part = 0; part < 4; part++) begin
+      probe_parity_q[part] <= ^(vpn_q[9 * part +: 9] & key[domain_q][9 * part +: 9]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (state_q == DECIDE) begin
-      probe_bank_q <= bank_bit(vpn_q, key[domain_q]);
-      probe_set_q  <= set_index(vpn_q, key[domain_q]);
+      probe_bank_q <= vpn_q[0] ^ (^probe_parity_q);
+      probe_set_q  <= hash_round_two(probe_round_one_q, key[domain_q]);
     end
   end
 
   assign sweep_probe_valid = {2{state_q == PROBE}} & {probe_bank_q, ~probe_bank_q};
   assign sweep_probe_set   = probe_set_q;
-  assign sweep_match_asid  = (state_q == SWEEP) & (kind_q == INV_ASID);
-  assign sweep_match_page  = ((state_q == SWEEP) | (state_q == PROBE)) & (kind_q == INV_PAGE);
+  // The match kinds go out from flops, taken from the next state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      match_asid_q <= 1'b0;
+      match_page_q <= 1'b0;
+    end else begin
+      match_asid_q <= (state_d == SWEEP) & (kind_q == INV_ASID);
+      match_page_q <= ((state_d == SWEEP) | (state_d == PROBE)) & (kind_q == INV_PAGE);
+    end
+  end
+
+  assign sweep_match_asid  = match_asid_q;
+  assign sweep_match_page  = match_page_q;
   assign sweep_domain      = domain_q;
   assign sweep_asid        = asid_q;
   assign sweep_vpn         = vpn_q;

@@ -11,6 +11,7 @@ module l2tlb_way
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   // Lookup bus
   input  lookup_bus_t                     lookup,
@@ -32,6 +33,20 @@ module l2tlb_way
 
   logic   owned;
   logic   read_last;
+  logic   sweep_read_last;
+  logic   sweep_clk;
+  logic   stale_q;
+  logic   owner_q;
+  logic   global_q;
+  logic   asid_equal_q;
+  logic   vpn_high_q;
+  logic   vpn_middle_q;
+  logic   vpn_low_q;
+  logic [SIZE_W-1:0] size_q;
+  logic   page_equal;
+  logic   sweep_match;
+  logic   result_enable;
+  logic   result_clk;
 
   // spare field never read
   /* verilator lint_off UNUSEDSIGNAL */
@@ -47,6 +62,7 @@ module l2tlb_way
   logic   invalidate_match;
   logic   stale_match;
   logic   sweep_write;
+  logic   load_xlate;
 
   logic                   chip_enable;
   logic                   write_enable;
@@ -60,8 +76,8 @@ module l2tlb_way
 
   assign owned = sweep.ways[WAY];
 
-  // Only the written entry gets the install data, so a sweep write in the
-  // same cycle still writes zero. The spare field is never stored.
+  // Only the written entry gets the install data, so a clear in the same
+  // cycle still writes zero. The spare field is never stored.
   always_comb begin
     write_data = '0;
     write_data[ENTRY_W-17:0] = lookup.entry[ENTRY_W-17:0] & {(ENTRY_W - 16){lookup_fill[WAY]}};
@@ -105,9 +121,40 @@ module l2tlb_way
 
   assign stale_match = stored.valid & sweep.rekey[stored.domain] & (stored.epoch != epoch[stored.domain]);
 
-  // The sweep reads a set and writes it in the next cycle, so the compare
-  // runs from the macro output straight to its write enable.
-  assign sweep_write = sweep.clear[WAY] | (sweep.write[WAY] & (stale_match | invalidate_match));
+  // The sweep reads two sets before it writes them, so the compare of each
+  // read is registered in parts and finished in its write cycle
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sweep_read_last <= 1'b0;
+    end else begin
+      sweep_read_last <= owned & sweep.read[WAY];
+    end
+  end
+
+  l2tlb_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_read_last),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
+    stale_q       <= stale_match;
+    owner_q       <= stored.valid & (stored.domain == sweep.domain);
+    global_q      <= stored.global_page;
+    size_q        <= stored.size;
+    asid_equal_q  <= sweep_asid_equal;
+    vpn_high_q    <= stored.vpn[VPN_W-1:18] == sweep.vpn[VPN_W-1:18];
+    vpn_middle_q  <= stored.vpn[17:9] == sweep.vpn[17:9];
+    vpn_low_q     <= stored.vpn[8:0] == sweep.vpn[8:0];
+  end
+
+  assign page_equal  = vpn_high_q & (vpn_middle_q | (size_q == SIZE_1G))
+                     & (vpn_low_q | (size_q == SIZE_2M) | (size_q == SIZE_1G));
+  assign sweep_match = stale_q
+                     | (owner_q & ((sweep.match_asid & asid_equal_q & ~global_q)
+                                 | (sweep.match_page & page_equal & (asid_equal_q | global_q))));
+  assign sweep_write = sweep.clear[WAY] | (sweep.write[WAY] & sweep_match);
 
   // --------------------------------------------------------------------------
   // Hit registers
@@ -121,26 +168,38 @@ module l2tlb_way
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      hit         <= 1'b0;
-      equal       <= 1'b0;
-      live        <= 1'b0;
-      probe_match <= 1'b0;
-    end else if (read_last | hit | live | probe_match) begin
-      hit         <= read_last & lookup_match;
-      equal       <= read_last & tag_equal;
-      live        <= read_last & tag_live;
-      probe_match <= read_last & invalidate_match;
-    end
+  // Results clear in the cycle after they were used, and reset clears the data
+  assign result_enable = reset | read_last | hit | live | probe_match;
+  assign load_xlate    = ~reset & read_last & lookup_match;
+
+  l2tlb_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    hit         <= load_xlate;
+    equal       <= ~reset & read_last & tag_equal;
+    live        <= ~reset & read_last & tag_live;
+    probe_match <= ~reset & read_last & invalidate_match;
   end
 
   // Data is zero without a hit, so the bank merges the ways with an OR
+  always_ff @(posedge result_clk) begin
+    xlate <= {stored.ppn, stored.size, stored.perm, stored.attr} & {($bits(xlate_t)){load_xlate}};
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
   always_ff @(posedge clk) begin
-    if (reset) begin
-      xlate <= '0;
-    end else if (read_last | hit) begin
-      xlate <= (read_last & lookup_match) ? {stored.ppn, stored.size, stored.perm, stored.attr} : '0;
+    if (!reset) begin
+      assert (!(owned & lookup_read[WAY]));
+      assert (!(owned & lookup_write[WAY]));
+      assert (!(sweep.write[WAY] & sweep.read[WAY]));
     end
   end
 
