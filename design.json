@@ -59,7 +59,20 @@
     ],
     "data": [],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=invalidate",
+      "+test=rekey",
+      "+test=review",
+      "+test=buffer_full",
+      "+test=axi",
+      "+test=reset",
+      "+test=reset +seed=7 +verilator+rand+reset+2",
+      "+test=review +seed=3",
+      "+test=placement"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/l2tlb_model.sv",

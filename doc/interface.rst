@@ -240,9 +240,10 @@ Each of those answers its own lookup unless it is squashed.
 4.4 Flush
 ---------
 
-The walker does not share ``rst_core_n``. After a core reset and its init,
-the block raises ``ptw_flush_req`` and keeps it high until it samples
-``ptw_flush_ack`` high. It lowers the request in the cycle after the
+The walker does not share ``rst_core_n``. The block raises
+``ptw_flush_req`` from the start of a core reset and keeps it high until it
+samples ``ptw_flush_ack`` high after the reset, which can happen during
+init. It lowers the request in the cycle after the
 acknowledge. While ``ptw_flush_req`` is high the block issues no walk and
 ignores every walk answer. An acknowledge outside a flush is ignored.
 Lookups are accepted during the flush, and their misses walk once it ends.
@@ -465,7 +466,7 @@ A core reset alone returns every register of section 6.2 to its reset value
 and clears the keys, the fill buffer, the replacement log, the engines, the
 lookup pipeline and ``last_retired`` (511). No lookup or invalidation that
 was accepted before it is answered. The init sequence then writes every set
-of every macro to zero in 256 cycles, and the walker flush follows.
+of every macro to zero in 256 cycles while the walker flush runs.
 
 During the internal core reset and init, the core domain's outputs are
 held as the table shows.
@@ -475,7 +476,8 @@ Output                                   Level
 =======================================  =====================================
 ``*_req_ready``, ``inv_req_ready``       low
 ``*_rsp_valid``, ``inv_done``            low
-``ptw_req_valid``, ``ptw_flush_req``     low
+``ptw_req_valid``                        low
+``ptw_flush_req``                        high until the acknowledge
 ``axi_awready``, ``axi_arready``         low
 =======================================  =====================================
 
@@ -876,8 +878,8 @@ of its phases, and against the rest of the traffic.
    * - X10
      - Core reset alone in mid-traffic
      - Lookups, fill answers and invalidations in flight are dropped.
-       The walker flush follows init, and late answers to earlier walks
-       are ignored.
+       The walker flush runs from the reset, and late answers to earlier
+       walks are ignored.
    * - X11
      - AXI reset alone in mid-traffic
      - Lookups, walks and invalidations go on. The registers keep their
@@ -888,4 +890,4 @@ of its phases, and against the rest of the traffic.
        ended and the core domain has left init.
    * - X13
      - Core reset during the walker flush
-     - The flush starts again after the new init.
+     - The flush starts again with the new reset.

@@ -499,7 +499,8 @@ the domain's current ways.
 =========================
 
 The registers live in the core domain. Addresses are byte offsets, and
-every register is 32 bits. An access to an unmapped address or a write to
+every register is 32 bits. Address bits 1:0 are ignored. An access to an
+unmapped address or a write to
 a read-only register ends with SLVERR, and such a read returns zero. Byte
 strobes select the bytes written.
 

@@ -1,0 +1,235 @@
+.. ============================================================================
+.. verification.rst
+.. Testbench, reference model and test plan
+.. ============================================================================
+
+==================================
+Opossum-L2TLB verification plan
+==================================
+
+1 Testbench
+===========
+
+The block is verified at its ports by one self-checking testbench
+(``tb/l2tlb_tb.sv``, top ``l2tlb_tb``) around the top level ``l2tlb``. The
+testbench was written from the specification and the interface description
+alone, and it never reads a signal inside the design. A reference model
+(``model/l2tlb_model.sv``, package ``l2tlb_model``) serves as its
+scoreboard. The test programs are in ``tb/l2tlb_tb_tests.svh``.
+
+Every bench process runs on the rising edge of ``clk_core``. It first
+samples all ports for the cycle that ends at that edge and hands the events
+to the model in a fixed order (responses, transfers, retire and squash,
+walks, invalidations), and it then drives the inputs of the next cycle.
+Inputs that carry no valid request are driven with random values, so that
+the design is seen to ignore them. The test programs run on the falling
+edge and steer the drivers through queues and settings.
+
+The testbench has the parts below.
+
+=====================  =======================================================
+Part                   Behaviour
+=====================  =======================================================
+Clocks                 ``clk_core`` at the period given by ``+period_ns``,
+                       ``clk_axi`` at half rate, rising with every other
+                       rising edge of ``clk_core``
+L1 drivers             one per port, with directed requests and streams from
+                       a page pool at a set rate
+ROB                    allocates tags in order, skips tags of instructions
+                       without lookups, retires only answered tags and
+                       squashes at random or on demand, reissuing the tags
+Walker                 samples the page table when it accepts a walk, answers
+                       after a random delay in any order, can hold or time
+                       answers, and answers walks of an earlier reset before
+                       it acknowledges the flush
+Invalidation requester one request at a time, of every kind
+AXI4-Lite master       one transfer at a time, address and data in either
+                       order, random ready on the response channels
+Resets                 asserted and released between clock edges at the
+                       minimum lengths, alone and together
+Watchdogs              per lookup, per AXI transfer, per invalidation, for a
+                       ready held low and for the whole run
+=====================  =======================================================
+
+2 Reference model
+=================
+
+The model keeps a page table with versions. A page is named by its domain,
+its base at its size and its ASID, or no ASID for a global page. Sizes,
+global pages and faults follow from a seeded hash, so that every run sees
+4 KB, 2 MB and 1 GB pages. A test remaps a page by raising its version,
+as an operating system would before it invalidates.
+
+Hit or miss is free to the design, so the model checks each response
+against the rules that hold either way. A response that a walk of the same
+request explains carries that walk's answer. Any other response is a hit
+and carries a translation of the page that a walker returned and that no
+completed invalidation, rekey or core reset has withdrawn since. The
+checks are listed below.
+
+================================  ============================================
+Check                             Rule
+================================  ============================================
+One response per lookup           on its own port with its tag, none for a
+                                  squashed lookup, none after a core reset
+Hit                               at most 6 cycles, never a fault, a version
+                                  of the page that is still allowed
+Fill answer                       the answer of a walk of the same request,
+                                  not poisoned before the lookup reached L3,
+                                  within 8 cycles of the walker answer for
+                                  each answer already waiting on the port
+Fault                             ppn, size, perm and attr are zero
+Invalidation                      after ``inv_done`` no response carries a
+                                  covered translation that the walker
+                                  returned before acceptance, and a poisoned
+                                  walk's answer serves only its own lookups
+Rekey                             a lookup that transfers after the
+                                  ``REKEY`` response never hits an entry
+                                  walked before the rekey
+Walks                             unique ids, payload held until transfer,
+                                  each matching an accepted lookup, none
+                                  while ``ptw_flush_req`` is high or before
+                                  the flush after a core reset
+Flush                             ``ptw_flush_req`` falls in the cycle after
+                                  the acknowledge
+Invalidation port                 ready low from acceptance through
+                                  ``inv_done``, high otherwise, ``inv_done``
+                                  within 600 cycles of acceptance and the
+                                  last poisoned walk answer
+Reset and init                    ready, responses, walks, flush request and
+                                  AXI address ready low, ports ready within
+                                  264 cycles of the release
+AXI                               response within 4 AXI cycles, held until
+                                  taken, ``axi_wready`` only after the
+                                  address, SLVERR for a transfer cut by a
+                                  core reset, every output low in an AXI
+                                  reset
+Registers                         reset values, SLVERR cases, strobes, mask
+                                  and rekey refusals, sweep status windows,
+                                  counters inside the window of each read
+================================  ============================================
+
+The workload run also fails below two lookups a cycle on disjoint banks,
+because that rate is the specification's peak.
+
+A directed lookup can also demand a hit (no walk, at most 6 cycles) or a
+new walk (answered by a walk issued after it transferred). The tests use
+these where the specification fixes the outcome, for example a page that
+was installed in a set with a free way and not invalidated since.
+
+3 Runs
+======
+
+The bench has the runs below. Each one starts with a power-on reset at the
+minimum lengths and ends when every lookup, walk, invalidation and AXI
+transfer has finished. Review findings and cases are those of the design
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Run
+     - Covers
+     - Findings
+   * - ``+test=workload``
+     - Bank-disjoint hits on both ports every cycle for 1,200 cycles;
+       same-bank bursts on both ports with array hits, fill buffer hits
+       on large pages and installs pending; two rekeys under load with
+       the sweep time from the ``REKEY`` response to ``STATUS``; the
+       dropped share of replacement records
+     - R1, R12, R13, S3
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random traffic on a shared pool with misses, merges, faults, large
+       pages, retire and squash, walker stalls, remaps with page, ASID,
+       domain and all invalidations, and rekeys (seed 2)
+     - R3, R4, R5
+   * - ``+test=invalidate``
+     - Every kind of invalidation: a page probe under same-bank traffic,
+       pages in the array and filled in the buffer, a walk in flight,
+       two 4 KB entries of one 2 MB page, a 1 GB page, global pages under
+       another ASID, ASID and domain selectivity, back-to-back
+       invalidations under traffic
+     - R2, R5, R6, S1, S2, S4
+   * - ``+test=rekey``
+     - Rekey under traffic, refusals during the sweep, a second domain
+       joining the pass, lookups of the swept domain during the sweep,
+       placement and the bank rule under the new key, mask refusals, a way
+       removed from a domain, ways moved between domains and hits of the
+       receiving domain during the other's rekey
+     - S5
+   * - ``+test=review``
+     - A lone hit in exactly 5 cycles, same-bank pairs with the arbitration
+       order from reset, same-bank streams on both ports with installs and
+       a page probe pending, three pages in one set of two ways;
+       back-to-back misses to one request on one and on both ports; a miss
+       at each offset from its primary's walker answer; a squash in each
+       cycle of a lookup's life with the tag reissued
+     - R1, R3, R4, R12, S3, S4
+   * - ``+test=buffer_full``
+     - The fill buffer full of walking, filled and faulted entries while
+       the oldest instruction waits to look up, a buffer of faults only,
+       and one full batch of misses that must all install
+     - R8
+   * - ``+test=axi``
+     - Reset values, unmapped and read-only addresses, ignored address
+       bits, strobes on masks and keys (the key is checked through the bank
+       rule), refused and multiple rekeys, counters under traffic
+     - R9, S5
+   * - ``+test=reset``
+     - Core reset alone in mid-traffic with walks, a sweep and an
+       invalidation running and late answers to old walks; AXI reset alone
+       in mid-traffic; both together; a core reset in each of 10 cycles of
+       an AXI write and of an AXI read; an AXI reset in each of 12 cycles
+       of a ``WAYMASK`` write; accesses from the first cycle after each
+       reset
+     - R7, R9, S6
+   * - ``+test=reset +seed=7 +verilator+rand+reset+2``
+     - The reset run from a random start state
+     - R7, R9, S6
+   * - ``+test=review +seed=3``
+     - The review run on another seed, with other pages and banks
+     - R1, R3, R4
+   * - ``+test=placement``
+     - For every domain and bank, two pages in one set hit from both of
+       its ways, and a third replaces the one used least recently; an
+       entry does not hit a lookup that differs from it in one ASID bit or
+       in the domain
+     - none
+
+4 Figures
+=========
+
+The workload run prints the figures below, which the locked goals bound.
+
+=========================  ===================================  ==========
+Figure                     Measured                             Goal
+=========================  ===================================  ==========
+``lookups_per_kcycle``     transfers on both ports over 1,200   1980 or
+                           cycles of bank-disjoint hits         more
+``hit_latency_max``        longest response without a walk,     6 or less
+                           over the whole run
+``sweep_cycles_max``       ``REKEY`` response to ``STATUS``     600 or
+                           showing the sweep done, two rekeys   less
+                           under full load
+``log_dropped_pct``        ``LOG_DROPPED`` over ``ARRAY_HITS``  none
+=========================  ===================================  ==========
+
+5 Limits of the checks
+======================
+
+The model cannot see which way or which fill buffer entry served a hit, so
+a hit that returns a still allowed version from the wrong place passes. A
+late hit whose page had a walk of the same request answered two or more
+cycles after its transfer is taken for a fill answer, so the 6-cycle bound
+is not checked for it. Ready is checked to be low where the specification
+demands it, but high only in idle pairs, at the invalidation port and
+after reset. The counters ``ARRAY_HITS``, ``BUFFER_HITS``, ``INSTALLS``
+and ``LOG_DROPPED`` are checked against bounds and against exact
+install counts in two directed phases, not against an exact hit count. A
+write cut by an AXI reset is checked only where its timing decides the
+outcome, more than four AXI cycles from the handover. The replacement
+check of the placement run assumes that the tree pseudo-LRU state chooses
+the less recently used of two sibling ways, which holds for the reset
+masks that the run uses. Counters are not run
+to their wrap at 2^32, and scan is not exercised here.

@@ -1,0 +1,1254 @@
+// ============================================================================
+// l2tlb_tb_tests.svh
+// Test programs of the L2 TLB testbench
+// ============================================================================
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  function automatic bit claim(bit [1:0] domain, bit [35:0] vpn);
+    bit [31:0] slot;
+    slot = {21'd0, domain, bank_of(vpn, model.key[domain]), set_of(vpn, model.key[domain])};
+    if ((occupancy.exists(slot) ? occupancy[slot] : 0) >= popcount8(model.waymask[8*domain +: 8])) return 1'b0;
+    occupancy[slot] = (occupancy.exists(slot) ? occupancy[slot] : 0) + 1;
+    return 1'b1;
+  endfunction
+
+  function automatic void clear_claims(bit [1:0] domain);
+    bit [31:0] stale[$];
+    foreach (occupancy[slot]) begin
+      if (slot[10:9] == domain) stale.push_back(slot);
+    end
+    foreach (stale[i]) occupancy.delete(stale[i]);
+  endfunction
+
+  function automatic void remap(page_ref_t target);
+    model.table_h.remap(model.table_h.key_of(target.domain, target.asid, target.vpn));
+  endfunction
+
+  // A 4 KB page that is not resident and does not fault
+  function automatic page_ref_t fresh_page(bit [1:0] domain, bit [15:0] asid, int bank = -1);
+    bit [35:0] vpn;
+    for (int tries = 0; tries < 1000; tries++) begin
+      vpn = find_vpn(domain, 2'd0, 1'b0, bank);
+      if (!model.table_h.walk(domain, asid, vpn).fault) break;
+    end
+    return page(domain, asid, vpn);
+  endfunction
+
+  function automatic page_ref_t resident_page(bit [1:0] domain, bit [15:0] asid, int bank = -1, int global_choice = 0);
+    return page(domain, asid, resident_vpn(domain, asid, bank, global_choice));
+  endfunction
+
+  task automatic expect_latency(int ticket, int wanted);
+    wait_ticket(ticket);
+    if (model.outcomes.exists(ticket) && model.outcomes[ticket].latency != wanted) begin
+      model.fail($sformatf("lookup ticket %0d answered after %0d cycles, expected %0d",
+                           ticket, model.outcomes[ticket].latency, wanted));
+    end
+  endtask
+
+  task automatic read_counter(bit [11:0] address, output int value);
+    bit [31:0] data;
+    read_register(address, data);
+    value = int'(data);
+  endtask
+
+  // Two lookups presented in one cycle; checks which port the bank rule holds
+  task automatic bank_pair(page_ref_t first, page_ref_t second, inout int last_winner);
+    int  tickets[2];
+    bit  same;
+    bit  ready_seen[2];
+    int  held;
+    drain();
+    cycles(6);
+    same       = bank_of(first.vpn, model.key[first.domain]) == bank_of(second.vpn, model.key[second.domain]);
+    tickets[0] = lookup(1'b0, first.domain, first.asid, first.vpn);
+    tickets[1] = lookup(1'b1, second.domain, second.asid, second.vpn);
+    cycles(1);
+    if (!(ilk_req_ready && dlk_req_ready && presented[0].valid && presented[1].valid)) begin
+      model.fail("bank pair: ports not both ready with both requests presented");
+    end
+    cycles(1);
+    ready_seen[0] = ilk_req_ready;
+    ready_seen[1] = dlk_req_ready;
+    if (!same && !(ready_seen[0] && ready_seen[1])) begin
+      model.fail($sformatf("bank pair %h and %h on different banks held a port", first.vpn, second.vpn));
+    end
+    if (same) begin
+      if (ready_seen[0] == ready_seen[1]) begin
+        model.fail($sformatf("bank pair %h and %h on one bank: ready %b%b, expected one port held",
+                             first.vpn, second.vpn, ready_seen[0], ready_seen[1]));
+      end else begin
+        held = ready_seen[0] ? 1 : 0;
+        if (last_winner >= 0 && held != last_winner) begin
+          model.fail($sformatf("bank pair: port %0d won two conflicts in a row", 1 - held));
+        end
+        last_winner = 1 - held;
+      end
+    end
+    wait_ticket(tickets[0]);
+    wait_ticket(tickets[1]);
+  endtask
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    page_ref_t bank_pages[2][$];
+    page_ref_t all_pages[$];
+    page_ref_t large_pages[$];
+    page_ref_t neighbour_pages[$];
+    page_ref_t new_pages[$];
+    longint    start_cycle;
+    longint    start_transfers;
+    longint    sweep_cycles;
+    longint    sweep_max;
+    longint    answered;
+    int        rate;
+    int        installs_before;
+    int        installs_after;
+    int        array_hits;
+    int        dropped;
+    bit [1:0]  resp;
+
+    // working set, each bank served by its own port
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 32; i++) begin
+        bit [1:0] domain;
+        domain = 2'(i % 4);
+        bank_pages[b].push_back(resident_page(domain, 16'(domain + 1), b, -1));
+        all_pages.push_back(bank_pages[b][$]);
+      end
+    end
+    retire_pct = 100;
+    warm(all_pages);
+
+    // two hits a cycle on disjoint banks
+    stream_pool[0]       = bank_pages[0];
+    stream_pool[1]       = bank_pages[1];
+    stream_expect_hit[0] = 1'b1;
+    stream_expect_hit[1] = 1'b1;
+    stream_pct[0]        = 100;
+    stream_pct[1]        = 100;
+    skip_pct             = 0;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    cycles(200);
+    start_cycle     = cycle;
+    start_transfers = transfers[0] + transfers[1];
+    cycles(1200);
+    rate = int'((transfers[0] + transfers[1] - start_transfers) * 1000 / (cycle - start_cycle));
+    $display("FIGURE lookups_per_kcycle %0d", rate);
+    if (rate < 1980) model.fail($sformatf("%0d lookups per 1000 cycles on disjoint banks, below two a cycle", rate));
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+
+    // same-bank bursts with fill buffer hits
+    // Retirement is held, so that the large pages stay in the buffer and serve the other VPNs of their pages.
+    read_counter(12'h054, installs_before);
+    retire_on = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      bit [35:0] vpn;
+      bit [35:0] neighbour;
+      do begin
+        vpn = find_vpn(2'(i), 2'd1, 1'b0, 0);
+        if (model.table_h.walk(2'(i), 16'(i + 1), vpn).fault) continue;
+      end while (!claim(2'(i), vpn));
+      large_pages.push_back(page(2'(i), 16'(i + 1), vpn));
+      do begin
+        neighbour = {vpn[35:9], 9'($urandom)};
+      end while (neighbour == vpn || bank_of(neighbour, model.key[i]) != 1'b0);
+      neighbour_pages.push_back(page(2'(i), 16'(i + 1), neighbour));
+    end
+    foreach (large_pages[i]) wait_ticket(lookup(1'b0, large_pages[i].domain, large_pages[i].asid, large_pages[i].vpn));
+    for (int i = 0; i < 6; i++) new_pages.push_back(resident_page(2'(i % 4), 16'(i % 4 + 1), 0));
+    stream_pool[0] = bank_pages[0];
+    stream_pool[1] = bank_pages[0];
+    foreach (neighbour_pages[i]) begin
+      stream_pool[0].push_back(neighbour_pages[i]);
+      stream_pool[1].push_back(neighbour_pages[i]);
+    end
+    stream_on[0] = 1'b1;
+    stream_on[1] = 1'b1;
+    foreach (new_pages[i]) begin
+      void'(lookup(1'(i % 2), new_pages[i].domain, new_pages[i].asid, new_pages[i].vpn));
+    end
+    cycles(120);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    stream_pool[0] = bank_pages[0];
+    stream_pool[1] = bank_pages[0];
+    stream_on[0]   = 1'b1;
+    stream_on[1]   = 1'b1;
+    retire_on      = 1'b1;
+    cycles(400);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    cycles(40);
+    read_counter(12'h054, installs_after);
+    if (installs_after - installs_before != large_pages.size() + new_pages.size()) begin
+      model.fail($sformatf("INSTALLS rose by %0d under same-bank bursts, expected %0d",
+                           installs_after - installs_before, large_pages.size() + new_pages.size()));
+    end
+    expect_hits(new_pages);
+    expect_hits(large_pages);
+
+    // rekeys under full load
+    stream_pool[0]       = bank_pages[0];
+    stream_pool[1]       = bank_pages[1];
+    stream_expect_hit[0] = 1'b0;
+    stream_expect_hit[1] = 1'b0;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    sweep_max            = 0;
+    cycles(50);
+    for (int d = 3; d >= 2; d--) begin
+      rekey(d, {$urandom, $urandom}, resp, answered);
+      if (resp != RESP_OKAY) model.fail($sformatf("rekey of domain %0d refused", d));
+      wait_status_clear(32'(1 << (2 + d)), sweep_cycles, 2000);
+      sweep_cycles = sweep_cycles - answered;
+      if (sweep_cycles > sweep_max) sweep_max = sweep_cycles;
+      if (sweep_cycles > SWEEP_BOUND) model.fail($sformatf("rekey sweep of domain %0d took %0d cycles", d, sweep_cycles));
+    end
+    $display("FIGURE sweep_cycles_max %0d", sweep_max);
+    cycles(200);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+
+    // replacement records dropped
+    read_counter(12'h044, array_hits);
+    read_counter(12'h050, dropped);
+    if (array_hits == 0) model.fail("ARRAY_HITS is zero after the workload");
+    else $display("FIGURE log_dropped_pct %0.1f", 100.0 * real'(dropped) / real'(array_hits));
+    $display("FIGURE hit_latency_max %0d", model.hit_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+
+  task automatic test_random();
+    page_ref_t pool[$];
+    int        rounds;
+    model.table_h.fault_share = 9;
+    squash_pct       = 2 + seed % 3;
+    retire_pct       = 30 + 20 * (seed % 3);
+    walker_delay_min = 1;
+    walker_delay_max = 20 + 15 * (seed % 2);
+    walker_ready_pct = 60 + 10 * (seed % 3);
+    for (int i = 0; i < 40; i++) begin
+      bit [1:0]  domain;
+      bit [15:0] asid;
+      bit [35:0] vpn;
+      domain = 2'($urandom);
+      asid   = 16'(between(1, 3));
+      vpn    = random_vpn();
+      pool.push_back(page(domain, asid, vpn));
+      if (model.table_h.size_of(domain, vpn) != 0) begin
+        pool.push_back(page(domain, asid, vpn ^ 36'(between(1, 511))));
+        pool.push_back(page(domain, 16'(between(1, 3)), vpn));
+      end
+    end
+    stream_pool[0]      = pool;
+    stream_pool[1]      = pool;
+    stream_pct[0]       = 55;
+    stream_pct[1]       = 55;
+    stream_fresh_pct[0] = 10;
+    stream_fresh_pct[1] = 10;
+    stream_on[0]        = 1'b1;
+    stream_on[1]        = 1'b1;
+    rounds = 14;
+    for (int round = 0; round < rounds; round++) begin
+      page_ref_t target;
+      cycles(between(200, 500));
+      target = pool[$urandom % pool.size()];
+      remap(target);
+      case ($urandom % 6)
+        0, 1, 2: invalidate(INV_PAGE, target.domain, target.asid, target.vpn ^ 36'($urandom % 4));
+        3:       invalidate(INV_ASID, target.domain, target.asid, random_vpn());
+        4:       invalidate(INV_DOMAIN, target.domain, 16'($urandom), random_vpn());
+        default: begin
+          bit [1:0]  resp;
+          longint    answered;
+          if (seed % 2 == 0) begin
+            rekey(int'(target.domain), {$urandom, $urandom}, resp, answered);
+            wait_sweeps();
+          end else begin
+            invalidate(INV_ALL, 2'($urandom), 16'($urandom), random_vpn());
+          end
+        end
+      endcase
+      if (round % 4 == 3) begin
+        walker_hold = 1'b1;
+        cycles(between(20, 120));
+        walker_hold = 1'b0;
+      end
+    end
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Invalidation of every kind
+  // ==========================================================================
+
+  task automatic test_invalidate();
+    page_ref_t stream_pages[$];
+    page_ref_t kept[$];
+    page_ref_t target;
+    page_ref_t other;
+    page_ref_t global_page;
+    page_ref_t variant;
+    longint    began;
+    int        ticket;
+    int        first_ticket;
+    bit [35:0] base;
+    bit [35:0] vpn;
+    retire_pct = 80;
+
+    // page probe while both ports stream one bank
+    for (int i = 0; i < 16; i++) stream_pages.push_back(resident_page(2'(i % 4), 16'(i % 4 + 1), 0));
+    warm(stream_pages);
+    stream_pool[0]       = stream_pages;
+    stream_pool[1]       = stream_pages;
+    stream_expect_hit[0] = 1'b1;
+    stream_expect_hit[1] = 1'b1;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    cycles(40);
+    target = fresh_page(2'd0, 16'd1, 0);
+    began  = cycle;
+    invalidate(INV_PAGE, target.domain, target.asid, target.vpn);
+    if (inv_done_at - inv_accepted_at > 64) begin
+      model.fail($sformatf("page probe under same-bank traffic took %0d cycles", inv_done_at - inv_accepted_at));
+    end
+    if (inv_accepted_at - began > 64) model.fail("page invalidation not accepted within 64 cycles under traffic");
+    cycles(40);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+
+    // 4 KB page in the array, remapped
+    target = resident_page(2'd1, 16'd3);
+    other  = resident_page(2'd1, 16'd3);
+    warm('{target, other});
+    expect_hits('{target, other});
+    remap(target);
+    invalidate(INV_PAGE, target.domain, target.asid, target.vpn);
+    expect_walks('{target});
+    expect_hits('{other});
+
+    // page filled in the buffer but not retired
+    target    = fresh_page(2'd1, 16'd3);
+    retire_on = 1'b0;
+    wait_ticket(lookup(1'b0, target.domain, target.asid, target.vpn));
+    expect_hits('{target});
+    remap(target);
+    invalidate(INV_PAGE, target.domain, target.asid, target.vpn);
+    expect_walks('{target});
+    retire_on = 1'b1;
+    cycles(100);
+    void'(lookup(1'b1, target.domain, target.asid, target.vpn));
+    drain();
+
+    // a page invalidation poisons filled entries of its 1 GB region under any ASID
+    retire_on = 1'b0;
+    target    = fresh_page(2'd1, 16'd3);
+    other     = fresh_page(2'd1, 16'd3);
+    other.vpn[35:18] = target.vpn[35:18];
+    while (model.table_h.size_of(2'd1, other.vpn) != 2'd0 || model.table_h.walk(2'd1, 16'd3, other.vpn).fault
+           || other.vpn == target.vpn) begin
+      other.vpn[17:0] = 18'($urandom);
+    end
+    variant      = target;
+    variant.asid = 16'h5A5A;
+    wait_ticket(lookup(1'b0, other.domain, other.asid, other.vpn));
+    wait_ticket(lookup(1'b1, variant.domain, variant.asid, variant.vpn));
+    expect_hits('{other, variant});
+    invalidate(INV_PAGE, target.domain, target.asid, target.vpn);
+    expect_walks('{other, variant});
+    retire_on = 1'b1;
+    cycles(100);
+    drain();
+
+    // walk in flight at the invalidation, then a new miss
+    target = fresh_page(2'd2, 16'd4);
+    walker_hold_vpn[target.vpn] = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      target = fresh_page(2'd2, 16'd4);
+      walker_hold_vpn[target.vpn] = 1'b1;
+      first_ticket = lookup(1'b0, target.domain, target.asid, target.vpn);
+      cycles(30);
+      remap(target);
+      invalidate(INV_PAGE, target.domain, target.asid, target.vpn, 1'b0);
+      if (round == 1) ticket = lookup(1'b1, target.domain, target.asid, target.vpn, 1'b0, 1'b1);
+      cycles(40);
+      if (!inv_running) model.fail("inv_done before the poisoned walk answered");
+      walker_hold_vpn.delete(target.vpn);
+      while (inv_running) @(negedge clk_core);
+      wait_ticket(first_ticket);
+      if (model.outcomes.exists(first_ticket) && model.outcomes[first_ticket].cycle > inv_done_at) begin
+        model.fail("inv_done rose before the poisoned walk's response was sent");
+      end
+      if (round == 0) expect_walks('{target});
+      else wait_ticket(ticket);
+    end
+
+    // two 4 KB entries of one 2 MB page, page invalidation of one of them
+    do begin
+      base = base_of(find_vpn(2'd1, 2'd1, 1'b0), 2'd1);
+    end while (model.table_h.walk(2'd1, 16'd3, base).fault || !claim(2'd1, base | 36'd3) || !claim(2'd1, base | 36'd300));
+    warm('{page(2'd1, 16'd3, base | 36'd3)});
+    warm('{page(2'd1, 16'd3, base | 36'd300)});
+    expect_hits('{page(2'd1, 16'd3, base | 36'd3), page(2'd1, 16'd3, base | 36'd300)});
+    remap(page(2'd1, 16'd3, base));
+    invalidate(INV_PAGE, 2'd1, 16'd3, base | 36'd3);
+    expect_walks('{page(2'd1, 16'd3, base | 36'd3), page(2'd1, 16'd3, base | 36'd300)});
+
+    // an ASID sweep leaves the large-page flag set
+    do begin
+      base = base_of(find_vpn(2'd1, 2'd1, 1'b0), 2'd1);
+    end while (model.table_h.walk(2'd1, 16'd5, base).fault || !claim(2'd1, base | 36'd1));
+    warm('{page(2'd1, 16'd5, base | 36'd1)});
+    expect_hits('{page(2'd1, 16'd5, base | 36'd1)});
+    invalidate(INV_ASID, 2'd1, 16'd7, random_vpn());
+    expect_hits('{page(2'd1, 16'd5, base | 36'd1)});
+    remap(page(2'd1, 16'd5, base));
+    invalidate(INV_PAGE, 2'd1, 16'd5, base);
+    expect_walks('{page(2'd1, 16'd5, base | 36'd1)});
+
+    // page invalidation while a walk that returns a large page is in flight
+    invalidate(INV_DOMAIN, 2'd1, 16'd0, random_vpn());
+    clear_claims(2'd1);
+    do begin
+      base = base_of(find_vpn(2'd1, 2'd1, 1'b0), 2'd1);
+    end while (model.table_h.walk(2'd1, 16'd5, base).fault);
+    vpn = base | 36'd1;
+    walker_hold_vpn[vpn] = 1'b1;
+    first_ticket = lookup(1'b0, 2'd1, 16'd5, vpn);
+    cycles(30);
+    remap(page(2'd1, 16'd5, base));
+    invalidate(INV_PAGE, 2'd1, 16'd5, base, 1'b0);
+    cycles(60);
+    if (!inv_running) model.fail("inv_done before the poisoned large-page walk answered");
+    walker_hold_vpn.delete(vpn);
+    while (inv_running) @(negedge clk_core);
+    wait_ticket(first_ticket);
+    if (model.outcomes.exists(first_ticket) && model.outcomes[first_ticket].cycle > inv_done_at) begin
+      model.fail("inv_done rose before the poisoned large-page walk's response was sent");
+    end
+    expect_walks('{page(2'd1, 16'd5, vpn), page(2'd1, 16'd5, base)});
+    cycles(60);
+    void'(lookup(1'b0, 2'd1, 16'd5, vpn));
+    void'(lookup(1'b1, 2'd1, 16'd5, base | 36'd77));
+    drain();
+
+    // ASID invalidation spares other ASIDs and global pages
+    target = resident_page(2'd2, 16'd1);
+    other  = resident_page(2'd2, 16'd2);
+    do begin
+      vpn = find_vpn(2'd2, 2'd0, 1'b1);
+    end while (model.table_h.walk(2'd2, 16'd1, vpn).fault || !claim(2'd2, vpn));
+    global_page = page(2'd2, 16'd1, vpn);
+    warm('{target, other, global_page});
+    expect_hits('{target, other, global_page, page(2'd2, 16'd9, vpn)});
+    remap(target);
+    invalidate(INV_ASID, 2'd2, 16'd1, random_vpn());
+    expect_walks('{target});
+    expect_hits('{other, global_page});
+
+    // page invalidation under another ASID clears a global page
+    remap(global_page);
+    invalidate(INV_PAGE, 2'd2, 16'd9, global_page.vpn);
+    expect_walks('{global_page});
+
+    // domain invalidation spares other domains
+    kept.delete();
+    target = resident_page(2'd0, 16'd1);
+    other  = resident_page(2'd3, 16'd1);
+    warm('{target, other});
+    expect_hits('{target, other});
+    invalidate(INV_DOMAIN, 2'd0, 16'd0, random_vpn());
+    expect_walks('{target});
+    expect_hits('{other});
+
+    // 1 GB page cached twice, page invalidation of a third VPN in it
+    do begin
+      base = base_of(find_vpn(2'd3, 2'd2, 1'b0), 2'd2);
+    end while (model.table_h.walk(2'd3, 16'd2, base).fault || !claim(2'd3, base | 36'h123) || !claim(2'd3, base | 36'h2F00F));
+    warm('{page(2'd3, 16'd2, base | 36'h123)});
+    warm('{page(2'd3, 16'd2, base | 36'h2F00F)});
+    expect_hits('{page(2'd3, 16'd2, base | 36'h123), page(2'd3, 16'd2, base | 36'h2F00F)});
+    remap(page(2'd3, 16'd2, base));
+    invalidate(INV_PAGE, 2'd3, 16'd2, base | 36'h3_0000);
+    expect_walks('{page(2'd3, 16'd2, base | 36'h123), page(2'd3, 16'd2, base | 36'h2F00F)});
+
+    // everything
+    target = resident_page(2'd3, 16'd6);
+    warm('{target});
+    expect_hits('{target, other});
+    invalidate(INV_ALL, 2'($urandom), 16'($urandom), random_vpn());
+    expect_walks('{target, other});
+
+    // invalidations back to back under random traffic
+    stream_pool[0]       = stream_pages;
+    stream_pool[1]       = stream_pages;
+    stream_expect_hit[0] = 1'b0;
+    stream_expect_hit[1] = 1'b0;
+    stream_fresh_pct[0]  = 20;
+    stream_fresh_pct[1]  = 20;
+    stream_pct[0]        = 70;
+    stream_pct[1]        = 70;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      target = stream_pages[$urandom % stream_pages.size()];
+      remap(target);
+      invalidate(2'($urandom % 3), target.domain, target.asid, target.vpn);
+    end
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Rekey, sweeps and way masks
+  // ==========================================================================
+
+  task automatic test_rekey();
+    page_ref_t pages[4][$];
+    page_ref_t all_pages[$];
+    page_ref_t moved;
+    page_ref_t first;
+    page_ref_t second;
+    bit [1:0]  resp;
+    bit [31:0] value;
+    longint    answered;
+    longint    joined;
+    longint    done_at;
+    int        last_winner;
+    bit [35:0] vpn;
+    retire_pct = 80;
+
+    for (int d = 0; d < 4; d++) begin
+      for (int i = 0; i < 6; i++) begin
+        pages[d].push_back(resident_page(2'(d), 16'(d + 1)));
+        all_pages.push_back(pages[d][$]);
+      end
+    end
+    warm(all_pages);
+    expect_hits(all_pages);
+
+    // rekey of domain 1 under traffic, refusals while it sweeps, domain 2 joins
+    stream_pool[0]       = {pages[0], pages[3]};
+    stream_pool[1]       = {pages[0], pages[3]};
+    stream_expect_hit[0] = 1'b1;
+    stream_expect_hit[1] = 1'b1;
+    stream_pct[0]        = 60;
+    stream_pct[1]        = 60;
+    stream_on[0]        = 1'b1;
+    stream_on[1]        = 1'b1;
+    rekey(1, 64'hDEAD_BEEF_0123_4567, resp, answered);
+    if (resp != RESP_OKAY) model.fail("rekey of domain 1 refused");
+    for (int i = 0; i < 4; i++) begin
+      moved = fresh_page(2'd1, 16'd2);
+      void'(lookup(1'(i % 2), moved.domain, moved.asid, moved.vpn, 1'b0, 1'b1));
+    end
+    expect_write(12'h004, 32'h2, RESP_SLVERR);
+    expect_write(12'h008, WAYMASK_RESET, RESP_SLVERR);
+    read_register(12'h00C, value);
+    read_register(12'h004, value);
+    cycles(100);
+    rekey(2, 64'h0F1E_2D3C_4B5A_6978, resp, joined);
+    if (resp != RESP_OKAY) model.fail("rekey of domain 2 during another sweep refused");
+    wait_status_clear(32'h4, done_at);
+    if (done_at - answered > SWEEP_BOUND) model.fail($sformatf("domain 1 sweep took %0d cycles", done_at - answered));
+    wait_status_clear(32'h8, done_at);
+    if (done_at - joined > SWEEP_BOUND) model.fail($sformatf("domain 2 sweep took %0d cycles", done_at - joined));
+    stream_on[0]         = 1'b0;
+    stream_on[1]         = 1'b0;
+    stream_expect_hit[0] = 1'b0;
+    stream_expect_hit[1] = 1'b0;
+    drain();
+    wait_sweeps();
+    expect_hits({pages[0], pages[3]});
+
+    // the old entries of the rekeyed domains are gone, and new ones place under the new key
+    expect_walks({pages[1], pages[2]});
+    clear_claims(2'd1);
+    pages[1].delete();
+    for (int i = 0; i < 12; i++) pages[1].push_back(resident_page(2'd1, 16'd2));
+    warm(pages[1]);
+    expect_hits(pages[1]);
+
+    // bank rule under the new key
+    last_winner = -1;
+    for (int i = 0; i < 12; i++) begin
+      first  = pages[1][i];
+      second = page(2'd1, 16'd2, find_vpn(2'd1, 2'd0, 1'b0, i % 2 == 0 ? bank_of(first.vpn, model.key[1])
+                                                                          : !bank_of(first.vpn, model.key[1])));
+      bank_pair(first, second, last_winner);
+    end
+
+    // page probe of the set hashed under the new key
+    for (int i = 0; i < 4; i++) begin
+      remap(pages[1][i]);
+      invalidate(INV_PAGE, pages[1][i].domain, pages[1][i].asid, pages[1][i].vpn);
+      expect_walks('{pages[1][i]});
+      expect_hits('{pages[1][i + 4]});
+    end
+
+    // masks: refusals
+    expect_write(12'h008, 32'hC030_0C07, RESP_SLVERR);
+    expect_write(12'h008, 32'hC030_0F03, RESP_SLVERR);
+    expect_write(12'h008, 32'h0000_0C03, RESP_OKAY, 4'b0011);
+    read_register(12'h008, value);
+
+    // a domain that gives up a way loses the entry in it
+    do begin
+      first = resident_page(2'd0, 16'd1);
+      vpn   = find_vpn(2'd0, 2'd0, 1'b0, bank_of(first.vpn, model.key[0]));
+    end while (set_of(vpn, model.key[0]) != set_of(first.vpn, model.key[0]) || model.table_h.walk(2'd0, 16'd1, vpn).fault);
+    second = page(2'd0, 16'd1, vpn);
+    invalidate(INV_DOMAIN, 2'd0, 16'd0, random_vpn());
+    warm('{first});
+    warm('{second});
+    expect_hits('{first, second});
+    stream_pool[0]       = pages[3];
+    stream_pool[1]       = pages[3];
+    stream_expect_hit[0] = 1'b1;
+    stream_expect_hit[1] = 1'b1;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    expect_write(12'h008, 32'hC030_0C01, RESP_OKAY);
+    expect_write(12'h008, 32'hC030_0C03, RESP_SLVERR);
+    wait_sweeps();
+    stream_on[0]         = 1'b0;
+    stream_on[1]         = 1'b0;
+    stream_expect_hit[0] = 1'b0;
+    stream_expect_hit[1] = 1'b0;
+    drain();
+    expect_hits('{first});
+    expect_walks('{second});
+    expect_write(12'h008, 32'hC030_0C03, RESP_OKAY);
+
+    // ways moved between domains, then a rekey of the old owner
+    expect_write(12'h008, 32'h0000_0C03, RESP_OKAY);
+    wait_sweeps();
+    expect_write(12'h008, 32'h0000_1C13, RESP_SLVERR);
+    expect_write(12'h008, 32'h0000_F003, RESP_OKAY);
+    wait_sweeps();
+    expect_write(12'h008, 32'h0000_F00F, RESP_OKAY);
+    expect_write(12'h008, 32'h0000_F003, RESP_OKAY);
+    wait_sweeps();
+    expect_write(12'h008, 32'h0000_FC03, RESP_OKAY);
+    invalidate(INV_DOMAIN, 2'd1, 16'd0, random_vpn());
+    clear_claims(2'd1);
+    moved = resident_page(2'd1, 16'd2);
+    warm('{moved});
+    expect_hits('{moved});
+    rekey(0, 64'h1357_9BDF_2468_ACE0, resp, answered);
+    if (resp != RESP_OKAY) model.fail("rekey of domain 0 refused");
+    for (int i = 0; i < 20; i++) begin
+      expect_hits('{moved});
+      cycles(between(5, 25));
+    end
+    wait_sweeps();
+    expect_hits('{moved});
+
+    // back to the reset masks
+    expect_write(12'h008, 32'h0000_0003, RESP_OKAY);
+    wait_sweeps();
+    expect_write(12'h008, WAYMASK_RESET, RESP_OKAY);
+    read_register(12'h008, value);
+    read_register(12'h00C, value);
+  endtask
+
+  // ==========================================================================
+  // Review cases: merges, squashes, hit latency and bank arbitration
+  // ==========================================================================
+
+  task automatic test_review();
+    model.table_h.fault_share = 4;
+    retire_pct = 80;
+    review_latency();
+    review_merges();
+    review_squashes();
+  endtask
+
+  task automatic review_merges();
+    page_ref_t target;
+    int        tickets[$];
+    int        walks_before;
+    int        first_ticket;
+    int        ticket;
+
+    // back-to-back misses to one page on one port, then on both ports in one cycle
+    for (int round = 0; round < 6; round++) begin
+      target = fresh_page(2'(round % 4), 16'd1);
+      walks_before = walk_count(target.vpn);
+      if (round % 2 == 0) begin
+        tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+        tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+      end else begin
+        tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+        tickets.push_back(lookup(1'b1, target.domain, target.asid, target.vpn));
+      end
+      foreach (tickets[i]) wait_ticket(tickets[i]);
+      tickets.delete();
+      if (walk_count(target.vpn) - walks_before != 1) begin
+        model.fail($sformatf("misses to %h in consecutive cycles walked %0d times", target.vpn, walk_count(target.vpn) - walks_before));
+      end
+      drain();
+    end
+
+    // a miss in each cycle around its primary's walk answer
+    for (int offset = 1; offset <= 8; offset++) begin
+      target = fresh_page(2'd2, 16'd7);
+      walks_before = walk_count(target.vpn);
+      walker_hold_vpn[target.vpn] = 1'b1;
+      first_ticket = lookup(1'b0, target.domain, target.asid, target.vpn);
+      while (walk_count(target.vpn) == walks_before) @(negedge clk_core);
+      cycles(4);
+      ticket = lookup(1'b1, target.domain, target.asid, target.vpn);
+      walker_hold_vpn.delete(target.vpn);
+      walker_release_at[target.vpn] = cycle + 1 + offset;
+      wait_ticket(first_ticket);
+      wait_ticket(ticket);
+      if (walk_count(target.vpn) - walks_before != 1) begin
+        model.fail($sformatf("miss %0d cycles before its primary's answer walked again", offset));
+      end
+      drain();
+    end
+
+  endtask
+
+  task automatic review_squashes();
+    page_ref_t target;
+    page_ref_t other;
+    int        ticket;
+
+    // squash in each cycle of a lookup's life, the tag reissued to another page
+    target = resident_page(2'd1, 16'd2);
+    other  = resident_page(2'd1, 16'd2);
+    warm('{target, other});
+    for (int round = 0; round < 16; round++) begin
+      page_ref_t squashed_page;
+      int        delay;
+      bit [8:0]  tag;
+      delay         = round % 8;
+      squashed_page = round < 8 ? target : fresh_page(2'd1, 16'd2);
+      drain();
+      cycles(3);
+      ticket = lookup(1'b0, squashed_page.domain, squashed_page.asid, squashed_page.vpn);
+      while (!(presented[0].valid && presented[0].ticket == ticket)) @(negedge clk_core);
+      tag = presented[0].rob;
+      while (presented[0].valid) @(negedge clk_core);
+      cycles(delay);
+      squash_forced_tag = tag;
+      squash_forced     = 1'b1;
+      cycles(2);
+      ticket = lookup(1'b0, other.domain, other.asid, other.vpn);
+      wait_ticket(ticket);
+      cycles(40);
+    end
+  endtask
+
+  // ==========================================================================
+  // Placement, replacement and tag compare
+  // ==========================================================================
+
+  // A second page of the set of first, for the same domain and ASID
+  function automatic page_ref_t same_set_page(page_ref_t first);
+    bit [35:0] vpn;
+    bit [63:0] key;
+    key = model.key[first.domain];
+    for (int tries = 0; tries < 2000000; tries++) begin
+      vpn = random_vpn();
+      if (set_of(vpn, key) == set_of(first.vpn, key) && bank_of(vpn, key) == bank_of(first.vpn, key) && vpn != first.vpn
+          && model.table_h.size_of(first.domain, vpn) == 2'd0 && !model.table_h.global_of(first.domain, vpn)
+          && !model.table_h.walk(first.domain, first.asid, vpn).fault) begin
+        return page(first.domain, first.asid, vpn);
+      end
+    end
+    model.fail("no second page for the set");
+    return first;
+  endfunction
+
+  task automatic test_placement();
+    page_ref_t first;
+    page_ref_t second;
+    page_ref_t third;
+    page_ref_t variant;
+    retire_pct = 90;
+
+    // both ways of a set, then the least recently used one is replaced
+    for (int d = 0; d < 4; d++) begin
+      for (int b = 0; b < 2; b++) begin
+        first  = resident_page(2'(d), 16'($urandom), b);
+        second = same_set_page(first);
+        third  = same_set_page(first);
+        warm('{first});
+        warm('{second});
+        expect_hits('{first, second});
+        if (b == 0) begin
+          expect_hits('{first});
+          cycles(60);
+          warm('{third});
+          expect_hits('{first, third});
+          expect_walks('{second});
+        end else begin
+          expect_hits('{second});
+          cycles(60);
+          warm('{third});
+          expect_hits('{second, third});
+          expect_walks('{first});
+        end
+        invalidate(INV_DOMAIN, 2'(d), 16'd0, random_vpn());
+      end
+    end
+
+    // an entry hits only its own ASID, domain and VPN
+    for (int d = 0; d < 4; d++) begin
+      for (int b = 0; b < 2; b++) begin
+        first = resident_page(2'(d), 16'($urandom), b);
+        for (int k = 0; k < 18; k++) begin
+          warm('{first});
+          variant = first;
+          if (k < 16) variant.asid[k] = !variant.asid[k];
+          else variant.domain = variant.domain ^ 2'(k - 15);
+          expect_walks('{variant});
+        end
+        expect_hits('{first});
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Full fill buffer
+  // ==========================================================================
+
+  task automatic test_buffer_full();
+    page_ref_t target;
+    page_ref_t held[$];
+    page_ref_t batch[$];
+    int        ticket;
+    int        capacity;
+    bit [8:0]  oldest;
+    longint    presented_at;
+    model.table_h.fault_share = 4;
+    retire_pct = 80;
+
+    // buffer full of walking, filled and faulted entries while the oldest instruction waits
+    for (int round = 0; round < 2; round++) begin
+      drain();
+      cycles(20);
+      oldest = allocate_tag(1'b1);
+      walker_hold = 1'b1;
+      for (int i = 0; i < 70; i++) begin
+        target = page(2'(i % 4), 16'd3, find_vpn(2'(i % 4), 2'd0, 1'b0));
+        if (round == 1) begin
+          while (!model.table_h.walk(target.domain, target.asid, target.vpn).fault) begin
+            target.vpn = find_vpn(target.domain, 2'd0, 1'b0);
+          end
+        end
+        void'(lookup(1'(i % 2), target.domain, target.asid, target.vpn));
+        if (i % 3 == 0) held.push_back(target);
+      end
+      cycles(150);
+      if (ilk_req_ready || dlk_req_ready) model.fail("lookup ports ready with every entry walking");
+      foreach (held[i]) walker_hold_vpn[held[i].vpn] = 1'b1;
+      walker_hold = 1'b0;
+      cycles(100);
+      target = fresh_page(2'd0, 16'd3);
+      directed[0].push_front('{valid: 1'b0, doomed: 1'b0, fixed_rob: 1'b1, vpn: target.vpn, asid: target.asid,
+                               domain: target.domain, rob: oldest, ticket: ++next_ticket, expect_hit: 1'b0,
+                               expect_walk: 1'b0});
+      ticket       = next_ticket;
+      presented_at = cycle;
+      wait_ticket(ticket, 2000);
+      if (cycle - presented_at > 1000) model.fail("the oldest instruction's lookup waited over 1000 cycles");
+      walker_hold_vpn.delete();
+      held.delete();
+      drain();
+    end
+
+    // every entry of the buffer carries a page to its own bank and set
+    model.table_h.fault_share = 0;
+    cycles(100);
+    walker_hold = 1'b1;
+    capacity = 0;
+    for (int i = 0; i < 64; i++) begin
+      target = fresh_page(2'(i % 4), 16'($urandom));
+      void'(lookup(1'(i % 2), target.domain, target.asid, target.vpn));
+    end
+    cycles(120);
+    capacity = int'(model.pending.size());
+    walker_hold = 1'b0;
+    drain();
+    for (int round = 0; round < 3; round++) begin
+      cycles(100);
+      batch.delete();
+      for (int i = 0; i < capacity - 1; i++) batch.push_back(resident_page(2'(i % 4), 16'($urandom)));
+      walker_hold = 1'b1;
+      foreach (batch[i]) void'(lookup(1'(i % 2), batch[i].domain, batch[i].asid, batch[i].vpn));
+      cycles(100);
+      walker_hold = 1'b0;
+      drain();
+      cycles(200);
+      expect_hits(batch);
+    end
+  endtask
+
+  // ==========================================================================
+  // Hit latency and bank arbitration
+  // ==========================================================================
+
+  task automatic review_latency();
+    page_ref_t bank_pages[2][$];
+    page_ref_t all_pages[$];
+    page_ref_t new_pages[$];
+    page_ref_t crowded[$];
+    page_ref_t probe;
+    int        tickets[$];
+    int        installs_before;
+    int        installs_after;
+    int        walked;
+    int        last_winner;
+    bit [35:0] vpn;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 16; i++) begin
+        bank_pages[b].push_back(resident_page(2'(i % 4), 16'd1, b));
+        all_pages.push_back(bank_pages[b][$]);
+      end
+    end
+    warm(all_pages);
+
+    // a lone hit leaves in cycle 5
+    foreach (all_pages[i]) begin
+      expect_latency(lookup(1'($urandom), all_pages[i].domain, all_pages[i].asid, all_pages[i].vpn, 1'b1), 5);
+    end
+
+    // pairs presented together: one bank holds a port, alternating from the data port's win
+    last_winner = 0;
+    for (int i = 0; i < 16; i++) begin
+      bank_pair(bank_pages[i % 2][i], bank_pages[(i / 2) % 2][(i + 5) % 16], last_winner);
+    end
+
+    // both ports on one bank every cycle while installs wait for that bank
+    read_counter(12'h054, installs_before);
+    for (int i = 0; i < 8; i++) new_pages.push_back(resident_page(2'(i % 4), 16'd1, 0));
+    stream_pool[0]       = bank_pages[0];
+    stream_pool[1]       = bank_pages[0];
+    stream_expect_hit[0] = 1'b1;
+    stream_expect_hit[1] = 1'b1;
+    stream_pct[0]        = 100;
+    stream_pct[1]        = 100;
+    skip_pct             = 0;
+    stream_on[0]         = 1'b1;
+    stream_on[1]         = 1'b1;
+    cycles(30);
+    foreach (new_pages[i]) begin
+      void'(lookup(1'(i % 2), new_pages[i].domain, new_pages[i].asid, new_pages[i].vpn));
+      cycles(between(5, 30));
+    end
+    cycles(200);
+    probe = fresh_page(2'd2, 16'd1, 0);
+    invalidate(INV_PAGE, probe.domain, probe.asid, probe.vpn);
+    if (inv_done_at - inv_accepted_at > 64) begin
+      model.fail($sformatf("page probe under same-bank traffic took %0d cycles", inv_done_at - inv_accepted_at));
+    end
+    cycles(100);
+    read_counter(12'h054, installs_after);
+    if (installs_after - installs_before != new_pages.size()) begin
+      model.fail($sformatf("INSTALLS rose by %0d under same-bank traffic, expected %0d",
+                           installs_after - installs_before, new_pages.size()));
+    end
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    expect_hits(new_pages);
+
+    // three pages for two ways of one set: one of them must miss
+    do begin
+      vpn = find_vpn(2'd3, 2'd0, 1'b0);
+      crowded.delete();
+      crowded.push_back(page(2'd3, 16'd1, vpn));
+      for (int tries = 0; tries < 200000 && crowded.size() < 3; tries++) begin
+        bit [35:0] candidate;
+        candidate = find_vpn(2'd3, 2'd0, 1'b0, bank_of(vpn, model.key[3]));
+        if (set_of(candidate, model.key[3]) == set_of(vpn, model.key[3]) && candidate != vpn
+            && !model.table_h.walk(2'd3, 16'd1, candidate).fault) begin
+          crowded.push_back(page(2'd3, 16'd1, candidate));
+        end
+      end
+    end while (crowded.size() < 3 || model.table_h.walk(2'd3, 16'd1, vpn).fault);
+    foreach (crowded[i]) warm('{crowded[i]});
+    tickets.delete();
+    foreach (crowded[i]) tickets.push_back(lookup(1'b0, crowded[i].domain, crowded[i].asid, crowded[i].vpn));
+    walked = 0;
+    foreach (tickets[i]) begin
+      wait_ticket(tickets[i]);
+      if (model.outcomes.exists(tickets[i]) && model.outcomes[tickets[i]].walked) walked++;
+    end
+    if (walked == 0) model.fail("three pages in one set of two ways all hit");
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  task automatic test_axi();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    page_ref_t pages[$];
+    page_ref_t first;
+    page_ref_t second;
+    int        last_winner;
+    longint    answered;
+    bit [11:0] address;
+    bit [11:0] unmapped[9];
+    bit [11:0] read_only[8];
+    unmapped  = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h058, 12'h05C, 12'h100, 12'h800, 12'hFFC};
+    read_only = '{12'h000, 12'h00C, 12'h040, 12'h044, 12'h048, 12'h04C, 12'h050, 12'h054};
+
+    // reset values and read-only registers
+    for (int i = 0; i < 22; i++) begin
+      address = 12'(4 * i);
+      read_register(address, value);
+    end
+    foreach (unmapped[i]) begin
+      address = unmapped[i];
+      read_register(address, value);
+      expect_write(address, $urandom, RESP_SLVERR);
+    end
+    foreach (read_only[i]) begin
+      address = read_only[i];
+      expect_write(address, $urandom, RESP_SLVERR);
+      read_register(address, value);
+    end
+
+    // traffic for the counters
+    for (int i = 0; i < 16; i++) pages.push_back(resident_page(2'(i % 4), 16'd1));
+    warm(pages);
+    stream_pool[0]      = pages;
+    stream_pool[1]      = pages;
+    stream_pct[0]       = 70;
+    stream_pct[1]       = 70;
+    stream_fresh_pct[0] = 15;
+    stream_fresh_pct[1] = 15;
+    stream_on[0]        = 1'b1;
+    stream_on[1]        = 1'b1;
+    for (int i = 0; i < 30; i++) begin
+      read_register(12'h040 + 12'(4 * (i % 6)), value);
+    end
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    for (int i = 0; i < 6; i++) read_register(12'h040 + 12'(4 * i), value);
+
+    // address bits 1:0 are ignored
+    read_register(12'h00B, value);
+    read_register(12'h00D, value);
+    expect_write(12'h00A, model.waymask, RESP_OKAY);
+
+    // byte strobes on the masks
+    expect_write(12'h008, 32'hFFFF_FF01, RESP_OKAY, 4'b0001);
+    read_register(12'h008, value);
+    read_register(12'h000, value);
+    wait_sweeps();
+    expect_write(12'h008, 32'h0000_0300, RESP_SLVERR, 4'b0010);
+    expect_write(12'h008, 32'h0000_0003, RESP_OKAY, 4'b0001);
+    expect_write(12'h008, 32'h0000_0000, RESP_OKAY, 4'b0000);
+    read_register(12'h008, value);
+
+    // byte strobes on a key, seen through the bank rule
+    expect_write(12'h018, 32'hA5C3_5A3C, RESP_OKAY, 4'b0101);
+    expect_write(12'h018, 32'h1234_5678, RESP_OKAY, 4'b1010);
+    expect_write(12'h01C, 32'h0F0F_F0F0, RESP_OKAY, 4'b0011);
+    expect_write(12'h004, 32'h0000_0002, RESP_OKAY, 4'b0001);
+    answered = cycle;
+    read_register(12'h004, value);
+    read_register(12'h000, value);
+    read_register(12'h00C, value);
+    expect_write(12'h004, 32'h0000_0002, RESP_SLVERR);
+    expect_write(12'h004, 32'h0000_0002, RESP_OKAY, 4'b0010);
+    read_register(12'h018, value);
+    wait_sweeps();
+    read_register(12'h004, value);
+    read_register(12'h00C, value);
+    last_winner = -1;
+    for (int i = 0; i < 16; i++) begin
+      first  = page(2'd1, 16'd1, find_vpn(2'd1, 2'd0, 1'b0));
+      second = page(2'd1, 16'd1, find_vpn(2'd1, 2'd0, 1'b0));
+      bank_pair(first, second, last_winner);
+    end
+
+    // two rekeys in one write
+    expect_write(12'h004, 32'h0000_0009, RESP_OKAY);
+    read_register(12'h00C, value);
+    expect_write(12'h004, 32'h0000_0001, RESP_SLVERR);
+    wait_sweeps();
+    read_register(12'h004, value);
+    for (int i = 0; i < 22; i++) begin
+      address = 12'(4 * i);
+      read_register(address, value);
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic traffic_on();
+    page_ref_t pool[$];
+    for (int i = 0; i < 24; i++) pool.push_back(page(2'($urandom), 16'(between(1, 2)), random_vpn()));
+    stream_pool[0]      = pool;
+    stream_pool[1]      = pool;
+    stream_pct[0]       = 60;
+    stream_pct[1]       = 60;
+    stream_fresh_pct[0] = 20;
+    stream_fresh_pct[1] = 20;
+    stream_on[0]        = 1'b1;
+    stream_on[1]        = 1'b1;
+  endtask
+
+  task automatic check_mask_after_cut(bit [31:0] old_masks, bit [31:0] new_masks, int must);
+    bit [31:0] value;
+    model.waymask_unsure = 1'b1;
+    read_register(12'h008, value);
+    model.waymask_unsure = 1'b0;
+    if (value != old_masks && value != new_masks) begin
+      model.fail($sformatf("WAYMASK read %h after a cut write, neither %h nor %h", value, old_masks, new_masks));
+    end else if (must == 1 && value != new_masks) begin
+      model.fail($sformatf("WAYMASK write handed over before the AXI reset was lost: %h", value));
+    end else if (must == 0 && value != old_masks) begin
+      model.fail($sformatf("WAYMASK write cut before both halves arrived was applied: %h", value));
+    end
+    model.waymask = value;
+    if (value != old_masks) begin
+      model.mask_sweep_unsure_until = cycle + 450;
+    end
+  endtask
+
+  task automatic test_reset();
+    bit [31:0] value;
+    bit [1:0]  resp;
+    bit [31:0] old_masks;
+    bit [31:0] new_masks;
+    int        must;
+    longint    answered;
+    walker_delay_max = 60;
+    retire_pct       = 50;
+    squash_pct       = 1;
+    model.table_h.fault_share = 8;
+
+    // core reset alone in mid-traffic, with walks, a sweep and an invalidation running
+    for (int round = 0; round < 3; round++) begin
+      traffic_on();
+      cycles(between(100, 300));
+      if (round == 1) begin
+        rekey(1, {$urandom, $urandom}, resp, answered);
+        invalidate(INV_DOMAIN, 2'd2, 16'd0, random_vpn(), 1'b0);
+      end
+      fork
+        core_reset(4);
+        read_register(12'h008, value);
+      join
+      wait_init();
+      read_register(12'h000, value);
+      read_register(12'h008, value);
+      read_register(12'h00C, value);
+      cycles(between(200, 400));
+    end
+
+    // AXI reset alone in mid-traffic
+    for (int round = 0; round < 3; round++) begin
+      traffic_on();
+      cycles(between(20, 60));
+      fork
+        axi_reset(4);
+        begin
+          for (int i = 0; i < 6; i++) read_register(12'h040 + 12'(4 * i), value);
+        end
+      join
+      read_register(12'h008, value);
+      read_register(12'h00C, value);
+      cycles(between(50, 150));
+    end
+
+    // both together, then AXI traffic from the first cycle after
+    traffic_on();
+    cycles(150);
+    fork
+      core_reset(4);
+      axi_reset(4);
+    join
+    read_register(12'h000, value);
+    wait_init();
+    read_register(12'h008, value);
+    cycles(200);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+
+    // core reset in each core cycle of an AXI write and of an AXI read
+    for (int offset = 0; offset < 10; offset++) begin
+      traffic_on();
+      cycles(between(20, 40));
+      fork
+        axi_write(12'h010, $urandom, 4'hF, resp);
+        begin
+          cycles(offset);
+          core_reset(4);
+        end
+      join
+      wait_init();
+      fork
+        read_register(12'h008, value);
+        begin
+          cycles(offset);
+          core_reset(4);
+        end
+      join
+      wait_init();
+    end
+
+    // AXI reset in each cycle of a WAYMASK write
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    wait_sweeps();
+    for (int offset = 0; offset < 12; offset++) begin
+      old_masks = model.waymask;
+      new_masks = old_masks ^ 32'h4000_0000;
+      fork
+        begin
+          axi_q.push_back('{write: 1'b1, address: 12'h008, data: new_masks, strobe: 4'hF});
+          axi_issued++;
+        end
+        begin
+          cycles(offset);
+          axi_reset(4);
+        end
+      join
+      while (axi_completed < axi_issued) @(negedge clk_core);
+      must = 2;
+      if (axi_last_resp != 2'b11) begin
+        must = axi_last_resp == RESP_OKAY ? 1 : 0;
+      end else if (axi_abandoned_both < 0) begin
+        must = 0;
+      end else if (axi_reset_at - axi_abandoned_both >= 8) begin
+        must = 1;
+      end
+      check_mask_after_cut(old_masks, new_masks, must);
+      wait_sweeps();
+    end
+    expect_write(12'h008, WAYMASK_RESET, RESP_OKAY);
+  endtask
