@@ -31,7 +31,9 @@ set_design_rules -same_polarity
 # Constraints
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+file delete -force $out_dir/synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/synth_stages
 
 # Results
 report_results > $out_dir/synth_results.txt

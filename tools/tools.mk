@@ -20,8 +20,14 @@ PNR_HOOKS     := tools/hooks
 PNR_RUN        = laypnr -exit -no_splash -threads $(THREADS)
 PNR_LOG        = -log
 
+# GDS merge, with a Python that has the klayout module
+GDS_RUN       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
 # Pictures
 VIEW_RUN       = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
 VIEW_LOG       = -log
 
 export PNR_HOOKS
+
+# Equivalence
+include tools/eqcheck.mk
