@@ -21,8 +21,8 @@ set index hashed under each domain's 64-bit key. Keys, way masks and rekey
 control sit behind an AXI4-Lite slave.
 
 The block is implemented flat, as one level (``l2tlb``), on ASAP7 at
-1.15 GHz. The fill buffer size is the parameter ``FILL_ENTRIES`` (default
-48, range 16 to 56).
+1.15 GHz. The fill buffer size is the parameter ``FILL_ENTRIES`` (range 16
+to 56), set to 40 (section 13.2).
 
 2 Ports
 =======
@@ -856,12 +856,30 @@ which takes about three buffers an input at the fast corner, or about
 13.2 Fill buffer size
 ---------------------
 
-The fill buffer costs about 790 cells an entry, so 16 entries take about a
-third off the total. ``FILL_ENTRIES`` is set at the first synthesis, after
-scan, to the value in 16 to 56 whose instance count comes nearest 85,000,
-and it must also pass the center check of section 11.3. If synthesis gives
-more than about 110,000 cells at 16 entries, the value may go below the
-range, because sign-off fits this machine only up to that size.
+``FILL_ENTRIES`` is set to the value in 16 to 56 whose instance count
+comes nearest 85,000, and it must also pass the center check of section
+11.3. The instance count is taken after detailed placement, with scan flops
+and timing repair and without taps, because the clock tree and hold buffers
+add only a few thousand cells. The full design was synthesized and placed
+at four sizes, each with its own outline at 62% starting utilization, as
+below (run ``fill_entries`` in runs/).
+
+==============  ================  ================  ============  ===========
+Entries         Synthesized       Placed            Center        Placed
+                cells             instances         worst bin     worst slack
+==============  ================  ================  ============  ===========
+28              56,876            65,819            0.667         +33 ps
+32              61,186            71,548            0.650         +30 ps
+40              71,303            82,590            0.661         +43 ps
+48              81,294            93,972            1.020         +16 ps
+==============  ================  ================  ============  ===========
+
+Each entry costs about 1,400 placed instances with its share of the search
+and merge logic, well above the plan's 790. At 48 entries the padded center
+exceeds its 70% density limit, and the block is 9,000 instances over the
+estimate. 40 entries give 82,590 instances, the nearest to 85,000, and pass
+the center check, so ``FILL_ENTRIES`` is 40. Misses stall when 40 walks and
+answers are outstanding instead of 48.
 
 13.3 Stage budgets
 ------------------

@@ -13,7 +13,7 @@ read_def $::env(BUILD)/6_dplace.def
 
 # Cells and macros over the rails, with the M9 straps and the reserved
 # track obstructions left out
-save_image -width 2400 \
+save_image -width 1000 \
     -display_option {Layers/M9 false} \
     -display_option {Layers/M7 false} \
     -display_option {Layers/M6 false} \

@@ -6,7 +6,7 @@
 module l2tlb
   import l2tlb_pkg::*;
 #(
-  parameter int FILL_ENTRIES = 48
+  parameter int FILL_ENTRIES = 40
 ) (
   // Instruction lookup port
   input  logic        ilk_req_valid,
@@ -415,6 +415,7 @@ module l2tlb
     .request_rob       (request_rob),
     .request_epoch     (request_epoch),
     .request_key       (request_key),
+    .transfer          (transfer),
     .next_valid        (next_valid),
     .next_bank         (next_bank),
     .engine_wants_slot (engine_wants_slot),

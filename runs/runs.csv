@@ -5,3 +5,7 @@ place_density_067,detailed placement,-267.5,-1764224,not run,not routed,not rout
 place_density_065,detailed placement,-273.3,-1749345,not run,not routed,not routed,,24.2,place_density.rst
 place_density_063,detailed placement,-304.6,-2022874,not run,not routed,not routed,,22.4,place_density.rst
 place_density_060,detailed placement,-308.0,-2071115,not run,not routed,not routed,,22.6,place_density.rst
+rtl_timing_48,detailed placement,0.0,0.0,not run,not routed,not routed,93972 placed instances,13.2,fill_entries.rst
+fill_entries_28,detailed placement,0.0,0.0,not run,not routed,not routed,65819 placed instances,13.7,fill_entries.rst
+fill_entries_32,detailed placement,0.0,0.0,not run,not routed,not routed,71548 placed instances,13.4,fill_entries.rst
+fill_entries_40,detailed placement,0.0,0.0,not run,not routed,not routed,82590 placed instances,14.3,fill_entries.rst
