@@ -16,6 +16,7 @@ LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR      := $(PLATFORM_DIR)/lef
 
 RTL_FILES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+CLOCK_PORTS  := $(shell python3 -c 'import json; print(" ".join(clock["port"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"]))' 2>/dev/null)
 
 FUNC_SDC     := constraints/l2tlb_func.sdc
 SHIFT_SDC    := constraints/l2tlb_shift.sdc
@@ -40,6 +41,19 @@ CELL_LEFS    := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5
 MACRO_LEFS   := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram_256x64.lef
 
 export SLOW_LIBS REPAIR_LIBS MACRO_LIBS TECH_LEF CELL_LEFS MACRO_LEFS
+
+# Hold views for the stages from the clock tree on
+FAST_LIBS        := $(subst _SS_,_FF_,$(SLOW_LIBS))
+FAST_REPAIR_LIBS := $(subst _SS_,_FF_,$(REPAIR_LIBS))
+
+export FAST_LIBS FAST_REPAIR_LIBS
+
+# Layouts for the GDS. The kit draws no layout for its fakeram macros, so
+# they stream as empty cells that sign-off reads as black boxes.
+LAYOUT_TECH      := $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS         := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+MACRO_GDS        :=
+GDS_ALLOW_EMPTY  := fakeram_.*
 
 # ============================================================================
 # Synthesis settings
@@ -71,11 +85,17 @@ KEY_GPLACE    := $(call stage_key,gplace,$(KEY_SCAN) $(FLOW_COMMON) flow/place_g
 KEY_CHAINS    := $(call stage_key,chains,$(KEY_GPLACE) $(FLOW_COMMON) flow/scan_stitch.tcl)
 KEY_DPLACE    := $(call stage_key,dplace,$(KEY_CHAINS) $(FLOW_COMMON) flow/place_detail.tcl $(wildcard $(PNR_HOOKS)/place_detail.tcl))
 
+FLOW_CORNERS  := $(FLOW_COMMON) flow/corners.tcl
+KEY_CTS       := $(call stage_key,cts,$(KEY_DPLACE) $(FLOW_CORNERS) flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts*.tcl),$(FAST_LIBS) $(FAST_REPAIR_LIBS))
+KEY_GROUTE    := $(call stage_key,groute,$(KEY_CTS) $(FLOW_CORNERS) flow/route_global.tcl $(wildcard $(PNR_HOOKS)/route_global.tcl))
+KEY_DROUTE    := $(call stage_key,droute,$(KEY_GROUTE) $(FLOW_CORNERS) flow/route_detail.tcl $(wildcard $(PNR_HOOKS)/route_detail.tcl))
+KEY_FINAL     := $(call stage_key,final,$(KEY_DROUTE) $(FLOW_CORNERS) flow/finish.tcl)
+
 # ============================================================================
 # Flow stages
 # ============================================================================
 
-.PHONY: report-place synth floorplan scan place chains dplace flow check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture clean-flow
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -83,7 +103,12 @@ scan:       $(BUILD)/3_scan.odb
 place:      $(BUILD)/4_gplace.odb
 chains:     $(BUILD)/5_chains.odb
 dplace:     $(BUILD)/6_dplace.odb
-flow:       dplace
+
+# Last stage of the flow, whose netlist the equivalence proof takes
+FINAL_STAGE := 6_dplace
+
+flow:       $(BUILD)/$(FINAL_STAGE).odb
+netlist:    $(BUILD)/$(FINAL_STAGE).v
 
 $(BUILD)/1_synth.v: $(KEY_SYNTH)
 	@mkdir -p $(BUILD) $(REPORTS)
@@ -108,12 +133,67 @@ $(BUILD)/5_chains.odb: $(KEY_CHAINS) $(BUILD)/4_gplace.odb
 $(BUILD)/6_dplace.odb: $(KEY_DPLACE) $(BUILD)/5_chains.odb
 	$(PNR_RUN) $(PNR_LOG) $(BUILD)/6_dplace.log flow/place_detail.tcl > /dev/null
 
+$(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/write_netlist.tcl
+	NETLIST_STAGE=$(FINAL_STAGE) $(PNR_RUN) $(PNR_LOG) $(BUILD)/$(FINAL_STAGE)_netlist.log flow/write_netlist.tcl > /dev/null
+
+# ============================================================================
+# Clock tree, routing and final views
+# ============================================================================
+
+.PHONY: cts groute droute final gds
+
+FINAL        := $(BUILD)/final/$(DESIGN)
+
+cts:        $(BUILD)/7_cts.odb
+groute:     $(BUILD)/8_groute.odb
+droute:     $(BUILD)/9_droute.odb
+final:      $(FINAL).odb
+gds:        $(FINAL).gds
+
+$(BUILD)/7_cts.odb: $(KEY_CTS) $(BUILD)/6_dplace.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/7_cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/8_groute.odb: $(KEY_GROUTE) $(BUILD)/7_cts.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/8_groute.log flow/route_global.tcl > /dev/null
+
+$(BUILD)/9_droute.odb: $(KEY_DROUTE) $(BUILD)/8_groute.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/9_droute.log flow/route_detail.tcl > /dev/null
+
+$(FINAL).odb: $(KEY_FINAL) $(BUILD)/9_droute.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/10_final.log flow/finish.tcl > /dev/null
+
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	GDS_DEF=$(FINAL).def GDS_OUT=$@ LAYOUT_TECH=$(LAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
+	MACRO_GDS="$(MACRO_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	$(GDS_RUN) flow/gds.py > $(BUILD)/11_gds.log 2>&1 || { tail -5 $(BUILD)/11_gds.log; exit 1; }
+
 # ============================================================================
 # Reports
 # ============================================================================
 
 report-place: $(BUILD)/6_dplace.odb
 	REPORT_STAGE=6_dplace $(PNR_RUN) $(PNR_LOG) $(REPORTS)/6_dplace_timing.log flow/report_timing.tcl > /dev/null
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+.PHONY: equivalence equivalence-bad
+
+# Scan outputs that only the layout drives, and the inputs that hold scan off
+SCAN_OUTPUTS := scan_out
+SCAN_HOLD    := scan_en=0 scan_mode=0
+
+equivalence: $(BUILD)/$(FINAL_STAGE).v $(BUILD)/1_synth.v
+	$(call equiv_prove,$(BUILD)/equivalence,$(BUILD)/$(FINAL_STAGE).v,$(EQUIV_PASS))
+
+# The proof must find the difference in a netlist with one gate swapped.
+SWAP_FROM    := AND2x2_ASAP7_75t_L
+SWAP_TO      := OR2x2_ASAP7_75t_L
+
+equivalence-bad: $(BUILD)/$(FINAL_STAGE).v $(BUILD)/1_synth.v
+	tclsh scripts/netlist_swap_gate.tcl $(BUILD)/$(FINAL_STAGE).v $(BUILD)/$(FINAL_STAGE)_swapped.v $(SWAP_FROM) $(SWAP_TO)
+	$(call equiv_prove,$(BUILD)/equivalence_bad,$(BUILD)/$(FINAL_STAGE)_swapped.v,$(EQUIV_DIFFER))
 
 # ============================================================================
 # Checks and pictures
@@ -129,8 +209,63 @@ check-floorplan-bad:
 	! CHECK_DEF=tests/cases/floorplan_bad.def FLOORPLAN_REPORT=tests/cases/floorplan_bad.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_floorplan_bad.log scripts/check_floorplan.tcl
 
+.PHONY: check-clock check-clock-bad check-rules check-rules-bad
+
+check-clock: $(FINAL).odb
+	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock.log scripts/check_clock.tcl
+
+# The check must fail on a tree with skew and a short insertion delay.
+check-clock-bad:
+	@mkdir -p $(REPORTS)
+	! CHECK_DEF=tests/cases/clock_bad.def CHECK_SDC=tests/cases/clock_bad.sdc CLOCK_REPORT=$(REPORTS)/clock_bad.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock_bad.log scripts/check_clock.tcl
+
+check-rules: $(FINAL).odb
+	CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules.log scripts/check_rules.tcl
+
+# The check must fail on a layout that breaks each rule.
+check-rules-bad:
+	@mkdir -p $(REPORTS)
+	! CHECK_DEF=tests/cases/rules_bad.def CHECK_SDC=tests/cases/rules_bad.sdc RULES_REPORT=$(REPORTS)/rules_bad.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules_bad.log scripts/check_rules.tcl
+
 picture: $(BUILD)/6_dplace.odb
 	$(VIEW_RUN) $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+.PHONY: ci ci-function ci-early
+
+CI_DIR       := build/ci
+CI_FUNCTION  ?= lock,design,bench
+CI_STEPS     := ci-function flow ci-early equivalence check-floorplan check-floorplan-bad
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
+
+ci-early: $(BUILD)/6_dplace.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
+
+# Every step runs, whatever failed before it, and each writes its own log.
+ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	        result=pass; passed=$$((passed + 1)); \
+	    else \
+	        result=FAIL; failed=$$((failed + 1)); \
+	    fi; \
+	    printf '%-6s %-22s %6d s\n' $$result $$step $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/summary.txt; \
+	    if [ $$result = FAIL ]; then tail -15 $(CI_DIR)/$$step.log | sed 's/^/       /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0
