@@ -23,6 +23,7 @@ module l2tlb_arbiter
   input  logic [1:0][KEY_W-1:0]         request_key,
 
   // Requests of the next cycle
+  input  logic [1:0]                    transfer,
   input  logic [1:0]                    next_valid,
   input  logic [1:0]                    next_bank,
 
@@ -152,10 +153,17 @@ module l2tlb_arbiter
     end
   end
 
-  // Both ports are assumed to transfer in this cycle, so the check keeps
-  // three entries for the next cycle without waiting for the valid pins.
-  assign spare     = $signed({2'b00, free_entries}) - $signed({3'b000, reserved});
-  assign credit_ok = spare >= 8'sd5;
+  // The compares are formed from registers, and the transfers of this cycle
+  // only select among them, so the valid pins stay two gates from ready.
+  assign spare = $signed({2'b00, free_entries}) - $signed({3'b000, reserved});
+
+  always_comb begin
+    case (transfer)
+      2'b00:   credit_ok = spare >= 8'sd3;
+      2'b11:   credit_ok = spare >= 8'sd5;
+      default: credit_ok = spare >= 8'sd4;
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

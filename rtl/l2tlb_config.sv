@@ -12,11 +12,16 @@ module l2tlb_config
 
   // Requests from the AXI domain
   input  logic                            write_request,
+  // Bits 1:0 select a byte lane, which the strobes already do
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                     write_address,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0]                     write_data,
   input  logic [3:0]                      write_strobe,
   input  logic                            read_request,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                     read_address,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Answers to the AXI domain
   output logic                            write_ack,
