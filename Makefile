@@ -269,3 +269,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+# Outside CI: each model may take up to five minutes on four threads.
+.PHONY: model
+model:
+	MODEL_OUT=$(BUILD)/model sh model/murphi/run_models.sh

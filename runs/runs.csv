@@ -9,3 +9,4 @@ rtl_timing_48,detailed placement,0.0,0.0,not run,not routed,not routed,93972 pla
 fill_entries_28,detailed placement,0.0,0.0,not run,not routed,not routed,65819 placed instances,13.7,fill_entries.rst
 fill_entries_32,detailed placement,0.0,0.0,not run,not routed,not routed,71548 placed instances,13.4,fill_entries.rst
 fill_entries_40,detailed placement,0.0,0.0,not run,not routed,not routed,82590 placed instances,14.3,fill_entries.rst
+ci_3fcdade,detailed placement,-6.5,-78.9,not run,not routed,not routed,84978 placed instances,15.3,ci_3fcdade.rst

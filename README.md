@@ -1,0 +1,69 @@
+# Opossum-L2TLB
+
+Opossum-L2TLB is the second-level TLB of a secure client core. It answers an
+instruction and a data lookup port from 4,096 entries in two banks of eight
+ways, keeps speculative walker answers in a fill buffer until the ROB retires
+them, and isolates four security domains by way masks and a keyed set hash.
+It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
+fakeram_256x64 macros. The block is **not signed off**: it is placed with
+positive slack, and the clock tree, routing and the whole sign-off run are
+still open (see the table).
+
+![Placed block, FILL_ENTRIES = 40](runs/layout.png)
+
+## Targets and results
+
+Each figure names the commit and the run that produced it. Runs are recorded
+in [runs/](runs/), with the table of runs in `runs/runs.csv`.
+
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Core clock, SS, 5% OCV | 869.565 ps | worst slack -6.5 ps, ideal clocks, after detailed placement (target for placement: -43 ps) | 3fcdade, ci_3fcdade | near, not routed |
+| Instances | about 85,000 | 71,936 synthesized, 84,978 placed (FILL_ENTRIES = 40) | 3fcdade, ci_3fcdade | met |
+| Starting utilization | 62% | 62.0%, core 466.78 x 114.48 um, die 469.48 x 117.18 um | 3fcdade, ci_3fcdade | met, outline not frozen |
+| Fill buffer center density | at most 70% padded | 0.659 in the worst 20 um bin | 3fcdade, ci_3fcdade | met |
+| SLVT share | at most 25% | 15.3% at placement | 3fcdade, ci_3fcdade | met before the clock tree |
+| Lookups per 1000 cycles | at least 1980 | 2000 | 3fcdade, bench `+test=workload` | met |
+| Hit latency | at most 6 cycles | 6 | 3fcdade, bench `+test=workload` | met |
+| Sweep of 512 sets | at most 600 cycles | 522 | 3fcdade, bench `+test=workload` | met |
+| Replacement records dropped | stated, no limit | 57.8% | 3fcdade, bench `+test=workload` | recorded |
+| Equivalence, placed netlist to RTL | proved | proved | 3fcdade, ci_3fcdade | met |
+| Clock insertion and skew | 380 ps, 60 ps | not measured | | open |
+| Hold at FF, setup after routing | no negative slack | not measured | | open |
+| Static IR drop | 2% per rail | not measured | | open |
+| Routing, DRC, LVS | clean | not run | | open |
+| Rule report (clock trunk, reserved tracks, padding) | clean | not run | | open |
+| Whole sign-off | SIGNOFF PASS | not run | | open |
+
+Open items with their figures stand in `signoff/pending`.
+
+## Repository
+
+| Folder | Content |
+|---|---|
+| `doc/` | specification (`spec.rst`), port and register behaviour (`interface.rst`), review table, protocol models, verification plan |
+| `rtl/` | SystemVerilog, one module per file; `design.json` lists the files |
+| `model/` | reference model, SRAM models, Murphi models |
+| `tb/` | self-checking testbench (twelve runs) |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/`, `scripts/` | the project's own layout stages and checks |
+| `tools/` | the tool layer: commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
+| `signoff/` | sign-off configuration, locked limits, pending items |
+| `runs/` | run records and the table of runs |
+| `tests/cases/` | bad inputs that the project's own checks must reject |
+
+## Use
+
+The tools the project needs are the machine's `signoff` command, which is the
+project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst).
+
+| Command | Result |
+|---|---|
+| `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
+| `make ci` | function checks of the sign-off, flow, early sign-off, equivalence and floorplan checks |
+| `make flow` | synthesis to detailed placement under `build/l2tlb/` |
+| `make model` | the Murphi protocol models (outside CI) |
+| `signoff run signoff/l2tlb.toml` | the whole sign-off |
+
+`build/` may be a link to a cache folder. Every stage reruns when the content of
+its inputs changes.
