@@ -48,7 +48,7 @@ Core                        466.78 x 114.48 um
 ==========================  ===================
 
 The 25 failing endpoints are in the fill buffer (23, worst -6.5 ps) and the
-two lookup ports' ready flops (-3.3 ps). The same RTL placed at +42.8 ps in
-an earlier build whose only difference was a comment in the configuration
-block, so slack of this size moves with placement and is left to the
-repair after the clock tree.
+two lookup ports' ready flops (-3.3 ps). A build of nearly the same RTL
+(run fill_entries_40, which differed at most in the arbiter's credit check
+and in comments) placed at +42.8 ps, so slack of this size moves with
+placement and is left to the repair after the clock tree.
