@@ -1,0 +1,178 @@
+..
+   ----------------------------------------------------------------------------
+   floorplan.rst
+   Floorplan, power grid and scan derivations
+   ----------------------------------------------------------------------------
+
+==============================
+L2 TLB floorplan derivations
+==============================
+
+1. Outline
+==========
+
+The outline is derived by the floorplan stage from the synthesized netlist.
+Each flop is counted at the area of its scan twin, since the flops are swapped
+after the floorplan. Cells and macros fill the core at the starting
+utilization of 62%, and the die is 4:1 with a 1.35 um margin (five rows,
+25 sites) on every side. The figures below are those of the netlist of
+71,936 cells at commit 3fcdade (run ci_3fcdade in runs/).
+
+.. table:: Outline derivation
+
+   ==================================  ============  ===================================
+   Quantity                            Value         Source
+   ==================================  ============  ===================================
+   Standard cells after scan           9,254 um2     netlist, flops at SDFH size
+   Way macros                          22,472 um2    16 x 16.72 x 84.00 um
+   Metadata macros                     1,404 um2     2 x 16.72 x 42.00 um
+   Core area at 62%                    53,436 um2    (cells + macros) / 0.62
+   Core                                466.78 x      height on a two-row grid,
+                                       114.48 um     width on the site grid
+   Die                                 469.48 x      core plus margins, 4.01:1
+                                       117.18 um
+   ==================================  ============  ===================================
+
+The outline moves with the netlist until RTL freeze, when the stage's
+figures are written into the specification.
+
+2. Regions
+==========
+
+The block is divided from west to east as shown below. The banks have a fixed
+width, set by the macros and the channel, and the center takes what remains.
+
+.. table:: Regions of the latest run
+
+   ======================  ========  =================================================
+   Region                  Width     Content
+   ======================  ========  =================================================
+   Configuration column    12.0 um   AXI slave, reset synchronizers, clock and scan pins
+   Bank 0                  190.6 um  four facing way pairs, metadata macro innermost
+   Center                  73.6 um   ports, hashes, fill buffer, response, walker
+   Bank 1                  190.6 um  mirror of bank 0, outer edge on the core edge
+   ======================  ========  =================================================
+
+A way pair is 2 x 16.72 um of macro and a 10.0 um channel. Each macro origin is
+rounded up to the site grid (0.054 um), so the backs of neighbouring pairs
+stand up to one site apart, and a bank measures 4 pairs plus 16.72 um of
+metadata macro, 190.6 um in all. The way macros are flush with the south core
+edge, which leaves a north strip of 114.48 - 84.00 = 30.5 um for the bank
+buses and the inner-end logic.
+
+The left macro of a pair is placed MY and the right one R0, so both pin edges
+face the channel. Rows keep 1.08 um from the macro sides and two rows from the
+macro tops, which leaves channel rows of 7.83 um. Every row piece ends in a
+tap cell on both sides, so these short rows are tapped too.
+
+3. Pins
+=======
+
+The pins are placed on M4 (west edge) and M5 (north and south edges), within
+the spans listed below.
+
+.. table:: Pin spans
+
+   ============================  ======  ==================================
+   Ports                         Edge    Span
+   ============================  ======  ==================================
+   ``ilk_*``                     north   center, west 45%
+   ``rob_*``                     north   center, middle 10%
+   ``dlk_*``                     north   center, east 45%
+   ``ptw_*``                     south   center, west 60%
+   ``inv_*``                     south   center, east 40%
+   ``clk_core``, ``clk_axi``     west    mid-height, fixed
+   ``axi_*``, ``rst_*``,         west    whole edge
+   ``scan_*``
+   ============================  ======  ==================================
+
+4. Reserved tracks
+==================
+
+Tracks are counted on each layer's preferred grid from its first track, as laid
+from the die origin. The M6 grid starts at y = 0.016 um and the M7 grid at
+x = 0.016 um, both with a pitch of 0.064 um. A track whose index mod 4 is 3 is
+reserved, which puts the reserved tracks at 0.208 + 0.256 k um on both
+layers. Each one is a routing obstruction of the layer's width across the die.
+
+5. Power grid
+=============
+
+The grid uses M1 rails and M9 straps only. Each rail meets every M9 strap of
+its net through a stack of single vias whose M2 to M8 metal is kept to the
+least width. The macros' M4 supply pins meet the M9 straps in the same way.
+
+.. table:: Power grid
+
+   ======================  ==========================================================
+   Item                    Value
+   ======================  ==========================================================
+   Rails                   M1, 0.018 um, on every row edge
+   Straps                  M9, 1.2 um wide, VDD and VSS alternating every 2.56 um
+   Strap pitch             5.12 um per net, at least one strap of each net per channel
+   Stack position          strap centre at x = 0.336 + 0.256 k um, midway between
+                           two reserved M7 tracks
+   Supply pins             the M9 straps
+   ======================  ==========================================================
+
+M8 carries no straps. M8 runs parallel to the rails and to the macro supply
+pins, so an M8 strap could join neither, and the stacks of the other net pass
+through it. A grid with M8 straps was built once and shorted to 3,633 stack
+shapes. This departs from the plan, which names M8 and M9.
+
+The stacks keep every reserved M7 track free but for 3 of 1,834, whose
+obstructions are cut where a stack stands. On M6 the stacks stand at the rail heights, which
+repeat every 0.27 um against a reserved-track period of 0.256 um, so about
+half of the rails lie on or beside a reserved M6 track. The obstructions are
+cut around those stack pads: 296 of the 457 reserved M6 tracks are cut
+(run ci_3fcdade). The core's wires on those tracks
+would meet the block's supply pads at the strap columns. Stacks that jog on
+M5 to the nearest free M6 height would clear them, and are not built yet.
+
+6. Placement
+============
+
+Every master with five or more signal pins, and every scan flop and clock
+gate, keeps one site free on each side. The placer's target density was
+chosen so that every 20 um bin of the center stays at or under 70% with this
+padding after repair and legalization.
+
+.. table:: Target density against the center's worst bin
+
+   ==============  ===============  ==============
+   Target          Worst bin        Placed WNS
+   ==============  ===============  ==============
+   0.70            0.747            -254.7 ps
+   0.67            0.716            -267.5 ps
+   0.65            0.711            -273.3 ps
+   0.63            0.670            -304.6 ps
+   0.60            0.626            -308.0 ps
+   ==============  ===============  ==============
+
+The flow uses 0.63. These runs were made on an earlier RTL than that of
+section 1, before the threshold voltage rule below, and their slack is not
+comparable with section 8.
+
+7. Scan
+=======
+
+All 12,269 flops are swapped to SDFH after the floorplan and stitched into
+eight chains after global placement. Each chain takes one horizontal band of
+equal flop count, runs east along the upper half of its band and back west
+along the lower half, and so starts and ends at the west edge. Within a chain
+the ``clk_axi`` flops come first, the two stages of each reset synchronizer
+stand together with the first stage ahead, and a DLLx1 lockup latch on the
+launching clock stands where the domain changes. Run ci_3fcdade gave
+chains of 1,533 and 1,534 flops, six of them with one lockup latch. SDFHx1 has only QN,
+so the data inverts at every flop, and setup repair may place inverter pairs
+on the scan path.
+
+8. Threshold voltage
+====================
+
+Placement and early repair use LVT alone. Setup repair may use SLVT buffers,
+inverters and two-input gates. With every SLVT cell allowed, the first
+netlist (run first_placement) placed at -147.9 ps with 24.5% SLVT, which
+leaves no room for the clock tree inside the 25% limit. With the rule above
+it placed at -255.3 ps with 13.6%, and the netlist of section 1 at -6.5 ps
+with 15.3%.
