@@ -989,6 +989,8 @@ Run                       Content
                           in each cycle of an AXI transfer
 ``+test=review``          the cases of the design review
 ``+test=axi``             register access, refused writes, response codes
+``+test=placement``       replacement choices seen through later hits and
+                          misses
 ========================  ====================================================
 
 14.3 Figures
@@ -1038,3 +1040,8 @@ orientation, chains, routing layers
 Scan shift through every chain             project scan simulation
 No control output unknown after reset      project four-state simulation
 =========================================  ===================================
+
+The block is implemented flat as one level, so timing across a hierarchy of
+hardened levels does not apply, and no level shares its IR-drop limit with
+another inside the block. At the chip, the block's 2% static drop adds to
+the drop of the levels above it.
