@@ -62,7 +62,15 @@ package l2tlb_bank_pkg;
                                                     input logic [EPOCH_W-1:0] epoch, input logic [PLRU_W-1:0] tree);
     logic [META_W-1:0] result;
     result = word;
-    result[META_FIELD_W * domain +: META_FIELD_W] = {epoch, tree};
+
+    // Every field is written under a constant select. A variable part-select
+    // write reaches a written-out netlist as a select below bit 0, which the
+    // simulator reads as zero.
+    for (int field = 0; field < DOMAINS; field++) begin
+      if (domain == DOM_W'(field)) begin
+        result[META_FIELD_W * field +: META_FIELD_W] = {epoch, tree};
+      end
+    end
     result[META_W-1:META_FIELD_W * DOMAINS] = '0;
     return result;
   endfunction
