@@ -169,7 +169,9 @@ review.
    * - ``+test=buffer_full``
      - The fill buffer full of walking, filled and faulted entries while
        the oldest instruction waits to look up, a buffer of faults only,
-       and one full batch of misses that must all install
+       the number of misses accepted with every walk held (two or one
+       fewer than ``FILL_ENTRIES``), and one full batch of misses that
+       must all install
      - R8
    * - ``+test=axi``
      - Reset values, unmapped and read-only addresses, ignored address
@@ -192,9 +194,11 @@ review.
      - R1, R3, R4
    * - ``+test=placement``
      - For every domain and bank, two pages in one set hit from both of
-       its ways, and a third replaces the one used least recently; an
-       entry does not hit a lookup that differs from it in one ASID bit or
-       in the domain
+       its ways, and a third replaces the one used least recently, with
+       either page touched last; an ASID invalidation clears both ways of
+       a set and keeps a page of another ASID; another domain's pages hit
+       during a way mask sweep; an entry does not hit a lookup that
+       differs from it in one ASID bit or in the domain
      - none
 
 4 Figures
@@ -223,8 +227,8 @@ a hit that returns a still allowed version from the wrong place passes. A
 late hit whose page had a walk of the same request answered two or more
 cycles after its transfer is taken for a fill answer, so the 6-cycle bound
 is not checked for it. Ready is checked to be low where the specification
-demands it, but high only in idle pairs, at the invalidation port and
-after reset. The counters ``ARRAY_HITS``, ``BUFFER_HITS``, ``INSTALLS``
+demands it, but high only in idle pairs, at the invalidation port, after
+reset and through the number of misses that a full buffer accepts. The counters ``ARRAY_HITS``, ``BUFFER_HITS``, ``INSTALLS``
 and ``LOG_DROPPED`` are checked against bounds and against exact
 install counts in two directed phases, not against an exact hit count. A
 write cut by an AXI reset is checked only where its timing decides the

@@ -251,6 +251,8 @@ module l2tlb_tb;
     bit [3:0]  strobe;
   } axi_command_t;
 
+  localparam int FILL_ENTRIES = 40;
+
   l2tlb_reference model;
   string          test_name;
   int unsigned    seed;

@@ -533,7 +533,6 @@
     longint    joined;
     longint    done_at;
     int        last_winner;
-    bit [35:0] vpn;
     retire_pct = 80;
 
     for (int d = 0; d < 4; d++) begin
@@ -611,11 +610,8 @@
     read_register(12'h008, value);
 
     // a domain that gives up a way loses the entry in it
-    do begin
-      first = resident_page(2'd0, 16'd1);
-      vpn   = find_vpn(2'd0, 2'd0, 1'b0, bank_of(first.vpn, model.key[0]));
-    end while (set_of(vpn, model.key[0]) != set_of(first.vpn, model.key[0]) || model.table_h.walk(2'd0, 16'd1, vpn).fault);
-    second = page(2'd0, 16'd1, vpn);
+    first  = resident_page(2'd0, 16'd1);
+    second = same_set_page(first);
     invalidate(INV_DOMAIN, 2'd0, 16'd0, random_vpn());
     warm('{first});
     warm('{second});
@@ -786,32 +782,80 @@
     page_ref_t second;
     page_ref_t third;
     page_ref_t variant;
+    page_ref_t serving[$];
+    page_ref_t spread[$];
+    page_ref_t large_page;
     retire_pct = 90;
 
     // both ways of a set, then the least recently used one is replaced
     for (int d = 0; d < 4; d++) begin
       for (int b = 0; b < 2; b++) begin
+        for (int touched = 0; touched < 2; touched++) begin
+          first  = resident_page(2'(d), 16'($urandom), b);
+          second = same_set_page(first);
+          third  = same_set_page(first);
+          warm('{first});
+          warm('{second});
+          expect_hits('{first, second});
+          if (touched == 0) begin
+            expect_hits('{first});
+            cycles(60);
+            warm('{third});
+            expect_hits('{first, third});
+            expect_walks('{second});
+          end else begin
+            expect_hits('{second});
+            cycles(60);
+            warm('{third});
+            expect_hits('{second, third});
+            expect_walks('{first});
+          end
+          invalidate(INV_DOMAIN, 2'(d), 16'd0, random_vpn());
+        end
+      end
+    end
+
+    // an ASID invalidation clears both ways of a set and keeps other ASIDs
+    for (int d = 0; d < 4; d++) begin
+      for (int b = 0; b < 2; b++) begin
         first  = resident_page(2'(d), 16'($urandom), b);
         second = same_set_page(first);
-        third  = same_set_page(first);
-        warm('{first});
-        warm('{second});
-        expect_hits('{first, second});
-        if (b == 0) begin
-          expect_hits('{first});
-          cycles(60);
-          warm('{third});
-          expect_hits('{first, third});
-          expect_walks('{second});
-        end else begin
-          expect_hits('{second});
-          cycles(60);
-          warm('{third});
-          expect_hits('{second, third});
-          expect_walks('{first});
-        end
+        do begin
+          third = resident_page(2'(d), first.asid ^ 16'h00FF, b);
+        end while (set_of(third.vpn, model.key[d]) == set_of(first.vpn, model.key[d]));
+        warm('{first, second, third});
+        invalidate(INV_ASID, 2'(d), first.asid, random_vpn());
+        expect_walks('{first, second});
+        expect_hits('{third});
         invalidate(INV_DOMAIN, 2'(d), 16'd0, random_vpn());
       end
+    end
+
+    // a way mask sweep leaves the other domains' ways serving hits
+    for (int b = 0; b < 2; b++) serving.push_back(resident_page(2'd2, 16'($urandom), b));
+    warm(serving);
+    expect_write(12'h008, 32'hC030_0C01, RESP_OKAY);
+    expect_hits(serving);
+    wait_sweeps();
+    expect_write(12'h008, 32'hC030_0C03, RESP_OKAY);
+
+    // a domain invalidation reaches every set
+    for (int i = 0; i < 64; i++) spread.push_back(resident_page(2'd1, 16'd7, i % 2));
+    warm(spread);
+    invalidate(INV_DOMAIN, 2'd1, 16'd0, random_vpn());
+    expect_walks(spread);
+
+    // a page invalidation swept under the large-page flag clears the page
+    for (int d = 0; d < 4; d++) begin
+      large_page = page(2'(d), 16'd9, find_vpn(2'(d), 2'd1, 1'b0));
+      warm('{large_page});
+      for (int b = 0; b < 2; b++) begin
+        first = resident_page(2'(d), 16'd9, b);
+        warm('{first});
+        invalidate(INV_PAGE, 2'(d), first.asid, first.vpn);
+        expect_walks('{first});
+      end
+      invalidate(INV_DOMAIN, 2'(d), 16'd0, random_vpn());
     end
 
     // an entry hits only its own ASID, domain and VPN
@@ -890,6 +934,10 @@
     end
     cycles(120);
     capacity = int'(model.pending.size());
+    if (capacity < FILL_ENTRIES - 2 || capacity > FILL_ENTRIES - 1) begin
+      model.fail($sformatf("%0d misses accepted with every walk held, expected %0d or %0d", capacity,
+                           FILL_ENTRIES - 2, FILL_ENTRIES - 1));
+    end
     walker_hold = 1'b0;
     drain();
     for (int round = 0; round < 3; round++) begin
