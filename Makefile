@@ -244,7 +244,7 @@ clean-flow:
 .PHONY: ci ci-function ci-early
 
 CI_DIR       := build/ci
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 CI_STEPS     := ci-function flow ci-early equivalence check-floorplan check-floorplan-bad
 
 ci-function:
