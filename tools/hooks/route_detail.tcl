@@ -1,0 +1,15 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl
+# Hold repair and wiring check of laypnr after routing
+# ----------------------------------------------------------------------------
+
+# Hold on extracted wires, rerouted and undone where a round loses
+set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
+repair_routed_timing -skip_layers -rounds 2 -hold_margin $::hold_margin \
+    -extract_args [list -ext_model_file $rules]
+
+# Opens, dead ends and rings, traced by metal alone
+set faults [check_wiring]
+set out [open $::reports/9_droute_wiring.txt w]
+puts $out [format "%-24s %10d" wiring_faults $faults]
+close $out
