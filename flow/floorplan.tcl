@@ -96,10 +96,23 @@ foreach pair {0 1 2 3} {
     lappend way_offset $x MY
     set x [snap_up [expr {$x + $way_width + $channel_width}] $site_width]
     lappend way_offset $x R0
-    set x [snap_up [expr {$x + $way_width}] $site_width]
+    set x [expr {$x + $way_width}]
 }
 set meta_offset $x
 set bank_width [expr {$meta_offset + $meta_width}]
+
+# Macro row on the M4 grid
+# The macros' M4 pins must sit on M4 tracks, or the router finds no access
+# to them, so the row is lifted from the core edge to the next height that
+# puts the first pin on a track. Pairs stand back to back with no gap,
+# because a gap under the M4 spacing breaks the rule between their shapes.
+set m4_grid   [$block findTrackGrid [$tech findLayer M4]]
+set m4_ys     [$m4_grid getGridY]
+set m4_origin [um [lindex $m4_ys 0]]
+set m4_pitch  [expr {[um [lindex $m4_ys 1]] - $m4_origin}]
+set pin_box   [[lindex [[[[ord::get_db] findMaster fakeram_256x128] findMTerm {rd_out[0]}] getMPins] 0] getBBox]
+set pin_y     [expr {([um [$pin_box yMin]] + [um [$pin_box yMax]]) / 2}]
+set ram_y     [expr {$m4_origin - $pin_y + ceil(($core_y0 + $pin_y - $m4_origin) / $m4_pitch - 1e-9) * $m4_pitch}]
 
 proc place_ram {inst bank offset orient} {
     set width [um [[$inst getMaster] getWidth]]
@@ -109,7 +122,7 @@ proc place_ram {inst bank offset orient} {
         set x [expr {$::core_x1 - $offset - $width}]
         set orient [expr {$orient eq "R0" ? "MY" : "R0"}]
     }
-    place_macro -macro_name [$inst getName] -location [list $x $::core_y0] -orientation $orient -exact
+    place_macro -macro_name [$inst getName] -location [list $x $::ram_y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
 

@@ -11,8 +11,10 @@ First clock trees
 1. Tree
 =======
 
-Both trees were built on the placement of the latest RTL, with the macros
-lifted onto the M4 track grid as described in route.rst. The tree builder
+Both trees were built on the placement of first_placement.rst (90,218
+cells, placed WNS -255 ps), with the macros lifted onto the M4 track grid as
+described in route.rst. The RTL reworked for timing is covered at the end of
+route.rst. The tree builder
 used SLVT buffers from BUFx4 to BUFx16f, at most 24 sinks a leaf and a skew
 bound of 40 ps. The 18 macro clock pins were taken off clk_core before the
 tree was built. Each then got a buffer of its own beside its pin, a twin of

@@ -14,10 +14,7 @@ First routing of the block
 The first detailed route on the placement of the main flow stopped before
 it began:
 
-::
-
-   [ERROR DRT-0073] No access point for u_bank0.u_way3.u_ram.u_macro/wd_in[112] (fakeram_256x128).
-   4238 pins have none ... 4238 pins of blocks lie on no track of their layer
+The router's log lines are kept in ``tools/logs/route_first.txt``.
 
 Every macro pin is an M4 rectangle whose centre lies 0.060 um plus a
 multiple of 0.288 um above the macro's lower edge. The floorplan places the
@@ -26,7 +23,10 @@ macros flush with the core at y = 1.350 um, which puts the pin centres at
 For the runs below, a copy of the floorplan script lifted the macros to the
 first height that puts their pins on the tracks, y = 1.392 um, and the main
 flow was run from there to detailed placement. The floorplan check then
-fails ``macro_flush_south`` by those 42 nm and passes its other 25 items.
+failed ``macro_flush_south`` by those 42 nm and passed its other 25 items.
+The main floorplan now lifts the macro row in the same way, the check
+allows a lift of less than one M4 pitch, and pairs stand back to back with
+no gap, which removes the 20 nm M4 gaps of section 3.
 
 2. Global routing
 =================
@@ -36,11 +36,7 @@ tracks as obstructions, trunk clock nets on M6 and M7 and leaf clock nets on
 M2 to M5. It ended without overflow after ten rounds, and the incremental
 route after repair left none either:
 
-::
-
-   [INFO GRT-9038] Overflow of the first routes: 36815 tracks on 23012 gcell edges
-   [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 3 edges short of tracks.
-   [INFO GRT-9011] Tightest area (75.2, 8.0) (77.5, 10.3) um: 118% of what detailed routing can fill; 5.1% of the die is above 100%.
+The router's log lines are kept in ``tools/logs/route_first.txt``.
 
 The tightest areas lie in the channels between facing macros, near the
 south edge, where both macros' pin columns meet.
@@ -48,14 +44,10 @@ south edge, where both macros' pin columns meet.
 3. Detailed routing
 ===================
 
-Detailed routing took 299 s on 2 threads (the stage, with hold repair on
-extracted wires, 328 s). The router's own count ends at 8 markers, each a
+The router's own count ends at 8 markers, each a
 20 nm gap on M4 between two macros placed back to back:
 
-::
-
-   Metal Spacing  srcs: inst:u_bank0.u_way1.u_ram.u_macro inst:u_bank0.u_way2.u_ram.u_macro
-   bbox = (56.8000, 1.3920) - (56.8200, 85.3920) on Layer M4
+The router's log lines are kept in ``tools/logs/route_first.txt``.
 
 A full rule check of the routed database (``drt::check_drc``) reports
 129,625 markers that the router does not count, all between the supply
@@ -88,33 +80,36 @@ as ``rob_squash_tag[6]`` whose registers sit 40 ps later in the tree than
 the port reference. Hold is now repaired again after detailed routing, on
 extracted wires, with the same margin:
 
-::
-
-   [INFO RCX-0910] Routed: setup slack -308.544, total -2074029.085, hold slack 5.074, pins at or over limits 0.
-   [INFO RSZ-0032] Inserted 44 hold buffers.
-   [INFO RCX-0911] Round 2 kept: setup slack -308.543, total -2074030.375, hold slack 10.061, pins at or over limits 0.
+The router's log lines are kept in ``tools/logs/route_first.txt``.
 
 5. Results
 ==========
 
-The stages are listed below. Slack is in ps, taken on placement estimates
-at the clock tree, on global routes at global routing, and on extracted
-wires after fill.
+The stages were run by make on 2 threads, one after the other. Slack is in
+ps, taken on placement estimates at the clock tree, on global routes at
+global routing, and on extracted wires from detailed routing on. The SLVT
+share counts every instance but fillers, tap cells included.
 
 .. table:: Stage results
 
-   ==============  ==========  ==========  ==========  ==========  =====  ==========  ======
-   Stage           Setup SS    TNS SS      Hold SS     Hold FF     SLVT   Run time    DRC
-   ==============  ==========  ==========  ==========  ==========  =====  ==========  ======
-   Clock tree      -287.1      -1,928,965  23.4        10.0        14.7%  71 to 98 s  ..
-   Global route    -319.0      -2,128,153  29.0        10.1        12.7%  53 s        ..
-   Detailed route  -308.5      -2,074,030  ..          10.1        ..     328 s       8
-   Final (filled)  -308.6      -2,076,714  24.0        10.1        12.7%  20 s        8
-   ==============  ==========  ==========  ==========  ==========  =====  ==========  ======
+   ==============  ========  ==========  =======  =======  ========  =====  ========  ======
+   Stage           Setup SS  TNS SS      Hold SS  Hold FF  Setup FF  SLVT   Run time  DRC
+   ==============  ========  ==========  =======  =======  ========  =====  ========  ======
+   Clock tree      -287.1    -1,928,965  23.4     10.0     5.9       14.7%  79 s      --
+   Global route    -319.0    -2,128,153  29.0     10.1     -3.8      12.7%  43 s      --
+   Detailed route  -308.6    -2,073,858  22.3     10.1     3.4       12.7%  333 s     8
+   Final (filled)  -308.6    -2,076,714  24.0     10.1     1.6       12.7%  20 s      8
+   GDS             --        --          --       --       --        --     70 s      --
+   ==============  ========  ==========  =======  =======  ========  =====  ========  ======
 
 Setup at SS misses by about 300 ps throughout, as at placement, because the
-RTL is being reworked for timing. Setup at FF is met by 1.6 ps. The SLVT
-share counts every instance but fillers, tap cells included.
+RTL is being reworked for timing. Global routing ended without overflow and
+the cell area rose from 12,845 um2 after the tree to 13,018 um2, 65.8% of
+the core with the macros. Detailed routing alone took 294 s on 2 threads.
+The whole run from the clock tree to the GDS took 9 minutes, and it gave
+the same figures as the run before it. The detailed routing stage again on
+6 threads took 142 s (routing alone 126 s) and gave the same slack and
+markers.
 
 6. Rule report
 ==============
@@ -132,7 +127,8 @@ The rule report on the final database gives:
 The wires below M6 are short dips, 38 nm long in the median and 3.5 um at
 most, where an M6 trunk meets a supply via stack on its track and passes
 under it on M4 and M5. The stacks stand on every M1 rail under every M9
-strap, so about one M6 track in four meets one every 2.56 um.
+strap, so about one M6 track in four meets one every 2.56 um, and a trunk
+with twice the spacing cannot pass beside one on the next track.
 
 In the first routed run the trunk lay on M2 to M5 for most of its length
 (2,883 such wires on 69 nets, and only 2,953 um on M6 and M7), because the
@@ -140,7 +136,56 @@ detailed router kept the layer range of ``set_routing_layers -clock`` only
 during global routing. The trunk and leaf nets now carry their layer range
 on the nets themselves.
 
-7. Not checked
+Two further runs were routed from the same global routes, to see whether
+the dips could go within these stages. They are compared below.
+
+.. table:: Trunk rule against the dips
+
+   =========================  ===========  ==========  ==========  ============
+   Run                        Dips         Skew SS     Mean SS     Skew FF
+   =========================  ===========  ==========  ==========  ============
+   Twice the spacing (flow)   676 on 37    52.8 ps     391.1 ps    45.5 ps
+   Same, trunk routed first   676 on 37    52.8 ps     391.1 ps    45.5 ps
+   No spacing rule            0            87.4 ps     422.3 ps    71.3 ps
+   =========================  ===========  ==========  ==========  ============
+
+Without the spacing rule the trunk passes the stacks on M6, but its
+coupling to the signals beside it costs 31 ps of insertion and 35 ps of
+skew, so the rule stays and the dips stand as a miss until the supply
+stacks leave the trunk's tracks.
+
+7. RTL reworked for timing
+==========================
+
+The netlist of the reworked RTL (fill buffer of 40 entries) was placed by
+the main flow with the same lifted macros and run through the same stages
+on 6 threads. Its figures are listed below.
+
+.. table:: Reworked RTL
+
+   ==============  ========  ========  =======  =======  =====  ==========
+   Stage           Setup SS  TNS SS    Hold SS  Hold FF  SLVT   Run time
+   ==============  ========  ========  =======  =======  =====  ==========
+   Clock tree      -38.2     -878      15.0     10.0     13.8%  about 1 min
+   Global route    -231.1    -45,319   19.2     1.2      8.3%   about 1 min
+   ==============  ========  ========  =======  =======  =====  ==========
+
+The tree took 1,564 buffers and 75,828 um of wire for clk_core, and one port
+buffer brought its mean arrival from 361.5 to 375.2 ps. After global
+routing, 6.2% of the die is above what detailed routing can fill, the
+tightest area lies where the channel between ``u_bank0.u_way5`` and
+``u_bank0.u_way6`` opens above the macros, and nets there reach 619 ps of
+slew against the 320 ps limit. The worst setup path is the 600 ps bound
+from ``rst_core_n`` into ``u_bank0.u_way5``, and clk_core misses by
+223 ps. Hold repair added 5,760 buffers and left 1.2 ps at FF, under its
+10 ps margin.
+
+Detailed routing ran 1,049 s and left 13 markers (8 of them the macro
+gaps), then a second call of 298 s left 12. The run was stopped in a
+third call, 25 minutes in, because the count no longer fell. No final
+database, check or GDS exists for this netlist.
+
+8. Not checked
 ==============
 
 The GDS was streamed but not run through the sign-off decks. The sign-off

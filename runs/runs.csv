@@ -10,3 +10,9 @@ fill_entries_28,detailed placement,0.0,0.0,not run,not routed,not routed,65819 p
 fill_entries_32,detailed placement,0.0,0.0,not run,not routed,not routed,71548 placed instances,13.4,fill_entries.rst
 fill_entries_40,detailed placement,0.0,0.0,not run,not routed,not routed,82590 placed instances,14.3,fill_entries.rst
 ci_3fcdade,detailed placement,-6.5,-78.9,not run,not routed,not routed,84978 placed instances,15.3,ci_3fcdade.rst
+route_offgrid,detailed routing (did not start),-282.6,-1887782,10.0,0,no access to 4238 macro pins,,12.4,route.rst
+route_trunk_low,final (filled),-341.1,-2114903,-15.6,0,8,,,route.rst
+route_spacing,final (filled),-322.3,-2081634,10.1,0,8,,,cts.rst
+route_tree_evened,final (filled),-308.6,-2076714,10.1,0,8,13018 cells + 24214 macros,12.7,route.rst
+route_no_spacing_rule,final (filled),-334.3,-2120379,10.0,0,8,,,route.rst
+route_reworked_rtl,detailed routing (stopped),-231.1,-45319,1.2,0,12,,8.3,route.rst

@@ -125,7 +125,8 @@ set orient_ok 1
 set inside 1
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[$box yMin] != [$core yMin]} {
+    set lift [expr {[um [$box yMin]] - [um [$core yMin]]}]
+    if {$lift < 0 || $lift >= 0.048} {
         set flush 0
     }
     if {[$inst getOrient] ni {R0 MY}} {
@@ -135,7 +136,7 @@ foreach inst $macros {
         set inside 0
     }
 }
-check macro_flush_south $flush "every macro on the south core edge"
+check macro_flush_south $flush "every macro within one M4 pitch above the south core edge"
 check macro_orientation $orient_ok "R0 or MY only"
 check macro_inside_core $inside "inside the core"
 

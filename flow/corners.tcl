@@ -1,0 +1,114 @@
+# ----------------------------------------------------------------------------
+# corners.tcl
+# Slow and fast corners for the stages after placement
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Stage database in, with setup views at SS and hold views at FF. Padding is
+# set while only the slow views are loaded, because apply_padding expects one
+# library cell for each master.
+proc open_corners {name} {
+    define_corners slow fast
+    read_db $::build/$name.odb
+    foreach lib [concat $::env(SLOW_LIBS) $::env(REPAIR_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    apply_padding
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_REPAIR_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+    read_kit_parasitics
+}
+
+# Constraints behind a built tree: port delays count from the mean arrival
+# at the registers, so the parasitics must be in place before this is read.
+proc read_built_sdc {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FUNC_SDC)
+    set_propagated_clock [all_clocks]
+}
+
+# Setup and hold by corner, worst paths and limits
+proc report_corner_timing {prefix} {
+    set out [open ${prefix}_summary.txt w]
+    puts $out [format "%-8s %12s %14s %12s %14s" corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts $out [format "%-8s %12.1f %14.1f %12.1f %14.1f" $corner \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
+    }
+    close $out
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > ${prefix}_setup_paths.txt
+    report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > ${prefix}_hold_paths.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.txt
+}
+
+# Kind of a master in the clock network: buffer, gate or sink
+proc clock_cell_kind {master} {
+    if {![info exists ::clock_cell_kinds($master)]} {
+        set lib_cell [lindex [get_lib_cells -quiet */$master] 0]
+        if {[[[ord::get_db] findMaster $master] isBlock] || $lib_cell eq ""} {
+            set kind sink
+        } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            set kind buffer
+        } elseif {[get_property $lib_cell is_clock_gate]} {
+            set kind gate
+        } else {
+            set kind sink
+        }
+        set ::clock_cell_kinds($master) $kind
+    }
+    return $::clock_cell_kinds($master)
+}
+
+# Nets of the clock network from each clock port, as name {level gated root}.
+# A trunk net drives buffers and inverters only. A leaf net drives a
+# register, latch, macro or clock gate, so it is at the final buffer level.
+# A gated net lies behind a clock gate, and root names the port's net.
+proc clock_net_levels {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+                continue
+            }
+            set root [[$bterm getNet] getName]
+            set queue [list [list [$bterm getNet] 0]]
+            while {[llength $queue]} {
+                set queue [lassign $queue item]
+                lassign $item net gated
+                if {[dict exists $found [$net getName]]} {
+                    continue
+                }
+                set trunk 1
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getMTerm] getIoType] ne "INPUT"} {
+                        continue
+                    }
+                    set inst [$iterm getInst]
+                    set kind [clock_cell_kind [[$inst getMaster] getName]]
+                    if {$kind eq "sink"} {
+                        set trunk 0
+                        continue
+                    }
+                    if {$kind eq "gate"} {
+                        set trunk 0
+                    }
+                    foreach out [$inst getITerms] {
+                        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                            lappend queue [list [$out getNet] [expr {$gated || $kind eq "gate"}]]
+                        }
+                    }
+                }
+                dict set found [$net getName] [list [expr {$trunk ? "trunk" : "leaf"}] $gated $root]
+            }
+        }
+    }
+    return $found
+}

@@ -1,0 +1,212 @@
+# ----------------------------------------------------------------------------
+# cts.tcl
+# Clock trees, insertion delay and repair behind them
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners 6_dplace
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+
+# ============================================================================
+# Layers and wire values
+# ============================================================================
+
+# Nets above the final buffer level run on M6 and M7 only. Leaf nets share
+# the signal layers, and M4 stands for them in the estimates.
+set trunk_layers  {M6 M7}
+set leaf_layer    M4
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+set_wire_rc -clock -layer $leaf_layer
+
+# ============================================================================
+# Macro clock pins
+# ============================================================================
+
+# Macro clock pins leave the clock net before the tree is built and join it
+# at the leaf level afterwards, so that they are not balanced on a branch of
+# their own, apart from the registers.
+set ram_clock_nets [dict create]
+foreach inst [ram_instances] {
+    set pin [$inst findITerm clk]
+    dict set ram_clock_nets [$inst getName] [[$pin getNet] getName]
+    $pin disconnect
+}
+
+# ============================================================================
+# Tree
+# ============================================================================
+
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set root_buffer   BUFx16f_ASAP7_75t_SL
+set leaf_fanout   24
+
+set_dont_use [get_lib_cells $repair_vt_cells]
+unset_dont_use [get_lib_cells $clock_buffers]
+set cts_args [list -buf_list $clock_buffers -root_buf $root_buffer \
+    -sink_clustering_size $leaf_fanout -apply_ndr none]
+run_hook cts_options
+clock_tree_synthesis {*}$cts_args
+report_cts -out_file $reports/7_cts_tree.txt
+
+# ============================================================================
+# Macros on the register tree
+# ============================================================================
+
+# Each macro gets a buffer of its own beside its clock pin, a twin of the
+# nearest ungated leaf buffer and driven by the same net, so that the pin
+# sees the registers' insertion delay.
+set leaf_buffers [dict create]
+dict for {name level} [clock_net_levels] {
+    lassign $level kind gated root
+    if {$kind ne "leaf" || $gated} {
+        continue
+    }
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL" && [clock_cell_kind [[[$driver getInst] getMaster] getName]] eq "buffer"} {
+        dict lappend leaf_buffers $root [$driver getInst]
+    }
+}
+
+foreach inst [ram_instances] {
+    set root [dict get $ram_clock_nets [$inst getName]]
+    if {![dict exists $leaf_buffers $root]} {
+        error "the tree of $root has no ungated leaf buffer for [$inst getName]"
+    }
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 0
+    foreach buffer [dict get $leaf_buffers $root] {
+        lassign [$buffer getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $buffer
+            set best $distance
+        }
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    # The buffer stands in the channel that the pin edge faces.
+    set inward [expr {$pin_x > [[$inst getBBox] xMin] ? 1.0 : -1.0}]
+    set location [list [expr {[um $pin_x] + 1.0 * $inward}] [um $pin_y]]
+    $pin connect $feed
+    insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+        -load_pins [get_pins [$inst getName]/clk] -location $location \
+        -buffer_name ram_clock_buffer -net_name ram_clock
+}
+run_hook cts
+
+# ============================================================================
+# Insertion delay
+# ============================================================================
+
+# Both trees are brought to the insertion delay that the neighbours are
+# balanced to, measured as the mean arrival at SS. Buffers are added one at
+# a time at the clock port, ahead of the root, so skew is unchanged.
+set insertion_target  380.0
+set delay_buffer      BUFx2_ASAP7_75t_SL
+set delay_limit       40
+
+set ::clock_tree_built 1
+unset_dont_use [get_lib_cells $delay_buffer]
+set insertion [dict create]
+foreach clock {clk_core clk_axi} {
+    set port [$block findBTerm $clock]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set location [list [expr {[um [$box xMax]] + 2.0}] [um [$box yMin]]]
+    set added 0
+    estimate_parasitics -placement
+    set mean [mean_clock_arrival $clock slow]
+    set before $mean
+    set step 0.0
+    while {$added < $delay_limit} {
+        if {$added && $insertion_target - $mean < $step / 2} {
+            break
+        }
+        if {$insertion_target - $mean <= 0} {
+            break
+        }
+        insert_buffer -buffer_cell $delay_buffer -net [[$port getNet] getName] -location $location \
+            -buffer_name ${clock}_delay -net_name ${clock}_delay
+        incr added
+        estimate_parasitics -placement
+        set last $mean
+        set mean [mean_clock_arrival $clock slow]
+        set step [expr {$mean - $last}]
+    }
+    dict set insertion $clock [list $before $mean $added]
+}
+set_dont_use [get_lib_cells $delay_buffer]
+
+# ============================================================================
+# Trunk rule
+# ============================================================================
+
+# Trunk nets keep twice the spacing on their layers. Their width stays the
+# least, because the width tables of M6 and M7 go from 0.032 um straight
+# to 0.16 um, and the router draws any width between as the least one
+# without the rule's spacing.
+set trunk_rule clock_trunk
+create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2]
+set trunk_nets 0
+dict for {name level} [clock_net_levels] {
+    if {[lindex $level 0] eq "trunk"} {
+        assign_ndr -ndr $trunk_rule -net $name
+        incr trunk_nets
+    }
+}
+
+detailed_placement
+
+# ============================================================================
+# Repair behind the tree
+# ============================================================================
+
+# Port delays now count from the tree's mean arrival.
+estimate_parasitics -placement
+read_built_sdc
+estimate_parasitics -placement
+report_corner_timing $reports/7_cts_before_repair
+
+# Setup repair keeps to the placement's rule on SLVT.
+set fast_logic {}
+foreach lib_cell [get_lib_cells $repair_vt_cells] {
+    set name [get_name $lib_cell]
+    if {![llength [lmap kind $repair_vt_kinds {expr {[string match $kind $name] ? 1 : [continue]}}]]} {
+        lappend fast_logic $lib_cell
+    }
+}
+unset_dont_use [get_lib_cells $repair_vt_cells]
+set_dont_use $fast_logic
+repair_timing -setup -setup_margin 0
+detailed_placement
+
+# Hold cells are LVT. The margin covers the wires to come and the few
+# picoseconds that the block loses when it is timed flat in the core.
+set hold_margin 10
+set_dont_use [get_lib_cells $repair_vt_cells]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+estimate_parasitics -placement -spef_file $build/7_cts.spef
+report_corner_timing $reports/7_cts
+report_vt_mix $reports/7_cts_vt.txt
+set out [open $reports/7_cts_insertion.txt w]
+puts $out [format "%-10s %12s %12s %8s" clock before_ps after_ps buffers]
+dict for {clock figures} $insertion {
+    puts $out [format "%-10s %12.1f %12.1f %8d" $clock {*}$figures]
+}
+puts $out [format "%-10s %12d" trunk_nets $trunk_nets]
+close $out
+
+save_stage 7_cts 1

@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl
+# Detailed routing of signals and clocks
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] corners.tcl]
+
+open_corners 8_groute
+estimate_parasitics -global_routing
+read_built_sdc
+
+# The layer ranges of global routing hold here too.
+set trunk_layers  {M6 M7}
+set leaf_layers   {M2 M5}
+set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
+
+# ============================================================================
+# Route
+# ============================================================================
+
+# The kit has no antenna rules, so the router's antenna cure finds nothing.
+set route_layers $signal_layers
+set route_start [clock seconds]
+detailed_route -bottom_routing_layer [lindex $route_layers 0] \
+    -top_routing_layer [lindex $route_layers end] \
+    -output_drc $reports/9_droute_drc.rpt -verbose 1
+set route_seconds [expr {[clock seconds] - $route_start}]
+
+# Hold is repaired again on extracted wires, keeping the same margin.
+set hold_margin 10
+set_dont_use [get_lib_cells $repair_vt_cells]
+run_hook route_detail
+
+# ============================================================================
+# Reports and save
+# ============================================================================
+
+set out [open $reports/9_droute_time.txt w]
+puts $out [format "%-24s %10d" route_seconds $route_seconds]
+puts $out [format "%-24s %10d" threads $::env(THREADS)]
+close $out
+report_vt_mix $reports/9_droute_vt.txt
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage 9_droute 1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/9_droute.spef
+read_spef $build/9_droute.spef
+report_corner_timing $reports/9_droute
