@@ -250,8 +250,9 @@ module l2tlb_fill_buffer
     assign poison_match[i] = ~state_free[i] & (rekey_q[entry_domain[i]] | (inv_valid_q & inv_match));
     assign poisoned[i]     = entry_poisoned[i] | poison_match[i];
 
-    assign searchable[i] = state_filled[i] & ~poisoned[i] & ~entry_squashed[i];
-    assign mergeable[i]  = (state_queued[i] | state_sent[i]) & ~poisoned[i];
+    // A stale entry answers only its own lookup
+    assign searchable[i] = state_filled[i] & ~poisoned[i] & ~entry_squashed[i] & ~entry_stale[i];
+    assign mergeable[i]  = (state_queued[i] | state_sent[i]) & ~poisoned[i] & ~entry_stale[i];
   end
 
   // --------------------------------------------------------------------------
@@ -445,7 +446,7 @@ module l2tlb_fill_buffer
   assign same_request = (search_vpn[0] == search_vpn[1]) & (search_asid[0] == search_asid[1])
                         & (search_domain[0] == search_domain[1]);
 
-  assign merge_sibling = miss[1] & ~merge_found[1] & miss[0] & ~merge_found[0] & same_request;
+  assign merge_sibling = miss[1] & ~merge_found[1] & miss[0] & ~merge_found[0] & same_request & ~search_stale[0];
 
   // Entry picks
   assign allocate[0] = {ENTRIES{miss[0]}} & pick_first;
