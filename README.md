@@ -6,8 +6,9 @@ ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash.
 It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
 fakeram_256x64 macros. The block is **not signed off**: it is placed with
-positive slack, and the clock tree, routing and the whole sign-off run are
-still open (see the table).
+slack near zero and its clock tree is built, but detailed routing of the
+current RTL, the whole sign-off run and the RTL freeze are still open (see
+the table).
 
 ![Placed block, FILL_ENTRIES = 40](runs/layout.png)
 
@@ -28,11 +29,15 @@ in [runs/](runs/), with the table of runs in `runs/runs.csv`.
 | Sweep of 512 sets | at most 600 cycles | 522 | 3fcdade, bench `+test=workload` | met |
 | Replacement records dropped | stated, no limit | 57.8% | 3fcdade, bench `+test=workload` | recorded |
 | Equivalence, placed netlist to RTL | proved | proved | 3fcdade, ci_3fcdade | met |
-| Clock insertion and skew | 380 ps, 60 ps | not measured | | open |
-| Hold at FF, setup after routing | no negative slack | not measured | | open |
+| Bench coverage | 90% lines and branches | 100% lines, 99.5% branches | 75b6fb5, sign-off `--only coverage` | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 | 75b6fb5, sign-off `--only mutants` | open (all modules) |
+| Clock insertion and skew | 380 ps, 60 ps | 391.1 ps, 52.8 ps at SS on extracted wires, first netlist only; 381.9 ps mean at SS on estimates for the current RTL | d0ae7f0, route and cts_d0ae7f0 | open on the current RTL |
+| Setup after the clock tree, SS | no negative slack | -14.7 ps; hold 17.5 ps SS, 10.0 ps FF | d0ae7f0, cts_d0ae7f0 | open |
+| Setup after global routing, SS | no negative slack | -232.9 ps, overflow 2 tracks, 5% of the die over capacity | d0ae7f0, groute_d0ae7f0 | open |
+| Detailed routing | no overflow, no DRC | stalled at 12 markers on a placement of the reworked RTL; 8 on the first netlist | d0ae7f0, route (section 7) | open |
 | Static IR drop | 2% per rail | not measured | | open |
-| Routing, DRC, LVS | clean | not run | | open |
-| Rule report (clock trunk, reserved tracks, padding) | clean | not run | | open |
+| DRC, LVS | clean | not run | | open |
+| Rule report (clock trunk, reserved tracks, padding) | clean | first netlist: trunk dips below M6 fail, reserved tracks and padding pass | d0ae7f0, route | open |
 | Whole sign-off | SIGNOFF PASS | not run | | open |
 
 Open items with their figures stand in `signoff/pending`.
