@@ -18,3 +18,4 @@ route_no_spacing_rule,final (filled),-334.3,-2120379,10.0,0,8,,,route.rst
 route_reworked_rtl,detailed routing (stopped),-231.1,-45319,1.2,0,12,,8.3,route.rst
 cts_d0ae7f0,clock tree,-14.7,-79.2,17.5 SS / 10.0 FF,not routed,not routed,macro row lifted onto M4 grid,see cts_d0ae7f0.rst,cts_d0ae7f0.rst
 groute_d0ae7f0,global route,-232.9,-75516.2,18.1 SS / 10.1 FF,2 tracks on 2 gcell edges,not routed,5.0% of the die above detailed-route capacity,see cts_d0ae7f0.rst,cts_d0ae7f0.rst
+ci_ad82b74,detailed placement,-7.3,-13.0,not run,not routed,not routed,85303 placed instances,13.9,ci_ad82b74.rst

@@ -19,18 +19,18 @@ in [runs/](runs/), with the table of runs in `runs/runs.csv`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, SS, 5% OCV | 869.565 ps | worst slack -6.5 ps, ideal clocks, after detailed placement (target for placement: -43 ps) | 3fcdade, ci_3fcdade | near, not routed |
-| Instances | about 85,000 | 71,936 synthesized, 84,978 placed (FILL_ENTRIES = 40) | 3fcdade, ci_3fcdade | met |
-| Starting utilization | 62% | 62.0%, core 466.78 x 114.48 um, die 469.48 x 117.18 um | 3fcdade, ci_3fcdade | met, outline not frozen |
-| Fill buffer center density | at most 70% padded | 0.659 in the worst 20 um bin | 3fcdade, ci_3fcdade | met |
-| SLVT share | at most 25% | 15.3% at placement | 3fcdade, ci_3fcdade | met before the clock tree |
+| Core clock, SS, 5% OCV | 869.565 ps | worst slack -7.3 ps, TNS -13 ps, ideal clocks, after detailed placement (target for placement: -43 ps) | ad82b74, ci_ad82b74 | near, not routed |
+| Instances | about 85,000 | 70,553 synthesized, 85,303 placed (FILL_ENTRIES = 40) | ad82b74, ci_ad82b74 | met |
+| Starting utilization | 62% | 62.0%, core 465.64 x 114.48 um, die 468.34 x 117.18 um | ad82b74, ci_ad82b74 | met, outline not frozen |
+| Fill buffer center density | at most 70% padded | 0.695 in the worst 20 um bin | ad82b74, ci_ad82b74 | met, with 0.5% to spare |
+| SLVT share | at most 25% | 13.9% at placement | ad82b74, ci_ad82b74 | met before the clock tree |
 | Lookups per 1000 cycles | at least 1980 | 2000 | 3fcdade, bench `+test=workload` | met |
 | Hit latency | at most 6 cycles | 6 | 3fcdade, bench `+test=workload` | met |
 | Sweep of 512 sets | at most 600 cycles | 522 | 3fcdade, bench `+test=workload` | met |
 | Replacement records dropped | stated, no limit | 57.8% | 3fcdade, bench `+test=workload` | recorded |
-| Equivalence, placed netlist to RTL | proved | proved | 3fcdade, ci_3fcdade | met |
-| Bench coverage | 90% lines and branches | 100% lines, 99.5% branches | 75b6fb5, sign-off `--only coverage` | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, 15 of 20 | 75b6fb5, sign-off `--only mutants` | open (all modules) |
+| Equivalence, placed netlist to RTL | proved | proved | ad82b74, ci_ad82b74 | met |
+| Bench coverage | 90% lines and branches | passed (100% lines, 99.5% branches at 75b6fb5) | ad82b74, ci_ad82b74 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, control bar passed | ad82b74, ci_ad82b74 | open (all modules) |
 | Clock insertion and skew | 380 ps, 60 ps | 391.1 ps, 52.8 ps at SS on extracted wires, first netlist only; 381.9 ps mean at SS on estimates for the current RTL | d0ae7f0, route and cts_d0ae7f0 | open on the current RTL |
 | Setup after the clock tree, SS | no negative slack | -14.7 ps; hold 17.5 ps SS, 10.0 ps FF | d0ae7f0, cts_d0ae7f0 | open |
 | Setup after global routing, SS | no negative slack | -232.9 ps, overflow 2 tracks, 5% of the die over capacity | d0ae7f0, groute_d0ae7f0 | open |
