@@ -676,6 +676,7 @@
     review_latency();
     review_merges();
     review_squashes();
+    review_stale_epoch();
   endtask
 
   task automatic review_merges();
@@ -754,6 +755,80 @@
       wait_ticket(ticket);
       cycles(40);
     end
+  endtask
+
+  // Misses of one page across a rekey of its domain. Every walk of the page
+  // stays held unless let go here, so a lookup after the rekey has no answer
+  // until the held walks return.
+  task automatic review_stale_epoch();
+    page_ref_t target;
+    int        early_tickets[$];
+    int        late_tickets[$];
+    bit [5:0]  held[$];
+    int        saved_ready;
+    bit        written;
+
+    settle();
+    saved_ready      = walker_ready_pct;
+    walker_ready_pct = 100;
+    target           = fresh_page(2'd1, 16'd4);
+    walker_hold_vpn[target.vpn] = 1'b1;
+    expect_write(12'h018, 32'h2468_ACE1, RESP_OKAY);
+    expect_write(12'h01C, 32'h1357_9BDF, RESP_OKAY);
+
+    // back-to-back lookups on port 0 across the REKEY write
+    written = 1'b0;
+    fork
+      begin
+        expect_write(12'h004, 32'h2, RESP_OKAY);
+        written = 1'b1;
+      end
+      begin
+        while (!written && early_tickets.size() < 24) begin
+          if (directed[0].size() == 0) early_tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+          @(negedge clk_core);
+        end
+      end
+    join
+    while (directed[0].size() != 0 || presented[0].valid) @(negedge clk_core);
+    cycles(12);
+
+    // release the walks of the old epoch while later lookups pass L3
+    // With the walker always ready, walks leave in allocation order, so the
+    // newest one belongs to the first lookup of the new epoch.
+    foreach (walker_q[i]) begin
+      if (walker_q[i].vpn == target.vpn) held.push_back(walker_q[i].id);
+    end
+    if (held.size() < 3) model.fail($sformatf("no stale walk of %h around the rekey, %0d walks", target.vpn, held.size()));
+    for (int i = 0; i < 12; i++) begin
+      late_tickets.push_back(lookup(1'b1, target.domain, target.asid, target.vpn));
+      if (i == 3) begin
+        foreach (walker_q[j]) begin
+          if (walker_q[j].vpn == target.vpn && walker_q[j].id != held[$] && walker_q[j].id inside {held}) begin
+            walker_q[j].early = 1'b1;
+            walker_q[j].due   = cycle;
+          end
+        end
+      end
+      cycles(1);
+    end
+    cycles(60);
+
+    // answers only from walks of the new epoch
+    foreach (late_tickets[i]) begin
+      if (model.outcomes.exists(late_tickets[i])) begin
+        model.fail($sformatf("lookup %0d of %h after the rekey answered by an entry of the old epoch", i, target.vpn));
+      end
+    end
+    walker_hold_vpn.delete(target.vpn);
+    foreach (early_tickets[i]) wait_ticket(early_tickets[i]);
+    foreach (late_tickets[i]) begin
+      wait_ticket(late_tickets[i]);
+      if (!model.outcomes[late_tickets[i]].walked) model.fail($sformatf("lookup %0d of %h after the rekey answered without a walk", i, target.vpn));
+    end
+    walker_ready_pct = saved_ready;
+    wait_sweeps();
+    clear_claims(2'd1);
   endtask
 
   // ==========================================================================
