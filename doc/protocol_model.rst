@@ -252,6 +252,22 @@ is not in the one-bank cycle model.
 7 Counterexamples as testbench cases
 ====================================
 
+The testbench covers the counterexamples as the table shows.
+
+=======  ======================================================================
+Case     Testbench cover
+=======  ======================================================================
+7.1      directed stale-epoch case of ``+test=review``, seen to fail when stale
+         entries are made searchable
+7.2      the scoreboard rule of ``+test=invalidate`` that no response after
+         ``inv_done`` carries a covered translation; no directed sequence yet
+7.3      the same rule; no directed sequence yet
+7.4      the same-page misses of ``+test=review`` with answers in the merge
+         cycle (finding R3)
+7.5      invalidations against installs in ``+test=invalidate``; no directed
+         sequence yet
+=======  ======================================================================
+
 Each counterexample below is given as stimulus at the block's ports. A
 lookup that transfers in cycle 0 is searched in L3 in cycle 4 and answered
 in cycle 5. "Domain 1" has a nonzero key, and "A" is one of its VPNs.
