@@ -259,9 +259,13 @@ Case     Testbench cover
 =======  ======================================================================
 7.1      directed stale-epoch case of ``+test=review``, seen to fail when stale
          entries are made searchable
-7.2      the scoreboard rule of ``+test=invalidate`` that no response after
-         ``inv_done`` carries a covered translation; no directed sequence yet
-7.3      the same rule; no directed sequence yet
+7.2      directed cases of ``+test=invalidate``: the secondary variant fails
+         when ``inv_done`` ignores poisoned entries; the filled-entry case
+         does not reach the scenario, because the fill response always left
+         one or two cycles after the walker answer
+7.3      directed cases of ``+test=invalidate``: the walker answer around
+         the probe's write fails when ``inv_done`` ignores poisoned entries;
+         the resident-hits case was not run against a fault
 7.4      the same-page misses of ``+test=review`` with answers in the merge
          cycle (finding R3)
 7.5      invalidations against installs in ``+test=invalidate``; no directed

@@ -515,6 +515,258 @@
     end
     stream_on[0] = 1'b0;
     stream_on[1] = 1'b0;
+    settle();
+
+    // 4 KB pages only from here, so page invalidations of domain 1 probe
+    invalidate(INV_DOMAIN, 2'd1, 16'd0, random_vpn());
+    clear_claims(2'd1);
+    invalidate_filled();
+    invalidate_secondary();
+    invalidate_probe_answer();
+    invalidate_resident_hits();
+  endtask
+
+  // ==========================================================================
+  // Responses around inv_done
+  // ==========================================================================
+
+  function automatic longint answered_at(page_ref_t target);
+    bit [63:0] wanted;
+    wanted = request_key(target.domain, target.asid, target.vpn);
+    if (!model.history.exists(wanted) || model.history[wanted].size() == 0) return -1;
+    return model.history[wanted][$].answered;
+  endfunction
+
+  task automatic wait_walk(bit [35:0] vpn);
+    bit found;
+    found = 1'b0;
+    for (int waited = 0; waited < 200 && !found; waited++) begin
+      foreach (walker_q[i]) begin
+        if (walker_q[i].vpn == vpn) found = 1'b1;
+      end
+      if (!found) @(negedge clk_core);
+    end
+    if (!found) model.fail($sformatf("no walk of %h issued", vpn));
+  endtask
+
+  // A page that is not resident, with its translation before a remap
+  task automatic remapped_page(bit [1:0] domain, bit [15:0] asid, output page_ref_t target, output xlate_t old);
+    target = fresh_page(domain, asid);
+    old    = model.table_h.walk(target.domain, target.asid, target.vpn);
+    remap(target);
+    if (model.table_h.walk(target.domain, target.asid, target.vpn).ppn == old.ppn) begin
+      model.fail($sformatf("remap of %h kept its PPN", target.vpn));
+    end
+  endtask
+
+  task automatic expect_sent_by_done(int ticket, string what);
+    wait_ticket(ticket);
+    if (model.outcomes.exists(ticket) && model.outcomes[ticket].cycle > inv_done_at) begin
+      model.fail($sformatf("%s response in cycle %0d, after inv_done in cycle %0d", what,
+                           model.outcomes[ticket].cycle, inv_done_at));
+    end
+  endtask
+
+  // Lookups of target after inv_done, and no response after it with the old PPN
+  task automatic expect_no_old_page(page_ref_t target, xlate_t old, int tickets[$]);
+    tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+    tickets.push_back(lookup(1'b1, target.domain, target.asid, target.vpn));
+    foreach (tickets[i]) begin
+      wait_ticket(tickets[i]);
+      if (model.outcomes.exists(tickets[i]) && model.outcomes[tickets[i]].cycle > inv_done_at
+          && !model.outcomes[tickets[i]].answer.fault && model.outcomes[tickets[i]].answer.ppn == old.ppn) begin
+        model.fail($sformatf("response in cycle %0d carries the old PPN %h of %h, inv_done in cycle %0d",
+                             model.outcomes[tickets[i]].cycle, old.ppn, target.vpn, inv_done_at));
+      end
+    end
+  endtask
+
+  // Page invalidation pushed here is accepted two cycles later
+  task automatic invalidate_at(page_ref_t target, longint wanted);
+    invalidate(INV_PAGE, target.domain, target.asid, target.vpn, 1'b0);
+    if (inv_accepted_at != wanted) begin
+      model.fail($sformatf("invalidation accepted in cycle %0d, planned for %0d", inv_accepted_at, wanted));
+    end
+    while (inv_running) @(negedge clk_core);
+  endtask
+
+  // Filled entry with its response held behind hits, page invalidation
+  // accepted 1 to 8 cycles after the walker answer
+  task automatic invalidate_filled();
+    page_ref_t busy[2][$];
+    page_ref_t target;
+    int        bank;
+    xlate_t    old;
+    int        ticket;
+    int        saved_ready;
+    longint    answer;
+
+    saved_ready      = walker_ready_pct;
+    walker_ready_pct = 100;
+    for (int i = 0; i < 8; i++) busy[i % 2].push_back(resident_page(2'd2, 16'd6, i % 2));
+    warm(busy[0]);
+    warm(busy[1]);
+    for (int port = 0; port < 2; port++) begin
+      stream_expect_hit[port] = 1'b1;
+      stream_fresh_pct[port]  = 0;
+      stream_pct[port]        = 100;
+    end
+
+    for (int offset = 1; offset <= 8; offset++) begin
+      settle();
+      remapped_page(2'd1, 16'd3, target, old);
+      walker_hold_vpn[target.vpn] = 1'b1;
+      ticket = lookup(1'b0, target.domain, target.asid, target.vpn);
+      wait_walk(target.vpn);
+
+      // hits to the bank of the target on both ports hold back the fill response
+      bank           = bank_of(target.vpn, model.key[target.domain]);
+      stream_pool[0] = busy[bank];
+      stream_pool[1] = busy[bank];
+      stream_on[0]   = 1'b1;
+      stream_on[1]   = 1'b1;
+      cycles(3);
+      answer = cycle + 2;
+      walker_release_at[target.vpn] = answer;
+      walker_hold_vpn.delete(target.vpn);
+      cycles(offset);
+      invalidate_at(target, cycle + 2);
+      stream_on[0] = 1'b0;
+      stream_on[1] = 1'b0;
+      expect_sent_by_done(ticket, $sformatf("filled entry (invalidation %0d cycles after the answer)", offset));
+      if (answered_at(target) != answer) begin
+        model.fail($sformatf("walk of %h answered in cycle %0d, planned for %0d", target.vpn, answered_at(target), answer));
+      end
+      expect_no_old_page(target, old, '{ticket});
+    end
+    walker_ready_pct = saved_ready;
+  endtask
+
+  // Secondary of a squashed primary, walker answer 0 to 16 cycles after acceptance
+  task automatic invalidate_secondary();
+    page_ref_t target;
+    xlate_t    old;
+    request_t  request;
+    bit [8:0]  older;
+    bit [8:0]  younger;
+    int        primary;
+    int        secondary;
+    longint    answer;
+
+    for (int offset = 0; offset <= 16; offset++) begin
+      settle();
+      remapped_page(2'd1, 16'd3, target, old);
+      walker_hold_vpn[target.vpn] = 1'b1;
+      older   = allocate_tag(1'b1);
+      younger = allocate_tag(1'b1);
+      request           = '{default: 0};
+      request.fixed_rob = 1'b1;
+      request.vpn       = target.vpn;
+      request.asid      = target.asid;
+      request.domain    = target.domain;
+      next_ticket++;
+      primary           = next_ticket;
+      request.ticket    = primary;
+      request.rob       = younger;
+      directed[0].push_back(request);
+      wait_walk(target.vpn);
+
+      next_ticket++;
+      secondary      = next_ticket;
+      request.ticket = secondary;
+      request.rob    = older;
+      directed[1].push_back(request);
+      while (directed[1].size() != 0 || presented[1].valid) @(negedge clk_core);
+      cycles(8);
+      squash_forced_tag = younger;
+      squash_forced     = 1'b1;
+      cycles(4);
+
+      answer = cycle + 2 + offset;
+      walker_release_at[target.vpn] = answer;
+      walker_hold_vpn.delete(target.vpn);
+      invalidate_at(target, cycle + 2);
+      if (model.outcomes.exists(primary)) model.fail("squashed primary answered");
+      expect_sent_by_done(secondary, $sformatf("secondary (walker answer %0d cycles after acceptance)", offset));
+      if (answered_at(target) != answer) begin
+        model.fail($sformatf("walk of %h answered in cycle %0d, planned for %0d", target.vpn, answered_at(target), answer));
+      end
+      expect_no_old_page(target, old, '{secondary});
+    end
+  endtask
+
+  // Poisoned walk answered 0 to 16 cycles after acceptance, across the probe's write
+  task automatic invalidate_probe_answer();
+    page_ref_t target;
+    xlate_t    old;
+    int        ticket;
+    int        saved_ready;
+    longint    answer;
+
+    saved_ready      = walker_ready_pct;
+    walker_ready_pct = 100;
+    for (int offset = 0; offset <= 16; offset++) begin
+      settle();
+      remapped_page(2'd1, 16'd3, target, old);
+      walker_hold_vpn[target.vpn] = 1'b1;
+      ticket = lookup(1'b0, target.domain, target.asid, target.vpn);
+      wait_walk(target.vpn);
+      answer = cycle + 2 + offset;
+      walker_release_at[target.vpn] = answer;
+      walker_hold_vpn.delete(target.vpn);
+      invalidate_at(target, cycle + 2);
+      expect_sent_by_done(ticket, $sformatf("poisoned walk (answer %0d cycles after acceptance)", offset));
+      if (answered_at(target) != answer) begin
+        model.fail($sformatf("walk of %h answered in cycle %0d, planned for %0d", target.vpn, answered_at(target), answer));
+      end
+      expect_no_old_page(target, old, '{ticket});
+    end
+    walker_ready_pct = saved_ready;
+  endtask
+
+  // Resident page looked up every cycle across its page invalidation. Lookups
+  // after inv_done can hit the entry that a new walk filled, so only the old
+  // PPN marks a hit on the cleared entry.
+  task automatic invalidate_resident_hits();
+    page_ref_t target;
+    xlate_t    old;
+    int        tickets[$];
+    bit        running;
+
+    for (int phase = 0; phase < 8; phase++) begin
+      settle();
+      target = fresh_page(2'd1, 16'd3);
+      warm('{target});
+      expect_hits('{target});
+      old = model.table_h.walk(target.domain, target.asid, target.vpn);
+      remap(target);
+      tickets.delete();
+      running = 1'b1;
+      fork
+        begin
+          while (running) begin
+            if (directed[0].size() == 0) tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+            @(negedge clk_core);
+          end
+        end
+        begin
+          cycles(12 + phase);
+          invalidate(INV_PAGE, target.domain, target.asid, target.vpn);
+          cycles(24);
+          running = 1'b0;
+        end
+      join
+      foreach (tickets[i]) begin
+        wait_ticket(tickets[i]);
+        if (model.outcomes.exists(tickets[i]) && model.outcomes[tickets[i]].cycle > inv_done_at
+            && !model.outcomes[tickets[i]].walked && model.outcomes[tickets[i]].answer.ppn == old.ppn) begin
+          model.fail($sformatf("hit response for %h with the old PPN in cycle %0d, after inv_done in cycle %0d",
+                               target.vpn, model.outcomes[tickets[i]].cycle, inv_done_at));
+        end
+      end
+      expect_no_old_page(target, old, tickets);
+      clear_claims(2'd1);
+    end
   endtask
 
   // ==========================================================================
