@@ -13,6 +13,9 @@ module l2tlb_sync_reset (
   logic first_stage;
   logic second_stage;
 
+  (* keep *) logic scan_reset;
+  (* keep *) logic functional_reset;
+
   // Both edges are synchronized, because every flop takes the reset through
   // its data input and must see it change at a clock edge.
   always_ff @(posedge clk) begin
@@ -21,6 +24,10 @@ module l2tlb_sync_reset (
   end
 
   // Scan mode bypass
-  assign reset = scan_mode ? ~reset_n_pin : second_stage;
+  // The two terms are kept apart. Merged into one gate, synthesis adds their
+  // consensus term, which times the pin to every register in functional mode.
+  assign scan_reset       = scan_mode & ~reset_n_pin;
+  assign functional_reset = ~scan_mode & second_stage;
+  assign reset            = scan_reset | functional_reset;
 
 endmodule
