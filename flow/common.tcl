@@ -93,6 +93,72 @@ proc apply_padding {} {
     close $out
 }
 
+# Way channel groups: each way's cells, and any other cell placed inside a
+# channel that connects to one of its ways, such as repair, hold and clock
+# buffers. Other cells are moved out of the channels by legalization.
+proc join_channels {} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach group [$block getGroups] {
+        if {![regexp {^channel_(\d)_(\d)$} [$group getName] -> bank pair]} {
+            continue
+        }
+        set ways [list u_bank$bank.u_way[expr {2 * $pair}]. u_bank$bank.u_way[expr {2 * $pair + 1}].]
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        lappend channels [list $group $ways $box]
+    }
+
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        lassign [$inst getLocation] x y
+        foreach channel $channels {
+            lassign $channel group ways box
+            set member 0
+            foreach way $ways {
+                if {[string first $way $name] == 0} {
+                    set member 1
+                }
+            }
+            if {!$member && [$inst isPlaced] && $x >= [$box xMin] && $x < [$box xMax] && $y < [$box yMax]} {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} {
+                        continue
+                    }
+                    foreach other [$net getITerms] {
+                        set other_name [string map {\\ {}} [[$other getInst] getName]]
+                        foreach way $ways {
+                            if {[string first $way $other_name] == 0} {
+                                set member 1
+                            }
+                        }
+                    }
+                    if {$member} {
+                        break
+                    }
+                }
+            }
+            if {$member} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    return $joined
+}
+
+# Legal placement with the channel groups brought up to date
+proc legalize {} {
+    set joined [join_channels]
+    puts "channel groups: $joined cells joined"
+    detailed_placement
+}
+
 # Unit of an instance or pin name: its leading module instances
 proc unit_of {name} {
     set unit {}

@@ -160,7 +160,7 @@ dict for {name level} [clock_net_levels] {
     }
 }
 
-detailed_placement
+legalize
 
 # ============================================================================
 # Repair behind the tree
@@ -183,7 +183,7 @@ foreach lib_cell [get_lib_cells $repair_vt_cells] {
 unset_dont_use [get_lib_cells $repair_vt_cells]
 set_dont_use $fast_logic
 repair_timing -setup -setup_margin 0
-detailed_placement
+legalize
 
 # Hold cells are LVT. The margin covers the wires to come and the few
 # picoseconds that the block loses when it is timed flat in the core.
@@ -191,7 +191,7 @@ set hold_margin 10
 set_dont_use [get_lib_cells $repair_vt_cells]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 check_placement -verbose
 
 # ============================================================================

@@ -153,6 +153,30 @@ tapcell -distance $kit_tap_distance -tapcell_master $kit_tap -endcap_master $kit
     -halo_width_x $ram_halo_x -halo_width_y $ram_halo_y
 
 # ============================================================================
+# Way channels
+# ============================================================================
+
+# Each channel between facing macros is a fence for its two ways' logic, so
+# that the compare stands beside the macro pins and nothing else takes the
+# channel. The groups are filled before each placement (join_channels).
+foreach bank {0 1} {
+    foreach pair {0 1 2 3} {
+        set boxes {}
+        foreach way [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+            lappend boxes [[$block findInst u_bank$bank.u_way$way.u_ram.u_macro] getBBox]
+        }
+        lassign $boxes first second
+        set x0 [expr {min([$first xMax], [$second xMax])}]
+        set x1 [expr {max([$first xMin], [$second xMin])}]
+        set y1 [expr {max([$first yMax], [$second yMax])}]
+        set region [odb::dbRegion_create $block channel_${bank}_$pair]
+        $region setRegionType EXCLUSIVE
+        odb::dbBox_create $region $x0 [$core yMin] $x1 $y1
+        odb::dbGroup_create $region channel_${bank}_$pair
+    }
+}
+
+# ============================================================================
 # Pins
 # ============================================================================
 

@@ -18,7 +18,7 @@ apply_padding
 set_dont_use [get_lib_cells $repair_vt_cells]
 estimate_parasitics -placement
 repair_design -case_ports
-detailed_placement
+legalize
 
 # Setup repair may use SLVT repeaters, and no other SLVT cell.
 set fast_logic {}
@@ -32,7 +32,7 @@ unset_dont_use [get_lib_cells $repair_vt_cells]
 set_dont_use $fast_logic
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0
-detailed_placement
+legalize
 run_hook place_detail
 check_placement -verbose
 

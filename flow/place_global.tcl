@@ -30,6 +30,7 @@ apply_padding
 # that kept every 20 um bin of the center under 70% (runs/place_density.rst).
 set place_density 0.63
 set_dont_use [get_lib_cells $repair_vt_cells]
+join_channels
 global_placement -timing_driven -density $place_density
 
 # ============================================================================

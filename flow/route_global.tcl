@@ -47,7 +47,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $reports/8_groute_congestion_final.rpt
 check_placement -verbose
 
