@@ -31,3 +31,6 @@ export PNR_HOOKS
 
 # Equivalence
 include tools/eqcheck.mk
+
+# Four-state simulation
+include tools/four_state.mk
