@@ -238,6 +238,67 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ============================================================================
+# Four-state check
+# ============================================================================
+
+.PHONY: x-check x-check-bad x-check-netlist
+
+XCHECK          := $(BUILD)/xcheck
+XCHECK_TOP      := l2tlb_xcheck_tb
+XCHECK_TB       := tb/l2tlb_xcheck_tb.sv
+XCHECK_GATE_TB  := tb/l2tlb_xcheck_gate.sv
+XCHECK_MACROS   := model/fakeram_256x128.sv model/fakeram_256x64.sv
+TOP_FILE        := $(filter %/$(DESIGN).sv,$(RTL_FILES))
+
+# The RTL instantiates the kit clock gate, whose model is made from Liberty.
+CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+CLOCK_GATE_LIB  := $(strip $(foreach lib,$(SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+
+# The port lists come from the top level's declarations.
+define xcheck_prepare
+rm -rf $(1) && mkdir -p $(1)
+tclsh scripts/port_checks.tcl $(TOP_FILE) $(DESIGN) $(1)
+endef
+
+# Arguments: run folder, design files, further simulator options
+define xcheck_sim
+printf '%s\n' $(2) $(XCHECK_MACROS) $(XCHECK_TB) > $(1)/files.f
+$(call four_state_sim,$(1)/files.f,$(1),$(XCHECK_TOP),$(3)) > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_code
+@grep -E '^(UNKNOWN|TIMEOUT|Counters|Checked|note|FAIL|XCHECK|ERROR|FATAL)' $(1)/sim.log || tail -20 $(1)/sim.log
+endef
+
+x-check:
+	$(call xcheck_prepare,$(XCHECK)/rtl)
+	tclsh scripts/clock_gate_model.tcl $(CLOCK_GATE_LIB) $(CLOCK_GATE_CELL) $(XCHECK)/rtl/clock_gate.v
+	$(call xcheck_sim,$(XCHECK)/rtl,$(RTL_FILES) $(XCHECK)/rtl/clock_gate.v $(XCHECK_GATE_TB))
+	@test "$$(cat $(XCHECK)/rtl/exit_code)" = 0 && grep -q '^XCHECK PASS' $(XCHECK)/rtl/sim.log
+
+# The check must fail on RTL in which one control register keeps its
+# unknown start value through the reset.
+XCHECK_BAD_FILE     := rtl/l2tlb_fill_buffer.sv
+XCHECK_BAD_REGISTER := ptw_req_valid
+XCHECK_BAD_COPY     := $(XCHECK)/bad/rtl/$(notdir $(XCHECK_BAD_FILE))
+
+x-check-bad:
+	$(call xcheck_prepare,$(XCHECK)/bad)
+	tclsh scripts/drop_reset.tcl $(XCHECK_BAD_FILE) $(XCHECK_BAD_REGISTER) $(XCHECK_BAD_COPY)
+	tclsh scripts/clock_gate_model.tcl $(CLOCK_GATE_LIB) $(CLOCK_GATE_CELL) $(XCHECK)/bad/clock_gate.v
+	$(call xcheck_sim,$(XCHECK)/bad,$(patsubst $(XCHECK_BAD_FILE),$(XCHECK_BAD_COPY),$(RTL_FILES)) $(XCHECK)/bad/clock_gate.v $(XCHECK_GATE_TB))
+	@test "$$(cat $(XCHECK)/bad/exit_code)" != 0 && grep -q '^UNKNOWN .*: $(XCHECK_BAD_REGISTER) = ' $(XCHECK)/bad/sim.log
+
+# The kit has Verilog models of its RVT cells only. The LVT and SLVT cells
+# of the netlist have the same functions, so a copy of the netlist names
+# the RVT cells instead.
+XCHECK_NETLIST  ?= $(BUILD)/$(FINAL_STAGE).v
+CELL_MODELS     := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+x-check-netlist: $(XCHECK_NETLIST)
+	$(call xcheck_prepare,$(XCHECK)/netlist)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(XCHECK_NETLIST) > $(XCHECK)/netlist/$(DESIGN).v
+	$(call xcheck_sim,$(XCHECK)/netlist,$(CELL_MODELS) $(XCHECK)/netlist/$(DESIGN).v,$(FOUR_STATE_GATE))
+	@test "$$(cat $(XCHECK)/netlist/exit_code)" = 0 && grep -q '^XCHECK PASS' $(XCHECK)/netlist/sim.log
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
