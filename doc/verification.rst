@@ -237,3 +237,111 @@ check of the placement run assumes that the tree pseudo-LRU state chooses
 the less recently used of two sibling ways, which holds for the reset
 masks that the run uses. Counters are not run
 to their wrap at 2^32, and scan is not exercised here.
+
+6 Four-state check
+==================
+
+6.1 Bench
+---------
+
+A second, short testbench (``tb/l2tlb_xcheck_tb.sv``, top
+``l2tlb_xcheck_tb``) checks that no control output is unknown after reset.
+It runs in four states, with every register, latch and macro word unknown
+at the start and no zero or random initial value. Every input is known
+from time zero, and ``scan_mode`` and ``scan_en`` are held at 0. Both
+resets are low from time zero for exactly their minimum lengths
+(4 ``clk_core`` and 4 ``clk_axi`` cycles). The run then covers init,
+lookups on both ports with walks, fill answers, hits and installs, a
+squash, AXI reads and writes with an SLVERR, a rekey and its sweep, and a
+page, an ASID and an all invalidation. A core reset alone follows, with a
+walk and an AXI read outstanding, and then an AXI reset alone in the
+middle of a write, each at the minimum length and each followed by the
+same traffic.
+
+``scripts/port_checks.tcl`` takes the ports from the declarations of the
+top level and writes the variables, the inputs to drive and the outputs to
+check as includes, so a new port is covered without an edit to the bench.
+From the release of the power-on resets to the end of the run, every
+output is read at each falling edge of ``clk_core`` by the rules below.
+
+=======  ============================================  =========================
+Class    Outputs                                       Rule
+=======  ============================================  =========================
+Control  names of the ``ilk_``, ``dlk_``, ``rob_``,    never X or Z
+         ``ptw_``, ``inv_`` and ``axi_`` interfaces
+         ending in valid, ready, req, ack or done,
+         and ``scan_out`` (14 outputs)
+Data     every other output, qualified by the valid    X or Z only while its
+         output whose stem is the longest prefix of    valid is low, which is
+         its name (``ilk_rsp_ppn`` by                  counted as a note
+         ``ilk_rsp_valid``, ``axi_rdata`` by
+         ``axi_rvalid``), 19 outputs
+=======  ============================================  =========================
+
+In the RTL run every clock gate enable is also read at each rising edge of
+its clock. The gate model that ``scripts/clock_gate_model.tcl`` makes from
+the Liberty holds its latch on an unknown enable, where the cell passes the
+unknown on, so an unknown enable would otherwise go unseen. A wait for a
+ready, a response, an invalidation or an AXI transfer that runs past 1,000
+cycles fails the run.
+
+6.2 Targets
+-----------
+
+The check runs at two levels, and once on a design that must fail, as the
+table shows. Each takes a few seconds.
+
+===================  ==========================================  =================
+Target               Design                                      Passes when
+===================  ==========================================  =================
+``x-check``          RTL with the macro models and the clock     no unknown
+                     gate model
+``x-check-bad``      RTL in which ``scripts/drop_reset.tcl``     the run fails on
+                     has removed the reset of ``ptw_req_valid``  ``ptw_req_valid``
+``x-check-netlist``  netlist of the last flow stage (or          no unknown
+                     ``XCHECK_NETLIST``) with the PDK's cell
+                     models, without timing
+===================  ==========================================  =================
+
+The PDK has Verilog models of its RVT cells only. The netlist run renames
+the LVT and SLVT cells of a copy of the netlist to their RVT twins, which
+have the same functions.
+
+6.3 Results
+-----------
+
+The runs below were made on the RTL of this revision and on a placed
+netlist of an earlier build.
+
+===================  ==========================================================
+Target               Result
+===================  ==========================================================
+``x-check``          pass, 5,230 cycles, 22 responses, 14 walks, 9
+                     invalidations
+``x-check-bad``      fails as required: ``ptw_req_valid`` and the walk payload
+                     unknown from cycle 8 on
+``x-check-netlist``  fails: ``scan_out[7:6]`` unknown in every cycle, because
+                     chains 6 and 7 end on replacement log ROB tag flops
+                     (``u_bank0.u_log.g_record[8].rob[6]`` and
+                     ``g_record[14].rob[2]``), which have no reset and are
+                     loaded only by a replacement record
+===================  ==========================================================
+
+6.4 Limits
+----------
+
+The check tells known from unknown only. Levels, handshakes and the
+protocol are the main testbench's. Data outputs are not required to be
+known while their valid is low. After power-on the response fields of both
+lookup ports and the walk request payload stay unknown until they are
+first loaded (cycles 8 to 284 of the run), so the low level that section
+3.2 of the specification gives for every core output during reset and
+init is met by the control outputs only.
+
+An ``if`` or ``case`` on an unknown condition takes one branch in RTL
+simulation, so the RTL run can hide an unknown. The netlist run, whose
+cell models pass unknowns on, covers this. It runs without timing, so
+glitches and unknowns from timing checks are not seen. The resets are
+asserted at one phase of the clocks, from one start state, and the cycles
+before the power-on resets release are not checked. Scan mode is not
+exercised.
