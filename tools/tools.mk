@@ -34,3 +34,6 @@ include tools/eqcheck.mk
 
 # Four-state simulation
 include tools/four_state.mk
+
+# Scan shift simulation
+include tools/scan_sim.mk
