@@ -299,6 +299,61 @@ x-check-netlist: $(XCHECK_NETLIST)
 	@test "$$(cat $(XCHECK)/netlist/exit_code)" = 0 && grep -q '^XCHECK PASS' $(XCHECK)/netlist/sim.log
 
 # ============================================================================
+# Scan shift simulation
+# ============================================================================
+
+.PHONY: scan-shift scan-shift-bad
+
+# Any stage netlist with the order of its chains may be given instead.
+SCAN_NETLIST   ?= $(FINAL).v
+SCAN_ORDER     ?= $(REPORTS)/scan_order.txt
+SCAN_CHAINS    ?= $(REPORTS)/scan_chains.txt
+SCAN_DIR       := $(BUILD)/scan_shift
+
+CELL_MODELS    := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
+                  $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SEQ_LIBS       := $(strip $(foreach lib,$(SLOW_LIBS) $(REPAIR_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+MACRO_MODELS   := model/fakeram_256x128.sv model/fakeram_256x64.sv
+SCAN_BENCH     := tb/scan_shift_tb.sv
+
+$(FINAL).v: $(FINAL).odb ;
+$(REPORTS)/scan_order.txt $(REPORTS)/scan_chains.txt: $(BUILD)/5_chains.odb ;
+
+# Arguments: run folder, netlist. The run leaves its exit code in the folder.
+define scan_shift_run
+tclsh scripts/scan_shift_bench.tcl -netlist $(2) -order $(SCAN_ORDER) -chains $(SCAN_CHAINS) \
+    -liberty '$(SEQ_LIBS)' -models '$(CELL_MODELS)' -own '$(notdir $(basename $(MACRO_MODELS)))' \
+    -out $(1) > $(1)/bench.log 2>&1 || { cat $(1)/bench.log; exit 1; }
+{ $(SCAN_SIM_RUN) $(SCAN_SIM_INCLUDE) $(1) $(1)/scan_cells.v $(CELL_MODELS) $(MACRO_MODELS) $(2) \
+    $(SCAN_BENCH) $(SCAN_SIM_TOP) scan_shift_tb > $(1)/sim.log 2>&1; echo $$? > $(1)/exit_code; }
+@sed -n '/^chain /,/scan shift:/p' $(1)/sim.log
+endef
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
+	rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	$(call scan_shift_run,$(SCAN_DIR),$(SCAN_NETLIST))
+	@test "$$(cat $(SCAN_DIR)/exit_code)" = 0 || { tail -20 $(SCAN_DIR)/sim.log; exit 1; }
+	@grep -q '^scan shift: all .* chains passed' $(SCAN_DIR)/sim.log
+
+# Each copy of the netlist carries one fault, and its target passes only
+# when the bench itself reports failed chains.
+SCAN_FAULTS    := swap break skip invert
+SCAN_INVERTER  := INVx1_ASAP7_75t_L
+SCAN_BAD       := $(addprefix scan-shift-bad-,$(SCAN_FAULTS))
+
+.PHONY: $(SCAN_BAD)
+scan-shift-bad: $(SCAN_BAD)
+
+$(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
+	rm -rf $(SCAN_DIR)_$* && mkdir -p $(SCAN_DIR)_$*
+	tclsh scripts/netlist_break_scan.tcl $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_DIR)_$*/netlist.v $* $(SCAN_INVERTER)
+	$(call scan_shift_run,$(SCAN_DIR)_$*,$(SCAN_DIR)_$*/netlist.v)
+	@echo "exit code $$(cat $(SCAN_DIR)_$*/exit_code), $(SCAN_SIM_FAIL) expected"
+	@test "$$(cat $(SCAN_DIR)_$*/exit_code)" = $(SCAN_SIM_FAIL)
+	@grep -q 'scan shift: [0-9]* of [0-9]* chains failed' $(SCAN_DIR)_$*/sim.log
+	rm -f $(SCAN_DIR)_$*/netlist.v
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 

@@ -345,3 +345,132 @@ glitches and unknowns from timing checks are not seen. The resets are
 asserted at one phase of the clocks, from one start state, and the cycles
 before the power-on resets release are not checked. Scan mode is not
 exercised.
+
+7 Scan shift test
+=================
+
+7.1 Bench
+---------
+
+``make scan-shift`` simulates the layout netlist in shift mode. By default
+it takes the final netlist (``build/l2tlb/final/l2tlb.v``) with the chain
+order and chain report that the stitch stage writes
+(``reports/scan_order.txt``, ``reports/scan_chains.txt``). ``SCAN_NETLIST``,
+``SCAN_ORDER`` and ``SCAN_CHAINS`` select any other stage netlist and its
+order files. ``scripts/scan_shift_bench.tcl`` reads the three files and
+writes the chain table and the design instance that the bench
+``tb/scan_shift_tb.sv`` includes.
+
+The bench holds ``scan_mode`` and ``scan_en`` high and both resets
+released, and every other input low. ``clk_core`` and ``clk_axi`` run in
+phase at the 10 ns shift period of the shift constraints. Each chain gets
+its own pseudo-random stream on its ``scan_in`` bit, which changes on the
+falling edge, for 64 shifts more than twice the longest chain. The netlist
+starts from an unknown state and runs in four states on the kit's cell
+models, with the RVT model standing in for each LVT and SLVT cell. Flop
+and latch outputs change 10 ps after the clock edge, and clock cells have
+no delay, so a flop whose clock arrives some delta cycles late still takes
+the old bit. The macros run on ``model/fakeram_256x128.sv`` and
+``model/fakeram_256x64.sv``.
+
+7.2 Expected output
+-------------------
+
+The chain table is derived from the netlist and the order file as follows.
+
+==================  ==========================================================
+Entry               Source
+==================  ==========================================================
+Chains              chain numbers in the order, which must equal the width of
+                    ``scan_in`` and ``scan_out``
+Shifts              flops of the chain in the order
+Inversion           parity of the flops that drive the chain from ``QN``,
+                    which every SDFH flop does
+Lockup latches      ``scan_lockup_<chain>_<n>`` latches in the netlist
+==================  ==========================================================
+
+After n rising edges, ``scan_out`` of a chain must show the bit that
+entered its ``scan_in`` n minus its shift count edges earlier, inverted
+when the inversion parity is odd. Every edge from the shift count to the
+end is compared in four states, which is at least the longest chain plus
+65 bits (1,599 for the chains of section 6.4), so a whole load of every
+chain is unloaded. A lockup latch is transparent while its launching
+clock is low, so with both clocks in phase it adds no shift. The test
+fails on any mismatch or unknown bit.
+
+Before the simulation, the generator also fails when a scan flop of the
+netlist is missing from the order or listed twice, when a flop of the order
+is not in the netlist, when the flop or latch count of a chain differs from
+the chain report, when a chain has not exactly one lockup latch for each
+change of domain in the order, or when a lockup latch is not transparent
+while its clock is low.
+
+7.3 Faulty netlists
+-------------------
+
+``make scan-shift-bad`` runs the same test on four copies of the netlist
+that ``scripts/netlist_break_scan.tcl`` makes, each with one fault at the
+middle flop of chain 0. Each target passes only when the bench itself
+reports failed chains. On the placed netlist of an earlier flow run, the
+results were as follows.
+
+==========  ==========================================  =====================
+Fault       Change                                      Chains failed
+==========  ==========================================  =====================
+``swap``    scan inputs exchanged with chain 1          0 and 1
+``break``   scan input left open                        0 (unknown from 1534)
+``skip``    flop bypassed, chain one short              0
+``invert``  inverter added on the scan input            0 (every bit)
+==========  ==========================================  =====================
+
+7.4 Results
+-----------
+
+The test was run on the placed netlist of that flow run and on the clock
+tree and global route netlists written from the same run, with its order
+files.
+
+==============  ======  =======  =========================================
+Netlist         Chains  Result   Run time
+==============  ======  =======  =========================================
+``6_dplace.v``  8       pass     6 s, of which about 3 s simulation
+``7_cts.v``     8       pass     6 s
+``8_groute.v``  8       pass     6 s
+==============  ======  =======  =========================================
+
+The faulty copies take 22 s for all four. A run peaks below 1 GB.
+
+The three netlists have the chains below, and every bit matched.
+
+=====  =====  =======  =========  ============
+Chain  Flops  Latches  Inversion  Bits checked
+=====  =====  =======  =========  ============
+0      1,534  1        even       1,599
+1      1,533  1        odd        1,600
+2      1,534  0        even       1,599
+3      1,534  1        even       1,599
+4      1,533  1        odd        1,600
+5      1,534  1        even       1,599
+6      1,533  0        odd        1,600
+7      1,534  0        even       1,599
+=====  =====  =======  =========  ============
+
+7.5 Limits
+----------
+
+The test checks the order, length and polarity of the chains, not their
+timing. Setup and hold in shift mode, including the hold margin that the
+lockup latches give, are left to the shift mode timing sign-off. A copy
+of the placed netlist with the lockup latches of chains 0 and 1 replaced by
+buffers passed the simulation, and only the generator's latch count failed
+it. ``scan_en`` stays high throughout, so no
+capture cycle is run, and the functional inputs of the scan flops, the
+switching of ``scan_en`` and the reset bypass of ``scan_mode`` are not
+exercised. ``clk_axi`` is not run at half rate. The domain of each flop is
+taken from the order file and not traced in the netlist, and the order
+files must come from the same flow run as the netlist.
+
+The clock gates run on the kit's own model. With the model that
+``scripts/clock_gate_model.tcl`` writes from Liberty, every chain stayed
+unknown, because that model keeps its latch unknown while the enable is
+unknown, even with the test enable high.
