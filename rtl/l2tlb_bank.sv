@@ -116,6 +116,13 @@ module l2tlb_bank
   logic [EPOCH_W-1:0]    key_epoch_q;
   logic                  key_global_q;
 
+  // L2 key copies, one for each way pair
+  logic [PAIRS-1:0][VPN_W-1:0]   pair_vpn_q;
+  logic [PAIRS-1:0][ASID_W-1:0]  pair_asid_q;
+  logic [PAIRS-1:0][DOM_W-1:0]   pair_domain_q;
+  logic [PAIRS-1:0][EPOCH_W-1:0] pair_epoch_q;
+  logic [PAIRS-1:0]              pair_global_q;
+
   // L3
   logic                  l3_lookup_q;
 
@@ -130,17 +137,17 @@ module l2tlb_bank
   logic [DOMAINS-1:0][WAYS-1:0] waymask_q;
 
   // Sweep key, a cycle behind the engine
-  logic [DOM_W-1:0]      sweep_domain_q;
-  logic [ASID_W-1:0]     sweep_asid_q;
-  logic [VPN_W-1:0]      sweep_vpn_q;
+  logic [PAIRS-1:0][DOM_W-1:0]  sweep_domain_q;
+  logic [PAIRS-1:0][ASID_W-1:0] sweep_asid_q;
+  logic [PAIRS-1:0][VPN_W-1:0]  sweep_vpn_q;
 
   // Init
   logic [SET_W-1:0]      init_set_q;
   logic                  init_done_q;
 
   // Ways
-  lookup_bus_t           lookup_bus;
-  sweep_bus_t            sweep_bus;
+  lookup_bus_t           lookup_bus [PAIRS];
+  sweep_bus_t            sweep_bus [PAIRS];
   logic [WAYS-1:0]       lookup_ways;
   logic [WAYS-1:0]       way_read;
   logic [WAYS-1:0]       way_write;
@@ -257,18 +264,20 @@ module l2tlb_bank
   assign way_fill  = engine_fill_ways;
 
   always_comb begin
-    lookup_bus.set = l1_set;
-    if (!init_done_q) begin
-      lookup_bus.set = init_set_q;
-    end else if (engine_read | engine_write) begin
-      lookup_bus.set = engine_set;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      lookup_bus[pair].set = l1_set;
+      if (!init_done_q) begin
+        lookup_bus[pair].set = init_set_q;
+      end else if (engine_read | engine_write) begin
+        lookup_bus[pair].set = engine_set;
+      end
+      lookup_bus[pair].entry       = engine_entry;
+      lookup_bus[pair].vpn         = pair_vpn_q[pair];
+      lookup_bus[pair].asid        = pair_asid_q[pair];
+      lookup_bus[pair].domain      = pair_domain_q[pair];
+      lookup_bus[pair].epoch       = pair_epoch_q[pair];
+      lookup_bus[pair].global_page = pair_global_q[pair];
     end
-    lookup_bus.entry       = engine_entry;
-    lookup_bus.vpn         = key_vpn_q;
-    lookup_bus.asid        = key_asid_q;
-    lookup_bus.domain      = key_domain_q;
-    lookup_bus.epoch       = key_epoch_q;
-    lookup_bus.global_page = key_global_q;
   end
 
   // --------------------------------------------------------------------------
@@ -313,26 +322,60 @@ module l2tlb_bank
     end
   end
 
+  // Each way pair compares against a copy of the key that stands at its
+  // channel, so that the broadcast along the bank takes a cycle of its own.
+  // Each copy has a clock gate of its own, which keeps its gated clock local.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+    logic pair_clk;
+
+    l2tlb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (l1_lookup_q | engine_read),
+      .test_enable (scan_en),
+      .gated_clk   (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk) begin
+      if (engine_read) begin
+        pair_vpn_q[pair]    <= engine_entry.vpn;
+        pair_asid_q[pair]   <= engine_entry.asid;
+        pair_domain_q[pair] <= engine_entry.domain;
+        pair_epoch_q[pair]  <= engine_entry.epoch;
+        pair_global_q[pair] <= engine_entry.global_page;
+      end else begin
+        pair_vpn_q[pair]    <= l1_vpn_q;
+        pair_asid_q[pair]   <= l1_asid_q;
+        pair_domain_q[pair] <= l1_domain_q;
+        pair_epoch_q[pair]  <= l1_epoch_q;
+        pair_global_q[pair] <= 1'b0;
+      end
+    end
+  end
+
   // The sweep key stays put from the poison to the end of the invalidation,
-  // so a copy beside the ways serves their compares
+  // so a copy beside each way pair serves their compares
   always_ff @(posedge clk) begin
-    sweep_domain_q <= sweep_domain;
-    sweep_asid_q   <= sweep_asid;
-    sweep_vpn_q    <= sweep_vpn;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      sweep_domain_q[pair] <= sweep_domain;
+      sweep_asid_q[pair]   <= sweep_asid;
+      sweep_vpn_q[pair]    <= sweep_vpn;
+    end
   end
 
   always_comb begin
-    sweep_bus.ways       = sweep_ways;
-    sweep_bus.set        = sweep_set;
-    sweep_bus.read       = sweep_read;
-    sweep_bus.write      = sweep_write;
-    sweep_bus.clear      = sweep_clear;
-    sweep_bus.rekey      = sweep_rekey;
-    sweep_bus.match_asid = sweep_match_asid;
-    sweep_bus.match_page = sweep_match_page;
-    sweep_bus.domain     = sweep_domain_q;
-    sweep_bus.asid       = sweep_asid_q;
-    sweep_bus.vpn        = sweep_vpn_q;
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      sweep_bus[pair].ways       = sweep_ways;
+      sweep_bus[pair].set        = sweep_set;
+      sweep_bus[pair].read       = sweep_read;
+      sweep_bus[pair].write      = sweep_write;
+      sweep_bus[pair].clear      = sweep_clear;
+      sweep_bus[pair].rekey      = sweep_rekey;
+      sweep_bus[pair].match_asid = sweep_match_asid;
+      sweep_bus[pair].match_page = sweep_match_page;
+      sweep_bus[pair].domain     = sweep_domain_q[pair];
+      sweep_bus[pair].asid       = sweep_asid_q[pair];
+      sweep_bus[pair].vpn        = sweep_vpn_q[pair];
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -340,50 +383,50 @@ module l2tlb_bank
   // --------------------------------------------------------------------------
 
   l2tlb_way #(.WAY(0)) u_way0 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[0]), .equal(way_equal[0]), .live(way_live[0]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[0]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[0]), .epoch, .hit(way_hit[0]), .equal(way_equal[0]), .live(way_live[0]),
     .probe_match(way_probe[0]), .xlate(way_xlate[0])
   );
 
   l2tlb_way #(.WAY(1)) u_way1 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[1]), .equal(way_equal[1]), .live(way_live[1]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[0]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[0]), .epoch, .hit(way_hit[1]), .equal(way_equal[1]), .live(way_live[1]),
     .probe_match(way_probe[1]), .xlate(way_xlate[1])
   );
 
   l2tlb_way #(.WAY(2)) u_way2 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[2]), .equal(way_equal[2]), .live(way_live[2]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[1]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[1]), .epoch, .hit(way_hit[2]), .equal(way_equal[2]), .live(way_live[2]),
     .probe_match(way_probe[2]), .xlate(way_xlate[2])
   );
 
   l2tlb_way #(.WAY(3)) u_way3 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[3]), .equal(way_equal[3]), .live(way_live[3]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[1]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[1]), .epoch, .hit(way_hit[3]), .equal(way_equal[3]), .live(way_live[3]),
     .probe_match(way_probe[3]), .xlate(way_xlate[3])
   );
 
   l2tlb_way #(.WAY(4)) u_way4 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[4]), .equal(way_equal[4]), .live(way_live[4]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[2]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[2]), .epoch, .hit(way_hit[4]), .equal(way_equal[4]), .live(way_live[4]),
     .probe_match(way_probe[4]), .xlate(way_xlate[4])
   );
 
   l2tlb_way #(.WAY(5)) u_way5 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[5]), .equal(way_equal[5]), .live(way_live[5]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[2]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[2]), .epoch, .hit(way_hit[5]), .equal(way_equal[5]), .live(way_live[5]),
     .probe_match(way_probe[5]), .xlate(way_xlate[5])
   );
 
   l2tlb_way #(.WAY(6)) u_way6 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[6]), .equal(way_equal[6]), .live(way_live[6]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[3]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[3]), .epoch, .hit(way_hit[6]), .equal(way_equal[6]), .live(way_live[6]),
     .probe_match(way_probe[6]), .xlate(way_xlate[6])
   );
 
   l2tlb_way #(.WAY(7)) u_way7 (
-    .clk, .reset, .scan_en, .lookup(lookup_bus), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
-    .sweep(sweep_bus), .epoch, .hit(way_hit[7]), .equal(way_equal[7]), .live(way_live[7]),
+    .clk, .reset, .scan_en, .lookup(lookup_bus[3]), .lookup_read(way_read), .lookup_write(way_write), .lookup_fill(way_fill),
+    .sweep(sweep_bus[3]), .epoch, .hit(way_hit[7]), .equal(way_equal[7]), .live(way_live[7]),
     .probe_match(way_probe[7]), .xlate(way_xlate[7])
   );
 

@@ -11,6 +11,9 @@ package l2tlb_bank_pkg;
   // Buses along a bank
   // --------------------------------------------------------------------------
 
+  // Way pairs, each facing across one channel
+  localparam int PAIRS = WAYS / 2;
+
   // Lookup bus: set address and entry driven in L1, compare key in L2
   typedef struct packed {
     logic [SET_W-1:0]   set;
