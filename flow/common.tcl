@@ -159,6 +159,37 @@ proc legalize {} {
     detailed_placement
 }
 
+# Cells for design repair: LVT without delay cells
+proc use_design_cells {} {
+    set_dont_use [get_lib_cells $::repair_vt_cells]
+    set_dont_use [get_lib_cells */$::delay_cells]
+}
+
+# Cells for setup repair: SLVT repeaters and two-input gates join LVT
+proc use_setup_cells {} {
+    unset_dont_use [get_lib_cells $::repair_vt_cells]
+    set barred [get_lib_cells */$::delay_cells]
+    foreach lib_cell [get_lib_cells $::repair_vt_cells] {
+        set name [get_name $lib_cell]
+        set repeater 0
+        foreach kind $::repair_vt_kinds {
+            if {[string match $kind $name]} {
+                set repeater 1
+            }
+        }
+        if {!$repeater} {
+            lappend barred $lib_cell
+        }
+    }
+    set_dont_use $barred
+}
+
+# Cells for hold repair: LVT with delay cells
+proc use_hold_cells {} {
+    set_dont_use [get_lib_cells $::repair_vt_cells]
+    unset_dont_use [get_lib_cells */[string trimright $::delay_cells *]*[string trimleft $::base_vt_cells *]]
+}
+
 # Unit of an instance or pin name: its leading module instances
 proc unit_of {name} {
     set unit {}

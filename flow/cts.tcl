@@ -173,22 +173,14 @@ estimate_parasitics -placement
 report_corner_timing $reports/7_cts_before_repair
 
 # Setup repair keeps to the placement's rule on SLVT.
-set fast_logic {}
-foreach lib_cell [get_lib_cells $repair_vt_cells] {
-    set name [get_name $lib_cell]
-    if {![llength [lmap kind $repair_vt_kinds {expr {[string match $kind $name] ? 1 : [continue]}}]]} {
-        lappend fast_logic $lib_cell
-    }
-}
-unset_dont_use [get_lib_cells $repair_vt_cells]
-set_dont_use $fast_logic
+use_setup_cells
 repair_timing -setup -setup_margin 0
 legalize
 
 # Hold cells are LVT. The margin covers the wires to come and the few
 # picoseconds that the block loses when it is timed flat in the core.
 set hold_margin 10
-set_dont_use [get_lib_cells $repair_vt_cells]
+use_hold_cells
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 legalize

@@ -29,7 +29,7 @@ apply_padding
 # legalization add to the placer's target, and 0.63 is the highest target
 # that kept every 20 um bin of the center under 70% (runs/place_density.rst).
 set place_density 0.63
-set_dont_use [get_lib_cells $repair_vt_cells]
+use_design_cells
 join_channels
 global_placement -timing_driven -density $place_density
 

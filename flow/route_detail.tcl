@@ -28,7 +28,7 @@ set route_seconds [expr {[clock seconds] - $route_start}]
 
 # Hold is repaired again on extracted wires, keeping the same margin.
 set hold_margin 10
-set_dont_use [get_lib_cells $repair_vt_cells]
+use_hold_cells
 run_hook route_detail
 
 # ============================================================================

@@ -38,14 +38,15 @@ report_corner_timing $reports/8_groute_before_repair
 # Repair on routed wires
 # ============================================================================
 
-# Setup repair takes no further SLVT cells, to keep the tree and the
-# placement's repair within the threshold limit. Hold keeps its margin at
-# both corners.
+# Setup repair keeps to the placement's rule on SLVT, which held the share
+# at 8% after the tree. Hold keeps its margin at both corners.
 set hold_margin 10
-set_dont_use [get_lib_cells $repair_vt_cells]
 global_route -start_incremental
+use_design_cells
 repair_design
+use_setup_cells
 repair_timing -setup -setup_margin 0
+use_hold_cells
 repair_timing -hold -hold_margin $hold_margin
 legalize
 global_route -end_incremental -congestion_report_file $reports/8_groute_congestion_final.rpt

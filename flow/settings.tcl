@@ -38,9 +38,14 @@ set reserved_phase    3
 # LVT is the base. SLVT serves the clock tree and, in setup repair, the
 # repeaters and two-input gates, which together may hold at most 25% of the
 # instances. Complex gates and flops in SLVT took placement to 25% alone.
+set base_vt_cells     *_ASAP7_75t_L
 set repair_vt_cells   *_ASAP7_75t_SL
 set repair_vt_kinds   {BUF* INV* NAND2* NOR2* AND2* OR2* XOR2* XNOR2*}
 set repair_vt_limit   0.25
+
+# Delay cells serve hold repair alone. As slew buffers on late paths they
+# cost setup that hold repair cannot give back.
+set delay_cells       HB*
 
 # ============================================================================
 # Scan
