@@ -188,8 +188,10 @@ and ``axi_arready`` low, and a transfer that it had accepted before ends
 with SLVERR (a write may or may not have been applied before the reset,
 which clears the registers in either case). A response that was already
 presented when the core reset began keeps its value until it is taken.
-Core-domain outputs other than ``ptw_flush_req`` are low during reset and
-init.
+Core-domain valid, ready, request and done outputs other than
+``ptw_flush_req`` are low during reset and init. The payload outputs of the
+lookup responses and of the walk request have no reset and may be unknown
+until first loaded, while their valid is low.
 
 An AXI reset alone clears the slave's handshake state and keeps the
 configuration. During it every AXI output is low. A write whose address
