@@ -116,13 +116,6 @@ module l2tlb_bank
   logic [EPOCH_W-1:0]    key_epoch_q;
   logic                  key_global_q;
 
-  // L2 key copies, one for each way pair
-  logic [PAIRS-1:0][VPN_W-1:0]   pair_vpn_q;
-  logic [PAIRS-1:0][ASID_W-1:0]  pair_asid_q;
-  logic [PAIRS-1:0][DOM_W-1:0]   pair_domain_q;
-  logic [PAIRS-1:0][EPOCH_W-1:0] pair_epoch_q;
-  logic [PAIRS-1:0]              pair_global_q;
-
   // L3
   logic                  l3_lookup_q;
 
@@ -136,16 +129,12 @@ module l2tlb_bank
   // Way masks, a cycle behind the configuration
   logic [DOMAINS-1:0][WAYS-1:0] waymask_q;
 
-  // Sweep key, a cycle behind the engine
-  logic [PAIRS-1:0][DOM_W-1:0]  sweep_domain_q;
-  logic [PAIRS-1:0][ASID_W-1:0] sweep_asid_q;
-  logic [PAIRS-1:0][VPN_W-1:0]  sweep_vpn_q;
-
   // Init
   logic [SET_W-1:0]      init_set_q;
   logic                  init_done_q;
 
   // Ways
+  logic [SET_W-1:0]      way_set;
   lookup_bus_t           lookup_bus [PAIRS];
   sweep_bus_t            sweep_bus [PAIRS];
   logic [WAYS-1:0]       lookup_ways;
@@ -264,19 +253,11 @@ module l2tlb_bank
   assign way_fill  = engine_fill_ways;
 
   always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      lookup_bus[pair].set = l1_set;
-      if (!init_done_q) begin
-        lookup_bus[pair].set = init_set_q;
-      end else if (engine_read | engine_write) begin
-        lookup_bus[pair].set = engine_set;
-      end
-      lookup_bus[pair].entry       = engine_entry;
-      lookup_bus[pair].vpn         = pair_vpn_q[pair];
-      lookup_bus[pair].asid        = pair_asid_q[pair];
-      lookup_bus[pair].domain      = pair_domain_q[pair];
-      lookup_bus[pair].epoch       = pair_epoch_q[pair];
-      lookup_bus[pair].global_page = pair_global_q[pair];
+    way_set = l1_set;
+    if (!init_done_q) begin
+      way_set = init_set_q;
+    end else if (engine_read | engine_write) begin
+      way_set = engine_set;
     end
   end
 
@@ -322,60 +303,74 @@ module l2tlb_bank
     end
   end
 
-  // Each way pair compares against a copy of the key that stands at its
-  // channel, so that the broadcast along the bank takes a cycle of its own.
-  // Each copy has a clock gate of its own, which keeps its gated clock local.
+  // Each way pair compares against copies of the lookup and sweep keys that
+  // stand at its channel, so that the broadcast along the bank takes a cycle
+  // of its own. The lookup copy has a clock gate of its own, which keeps its
+  // gated clock local. The sweep key stays put from the poison to the end of
+  // the invalidation, so its copy may follow a cycle late.
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    logic pair_clk;
+    logic               key_clk;
+    logic [VPN_W-1:0]   vpn_q;
+    logic [ASID_W-1:0]  asid_q;
+    logic [DOM_W-1:0]   domain_q;
+    logic [EPOCH_W-1:0] epoch_q;
+    logic               global_q;
+    logic [DOM_W-1:0]   sweep_domain_q;
+    logic [ASID_W-1:0]  sweep_asid_q;
+    logic [VPN_W-1:0]   sweep_vpn_q;
 
     l2tlb_clock_gate u_gate (
       .clk         (clk),
       .enable      (l1_lookup_q | engine_read),
       .test_enable (scan_en),
-      .gated_clk   (pair_clk)
+      .gated_clk   (key_clk)
     );
 
-    always_ff @(posedge pair_clk) begin
+    always_ff @(posedge key_clk) begin
       if (engine_read) begin
-        pair_vpn_q[pair]    <= engine_entry.vpn;
-        pair_asid_q[pair]   <= engine_entry.asid;
-        pair_domain_q[pair] <= engine_entry.domain;
-        pair_epoch_q[pair]  <= engine_entry.epoch;
-        pair_global_q[pair] <= engine_entry.global_page;
+        vpn_q    <= engine_entry.vpn;
+        asid_q   <= engine_entry.asid;
+        domain_q <= engine_entry.domain;
+        epoch_q  <= engine_entry.epoch;
+        global_q <= engine_entry.global_page;
       end else begin
-        pair_vpn_q[pair]    <= l1_vpn_q;
-        pair_asid_q[pair]   <= l1_asid_q;
-        pair_domain_q[pair] <= l1_domain_q;
-        pair_epoch_q[pair]  <= l1_epoch_q;
-        pair_global_q[pair] <= 1'b0;
+        vpn_q    <= l1_vpn_q;
+        asid_q   <= l1_asid_q;
+        domain_q <= l1_domain_q;
+        epoch_q  <= l1_epoch_q;
+        global_q <= 1'b0;
       end
     end
-  end
 
-  // The sweep key stays put from the poison to the end of the invalidation,
-  // so a copy beside each way pair serves their compares
-  always_ff @(posedge clk) begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      sweep_domain_q[pair] <= sweep_domain;
-      sweep_asid_q[pair]   <= sweep_asid;
-      sweep_vpn_q[pair]    <= sweep_vpn;
+    always_ff @(posedge clk) begin
+      sweep_domain_q <= sweep_domain;
+      sweep_asid_q   <= sweep_asid;
+      sweep_vpn_q    <= sweep_vpn;
     end
-  end
 
-  always_comb begin
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      sweep_bus[pair].ways       = sweep_ways;
-      sweep_bus[pair].set        = sweep_set;
-      sweep_bus[pair].read       = sweep_read;
-      sweep_bus[pair].write      = sweep_write;
-      sweep_bus[pair].clear      = sweep_clear;
-      sweep_bus[pair].rekey      = sweep_rekey;
-      sweep_bus[pair].match_asid = sweep_match_asid;
-      sweep_bus[pair].match_page = sweep_match_page;
-      sweep_bus[pair].domain     = sweep_domain_q[pair];
-      sweep_bus[pair].asid       = sweep_asid_q[pair];
-      sweep_bus[pair].vpn        = sweep_vpn_q[pair];
-    end
+    assign lookup_bus[pair] = '{
+      set:         way_set,
+      entry:       engine_entry,
+      vpn:         vpn_q,
+      asid:        asid_q,
+      domain:      domain_q,
+      epoch:       epoch_q,
+      global_page: global_q
+    };
+
+    assign sweep_bus[pair] = '{
+      ways:       sweep_ways,
+      set:        sweep_set,
+      read:       sweep_read,
+      write:      sweep_write,
+      clear:      sweep_clear,
+      rekey:      sweep_rekey,
+      match_asid: sweep_match_asid,
+      match_page: sweep_match_page,
+      domain:     sweep_domain_q,
+      asid:       sweep_asid_q,
+      vpn:        sweep_vpn_q
+    };
   end
 
   // --------------------------------------------------------------------------
