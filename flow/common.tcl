@@ -10,6 +10,19 @@ set reports  $::env(REPORTS)
 file mkdir $reports
 set_thread_count $::env(THREADS)
 
+# Tool hook of a stage, where the tool needs one
+proc run_hook {stage} {
+    if {[info exists ::env(PNR_HOOKS)]} {
+        set hook [file join $::env(PNR_HOOKS) $stage.tcl]
+        if {[file exists $hook]} {
+            source $hook
+        }
+    }
+}
+
+# Settings of every layout session
+run_hook session
+
 # Kit views for a new design
 proc read_kit_views {} {
     read_lef $::env(TECH_LEF)
@@ -44,16 +57,6 @@ proc save_stage {name {def 0}} {
     write_db $::build/$name.odb
     if {$def} {
         write_def $::build/$name.def
-    }
-}
-
-# Tool hook of a stage, where the tool needs one
-proc run_hook {stage} {
-    if {[info exists ::env(PNR_HOOKS)]} {
-        set hook [file join $::env(PNR_HOOKS) $stage.tcl]
-        if {[file exists $hook]} {
-            source $hook
-        }
     }
 }
 
@@ -93,19 +96,34 @@ proc apply_padding {} {
     close $out
 }
 
-# Way channel groups: each way's cells, and any other cell placed inside a
-# channel that connects to one of its ways, such as repair, hold and clock
-# buffers. Other cells are moved out of the channels by legalization.
-proc join_channels {} {
-    set block [ord::get_db_block]
-    set channels {}
-    foreach group [$block getGroups] {
-        if {![regexp {^channel_(\d)_(\d)$} [$group getName] -> bank pair]} {
-            continue
+# Members of each fence group by name: a way channel holds its two ways.
+proc fence_members {group_name} {
+    if {[regexp {^channel_(\d)_(\d)$} $group_name -> bank pair]} {
+        return [list u_bank$bank.u_way[expr {2 * $pair}]. u_bank$bank.u_way[expr {2 * $pair + 1}].]
+    }
+    return {}
+}
+
+proc name_in {name prefixes} {
+    foreach prefix $prefixes {
+        if {[string first $prefix $name] == 0} {
+            return 1
         }
-        set ways [list u_bank$bank.u_way[expr {2 * $pair}]. u_bank$bank.u_way[expr {2 * $pair + 1}].]
-        set box [lindex [[$group getRegion] getBoundaries] 0]
-        lappend channels [list $group $ways $box]
+    }
+    return 0
+}
+
+# Fence groups: their members by name, and any other cell placed inside a
+# fence that connects to a member, such as repair, hold and clock buffers.
+# Other cells are moved out of the fences by legalization.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set fences {}
+    foreach group [$block getGroups] {
+        set prefixes [fence_members [$group getName]]
+        if {[llength $prefixes]} {
+            lappend fences [list $group $prefixes [[$group getRegion] getBoundaries]]
+        }
     }
 
     set joined 0
@@ -115,26 +133,25 @@ proc join_channels {} {
         }
         set name [string map {\\ {}} [$inst getName]]
         lassign [$inst getLocation] x y
-        foreach channel $channels {
-            lassign $channel group ways box
-            set member 0
-            foreach way $ways {
-                if {[string first $way $name] == 0} {
-                    set member 1
+        foreach fence $fences {
+            lassign $fence group prefixes boxes
+            set member [name_in $name $prefixes]
+            set inside 0
+            foreach box $boxes {
+                if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                    set inside 1
                 }
             }
-            if {!$member && [$inst isPlaced] && $x >= [$box xMin] && $x < [$box xMax] && $y < [$box yMax]} {
+            if {!$member && [$inst isPlaced] && $inside} {
                 foreach iterm [$inst getITerms] {
                     set net [$iterm getNet]
                     if {$net eq "NULL" || [$net isSpecial]} {
                         continue
                     }
                     foreach other [$net getITerms] {
-                        set other_name [string map {\\ {}} [[$other getInst] getName]]
-                        foreach way $ways {
-                            if {[string first $way $other_name] == 0} {
-                                set member 1
-                            }
+                        if {[name_in [string map {\\ {}} [[$other getInst] getName]] $prefixes]} {
+                            set member 1
+                            break
                         }
                     }
                     if {$member} {
@@ -152,10 +169,10 @@ proc join_channels {} {
     return $joined
 }
 
-# Legal placement with the channel groups brought up to date
+# Legal placement with the fence groups brought up to date
 proc legalize {} {
-    set joined [join_channels]
-    puts "channel groups: $joined cells joined"
+    set joined [join_fences]
+    puts "fence groups: $joined cells joined"
     detailed_placement
 }
 

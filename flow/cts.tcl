@@ -54,47 +54,72 @@ report_cts -out_file $reports/7_cts_tree.txt
 # Macros on the register tree
 # ============================================================================
 
-# Each macro gets a buffer of its own beside its clock pin, a twin of the
-# nearest ungated leaf buffer and driven by the same net, so that the pin
-# sees the registers' insertion delay.
+# Each macro gets a buffer of its own beside its clock pin, a twin of a
+# leaf buffer and driven by the same net, so that the pin sees the
+# registers' insertion delay. The leaf buffer is chosen by the arrival at
+# its registers, against their mean, and by distance. Nets that drive only
+# clock gates sit levels higher in the tree, and a twin of their driver
+# clocked the macros up to 200 ps early.
+set arrival_per_um 0.5
+estimate_parasitics -placement
 set leaf_buffers [dict create]
+set register_sum 0.0
+set register_count 0
 dict for {name level} [clock_net_levels] {
     lassign $level kind gated root
     if {$kind ne "leaf" || $gated} {
         continue
     }
-    set driver [[$block findNet $name] getFirstOutput]
-    if {$driver ne "NULL" && [clock_cell_kind [[[$driver getInst] getMaster] getName]] eq "buffer"} {
-        dict lappend leaf_buffers $root [$driver getInst]
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [clock_cell_kind [[[$driver getInst] getMaster] getName]] ne "buffer"} {
+        continue
     }
+    set arrivals {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || [clock_cell_kind [$master getName]] ne "sink"} {
+            continue
+        }
+        lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    }
+    if {![llength $arrivals]} {
+        continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    dict lappend leaf_buffers $root [list [$driver getInst] $mean]
+    set register_sum [expr {$register_sum + $mean * [llength $arrivals]}]
+    incr register_count [llength $arrivals]
 }
+set register_mean [expr {$register_sum / $register_count}]
 
 foreach inst [ram_instances] {
     set root [dict get $ram_clock_nets [$inst getName]]
     if {![dict exists $leaf_buffers $root]} {
-        error "the tree of $root has no ungated leaf buffer for [$inst getName]"
+        error "the tree of $root has no ungated register leaf for [$inst getName]"
     }
     set pin [$inst findITerm clk]
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
+    set chosen ""
     set best 0
-    foreach buffer [dict get $leaf_buffers $root] {
+    foreach leaf [dict get $leaf_buffers $root] {
+        lassign $leaf buffer arrival
         lassign [$buffer getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $buffer
-            set best $distance
+        set score [expr {abs($arrival - $register_mean) + $arrival_per_um * [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+        if {$chosen eq "" || $score < $best} {
+            set chosen $buffer
+            set best $score
         }
     }
-    set feed [[$nearest findITerm A] getNet]
+    set feed [[$chosen findITerm A] getNet]
 
     # The buffer stands in the channel that the pin edge faces.
     set inward [expr {$pin_x > [[$inst getBBox] xMin] ? 1.0 : -1.0}]
     set location [list [expr {[um $pin_x] + 1.0 * $inward}] [um $pin_y]]
     $pin connect $feed
-    insert_buffer -buffer_cell [[$nearest getMaster] getName] \
+    insert_buffer -buffer_cell [[$chosen getMaster] getName] \
         -load_pins [get_pins [$inst getName]/clk] -location $location \
         -buffer_name ram_clock_buffer -net_name ram_clock
 }

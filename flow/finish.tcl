@@ -29,7 +29,6 @@ check_placement -verbose
 set final_dir $build/final
 file mkdir $final_dir
 save_stage final/$::env(DESIGN) 1
-write_verilog -remove_cells $fill_cells $final_dir/$::env(DESIGN).v
 
 set spef $final_dir/$::env(DESIGN).spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

@@ -30,7 +30,7 @@ apply_padding
 # that kept every 20 um bin of the center under 70% (runs/place_density.rst).
 set place_density 0.63
 use_design_cells
-join_channels
+join_fences
 global_placement -timing_driven -density $place_density
 
 # ============================================================================

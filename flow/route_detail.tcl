@@ -20,11 +20,27 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 
 # The kit has no antenna rules, so the router's antenna cure finds nothing.
 set route_layers $signal_layers
-set route_start [clock seconds]
-detailed_route -bottom_routing_layer [lindex $route_layers 0] \
+set route_args [list -bottom_routing_layer [lindex $route_layers 0] \
     -top_routing_layer [lindex $route_layers end] \
-    -output_drc $reports/9_droute_drc.rpt -verbose 1
+    -output_drc $reports/9_droute_drc.rpt -verbose 1]
+run_hook route_detail_options
+set route_start [clock seconds]
+detailed_route {*}$route_args
 set route_seconds [expr {[clock seconds] - $route_start}]
+
+# Signal nets with two or more pins and no wire
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        incr unrouted
+    }
+}
+set out [open $reports/9_droute_nets.txt w]
+puts $out [format "%-24s %10d" unrouted_nets $unrouted]
+close $out
 
 # Hold is repaired again on extracted wires, keeping the same margin.
 set hold_margin 10

@@ -55,4 +55,5 @@ set scan_chains       8
 set scan_swap         {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_cells        SDFH*
 set scan_latches      DLL*
+set scan_out_gate     AND2x2_ASAP7_75t_L
 set async_ports       {rst_core_n rst_axi_n}
