@@ -77,7 +77,7 @@ $(shell mkdir -p $(KEYS) && new=$$( { cat $(2) 2>/dev/null; echo '$(3)'; } | sha
   { [ "$$(cat $(KEYS)/$(1) 2>/dev/null)" = "$$new" ] || echo $$new > $(KEYS)/$(1); } && echo $(KEYS)/$(1))
 endef
 
-FLOW_COMMON   := flow/settings.tcl flow/common.tcl
+FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard $(PNR_HOOKS)/session.tcl)
 KEY_SYNTH     := $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS) $(TOOL_VERSIONS))
 KEY_FLOORPLAN := $(call stage_key,floorplan,$(KEY_SYNTH) $(FLOW_COMMON) flow/floorplan.tcl $(FUNC_SDC) $(wildcard $(PNR_HOOKS)/floorplan.tcl))
 KEY_SCAN      := $(call stage_key,scan,$(KEY_FLOORPLAN) $(FLOW_COMMON) flow/scan_swap.tcl)
@@ -88,7 +88,7 @@ KEY_DPLACE    := $(call stage_key,dplace,$(KEY_CHAINS) $(FLOW_COMMON) flow/place
 FLOW_CORNERS  := $(FLOW_COMMON) flow/corners.tcl
 KEY_CTS       := $(call stage_key,cts,$(KEY_DPLACE) $(FLOW_CORNERS) flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts*.tcl),$(FAST_LIBS) $(FAST_REPAIR_LIBS))
 KEY_GROUTE    := $(call stage_key,groute,$(KEY_CTS) $(FLOW_CORNERS) flow/route_global.tcl $(wildcard $(PNR_HOOKS)/route_global.tcl))
-KEY_DROUTE    := $(call stage_key,droute,$(KEY_GROUTE) $(FLOW_CORNERS) flow/route_detail.tcl $(wildcard $(PNR_HOOKS)/route_detail.tcl))
+KEY_DROUTE    := $(call stage_key,droute,$(KEY_GROUTE) $(FLOW_CORNERS) flow/route_detail.tcl $(wildcard $(PNR_HOOKS)/route_detail*.tcl))
 KEY_FINAL     := $(call stage_key,final,$(KEY_DROUTE) $(FLOW_CORNERS) flow/finish.tcl)
 
 # ============================================================================
@@ -105,9 +105,9 @@ chains:     $(BUILD)/5_chains.odb
 dplace:     $(BUILD)/6_dplace.odb
 
 # Last stage of the flow, whose netlist the equivalence proof takes
-FINAL_STAGE := 6_dplace
+FINAL_STAGE := final/$(DESIGN)
 
-flow:       $(BUILD)/$(FINAL_STAGE).odb
+flow:       $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/final/$(DESIGN).gds
 netlist:    $(BUILD)/$(FINAL_STAGE).v
 
 $(BUILD)/1_synth.v: $(KEY_SYNTH)
@@ -209,7 +209,7 @@ check-floorplan-bad:
 	! CHECK_DEF=tests/cases/floorplan_bad.def FLOORPLAN_REPORT=tests/cases/floorplan_bad.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_floorplan_bad.log scripts/check_floorplan.tcl
 
-.PHONY: check-clock check-clock-bad check-rules check-rules-bad
+.PHONY: check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad
 
 check-clock: $(FINAL).odb
 	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
@@ -230,6 +230,25 @@ check-rules-bad:
 	@mkdir -p $(REPORTS)
 	! CHECK_DEF=tests/cases/rules_bad.def CHECK_SDC=tests/cases/rules_bad.sdc RULES_REPORT=$(REPORTS)/rules_bad.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules_bad.log scripts/check_rules.tcl
+
+# Router markers, open nets and final slack, each unless signoff/pending
+# lists it
+ROUTE_CASE := tests/cases/route_bad
+
+check-route: $(FINAL).odb
+	python3 scripts/check_route.py --drc $(REPORTS)/9_droute_drc.rpt \
+	    --wiring $(REPORTS)/9_droute_wiring.txt $(REPORTS)/9_droute_nets.txt \
+	    --summary $(REPORTS)/10_final_summary.txt --pending signoff/pending \
+	    --report $(REPORTS)/route_check.txt
+
+# The check must fail on each item of a route that breaks them all.
+check-route-bad:
+	@mkdir -p $(REPORTS)
+	! python3 scripts/check_route.py --drc $(ROUTE_CASE)/drc.rpt \
+	    --wiring $(ROUTE_CASE)/wiring.txt $(ROUTE_CASE)/nets.txt \
+	    --summary $(ROUTE_CASE)/summary.txt --pending $(ROUTE_CASE)/pending \
+	    --report $(REPORTS)/route_check_bad.txt
+	test $$(grep -c '^FAIL' $(REPORTS)/route_check_bad.txt) -eq 5
 
 picture: $(BUILD)/6_dplace.odb
 	$(VIEW_RUN) $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
@@ -316,7 +335,6 @@ SEQ_LIBS       := $(strip $(foreach lib,$(SLOW_LIBS) $(REPAIR_LIBS),$(if $(finds
 MACRO_MODELS   := model/fakeram_256x128.sv model/fakeram_256x64.sv
 SCAN_BENCH     := tb/scan_shift_tb.sv
 
-$(FINAL).v: $(FINAL).odb ;
 $(REPORTS)/scan_order.txt $(REPORTS)/scan_chains.txt: $(BUILD)/5_chains.odb ;
 
 # Arguments: run folder, netlist. The run leaves its exit code in the folder.
@@ -361,7 +379,9 @@ $(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
 
 CI_DIR       := build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
-CI_STEPS     := ci-function flow ci-early equivalence check-floorplan check-floorplan-bad
+CI_STEPS     := ci-function flow ci-early equivalence check-floorplan check-floorplan-bad \
+                check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
+                scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
