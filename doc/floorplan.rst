@@ -100,7 +100,12 @@ layers. Each one is a routing obstruction of the layer's width across the die.
 
 The grid uses M1 rails and M9 straps only. Each rail meets every M9 strap of
 its net through a stack of single vias whose M2 to M8 metal is kept to the
-least width. The macros' M4 supply pins meet the M9 straps in the same way.
+least width. The macros' M4 supply pins meet the M9 straps in the same way,
+on every fourth supply stripe of each macro. Over the macros M6 is the only
+free layer across the bank, and each stack takes two or three of its tracks
+next to the stripe, so a stack on every stripe left about 45% of M6 for
+wires that cross a macro. A macro draws about 4 mA, which 27 stacks of each
+net under each strap carry.
 
 .. table:: Power grid
 
@@ -131,6 +136,13 @@ M5 to the nearest free M6 height would clear them, and are not built yet.
 
 6. Placement
 ============
+
+Each channel between facing macros is an exclusive placement region whose
+group holds its two ways' cells. Buffers that repair or the clock tree
+place inside a channel join its group when they connect to one of its ways,
+and every other cell is kept out. Without the fences the placer filled the
+channels with top-level and install cells and moved way compare logic into
+the neighbouring channel, 40 um from its macro pins (runs/placement_fences.rst).
 
 Every master with five or more signal pins, and every scan flop and clock
 gate, keeps one site free on each side. The placer's target density was
