@@ -916,6 +916,172 @@
     expect_write(12'h008, WAYMASK_RESET, RESP_OKAY);
     read_register(12'h008, value);
     read_register(12'h00C, value);
+
+    rekey_sibling_merge();
+  endtask
+
+  // REKEY write pushed in the cycle before a rising clk_axi edge, with the
+  // AXI master's waits off, so that its rekey edge keeps one distance from
+  // the push
+  task automatic push_rekey(int domain, output int target, output longint pushed);
+    while (clk_axi !== 1'b0) @(negedge clk_core);
+    axi_q.push_back('{write: 1'b1, address: 12'h004, data: 32'(1 << domain), strobe: 4'hF});
+    axi_issued++;
+    target = axi_issued;
+    pushed = cycle;
+  endtask
+
+  // Waits until INSTALLS stays the same over 100 cycles
+  task automatic wait_installs();
+    int earlier;
+    int later;
+    read_counter(12'h054, later);
+    do begin
+      earlier = later;
+      cycles(100);
+      read_counter(12'h054, later);
+    end while (later != earlier);
+  endtask
+
+  task automatic finish_rekey(int target);
+    while (axi_completed < target) @(negedge clk_core);
+    if (axi_last_resp != RESP_OKAY) model.fail($sformatf("REKEY write ended with %0d", axi_last_resp));
+  endtask
+
+  // Misses of one request on both ports in one L3 cycle. Equal requests share
+  // a bank under one key, so the pair needs a rekey between them: one port's
+  // request transfers in the cycle of the rekey edge under the old key and
+  // loses arbitration once, and the other port's transfers in the next cycle
+  // under the new key, in the other bank. With the data port's request stale
+  // it merges onto the instruction port's walk, and with the instruction
+  // port's request stale the data port's miss walks by itself. The edge is
+  // first found from the ready pattern, then each pair is placed on it, and
+  // the ready pattern shows whether it was.
+  task automatic rekey_sibling_merge();
+    localparam bit [1:0] DOMAIN = 2'd1;
+    localparam bit [1:0] OTHER  = 2'd3;
+    page_ref_t streamed[$];
+    page_ref_t others[2][$];
+    page_ref_t target;
+    page_ref_t blocker;
+    bit [63:0] new_key;
+    bit        old_bank;
+    bit        stale_port;
+    bit        reached;
+    int        target_axi;
+    int        tickets[$];
+    int        walks_before;
+    int        offsets[3];
+    longint    pushed;
+    longint    edge_cycle;
+    longint    distance;
+    longint    first_low;
+
+    settle();
+    wait_sweeps();
+    axi_eager = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      for (int i = 0; i < 4; i++) others[b].push_back(resident_page(OTHER, 16'd1, b));
+      warm(others[b]);
+    end
+
+    // edge search: before the edge the two ports use different banks, after it one
+    new_key = {$urandom, $urandom};
+    while (streamed.size() < 24) begin
+      target = fresh_page(DOMAIN, 16'd2);
+      if (bank_of(target.vpn, model.key[DOMAIN]) == 1'b1 && bank_of(target.vpn, new_key) == 1'b0) streamed.push_back(target);
+    end
+    expect_write(12'h010 + 12'(8 * DOMAIN), new_key[31:0], RESP_OKAY);
+    expect_write(12'h014 + 12'(8 * DOMAIN), new_key[63:32], RESP_OKAY);
+    walker_hold = 1'b1;
+    push_rekey(DOMAIN, target_axi, pushed);
+    foreach (streamed[i]) begin
+      void'(lookup(1'b0, streamed[i].domain, streamed[i].asid, streamed[i].vpn));
+      void'(lookup(1'b1, others[0][i % 4].domain, others[0][i % 4].asid, others[0][i % 4].vpn));
+    end
+    first_low = -1;
+    for (int waited = 0; waited < 30 && first_low < 0; waited++) begin
+      @(negedge clk_core);
+      if (ilk_req_valid && dlk_req_valid && !(ilk_req_ready && dlk_req_ready)) first_low = cycle + 1;
+    end
+    finish_rekey(target_axi);
+    walker_hold = 1'b0;
+    if (first_low < 0) begin
+      model.fail("rekey edge not seen in the ready pattern");
+      axi_eager = 1'b0;
+      return;
+    end
+    edge_cycle = first_low - 2;
+    distance   = edge_cycle - pushed;
+    settle();
+    wait_sweeps();
+
+    // each pair on the edge, trying the neighbouring cycles if it is missed
+    offsets = '{0, -1, 1};
+    for (int order = 0; order < 2; order++) begin
+      stale_port = order == 0;
+      reached    = 1'b0;
+      for (int attempt = 0; attempt < 3 && !reached; attempt++) begin
+        target = fresh_page(DOMAIN, 16'd2);
+        old_bank = bank_of(target.vpn, model.key[DOMAIN]);
+        do begin
+          new_key = {$urandom, $urandom};
+        end while (bank_of(target.vpn, new_key) == old_bank);
+        expect_write(12'h010 + 12'(8 * DOMAIN), new_key[31:0], RESP_OKAY);
+        expect_write(12'h014 + 12'(8 * DOMAIN), new_key[63:32], RESP_OKAY);
+
+        // Installs that waited for the sweep would take bank slots and drop ready
+        wait_installs();
+
+        // the stale port wins one conflict, so that it loses the next
+        for (int round = 0; round < 3; round++) begin
+          tickets.delete();
+          tickets.push_back(lookup(1'b0, others[1][0].domain, others[1][0].asid, others[1][0].vpn));
+          tickets.push_back(lookup(1'b1, others[1][1].domain, others[1][1].asid, others[1][1].vpn));
+          cycles(2);
+          if (port_ready(stale_port) && !port_ready(!stale_port)) break;
+          foreach (tickets[i]) wait_ticket(tickets[i]);
+        end
+        foreach (tickets[i]) wait_ticket(tickets[i]);
+        cycles(4);
+
+        walker_hold  = 1'b1;
+        walks_before = walk_count(target.vpn);
+        blocker      = others[old_bank][2];
+        push_rekey(DOMAIN, target_axi, pushed);
+        edge_cycle = pushed + distance + offsets[attempt];
+        if (edge_cycle - 2 < cycle) model.fail($sformatf("rekey edge %0d cycles after the push leaves no time to place the pair", distance));
+        while (cycle < edge_cycle - 2) @(negedge clk_core);
+        tickets.delete();
+        tickets.push_back(lookup(!stale_port, blocker.domain, blocker.asid, blocker.vpn));
+        tickets.push_back(lookup(stale_port, target.domain, target.asid, target.vpn));
+        tickets.push_back(lookup(!stale_port, target.domain, target.asid, target.vpn));
+
+        // both transfer in the edge cycle, the stale port is held, the other
+        // port's request of the next cycle meets no conflict
+        @(negedge clk_core);
+        reached = ilk_req_valid && ilk_req_ready && dlk_req_valid && dlk_req_ready;
+        @(negedge clk_core);
+        reached = reached && port_valid(!stale_port) && port_ready(!stale_port) && !port_ready(stale_port);
+        @(negedge clk_core);
+        reached = reached && port_ready(!stale_port);
+        cycles(20);
+        walker_hold = 1'b0;
+        finish_rekey(target_axi);
+        foreach (tickets[i]) wait_ticket(tickets[i]);
+        if (reached && walk_count(target.vpn) - walks_before != (stale_port ? 1 : 2)) begin
+          model.fail($sformatf("misses of %h on both ports in one cycle, %s port stale, walked %0d times", target.vpn,
+                               stale_port ? "data" : "instruction", walk_count(target.vpn) - walks_before));
+        end
+        settle();
+        wait_sweeps();
+      end
+      if (!reached) begin
+        model.fail($sformatf("the pair of misses around the rekey edge with the %s port stale was not placed",
+                             stale_port ? "data" : "instruction"));
+      end
+    end
+    axi_eager = 1'b0;
   endtask
 
   // ==========================================================================
@@ -928,7 +1094,57 @@
     review_latency();
     review_merges();
     review_squashes();
+    review_younger_squash();
     review_stale_epoch();
+  endtask
+
+  // Retires skipped tags up to 511 and then holds retirement, so that every
+  // new tag lies at or below the last retired one
+  task automatic rob_to_wrap();
+    retire_on = 1'b1;
+    while (next_tag != 9'd0) void'(allocate_tag(1'b0));
+    while (rob_retired != 9'd511) @(negedge clk_core);
+    retire_on = 1'b0;
+  endtask
+
+  // Squashes of a younger tag in every cycle around a fill answer, with the
+  // tags in order and with every tag past the wrap of the last retired one.
+  // The answer of the older lookup still leaves within its bound.
+  task automatic review_younger_squash();
+    page_ref_t target;
+    int        ticket;
+    int        saved_ready;
+    bit [8:0]  younger;
+    longint    answer_at;
+
+    settle();
+    saved_ready      = walker_ready_pct;
+    walker_ready_pct = 100;
+    for (int wrapped = 0; wrapped < 2; wrapped++) begin
+      if (wrapped == 1) rob_to_wrap();
+      for (int port = 0; port < 2; port++) begin
+        target = fresh_page(2'd3, 16'd6);
+        walker_hold_vpn[target.vpn] = 1'b1;
+        ticket = lookup(1'(port), target.domain, target.asid, target.vpn);
+        wait_walk(target.vpn);
+        younger   = allocate_tag(1'b0);
+        answer_at = cycle + 4;
+        walker_release_at[target.vpn] = answer_at;
+        walker_hold_vpn.delete(target.vpn);
+        for (int i = 0; i < 40; i++) begin
+          squash_forced_tag = younger;
+          squash_forced     = 1'b1;
+          cycles(1);
+        end
+        wait_ticket(ticket);
+        if (model.outcomes.exists(ticket) && model.outcomes[ticket].cycle - answer_at > ANSWER_SPACING) begin
+          model.fail($sformatf("port %0d fill answer left %0d cycles after its walk answer under younger squashes%s",
+                               port, model.outcomes[ticket].cycle - answer_at, wrapped ? ", tags wrapped" : ""));
+        end
+      end
+      retire_on = 1'b1;
+    end
+    walker_ready_pct = saved_ready;
   endtask
 
   task automatic review_merges();
@@ -1199,11 +1415,141 @@
         expect_hits('{first});
       end
     end
+
+    placement_log_records();
+  endtask
+
+  // Sixteen array hits in sixteen sets of bank 1 with retirement held, so
+  // that one hit lands in each record of the bank's replacement log. Misses
+  // then pass the bank before the records commit. Each hit must still make
+  // its way the more recently used one when a third page replaces a way.
+  task automatic placement_log_records();
+    page_ref_t first[$];
+    page_ref_t second[$];
+    page_ref_t third[$];
+    page_ref_t filler;
+    page_ref_t candidate;
+    bit [7:0]  sets_used[$];
+    bit [35:0] vpn;
+    bit [7:0]  set;
+    bit [31:0] slot;
+    int        dropped_before;
+    int        dropped_after;
+    localparam bit [1:0]  DOMAIN = 2'd2;
+    localparam bit [15:0] ASID   = 16'h0A0A;
+
+    settle();
+    while (first.size() < 16) begin
+      vpn  = find_vpn(DOMAIN, 2'd0, 1'b0, 1);
+      set  = set_of(vpn, model.key[DOMAIN]);
+      slot = {21'd0, DOMAIN, 1'b1, set};
+      if (set inside {sets_used} || model.table_h.walk(DOMAIN, ASID, vpn).fault
+          || (occupancy.exists(slot) ? occupancy[slot] : 0) + 2 > popcount8(model.waymask[8*DOMAIN +: 8])) begin
+        continue;
+      end
+      first.push_back(page(DOMAIN, ASID, vpn));
+      second.push_back(same_set_page(first[$]));
+      void'(claim(DOMAIN, first[$].vpn));
+      void'(claim(DOMAIN, second[$].vpn));
+      do begin
+        candidate = same_set_page(first[$]);
+      end while (candidate.vpn == second[$].vpn);
+      third.push_back(candidate);
+      sets_used.push_back(set);
+    end
+    warm(first);
+    warm(second);
+    cycles(100);
+
+    // one record in each slot, then traffic through the bank
+    read_counter(12'h050, dropped_before);
+    retire_on = 1'b0;
+    expect_hits(first);
+    read_counter(12'h050, dropped_after);
+    if (dropped_after != dropped_before) begin
+      model.fail($sformatf("%0d of the 16 log records dropped with the log expected empty", dropped_after - dropped_before));
+    end
+    for (int i = 0; i < 4; i++) begin
+      filler = fresh_page(2'(i % 2), 16'd3, 1);
+      wait_ticket(lookup(1'b1, filler.domain, filler.asid, filler.vpn));
+    end
+    retire_on = 1'b1;
+    cycles(200);
+
+    warm(third);
+    expect_hits(first);
+    expect_hits(third);
+    expect_walks(second);
+    invalidate(INV_DOMAIN, DOMAIN, 16'd0, random_vpn());
+    clear_claims(DOMAIN);
   endtask
 
   // ==========================================================================
   // Full fill buffer
   // ==========================================================================
+
+  // Answered entries that wait to install give up their installs oldest
+  // first. Each lookup after the first batch waits for its answer, so every
+  // entry older than it has answered when the credit runs short.
+  task automatic buffer_evict_order();
+    page_ref_t pages[$];
+    page_ref_t evicted_pages[$];
+    page_ref_t kept_pages[$];
+    int        tickets[$];
+    int        installs_before;
+    int        installs_after;
+    int        evicted;
+    int        saved_skip;
+    int        saved_ready;
+    int        saved_delay[2];
+    localparam int FIRST_BATCH = 30;
+    localparam int TOTAL       = 80;
+
+    saved_skip       = skip_pct;
+    saved_ready      = walker_ready_pct;
+    saved_delay      = '{walker_delay_min, walker_delay_max};
+    skip_pct         = 0;
+    walker_ready_pct = 100;
+    walker_delay_min = 1;
+    walker_delay_max = 3;
+    model.table_h.fault_share = 0;
+    settle();
+    read_counter(12'h054, installs_before);
+    for (int i = 0; i < TOTAL; i++) pages.push_back(resident_page(2'(i % 4), 16'(i % 4 + 1)));
+
+    // first batch with the credit still open, then one lookup at a time
+    retire_on = 1'b0;
+    for (int i = 0; i < FIRST_BATCH; i++) begin
+      tickets.push_back(lookup(1'(i % 2), pages[i].domain, pages[i].asid, pages[i].vpn));
+    end
+    foreach (tickets[i]) wait_ticket(tickets[i]);
+    for (int i = FIRST_BATCH; i < TOTAL; i++) begin
+      wait_ticket(lookup(1'(i % 2), pages[i].domain, pages[i].asid, pages[i].vpn));
+    end
+    cycles(20);
+    retire_on = 1'b1;
+
+    // the entries left install, so INSTALLS gives the number that gave up
+    cycles(50);
+    wait_installs();
+    read_counter(12'h054, installs_after);
+    evicted = TOTAL - (installs_after - installs_before);
+    if (evicted < TOTAL - (FILL_ENTRIES - 1) || evicted > TOTAL - (FILL_ENTRIES - 3)) begin
+      model.fail($sformatf("%0d of %0d answered entries gave up their installs, expected %0d to %0d", evicted, TOTAL,
+                           TOTAL - (FILL_ENTRIES - 1), TOTAL - (FILL_ENTRIES - 3)));
+    end
+    for (int i = 0; i < TOTAL; i++) begin
+      if (i < evicted) evicted_pages.push_back(pages[i]);
+      else kept_pages.push_back(pages[i]);
+    end
+    expect_walks(evicted_pages);
+    expect_hits(kept_pages);
+
+    skip_pct         = saved_skip;
+    walker_ready_pct = saved_ready;
+    walker_delay_min = saved_delay[0];
+    walker_delay_max = saved_delay[1];
+  endtask
 
   task automatic test_buffer_full();
     page_ref_t target;
@@ -1213,8 +1559,11 @@
     int        capacity;
     bit [8:0]  oldest;
     longint    presented_at;
-    model.table_h.fault_share = 4;
     retire_pct = 80;
+
+    // first, while tags still count from zero and age follows the tag
+    buffer_evict_order();
+    model.table_h.fault_share = 4;
 
     // buffer full of walking, filled and faulted entries while the oldest instruction waits
     for (int round = 0; round < 2; round++) begin
