@@ -524,6 +524,7 @@
     invalidate_secondary();
     invalidate_probe_answer();
     invalidate_resident_hits();
+    invalidate_install();
   endtask
 
   // ==========================================================================
@@ -590,54 +591,66 @@
     while (inv_running) @(negedge clk_core);
   endtask
 
-  // Filled entry with its response held behind hits, page invalidation
-  // accepted 1 to 8 cycles after the walker answer
+  // Six lookups of one page on the instruction port share one walk, and a
+  // stream of hits on that port holds their answers back, so that most of
+  // them still wait when a page invalidation is accepted 1 to 8 cycles after
+  // the walker answer. The page is remapped after the walk left, so the
+  // answers carry the translation that the invalidation covers.
   task automatic invalidate_filled();
-    page_ref_t busy[2][$];
+    page_ref_t busy[$];
     page_ref_t target;
-    int        bank;
     xlate_t    old;
-    int        ticket;
+    int        tickets[$];
+    int        waiting;
     int        saved_ready;
     longint    answer;
+    localparam int SHARED = 6;
 
     saved_ready      = walker_ready_pct;
     walker_ready_pct = 100;
-    for (int i = 0; i < 8; i++) busy[i % 2].push_back(resident_page(2'd2, 16'd6, i % 2));
-    warm(busy[0]);
-    warm(busy[1]);
-    for (int port = 0; port < 2; port++) begin
-      stream_expect_hit[port] = 1'b1;
-      stream_fresh_pct[port]  = 0;
-      stream_pct[port]        = 100;
-    end
+    for (int i = 0; i < 8; i++) busy.push_back(resident_page(2'd2, 16'd6));
+    warm(busy);
+    stream_pool[0]       = busy;
+    stream_expect_hit[0] = 1'b1;
+    stream_fresh_pct[0]  = 0;
+    stream_pct[0]        = 100;
 
     for (int offset = 1; offset <= 8; offset++) begin
       settle();
-      remapped_page(2'd1, 16'd3, target, old);
+      target = fresh_page(2'd1, 16'd3);
+      old    = model.table_h.walk(target.domain, target.asid, target.vpn);
       walker_hold_vpn[target.vpn] = 1'b1;
-      ticket = lookup(1'b0, target.domain, target.asid, target.vpn);
+      tickets.delete();
+      for (int i = 0; i < SHARED; i++) tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
       wait_walk(target.vpn);
+      while (directed[0].size() != 0 || presented[0].valid) @(negedge clk_core);
+      cycles(8);
+      if (walk_count(target.vpn) != 1) begin
+        model.fail($sformatf("%0d lookups of %h in a row walked %0d times", SHARED, target.vpn, walk_count(target.vpn)));
+      end
 
-      // hits to the bank of the target on both ports hold back the fill response
-      bank           = bank_of(target.vpn, model.key[target.domain]);
-      stream_pool[0] = busy[bank];
-      stream_pool[1] = busy[bank];
-      stream_on[0]   = 1'b1;
-      stream_on[1]   = 1'b1;
+      stream_on[0] = 1'b1;
       cycles(3);
       answer = cycle + 2;
       walker_release_at[target.vpn] = answer;
       walker_hold_vpn.delete(target.vpn);
+      remap(target);
       cycles(offset);
       invalidate_at(target, cycle + 2);
       stream_on[0] = 1'b0;
-      stream_on[1] = 1'b0;
-      expect_sent_by_done(ticket, $sformatf("filled entry (invalidation %0d cycles after the answer)", offset));
+
+      waiting = 0;
+      foreach (tickets[i]) begin
+        expect_sent_by_done(tickets[i], $sformatf("filled entry %0d (invalidation %0d cycles after the answer)", i, offset));
+        if (model.outcomes.exists(tickets[i]) && model.outcomes[tickets[i]].cycle > inv_accepted_at) waiting++;
+      end
+      if (waiting == 0) begin
+        model.fail($sformatf("no filled entry still waited to answer at the invalidation %0d cycles after the walker answer", offset));
+      end
       if (answered_at(target) != answer) begin
         model.fail($sformatf("walk of %h answered in cycle %0d, planned for %0d", target.vpn, answered_at(target), answer));
       end
-      expect_no_old_page(target, old, '{ticket});
+      expect_no_old_page(target, old, tickets);
     end
     walker_ready_pct = saved_ready;
   endtask
@@ -767,6 +780,105 @@
       expect_no_old_page(target, old, tickets);
       clear_claims(2'd1);
     end
+  endtask
+
+  // A filled and answered entry retired in cycle r, with a page invalidation
+  // accepted in cycle r + k, from before the retire to after the install's
+  // write. The page is remapped before the invalidation. A second sequence
+  // looks the page up in every cycle around its install instead, which must
+  // never miss.
+  task automatic invalidate_install();
+    page_ref_t target;
+    xlate_t    old;
+    int        tickets[$];
+    int        installs_before;
+    int        installs_after;
+    int        walks_before;
+    int        saved_retire;
+    int        saved_skip;
+    int        retire_step;
+    int        invalidate_step;
+    bit        installed_seen[2];
+    bit        running;
+    longint    pushed_at;
+
+    saved_retire = retire_pct;
+    saved_skip   = skip_pct;
+    retire_pct   = 100;
+    skip_pct     = 0;
+    installed_seen = '{1'b0, 1'b0};
+    for (int k = -4; k <= 8; k++) begin
+      settle();
+      target    = fresh_page(2'd1, 16'd3);
+      old       = model.table_h.walk(target.domain, target.asid, target.vpn);
+      retire_on = 1'b0;
+      wait_ticket(lookup(1'b0, target.domain, target.asid, target.vpn));
+      cycles(6);
+      remap(target);
+      read_counter(12'h054, installs_before);
+
+      retire_step     = k >= 0 ? 0 : -k;
+      invalidate_step = k >= 0 ? k : 0;
+      for (int step = 0; step <= retire_step || step <= invalidate_step; step++) begin
+        if (step == retire_step) retire_on = 1'b1;
+        if (step == invalidate_step) begin
+          inv_q.push_back('{kind: INV_PAGE, domain: target.domain, asid: target.asid, vpn: target.vpn});
+          pushed_at = cycle;
+        end
+        @(negedge clk_core);
+        if (step == retire_step && !rob_retire_valid) model.fail("planned retire not driven");
+      end
+      while (inv_q.size() != 0 || inv_presenting) @(negedge clk_core);
+      if (inv_accepted_at != pushed_at + 2) begin
+        model.fail($sformatf("invalidation accepted in cycle %0d, planned for %0d", inv_accepted_at, pushed_at + 2));
+      end
+      while (inv_running) @(negedge clk_core);
+      read_counter(12'h054, installs_after);
+      installed_seen[installs_after != installs_before] = 1'b1;
+      expect_walks('{target});
+      expect_no_old_page(target, old, '{});
+    end
+    if (!installed_seen[0] || !installed_seen[1]) begin
+      model.fail("the invalidations did not meet the install both before and after its write");
+    end
+
+    // lookups in every cycle across the install
+    for (int phase = 0; phase < 4; phase++) begin
+      settle();
+      target    = fresh_page(2'd1, 16'd3);
+      retire_on = 1'b0;
+      wait_ticket(lookup(1'b0, target.domain, target.asid, target.vpn));
+      cycles(6);
+      read_counter(12'h054, installs_before);
+      walks_before = walk_count(target.vpn);
+      tickets.delete();
+      running = 1'b1;
+      fork
+        begin
+          while (running) begin
+            if (directed[0].size() == 0) tickets.push_back(lookup(1'b0, target.domain, target.asid, target.vpn));
+            @(negedge clk_core);
+          end
+        end
+        begin
+          cycles(2 * phase);
+          retire_on = 1'b1;
+          cycles(40);
+          running = 1'b0;
+        end
+      join
+      foreach (tickets[i]) wait_ticket(tickets[i]);
+      read_counter(12'h054, installs_after);
+      if (installs_after != installs_before + 1) begin
+        model.fail($sformatf("INSTALLS rose by %0d while %h was looked up around its install", installs_after - installs_before,
+                             target.vpn));
+      end
+      if (walk_count(target.vpn) != walks_before) begin
+        model.fail($sformatf("lookups of %h around its install walked %0d more times", target.vpn, walk_count(target.vpn) - walks_before));
+      end
+    end
+    retire_pct = saved_retire;
+    skip_pct   = saved_skip;
   endtask
 
   // ==========================================================================
