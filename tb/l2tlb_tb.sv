@@ -716,13 +716,17 @@ module l2tlb_tb;
     axi_rready <= chance(axi_ready_pct);
   endfunction
 
-  // Response of the current transfer; a transfer that a core reset cut must end with SLVERR
+  // Response of the current transfer; a transfer that a core reset cut must end with SLVERR.
+  // A write counts from its address handshake, because its data may still be
+  // taken during the reset.
   function automatic void axi_finish(bit [1:0] resp, bit [31:0] data);
     longint handshake;
+    longint address_taken;
     bit     cut;
     bit     unsure;
-    handshake = axi_current.write ? (aw_at > w_at ? aw_at : w_at) : ar_at;
-    cut    = core_reset_at >= 0 && handshake < core_reset_at + 6 && response_first >= core_reset_at + 6
+    handshake     = axi_current.write ? (aw_at > w_at ? aw_at : w_at) : ar_at;
+    address_taken = axi_current.write ? aw_at : ar_at;
+    cut    = core_reset_at >= 0 && address_taken < core_reset_at + 6 && response_first >= core_reset_at + 6
              && axi_start < core_reset_at + 6;
     unsure = core_reset_at >= 0 && response_first >= core_reset_at && response_first < core_reset_at + 6;
     if (cut) axi_cut++;
