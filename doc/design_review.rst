@@ -67,7 +67,8 @@ The table below lists every finding with its cover.
        (sections 4.1, 7.1).
      - Pipeline model, ``+test=review`` (back-to-back misses on one and on
        both ports, a miss in the cycle of its primary's answer),
-       ``+test=random``
+       ``+test=rekey`` (misses of one request on both ports in one L3
+       cycle, placed on a rekey edge), ``+test=random``
    * - R4
      - high
      - A squash of tag 100 missed a lookup with tag 105 in flight. It
@@ -76,7 +77,9 @@ The table below lists every finding with its cover.
      - A squash removes lookups in L0 to L4, entries and log records. A
        removed lookup allocates, logs and answers nothing (section 7.2).
      - ``+test=review`` (a squash in the transfer cycle and in each stage,
-       tag reissued), message model
+       tag reissued, and squashes of a younger tag in every cycle around an
+       older lookup's fill answer, also with the tags wrapped past 511),
+       message model
    * - R5
      - high
      - A filled entry poisoned by a page invalidation still matched the
@@ -84,7 +87,8 @@ The table below lists every finding with its cover.
        PPN.
      - Poisoned entries neither hit nor accept merges, and ``inv_done``
        waits for every lookup that read a cleared entry (section 8.3).
-     - ``+test=invalidate``, message model
+     - ``+test=invalidate`` (filled entries whose answers still wait
+       behind hits when the invalidation is accepted), message model
    * - R6
      - high
      - A miss after ``inv_done`` merged onto a walk that had read the old
@@ -107,7 +111,8 @@ The table below lists every finding with its cover.
        nothing could be freed and the core hung.
      - A faulted entry is freed once it has answered, and only an answered
        entry that waits to install may give up its slot (section 7.1).
-     - ``+test=buffer_full``, message model (deadlock check)
+     - ``+test=buffer_full`` (also the order in which answered entries give
+       up their installs), message model (deadlock check)
    * - R9
      - high
      - A core reset alone between an AXI write's data and its response

@@ -252,25 +252,73 @@ is not in the one-bank cycle model.
 7 Counterexamples as testbench cases
 ====================================
 
-The testbench covers the counterexamples as the table shows.
+The testbench covers the counterexamples as the table shows. Each case was
+also run alone against the fault beside it, planted in a copy of the RTL
+outside the repository and simulated without the RTL's assertions, and it
+failed there.
 
-=======  ======================================================================
-Case     Testbench cover
-=======  ======================================================================
-7.1      directed stale-epoch case of ``+test=review``, seen to fail when stale
-         entries are made searchable
-7.2      directed cases of ``+test=invalidate``: the secondary variant fails
-         when ``inv_done`` ignores poisoned entries; the filled-entry case
-         does not reach the scenario, because the fill response always left
-         one or two cycles after the walker answer
-7.3      directed cases of ``+test=invalidate``: the walker answer around
-         the probe's write fails when ``inv_done`` ignores poisoned entries;
-         the resident-hits case was not run against a fault
-7.4      the same-page misses of ``+test=review`` with answers in the merge
-         cycle (finding R3)
-7.5      invalidations against installs in ``+test=invalidate``; no directed
-         sequence yet
-=======  ======================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Case
+     - Testbench cover
+     - Planted fault and result
+   * - 7.1
+     - The directed stale-epoch case of ``+test=review``.
+     - With stale entries searchable, four lookups after the rekey are
+       answered by an entry of the old epoch.
+   * - 7.2
+     - Two cases of ``+test=invalidate``. Six lookups of one page share one
+       walk, hits on their port hold the answers back, and the invalidation
+       is accepted 1 to 8 cycles after the walker answer. The secondary of
+       a squashed primary gets its answer 0 to 16 cycles after acceptance.
+     - With ``inv_done`` ignoring filled entries that have not answered,
+       two to four of the six answers leave after ``inv_done`` at every
+       offset. With ``inv_done`` ignoring every poisoned entry, the
+       secondary answers after ``inv_done`` for answers 13 to 16 cycles
+       after acceptance.
+   * - 7.3
+     - Two cases of ``+test=invalidate``. The walker answers 0 to 16 cycles
+       after acceptance, across the probe's write. A resident page is hit
+       in every cycle across its invalidation, in eight phases.
+     - With ``inv_done`` ignoring every poisoned entry, the answer leaves
+       after ``inv_done`` for answers 14 to 16 cycles after acceptance.
+       With ``inv_done`` one cycle before the last hit that read the set
+       before the probe's write, hits with the old PPN leave after
+       ``inv_done``.
+   * - 7.4
+     - The same-page misses of ``+test=review`` with answers in the merge
+       cycle (finding R3).
+     - Without the forward of the walker answer to an entry allocated in
+       its cycle, a secondary is never answered.
+   * - 7.5
+     - Two cases of ``+test=invalidate``. An entry retires in cycle r and
+       the invalidation is accepted in r - 4 to r + 8. In the other, the
+       page is looked up in every cycle across its install, in four
+       phases.
+     - With poisoned entries allowed to install, the page hits with the
+       old PPN after ``inv_done`` for r - 4 to r - 1. With the entry leaving
+       the buffer in the install's write cycle, a lookup walks again in all
+       four phases.
+
+Some weaker faults pass, and they show the design's margin. In the
+resident case, ``inv_done`` in the same cycle as the last old hit is
+allowed by S3 and passes, and so does a copy without the three drain
+cycles after the probe, because the probe's done pulse already comes two
+cycles after its write. In the 7.5 case, a copy that only ignores the
+install's cancel passes the whole ``+test=invalidate`` run. The probe and
+the install share the bank's engine, so the probe reads the set only
+after an accepted install has written it, and clears the entry. For the
+same reason the copy in which poisoned entries install passes for
+r + 0 to r + 8, and only an invalidation before the retire reaches an
+install that writes after the probe. The cancel itself is therefore not
+seen at the ports.
+
+The same-cycle misses of both ports that section 6 describes are placed
+on a rekey edge by ``+test=rekey``, once with each port's request stale.
+A copy that merges the data port's miss onto a stale instruction port's
+miss walks once instead of twice, and fails.
 
 Each counterexample below is given as stimulus at the block's ports. A
 lookup that transfers in cycle 0 is searched in L3 in cycle 4 and answered
@@ -317,6 +365,19 @@ request VPN A ROB 5 walks, ``dlk`` request VPN A ROB 4 merges onto it, a
 squash of ROB 5 drops the primary, then the page invalidation of A is
 accepted and the walker answers. The response for ROB 4 must be driven no
 later than ``inv_done``.
+
+The stimulus above cannot reach the hazard in the RTL with one lookup. A
+walker answer drops ready on both ports for one cycle, so the fill answer
+finds a free response slot and leaves 6 cycles after the walker answer
+even under hits in every cycle. A page probe takes 15 to 16 cycles from
+acceptance to ``inv_done``, measured with a copy of the RTL whose
+``inv_done`` ignores filled entries, so the response always leaves first.
+The testbench therefore has six lookups of A on ``ilk`` merge onto one
+walk. Their answers share the one free slot that the walker answer opens,
+and the rest leave about one every 6 cycles behind the hits, the last 28
+to 36 cycles after the walker answer. Five or six of them still wait at
+acceptance, and with the faulty copy two to four leave after ``inv_done``
+at every offset.
 
 7.3 Poisoned response still in L4 at inv_done (S3)
 --------------------------------------------------

@@ -44,7 +44,9 @@ Walker                 samples the page table when it accepts a walk, answers
                        it acknowledges the flush
 Invalidation requester one request at a time, of every kind
 AXI4-Lite master       one transfer at a time, address and data in either
-                       order, random ready on the response channels
+                       order, random ready on the response channels, random
+                       waits that a test can switch off so that a write's
+                       timing repeats
 Resets                 asserted and released between clock edges at the
                        minimum lengths, alone and together
 Watchdogs              per lookup, per AXI transfer, per invalidation, for a
@@ -149,29 +151,40 @@ review.
        pages in the array and filled in the buffer, a walk in flight,
        two 4 KB entries of one 2 MB page, a 1 GB page, global pages under
        another ASID, ASID and domain selectivity, back-to-back
-       invalidations under traffic
+       invalidations under traffic; the protocol model's cases around
+       ``inv_done``: six lookups sharing one walk whose answers still wait
+       behind hits at acceptance, a secondary of a squashed primary, a
+       walker answer across the probe's write, a resident page hit in
+       every cycle, and an install met by a page invalidation from four
+       cycles before its retire to eight after, or by lookups in every
+       cycle
      - R2, R5, R6, S1, S2, S4
    * - ``+test=rekey``
      - Rekey under traffic, refusals during the sweep, a second domain
        joining the pass, lookups of the swept domain during the sweep,
        placement and the bank rule under the new key, mask refusals, a way
        removed from a domain, ways moved between domains and hits of the
-       receiving domain during the other's rekey
-     - S5
+       receiving domain during the other's rekey; misses of one request on
+       both ports in one L3 cycle with either port's request stale, placed
+       on a rekey edge that the ready pattern locates
+     - R3, S5
    * - ``+test=review``
      - A lone hit in exactly 5 cycles, same-bank pairs with the arbitration
        order from reset, same-bank streams on both ports with installs and
        a page probe pending, three pages in one set of two ways;
        back-to-back misses to one request on one and on both ports; a miss
        at each offset from its primary's walker answer; a squash in each
-       cycle of a lookup's life with the tag reissued
+       cycle of a lookup's life with the tag reissued; squashes of a
+       younger tag in every cycle around an older lookup's fill answer, on
+       both ports, with the tags in order and wrapped past 511
      - R1, R3, R4, R12, S3, S4
    * - ``+test=buffer_full``
      - The fill buffer full of walking, filled and faulted entries while
        the oldest instruction waits to look up, a buffer of faults only,
        the number of misses accepted with every walk held (two or one
-       fewer than ``FILL_ENTRIES``), and one full batch of misses that
-       must all install
+       fewer than ``FILL_ENTRIES``), one full batch of misses that
+       must all install, and 80 answered misses with retirement held, of
+       which the oldest must give up their installs first
      - R8
    * - ``+test=axi``
      - Reset values, unmapped and read-only addresses, ignored address
@@ -198,7 +211,9 @@ review.
        either page touched last; an ASID invalidation clears both ways of
        a set and keeps a page of another ASID; another domain's pages hit
        during a way mask sweep; an entry does not hit a lookup that
-       differs from it in one ASID bit or in the domain
+       differs from it in one ASID bit or in the domain; sixteen hits
+       in sixteen sets of bank 1 held in the replacement log while misses
+       pass the bank, each of which must still decide the next victim
      - none
 
 4 Figures
@@ -219,7 +234,87 @@ Figure                     Measured                             Goal
 ``log_dropped_pct``        ``LOG_DROPPED`` over ``ARRAY_HITS``  none
 =========================  ===================================  ==========
 
-5 Limits of the checks
+5 Mutation check
+================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic,
+and the bench must catch 26 and 14 of them. With the runs of section 3 it
+catches 26 of 30 and 17 of 20. The cases below were added for four
+mutants that changed behaviour at the ports, and each was also seen to
+fail on the same change made by hand in a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Mutant
+     - Change
+     - Caught by
+   * - 15
+     - one entry never counts as older in one bit of the oldest-entry
+       search
+     - ``+test=buffer_full``: a younger answered entry gives up its install
+       and the oldest one installs
+   * - 23
+     - the data port's miss waits on a wrong entry when both ports miss one
+       request in one cycle
+     - ``+test=rekey``: the data port's lookup is never answered
+   * - 95
+     - the data port's waiting answer is hidden by a squash of a younger
+       tag when the tags are wrapped
+     - ``+test=review``: the answer leaves 40 cycles after its walker
+       answer
+   * - 98
+     - one record of bank 1's replacement log is loaded in every cycle
+       except its own
+     - ``+test=placement``: a page that was touched last is replaced
+
+The mutants that survive are listed below with the reason that no
+port-level test sees them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 56
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 0
+     - bit 55 of domain 2's key stuck at 1
+     - The set index of domain 2 is permuted, and every reader of the hash
+       takes the same key register, so pages that share a set still share
+       one.
+   * - 13
+     - one bit of the walk queue's pointer stuck at 0
+     - One entry walks later in the round, and the order of walks is free
+       with no bound on when a walk is issued.
+   * - 25
+     - reset value of the invalidation's domain register
+     - Every accepted invalidation loads the register before anything reads
+       it.
+   * - 27
+     - bit 3 of the sweep's pair counter inverted
+     - Odd sets are visited in another order, and the order of a pass is
+       free. A simulation of the sweep engine alone showed every set read
+       and then written once in each compare pass, cleared once in each
+       write-only pass, and read once by a sweep that joins.
+   * - 91
+     - bank 1's install offer withdrawn when it is not taken at once
+     - The offer returns at the bank's next turn, so an install starts a
+       cycle or two later, which is seen only in the ready pattern of
+       engine waits that the bench cannot predict.
+   * - 102
+     - one way's read flag stuck at 1 in bank 0
+     - After a cycle without a read the macro model's output is random and
+       never matches a lookup. A false hit needs a lookup of domain 3 whose
+       compare follows the sweep's read of its own page's set in that way,
+       which the bench cannot aim at because the sweep's order is free.
+   * - 105
+     - reset value of the poison pulse
+     - The pulse after reset finds every fill buffer entry free, because
+       lookups wait for init.
+
+6 Limits of the checks
 ======================
 
 The model cannot see which way or which fill buffer entry served a hit, so
@@ -230,13 +325,28 @@ is not checked for it. Ready is checked to be low where the specification
 demands it, but high only in idle pairs, at the invalidation port, after
 reset and through the number of misses that a full buffer accepts. The counters ``ARRAY_HITS``, ``BUFFER_HITS``, ``INSTALLS``
 and ``LOG_DROPPED`` are checked against bounds and against exact
-install counts in two directed phases, not against an exact hit count. A
+install counts in directed phases, not against an exact hit count. A
 write cut by an AXI reset is checked only where its timing decides the
 outcome, more than four AXI cycles from the handover. The replacement
 check of the placement run assumes that the tree pseudo-LRU state chooses
 the less recently used of two sibling ways, which holds for the reset
 masks that the run uses. Counters are not run
 to their wrap at 2^32, and scan is not exercised here.
+
+The order in which answered entries give up their installs is checked
+only with every entry answered long before the credit runs short, not for
+an entry that answered in the cycles just before an eviction. The
+same-cycle misses of both ports need the ``REKEY`` write to take the same
+number of cycles to its edge each time. The ready pattern shows whether
+each pair met the edge, and the run fails if three tries miss it. The
+shared-walk and install cases of the invalidation run also fail when the
+design's timing stops them from reaching their scenario. The install's
+cancel of a poisoned entry is not seen at the ports, because the page
+probe follows any accepted install in the bank's engine and clears the
+entry. In the secondary and walker-answer cases around ``inv_done``, the
+check for the old PPN compares with the translation from before the
+remap, which no walk returned, so only the model's check of every hit
+against withdrawn translations covers those cases after ``inv_done``.
 
 6 Four-state check
 ==================
