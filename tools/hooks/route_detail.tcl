@@ -8,6 +8,10 @@ set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 repair_routed_timing -skip_layers -rounds 2 -hold_margin $::hold_margin \
     -extract_args [list -ext_model_file $rules]
 
+# The router's report is written where its first call ends, before the
+# repair rounds route again, so the final wires are counted once more.
+detailed_route -check_only -output_drc $::reports/9_droute_drc.rpt
+
 # Opens, dead ends and rings, traced by metal alone
 set faults [check_wiring]
 set out [open $::reports/9_droute_wiring.txt w]
