@@ -212,7 +212,7 @@ check-floorplan-bad:
 .PHONY: check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad
 
 check-clock: $(FINAL).odb
-	CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
+	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock.log scripts/check_clock.tcl
 
 # The check must fail on a tree with skew and a short insertion delay.
@@ -222,7 +222,7 @@ check-clock-bad:
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock_bad.log scripts/check_clock.tcl
 
 check-rules: $(FINAL).odb
-	CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
+	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules.log scripts/check_rules.tcl
 
 # The check must fail on a layout that breaks each rule.

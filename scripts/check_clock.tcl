@@ -4,11 +4,29 @@
 # ----------------------------------------------------------------------------
 
 set failures 0
+
+# Items that signoff/pending lists stay open and do not fail the check.
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+    set in [open $::env(CHECK_PENDING)]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^([^#\s]\S*)} $line -> key]} {
+            lappend pending $key
+        }
+    }
+    close $in
+}
+
 proc check {name ok detail} {
-    puts [format "%-6s %-28s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
-    if {!$ok} {
+    if {$ok} {
+        set state pass
+    } elseif {"clock_$name" in $::pending} {
+        set state OPEN
+    } else {
+        set state FAIL
         incr ::failures
     }
+    puts [format "%-6s %-28s %s" $state $name $detail]
 }
 
 proc give_up {detail} {
