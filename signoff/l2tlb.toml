@@ -12,7 +12,7 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/l2tlb/1_synth.v"
-def   = "build/l2tlb/6_dplace.def"
+def   = "build/l2tlb/final/l2tlb.def"
 gds   = "build/l2tlb/final/l2tlb.gds"
 
 # ----------------------------------------------------------------------------
@@ -82,6 +82,11 @@ reason = "scan mode bypasses the synchronizers so that the resets are controllab
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches join the chain sections of clk_core and clk_axi"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_arprot*", "axi_awprot*"]
+reason = "the register map decodes whole words and ignores address bits 1:0 and the protection type"
 
 # ----------------------------------------------------------------------------
 # Scan
