@@ -3,10 +3,11 @@
 # Hold repair and wiring check of laypnr after routing
 # ----------------------------------------------------------------------------
 
-# Hold on extracted wires, rerouted and undone where a round loses
+# Hold on extracted wires, rerouted and undone where a round loses. Slew
+# repair takes the scan enable too, which stays under case analysis.
 set rules [file join $::env(PLATFORM_DIR) rcx_patterns.rules]
 repair_routed_timing -skip_layers -rounds 2 -hold_margin $::hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -design_args -case_ports
 
 # The router's report is written where its first call ends, before the
 # repair rounds route again, so the final wires are counted once more.
