@@ -43,7 +43,7 @@ report_corner_timing $reports/8_groute_before_repair
 set hold_margin 10
 global_route -start_incremental
 use_design_cells
-repair_design
+repair_design -case_ports
 use_setup_cells
 repair_timing -setup -setup_margin 0
 use_hold_cells

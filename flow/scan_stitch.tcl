@@ -314,17 +314,22 @@ for {set index 0} {$index < $scan_chains} {incr index} {
         set previous $flop
     }
 
-    # scan_out port, in place of the constant. The gate holds the port low
-    # in functional mode, where the last flop of a chain may have no reset.
+    # scan_out port, through a gate and its buffer, in place of the constant.
+    # The gate holds the port low in functional mode, where the last flop of
+    # a chain may have no reset.
     set old_net [$out_port getNet]
     $out_port disconnect
     set out_net [new_net scan_out_net_$index]
     $out_port connect $out_net
     remove_dead_logic $old_net
+    set gated [new_net scan_out_gated_$index]
     set out_gate [new_cell $gate_master scan_out_gate_$index [dict get $position $previous]]
     [$out_gate findITerm A] connect $feed
     [$out_gate findITerm B] connect $scan_mode_net
-    [$out_gate findITerm Y] connect $out_net
+    [$out_gate findITerm Y] connect $gated
+    set out_buffer [new_cell $buffer_master scan_out_buffer_$index [dict get $position $previous]]
+    [$out_buffer findITerm A] connect $gated
+    [$out_buffer findITerm Y] connect $out_net
 
     set clocks [lsort -unique [lmap flop $chain {dict get $domain $flop}]]
     puts $report [format "%-6d %8d %8d %8s" $index [llength $chain] $chain_latches [join $clocks ,]]
