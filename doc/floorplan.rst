@@ -33,8 +33,9 @@ utilization of 62%, and the die is 4:1 with a 1.35 um margin (five rows,
                                        117.18 um
    ==================================  ============  ===================================
 
-The outline moves with the netlist until RTL freeze, when the stage's
-figures are written into the specification.
+At RTL freeze (commit dfb5d8f) the stage counted 9,512.5 um2 of cells,
+which gives a core of 468.18 x 115.02 um and a die of 470.88 x 117.72 um.
+These figures are fixed in the specification (section 11.1).
 
 2. Regions
 ==========

@@ -584,8 +584,30 @@ Core area                          58,525 um2      4.00 to 1
 Utilization                        62.2%           estimate
 =================================  ==============  ===========================
 
-The die equals the core, so that the pins sit on the core edge and the
-macros stand flush with the south edge. Coordinates below are in um from
+The RTL is frozen at commit dfb5d8f, and the outline is fixed from its
+netlist. The floorplan stage counts 9,512.5 um2 of standard cells with
+every flop at the size of its scan twin, which with the macros gives the
+outline below at a starting utilization of 62.0%. The die keeps a margin
+of 1.35 um (five rows) around the core, and the macros stand 42 nm above
+the core's south edge so that their pins lie on the M4 tracks.
+
+=================================  ==============  ===========================
+Frozen outline                     Value           Basis
+=================================  ==============  ===========================
+Standard cell area                 9,512.5 um2     netlist of dfb5d8f, scan size
+Core                               468.18 x        426 rows, 8,670 sites
+                                   115.02 um
+Core area                          53,850 um2      62.0% utilization
+Die                                470.88 x        core and 1.35 um margins,
+                                   117.72 um       4.0 to 1
+Die area                           55,432 um2
+=================================  ==============  ===========================
+
+From the freeze on, an RTL change needs a reason from a report, a review or
+a failing test.
+
+The pins sit on the die edge and the macros stand flush with the south
+core edge. Coordinates below are in um from
 the die origin at the south-west corner.
 
 11.2 Regions

@@ -19,3 +19,9 @@ route_reworked_rtl,detailed routing (stopped),-231.1,-45319,1.2,0,12,,8.3,route.
 cts_d0ae7f0,clock tree,-14.7,-79.2,17.5 SS / 10.0 FF,not routed,not routed,macro row lifted onto M4 grid,see cts_d0ae7f0.rst,cts_d0ae7f0.rst
 groute_d0ae7f0,global route,-232.9,-75516.2,18.1 SS / 10.1 FF,2 tracks on 2 gcell edges,not routed,5.0% of the die above detailed-route capacity,see cts_d0ae7f0.rst,cts_d0ae7f0.rst
 ci_ad82b74,detailed placement,-7.3,-13.0,not run,not routed,not routed,85303 placed instances,13.9,ci_ad82b74.rst
+groute_a,global route,-89.8,-4402.2,21.4 SS / 10.0 FF,3 tracks in round 7 then none,not routed,channel fences,,placement_fences.rst
+groute_c,global route,-66.2,-3686.3,12.8 SS / -14.5 FF,none,not routed,key copies under own gates,14.2,placement_fences.rst
+route_c,detailed routing (stopped),,,,none,916,macro stacks on every stripe,,route_final.rst
+route_h,final (filled),-165.6,-62471.1,18.1 SS / -3.6 FF,none,0,macro stacks on every fourth stripe,,route_final.rst
+signoff_h,whole sign-off,-145.0,,-42.7 (shift FF),none,drc pass,55432 die,,route_final.rst
+final_72cf6bc,final (filled),-77.6,-21335.4,21.0 SS / 10.0 FF,none,0,85999 placed instances; 105124 after routing,14.1,route_final.rst

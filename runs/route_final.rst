@@ -1,0 +1,131 @@
+..
+   ----------------------------------------------------------------------------
+   route_final.rst
+   Routed runs of the current RTL and the first whole sign-off
+   ----------------------------------------------------------------------------
+
+==========================================
+Routed runs and the first whole sign-off
+==========================================
+
+1. Runs
+=======
+
+Three placements of the current RTL were routed in full. The first (run c
+of placement_fences.rst, commit c2c5109) was stopped twice, at 859 and 916
+router markers, because the count no longer fell. The other two are
+recorded below. Both ran the committed stages from synthesis to the GDS.
+
+.. table:: Routed runs
+
+   ===============  ==========================================  =======
+   Run              Code                                        Threads
+   ===============  ==========================================  =======
+   route_h          dfb5d8f RTL, macro stacks on every fourth   6
+                    stripe, normal effort, no rail thinning
+   final_72cf6bc    commit 72cf6bc: high effort in every        8
+                    session, rail stacks under every second
+                    strap
+   ===============  ==========================================  =======
+
+2. Detailed routing
+===================
+
+In both runs the router fell from some 60,000 markers to a few hundred in
+the first ten iterations, and then to none. Thinning the macro stacks made
+the difference against run c, whose markers gathered on M6 over the inner
+way pair of bank 0 (533 of 833 on M6, x from 140 to 200 um). Over a macro
+M6 is the only layer that crosses the bank, and a stack on every supply
+stripe left about 45% of its tracks.
+
+.. table:: Stage results of run final_72cf6bc (SS setup, FF hold, ps)
+
+   ==============  ========  ==========  =======  =======  ======================
+   Stage           Setup SS  TNS SS      Hold SS  Hold FF  Note
+   ==============  ========  ==========  =======  =======  ======================
+   Clock tree      -93.4     -16,873     16.0     10.0     2 delay buffers
+   Global route    -98.4     -19,789     -1.5     -43.4    14.0% of die over 100%
+   Detailed route  -75.3     -20,066     12.3     10.0     0 markers, 1,963 s
+   Final (filled)  -77.6     -21,335     21.0     10.0     extracted wires
+   ==============  ========  ==========  =======  =======  ======================
+
+Run route_h ended at -165.6 ps setup at SS and -3.6 ps hold at FF, after
+2,084 s of routing on 6 threads. Run final_72cf6bc has 72,672 synthesized
+cells, 85,999 placed instances without taps and macros, 105,124
+instances after routing with taps, and 14.1% SLVT.
+
+3. Own checks on run final_72cf6bc
+==================================
+
+::
+
+   FAIL   skew_clk_core_slow           110.9 ps (limit 60), 356.2 to 467.1 ps
+   pass   insertion_clk_core           mean 389.0 ps at slow (target 380 +- 20)
+   FAIL   skew_clk_core_fast           92.0 ps (limit 60), 237.7 to 329.7 ps
+   pass   skew_clk_axi_slow            2.7 ps (limit 60), 389.1 to 391.9 ps
+   FAIL   trunk_layers                 4023 wires below M6 away from pins, on 211 of 627 trunk nets
+   FAIL   leaf_layers                  5 wires above M5 on 5 of 1399 leaf nets
+   pass   reserved_M6                  0 of 262051 signal shapes within spacing of a reserved track
+   pass   padding                      0 of 43045 padded cells without a free site beside them
+   pass   route_markers                0 markers in the router's report
+   pass   route_unrouted               0 nets with pins and no wire
+   FAIL   route_setup_slow             worst slack -77.6 ps
+   scan shift: all 8 chains passed after 3300 shifts
+   XCHECK PASS (final netlist, scan_out low in functional mode)
+
+The failing items stand in signoff/pending with these figures.
+
+4. Whole sign-off of run route_h
+================================
+
+``signoff run signoff/l2tlb.toml`` ran on the routed database of run
+route_h on 6 threads, in 56 minutes. Its verdict lines:
+
+::
+
+   FAIL  structure    6 of 7 items passed
+   FAIL  electrical   6 of 13 items passed
+   FAIL  slack        30 of 36 items passed
+   FAIL  ir           1 of 2 items passed
+   FAIL  clocks       14 of 16 items passed
+   ERROR record       0 of 1 items passed
+   OPEN  mutants      1 of 2 items passed
+   SIGNOFF FAIL l2tlb (not signed off): 22 passed; failed: structure, ir,
+   slack, clocks, electrical, record; open: mutants
+
+Every other check passed, among them routing, drc, lvs, equiv, rtl,
+gatesim, crossings, constrained, exceptions and sdc. The failing items and
+what was done about each:
+
+.. table:: Failing items of the first whole run
+
+   =========================  ==========================================  =====================================
+   Item                       Figure                                      Action
+   =========================  ==========================================  =====================================
+   structure: unread_input    AXI address bits 1:0 and prot, 10 inputs    listed under [[allow]] with the
+                                                                          register map's reason (d4cdb2b)
+   electrical: slew           321 scan-enable pins over 320 ps at SS      slew repair after the tree takes
+                                                                          nets under case analysis (a3a529d)
+   electrical: port_buffers   scan_out driven by its AND gate             buffer after each gate (a3a529d)
+   slack: setup/func/SS       -144.99 ps, 931 of 28,136 endpoints         open; -77.6 ps in run final_72cf6bc
+   slack: hold, func TT/FF    -2.9 and -10.4 ps, 3 and 5 endpoints        open; the flow repairs hold at FF only
+   slack: hold, shift         -38.1 ps SS (rst_axi_n), -42.7 ps FF         open; the flow does not time shift
+                              (scan_in)                                   mode
+   ir: drop/VDD               2.34% (limit 2%), 14.7 mV at (400.9, 85.9)  open
+   clocks: slew at TT         123.4 ps against 60 ps, 29 of 12,947 pins   open
+   record                     no row in runs/signoff.csv                  the next whole run records one
+   mutants                    23 of 30 with the bench before 7146c93      25 of 30 with the new cases (run
+                                                                          signoff mut, commit dfb5d8f RTL)
+   =========================  ==========================================  =====================================
+
+Figures of the run: 72,654 synthesized cells, die 55,432 um2, core
+53,850 um2, cell area 11,967 um2, wire 1.39 m, power 134.3 mW on the
+workload run, 56,752 timed endpoints.
+
+5. Not checked
+==============
+
+The hold of shift mode and of the TT corner is not repaired by the flow,
+which times the functional mode at SS and FF only. The scan shift test
+runs without timing. The drop analysis takes the macros' power from the
+specification's figures.

@@ -5,40 +5,46 @@ instruction and a data lookup port from 4,096 entries in two banks of eight
 ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash.
 It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
-fakeram_256x64 macros. The block is **not signed off**: it is placed with
-slack near zero and its clock tree is built, but detailed routing of the
-current RTL, the whole sign-off run and the RTL freeze are still open (see
+fakeram_256x64 macros. The RTL is frozen at commit dfb5d8f, with a die of
+470.88 x 117.72 um (55,432 um2). The block is **not signed off**: it is
+routed to a GDS with no router marker, LVS and DRC pass, but setup at SS,
+the clock skew, the drop on VDD and several electrical items are open (see
 the table).
 
-![Placed block, FILL_ENTRIES = 40](runs/layout.png)
+![Placed block of run final_72cf6bc, way channels fenced](runs/layout.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/](runs/), with the table of runs in `runs/runs.csv`.
+in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run
+final_72cf6bc is the flow of commit 72cf6bc; the commits after it add the
+scan output buffers and slew repair on the scan enable, whose layout is
+made by CI.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Core clock, SS, 5% OCV | 869.565 ps | worst slack -7.3 ps, TNS -13 ps, ideal clocks, after detailed placement (target for placement: -43 ps) | ad82b74, ci_ad82b74 | near, not routed |
-| Instances | about 85,000 | 70,553 synthesized, 85,303 placed (FILL_ENTRIES = 40) | ad82b74, ci_ad82b74 | met |
-| Starting utilization | 62% | 62.0%, core 465.64 x 114.48 um, die 468.34 x 117.18 um | ad82b74, ci_ad82b74 | met, outline not frozen |
-| Fill buffer center density | at most 70% padded | 0.695 in the worst 20 um bin | ad82b74, ci_ad82b74 | met, with 0.5% to spare |
-| SLVT share | at most 25% | 13.9% at placement | ad82b74, ci_ad82b74 | met before the clock tree |
-| Lookups per 1000 cycles | at least 1980 | 2000 | 3fcdade, bench `+test=workload` | met |
-| Hit latency | at most 6 cycles | 6 | 3fcdade, bench `+test=workload` | met |
-| Sweep of 512 sets | at most 600 cycles | 522 | 3fcdade, bench `+test=workload` | met |
-| Replacement records dropped | stated, no limit | 57.8% | 3fcdade, bench `+test=workload` | recorded |
-| Equivalence, placed netlist to RTL | proved | proved | ad82b74, ci_ad82b74 | met |
-| Bench coverage | 90% lines and branches | passed (100% lines, 99.5% branches at 75b6fb5) | ad82b74, ci_ad82b74 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 24 of 30, control bar passed | ad82b74, ci_ad82b74 | open (all modules) |
-| Clock insertion and skew | 380 ps, 60 ps | 391.1 ps, 52.8 ps at SS on extracted wires, first netlist only; 381.9 ps mean at SS on estimates for the current RTL | d0ae7f0, route and cts_d0ae7f0 | open on the current RTL |
-| Setup after the clock tree, SS | no negative slack | -14.7 ps; hold 17.5 ps SS, 10.0 ps FF | d0ae7f0, cts_d0ae7f0 | open |
-| Setup after global routing, SS | no negative slack | -232.9 ps, overflow 2 tracks, 5% of the die over capacity | d0ae7f0, groute_d0ae7f0 | open |
-| Detailed routing | no overflow, no DRC | stalled at 12 markers on a placement of the reworked RTL; 8 on the first netlist | d0ae7f0, route (section 7) | open |
-| Static IR drop | 2% per rail | not measured | | open |
-| DRC, LVS | clean | not run | | open |
-| Rule report (clock trunk, reserved tracks, padding) | clean | first netlist: trunk dips below M6 fail, reserved tracks and padding pass | d0ae7f0, route | open |
-| Whole sign-off | SIGNOFF PASS | not run | | open |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | -77.6 ps, TNS -21.3 ns (flow's own timing); the whole sign-off of run route_h read -145.0 ps | 72cf6bc, final_72cf6bc; dfb5d8f, route_h | open |
+| Hold, all corners | no negative slack | 21.0 ps SS, 10.0 ps FF in the flow; sign-off of route_h found -10.4 ps at FF and -42.7 ps in shift mode | 72cf6bc, final_72cf6bc; route_h | open |
+| Instances | about 85,000 | 72,672 synthesized, 85,999 placed without taps, 105,124 after routing with taps | 72cf6bc, final_72cf6bc | met at placement |
+| Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
+| Fill buffer center density | at most 70% padded | 0.695 in the worst 20 um bin, not measured since | ad82b74, ci_ad82b74 | met then |
+| SLVT share | at most 25% | 14.1% after routing | 72cf6bc, final_72cf6bc | met |
+| Lookups per 1000 cycles | at least 1980 | 2000 | dfb5d8f RTL, sign-off route_h | met |
+| Hit latency | at most 6 cycles | 6 | dfb5d8f RTL, sign-off route_h | met |
+| Sweep of 512 sets | at most 600 cycles | 522 | dfb5d8f RTL, sign-off route_h | met |
+| Replacement records dropped | stated, no limit | 57.8% | dfb5d8f RTL, sign-off route_h | recorded |
+| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass | route_h | met |
+| Bench coverage | 90% lines and branches | coverage passes | route_h | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, control bar passed | dfb5d8f RTL, run signoff mut | open by one |
+| Clock insertion and skew | 380 ps, 60 ps | clk_core 389.0 ps, skew 110.9 ps SS and 92.0 ps FF; clk_axi 390.9 ps, 2.7 ps | 72cf6bc, final_72cf6bc | skew open |
+| Clock slew | 60 ps at sign-off | 123.4 ps at TT on 29 of 12,947 pins | route_h | open |
+| Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | 72cf6bc, final_72cf6bc; route_h | met |
+| DRC, LVS | clean | pass | route_h | met |
+| Static IR drop | 2% per rail | VDD 2.34%, VSS within | route_h | open |
+| Rule report (clock trunk, reserved tracks, padding) | clean | trunk wires below M6 on 211 of 627 trunk nets; leaf wires above M5 on 5 nets; reserved tracks and padding pass | 72cf6bc, final_72cf6bc | open |
+| Scan shift | every chain flushes | 8 of 8 chains on the final netlist | 72cf6bc, final_72cf6bc | met |
+| Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | 72cf6bc, final_72cf6bc | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, structure, record failed; structure is mended since | dfb5d8f, route_h | open |
 
 Open items with their figures stand in `signoff/pending`.
 
@@ -65,8 +71,8 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | function checks of the sign-off, flow, early sign-off, equivalence and floorplan checks |
-| `make flow` | synthesis to detailed placement under `build/l2tlb/` |
+| `make ci` | function checks of the sign-off, the flow to the GDS, early sign-off, equivalence, and the floorplan, clock, rule, route, scan shift and four-state checks with their bad cases |
+| `make flow` | synthesis to the routed, filled database and the GDS under `build/l2tlb/` |
 | `make model` | the Murphi protocol models (outside CI) |
 | `signoff run signoff/l2tlb.toml` | the whole sign-off |
 
