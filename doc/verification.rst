@@ -213,7 +213,10 @@ review.
        during a way mask sweep; an entry does not hit a lookup that
        differs from it in one ASID bit or in the domain; sixteen hits
        in sixteen sets of bank 1 held in the replacement log while misses
-       pass the bank, each of which must still decide the next victim
+       pass the bank, each of which must still decide the next victim;
+       for every domain and bank, two merged misses of one global page
+       install twice, and ``INSTALLS`` must rise by one because the
+       second install finds the equal entry and skips its write
      - none
 
 4 Figures
@@ -239,7 +242,7 @@ Figure                     Measured                             Goal
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
 and the bench must catch 26 and 14 of them. With the runs of section 3 it
-catches 26 of 30 and 17 of 20. The cases below were added for four
+catches 26 of 30 and 17 of 20. The cases below were added for five
 mutants that changed behaviour at the ports, and each was also seen to
 fail on the same change made by hand in a copy of the RTL.
 
@@ -250,21 +253,26 @@ fail on the same change made by hand in a copy of the RTL.
    * - Mutant
      - Change
      - Caught by
-   * - 15
+   * - 16
      - one entry never counts as older in one bit of the oldest-entry
        search
      - ``+test=buffer_full``: a younger answered entry gives up its install
        and the oldest one installs
-   * - 23
+   * - 22
+     - the global bit of the compare key of bank 1's ways 2 and 3 stays
+       zero in an install read
+     - ``+test=placement``: the second install of one global page in
+       domain 1 rewrites the equal entry, and ``INSTALLS`` rises by two
+   * - 24
      - the data port's miss waits on a wrong entry when both ports miss one
        request in one cycle
      - ``+test=rekey``: the data port's lookup is never answered
-   * - 95
+   * - 96
      - the data port's waiting answer is hidden by a squash of a younger
        tag when the tags are wrapped
      - ``+test=review``: the answer leaves 40 cycles after its walker
        answer
-   * - 98
+   * - 99
      - one record of bank 1's replacement log is loaded in every cycle
        except its own
      - ``+test=placement``: a page that was touched last is replaced
@@ -288,28 +296,28 @@ port-level test sees them.
      - one bit of the walk queue's pointer stuck at 0
      - One entry walks later in the round, and the order of walks is free
        with no bound on when a walk is issued.
-   * - 25
+   * - 26
      - reset value of the invalidation's domain register
      - Every accepted invalidation loads the register before anything reads
        it.
-   * - 27
+   * - 28
      - bit 3 of the sweep's pair counter inverted
      - Odd sets are visited in another order, and the order of a pass is
        free. A simulation of the sweep engine alone showed every set read
        and then written once in each compare pass, cleared once in each
        write-only pass, and read once by a sweep that joins.
-   * - 91
+   * - 92
      - bank 1's install offer withdrawn when it is not taken at once
      - The offer returns at the bank's next turn, so an install starts a
        cycle or two later, which is seen only in the ready pattern of
        engine waits that the bench cannot predict.
-   * - 102
+   * - 103
      - one way's read flag stuck at 1 in bank 0
      - After a cycle without a read the macro model's output is random and
        never matches a lookup. A false hit needs a lookup of domain 3 whose
        compare follows the sweep's read of its own page's set in that way,
        which the bench cannot aim at because the sweep's order is free.
-   * - 105
+   * - 106
      - reset value of the poison pulse
      - The pulse after reset finds every fill buffer entry free, because
        lookups wait for init.

@@ -1440,6 +1440,11 @@
     page_ref_t serving[$];
     page_ref_t spread[$];
     page_ref_t large_page;
+    page_ref_t global_page;
+    int        tickets[$];
+    int        walks_before;
+    int        installs_before;
+    int        installs_after;
     retire_pct = 90;
 
     // both ways of a set, then the least recently used one is replaced
@@ -1525,6 +1530,38 @@
           expect_walks('{variant});
         end
         expect_hits('{first});
+      end
+    end
+
+    // two installs of one global page, of which the second skips its write
+    for (int d = 0; d < 4; d++) begin
+      for (int b = 0; b < 2; b++) begin
+        settle();
+        wait_installs();
+        global_page  = resident_page(2'(d), 16'($urandom), b, 1);
+        walks_before = walk_count(global_page.vpn);
+        read_counter(12'h054, installs_before);
+        walker_hold_vpn[global_page.vpn] = 1'b1;
+        tickets.push_back(lookup(1'b0, global_page.domain, global_page.asid, global_page.vpn));
+        tickets.push_back(lookup(1'b0, global_page.domain, global_page.asid, global_page.vpn));
+        while (directed[0].size() != 0 || presented[0].valid) @(negedge clk_core);
+        cycles(8);
+        walker_hold_vpn.delete(global_page.vpn);
+        foreach (tickets[i]) wait_ticket(tickets[i]);
+        tickets.delete();
+        if (walk_count(global_page.vpn) - walks_before != 1) begin
+          model.fail($sformatf("two misses of global page %h walked %0d times", global_page.vpn,
+                               walk_count(global_page.vpn) - walks_before));
+        end
+        wait_installs();
+        read_counter(12'h054, installs_after);
+        if (installs_after - installs_before != 1) begin
+          model.fail($sformatf("two installs of global page %h in domain %0d, bank %0d wrote %0d entries, expected 1",
+                               global_page.vpn, d, b, installs_after - installs_before));
+        end
+        expect_hits('{global_page});
+        invalidate(INV_DOMAIN, 2'(d), 16'd0, random_vpn());
+        clear_claims(2'(d));
       end
     end
 
