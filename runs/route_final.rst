@@ -114,8 +114,8 @@ what was done about each:
    ir: drop/VDD               2.34% (limit 2%), 14.7 mV at (400.9, 85.9)  open
    clocks: slew at TT         123.4 ps against 60 ps, 29 of 12,947 pins   open
    record                     no row in runs/signoff.csv                  the next whole run records one
-   mutants                    23 of 30 with the bench before 7146c93      25 of 30 with the new cases (run
-                                                                          signoff mut, commit dfb5d8f RTL)
+   mutants                    23 of 30 with the bench before 7146c93      26 of 30 after the new cases and
+                                                                          the duplicate-install case (abcdd2d)
    =========================  ==========================================  =====================================
 
 Figures of the run: 72,654 synthesized cells, die 55,432 um2, core

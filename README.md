@@ -35,7 +35,7 @@ made by CI.
 | Replacement records dropped | stated, no limit | 57.8% | dfb5d8f RTL, sign-off route_h | recorded |
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass | route_h | met |
 | Bench coverage | 90% lines and branches | coverage passes | route_h | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, control bar passed | dfb5d8f RTL, run signoff mut | open by one |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | abcdd2d, run signoff mut (bench with the duplicate-install case) | met |
 | Clock insertion and skew | 380 ps, 60 ps | clk_core 389.0 ps, skew 110.9 ps SS and 92.0 ps FF; clk_axi 390.9 ps, 2.7 ps | 72cf6bc, final_72cf6bc | skew open |
 | Clock slew | 60 ps at sign-off | 123.4 ps at TT on 29 of 12,947 pins | route_h | open |
 | Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | 72cf6bc, final_72cf6bc; route_h | met |
