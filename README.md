@@ -24,6 +24,7 @@ made by CI.
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | -77.6 ps, TNS -21.3 ns (flow's own timing); the whole sign-off of run route_h read -145.0 ps | 72cf6bc, final_72cf6bc; dfb5d8f, route_h | open |
+| Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -113.3 ps, TNS -32.7 ns; -7.3 ps at ad82b74 | 72cf6bc, final_72cf6bc | open |
 | Hold, all corners | no negative slack | 21.0 ps SS, 10.0 ps FF in the flow; sign-off of route_h found -10.4 ps at FF and -42.7 ps in shift mode | 72cf6bc, final_72cf6bc; route_h | open |
 | Instances | about 85,000 | 72,672 synthesized, 85,999 placed without taps, 105,124 after routing with taps | 72cf6bc, final_72cf6bc | met at placement |
 | Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
