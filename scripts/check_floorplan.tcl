@@ -374,7 +374,8 @@ proc clock_port {iterm} {
 }
 
 # Next elements on a chain: the SI pins, lockup latches and scan_out ports
-# that a net feeds, through buffers and inverters
+# that a net feeds, through buffers, inverters and the gate that holds each
+# scan_out low in functional mode
 proc chain_loads {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -387,7 +388,8 @@ proc chain_loads {net} {
             lappend found [list flop $inst]
         } elseif {[string match $::scan_latches [[$inst getMaster] getName]] && [$mterm getName] eq "D"} {
             lappend found [list latch $inst]
-        } elseif {[lib_flag $inst is_buffer] || [lib_flag $inst is_inverter]} {
+        } elseif {[lib_flag $inst is_buffer] || [lib_flag $inst is_inverter]
+                  || ([[$inst getMaster] getName] eq $::scan_out_gate && [string match scan_out_gate_* [$inst getName]])} {
             foreach out [$inst getITerms] {
                 if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                     lappend found {*}[chain_loads [$out getNet]]

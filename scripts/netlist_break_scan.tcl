@@ -51,8 +51,13 @@ proc scan_input {name} {
     return [list [expr {$start + $first}] [expr {$start + $last}]]
 }
 
+# An escaped name keeps the space that ends it.
 proc net_at {range} {
-    return [string range $::text {*}$range]
+    set net [string range $::text {*}$range]
+    if {[string index $net 0] eq "\\"} {
+        append net " "
+    }
+    return $net
 }
 
 # Replacements run from the end of the text, so earlier ranges stay valid.
