@@ -17,19 +17,19 @@ the table).
 
 Each figure names the commit and the run that produced it. Runs are recorded
 in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run
-final_72cf6bc is the flow of commit 72cf6bc; the commits after it add the
-scan output buffers and slew repair on the scan enable, whose layout is
-made by CI.
+final_72cf6bc is the flow of commit 72cf6bc, and run ci_e894745 the flow of
+CI at e894745, which adds the scan output buffers and slew repair on the
+scan enable. Later commits change no layout step.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | -77.6 ps, TNS -21.3 ns (flow's own timing); the whole sign-off of run route_h read -145.0 ps | 72cf6bc, final_72cf6bc; dfb5d8f, route_h | open |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | -85.4 ps, TNS -28.1 ns (flow's own timing); -77.6 ps in final_72cf6bc; the whole sign-off of run route_h read -145.0 ps | e894745, ci_e894745; 72cf6bc, final_72cf6bc; route_h | open |
 | Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -113.3 ps, TNS -32.7 ns; -7.3 ps at ad82b74 | 72cf6bc, final_72cf6bc | open |
-| Hold, all corners | no negative slack | 21.0 ps SS, 10.0 ps FF in the flow; sign-off of route_h found -10.4 ps at FF and -42.7 ps in shift mode | 72cf6bc, final_72cf6bc; route_h | open |
+| Hold, all corners | no negative slack | 14.3 ps SS, 4.4 ps FF in the flow; sign-off of route_h found -10.4 ps at FF and -42.7 ps in shift mode | e894745, ci_e894745; route_h | open |
 | Instances | about 85,000 | 72,672 synthesized, 85,999 placed without taps, 105,124 after routing with taps | 72cf6bc, final_72cf6bc | met at placement |
 | Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
-| Fill buffer center density | at most 70% padded | 0.695 in the worst 20 um bin, not measured since | ad82b74, ci_ad82b74 | met then |
-| SLVT share | at most 25% | 14.1% after routing | 72cf6bc, final_72cf6bc | met |
+| Fill buffer center density | at most 70% padded | 0.649 in the worst 20 um bin | e894745, ci_e894745 | met |
+| SLVT share | at most 25% | 14.8% after routing | e894745, ci_e894745 | met |
 | Lookups per 1000 cycles | at least 1980 | 2000 | dfb5d8f RTL, sign-off route_h | met |
 | Hit latency | at most 6 cycles | 6 | dfb5d8f RTL, sign-off route_h | met |
 | Sweep of 512 sets | at most 600 cycles | 522 | dfb5d8f RTL, sign-off route_h | met |
@@ -37,14 +37,14 @@ made by CI.
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass | route_h | met |
 | Bench coverage | 90% lines and branches | coverage passes | route_h | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | abcdd2d, run signoff mut (bench with the duplicate-install case) | met |
-| Clock insertion and skew | 380 ps, 60 ps | clk_core 389.0 ps, skew 110.9 ps SS and 92.0 ps FF; clk_axi 390.9 ps, 2.7 ps | 72cf6bc, final_72cf6bc | skew open |
+| Clock insertion and skew | 380 ps, 60 ps | clk_core 399.0 ps, skew 120.1 ps SS and 95.0 ps FF; clk_axi 388.1 ps, 4.3 ps | e894745, ci_e894745 | skew open |
 | Clock slew | 60 ps at sign-off | 123.4 ps at TT on 29 of 12,947 pins | route_h | open |
-| Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | 72cf6bc, final_72cf6bc; route_h | met |
+| Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | e894745, ci_e894745; route_h | met |
 | DRC, LVS | clean | pass | route_h | met |
 | Static IR drop | 2% per rail | VDD 2.34%, VSS within | route_h | open |
-| Rule report (clock trunk, reserved tracks, padding) | clean | trunk wires below M6 on 211 of 627 trunk nets; leaf wires above M5 on 5 nets; reserved tracks and padding pass | 72cf6bc, final_72cf6bc | open |
-| Scan shift | every chain flushes | 8 of 8 chains on the final netlist | 72cf6bc, final_72cf6bc | met |
-| Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | 72cf6bc, final_72cf6bc | met |
+| Rule report (clock trunk, reserved tracks, padding) | clean | trunk wires below M6 on 193 of 634 trunk nets; leaf layers, reserved tracks and padding pass | e894745, ci_e894745 | open |
+| Scan shift | every chain flushes | 8 of 8 chains on the final netlist | e894745, ci_e894745 | met |
+| Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | e894745, ci_e894745 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack, clocks, electrical, ir, structure, record failed; structure is mended since | dfb5d8f, route_h | open |
 
 Open items with their figures stand in `signoff/pending`.
