@@ -122,7 +122,37 @@ Figures of the run: 72,654 synthesized cells, die 55,432 um2, core
 53,850 um2, cell area 11,967 um2, wire 1.39 m, power 134.3 mW on the
 workload run, 56,752 timed endpoints.
 
-5. Not checked
+5. Whole sign-off of run final_72cf6bc
+======================================
+
+The second whole run, with ``--record``, read the database of run
+final_72cf6bc on 6 threads. The structure check now passed with the AXI
+inputs listed, and functional hold passed at every corner. Its failing
+items:
+
+::
+
+   FAIL  grid         5 of 7 items passed
+           fail connected/VDD: 1172 pins and shapes are cut off: PHY_EDGE_ROW_0_6_Left_1570/VDD, ...
+   FAIL  lvs          6 of 7 items passed
+           fail opens: 2 of 99768 nets open: VDD (FILLER_46_2164/VDD on M1 at 118.260 14.040 um
+           does not reach port VDD), VSS (FILLER_121_1359/VSS on M1 at 74.790 34.290 um ...)
+   ERROR ir           0 of 2 items passed
+           error drop/VDD: VDD is not in one piece; see the check grid
+   FAIL  electrical   6 of 13 items passed
+           fail slew/func/SS: 118 pins over; worst rebuffer575/A 0.5722 ns (at most 0.32)
+   FAIL  slack        32 of 36 items passed
+           fail setup/func/SS: -0.066816 ns (at least 0), ptw_rsp_valid to
+           u_fill_buffer.g_entry[8].u_answer_gate.u_cell/ENA; 493 of 28136 endpoints miss
+           fail hold/shift/SS: -0.039983 ns (at least 0), rst_axi_n to u_axi_reset.first_stage$_DFF_P_/D
+
+The grid and LVS failures come from the rail stacks under every second
+strap. A row in a channel is about 8 um long, and where no strap of its net
+crossed it within that length, its rails had no stack left. Commit 7888432
+keeps a stack under every strap again, as in run route_h, which passed both
+checks. The layout of run ci_e894745 has the same thinned rails.
+
+6. Not checked
 ==============
 
 The hold of shift mode and of the TT corner is not repaired by the flow,
