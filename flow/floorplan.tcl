@@ -254,12 +254,15 @@ add_pdn_connect -grid rams -layers {M4 M9} -max_columns 1 -min_width_layers [lra
 
 pdngen
 
-# Over the macros, M6 is the only free layer across the bank, and every
-# stack stops a few of its tracks. The macros draw little current, so only
-# the stacks on every fourth of their supply stripes are kept. The rails
-# keep a stack under every strap: with one under every second strap, the
-# short rows of the channels were cut off from the grid.
-set ram_stack_step 4
+# Every stack takes a few tracks of each layer that it passes, and over the
+# macros M6 is the only free layer across the bank. The macros draw little
+# current, so only the stacks on every fourth of their supply stripes are
+# kept. The rails keep a stack under every second strap of their net, 10.24
+# um apart, over which an M1 rail drops well under 1 mV. This leaves some
+# short row pieces with no stack of their net, which the sign-off grid
+# check finds; a stack under every strap left the route unclosed.
+set ram_stack_step  4
+set rail_stack_step 2
 set ram_boxes [lmap inst [ram_instances] {$inst getBBox}]
 set stripe_ys {}
 foreach mpin [[[[ord::get_db] findMaster fakeram_256x128] findMTerm VDD] getMPins] {
@@ -269,30 +272,57 @@ foreach mpin [[[[ord::get_db] findMaster fakeram_256x128] findMTerm VDD] getMPin
 }
 set stripe_ys [lsort -integer $stripe_ys]
 set stripe_pitch [um [expr {[lindex $stripe_ys 1] - [lindex $stripe_ys 0]}]]
-set kept_layers [list [lindex $power_layers 0] [lindex $power_layers end]]
-set removed 0
+set strap_layer [lindex $power_layers end]
+set rail_layer  [lindex $power_layers 0]
+set removed [dict create ram 0 rail 0]
 foreach net_name {VDD VSS} {
-    foreach swire [[$block findNet $net_name] getSWires] {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] in $kept_layers} {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
+                lappend straps [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set straps [lsort -integer -unique -index 0 $straps]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] in [list $strap_layer $rail_layer]} {
                 continue
             }
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set over_ram 0
             foreach ram $ram_boxes {
                 if {$x > [$ram xMin] && $x < [$ram xMax] && $y > [$ram yMin] && $y < [$ram yMax]} {
+                    set over_ram 1
                     set stripe [expr {int(floor(([um $y] - [um [$ram yMin]]) / $stripe_pitch))}]
                     if {$stripe % $ram_stack_step != 0} {
                         odb::dbSBox_destroy $box
-                        incr removed
+                        dict incr removed ram
                     }
                     break
                 }
             }
+            if {$over_ram} {
+                continue
+            }
+            set index 0
+            foreach strap $straps {
+                if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
+                    if {$index % $rail_stack_step != 0} {
+                        odb::dbSBox_destroy $box
+                        dict incr removed rail
+                    }
+                    break
+                }
+                incr index
+            }
         }
     }
 }
-puts "macro stack shapes removed: $removed"
+puts "stack shapes removed: [dict get $removed ram] over macros, [dict get $removed rail] over rows"
 
 # ============================================================================
 # Reserved tracks
