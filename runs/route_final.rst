@@ -147,10 +147,16 @@ items:
            fail hold/shift/SS: -0.039983 ns (at least 0), rst_axi_n to u_axi_reset.first_stage$_DFF_P_/D
 
 The grid and LVS failures come from the rail stacks under every second
-strap. A row in a channel is about 8 um long, and where no strap of its net
-crossed it within that length, its rails had no stack left. Commit 7888432
-keeps a stack under every strap again, as in run route_h, which passed both
-checks. The layout of run ci_e894745 has the same thinned rails.
+strap. The check of the floorplan alone (14 s) shows the cut-off cells in
+one channel, bank 0's third way pair, x from 118.15 to 125.87 um, rows 0 to
+313. Commit 7888432 kept a stack under every strap again, as in run
+route_h, which passed both checks. Its flow (run m, 8 threads) then ended
+detailed routing at 344 markers after the repair rounds, and extraction
+refused the shorted layout (RCX-0577), so CI's flow step would have failed.
+Thinning in the north strip only still cut off the same channel. Commit
+60bfa6e returns to the rails of e894745, which CI routed clean, and the
+grid and LVS items stay open. The layout of run ci_e894745 has the same
+thinned rails.
 
 6. Not checked
 ==============

@@ -25,3 +25,4 @@ route_c,detailed routing (stopped),,,,none,916,macro stacks on every stripe,,rou
 route_h,final (filled),-165.6,-62471.1,18.1 SS / -3.6 FF,none,0,macro stacks on every fourth stripe,,route_final.rst
 signoff_h,whole sign-off,-145.0,,-42.7 (shift FF),none,drc pass,55432 die,,route_final.rst
 final_72cf6bc,final (filled),-77.6,-21335.4,21.0 SS / 10.0 FF,none,0,85999 placed instances; 105124 after routing,14.1,route_final.rst
+m,detailed routing (failed),,,,none,344,every rail stack kept; extraction refused,,route_final.rst
