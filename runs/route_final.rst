@@ -126,9 +126,19 @@ workload run, 56,752 timed endpoints.
 ======================================
 
 The second whole run, with ``--record``, read the database of run
-final_72cf6bc on 6 threads. The structure check now passed with the AXI
-inputs listed, and functional hold passed at every corner. Its failing
-items:
+final_72cf6bc on 6 threads, in 132 minutes, most of them in the clock
+audits at SS. It wrote runs/signoff.csv, the record that later runs are
+held to. The structure check now passed with the AXI inputs listed, and
+functional hold passed at every corner. Its verdict:
+
+::
+
+   SIGNOFF FAIL l2tlb (not signed off): 21 passed; failed: grid, ir, lvs,
+   slack, clocks, electrical; open: mutants
+
+The mutants item was open against the pending row of that time (25 of 30);
+the bench of abcdd2d catches 26. The clock slew at TT reached 119 ps on 18
+pins. The failing items:
 
 ::
 

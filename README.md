@@ -46,7 +46,7 @@ scan enable. Later commits change no layout step.
 | Rule report (clock trunk, reserved tracks, padding) | clean | trunk wires below M6 on 193 of 634 trunk nets; leaf layers, reserved tracks and padding pass | e894745, ci_e894745 | open |
 | Scan shift | every chain flushes | 8 of 8 chains on the final netlist | e894745, ci_e894745 | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | e894745, ci_e894745 | met |
-| Whole sign-off | SIGNOFF PASS | route_h: SIGNOFF FAIL (slack, clocks, electrical, ir, structure, record); final_72cf6bc: structure passes, grid, lvs, ir, electrical and slack fail (setup -66.8 ps at SS) | route_h; 72cf6bc, final_72cf6bc | open |
+| Whole sign-off | SIGNOFF PASS | route_h: SIGNOFF FAIL (slack, clocks, electrical, ir, structure, record); final_72cf6bc: SIGNOFF FAIL (grid, ir, lvs, slack, clocks, electrical; setup -66.8 ps at SS), recorded in runs/signoff.csv | route_h; 72cf6bc, final_72cf6bc | open |
 
 Open items with their figures stand in `signoff/pending`.
 
