@@ -257,10 +257,12 @@ pdngen
 # Every stack takes a few tracks of each layer that it passes, and over the
 # macros M6 is the only free layer across the bank. The macros draw little
 # current, so only the stacks on every fourth of their supply stripes are
-# kept. The rails keep a stack under every second strap of their net, 10.24
-# um apart, over which an M1 rail drops well under 1 mV. This leaves some
-# short row pieces with no stack of their net, which the sign-off grid
-# check finds; a stack under every strap left the route unclosed.
+# kept. In the north strip, whose rows run the width of the die, each rail
+# keeps a stack under every second strap of its net, 10.24 um apart, over
+# which an M1 rail drops well under 1 mV; the next rail of the net takes the
+# other straps, so that every strap keeps stacks along its length. Rows
+# below the strip are short pieces and keep every stack, or some would be
+# cut off from the grid.
 set ram_stack_step  4
 set rail_stack_step 2
 set ram_boxes [lmap inst [ram_instances] {$inst getBBox}]
@@ -274,6 +276,8 @@ set stripe_ys [lsort -integer $stripe_ys]
 set stripe_pitch [um [expr {[lindex $stripe_ys 1] - [lindex $stripe_ys 0]}]]
 set strap_layer [lindex $power_layers end]
 set rail_layer  [lindex $power_layers 0]
+set strip_y0 [expr {[tcl::mathfunc::max {*}[lmap ram $ram_boxes {$ram yMax}]]
+    + round(($ram_halo_y + $row_height) * [$block getDbUnitsPerMicron])}]
 set removed [dict create ram 0 rail 0]
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -308,10 +312,14 @@ foreach net_name {VDD VSS} {
             if {$over_ram} {
                 continue
             }
+            if {$y < $strip_y0} {
+                continue
+            }
+            set row [expr {int(round(($y - [$core yMin]) / double([$site getHeight])))}]
             set index 0
             foreach strap $straps {
                 if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
-                    if {$index % $rail_stack_step != 0} {
+                    if {($index + $row / 2) % $rail_stack_step != 0} {
                         odb::dbSBox_destroy $box
                         dict incr removed rail
                     }

@@ -164,9 +164,17 @@ route_h, which passed both checks. Its flow (run m, 8 threads) then ended
 detailed routing at 344 markers after the repair rounds, and extraction
 refused the shorted layout (RCX-0577), so CI's flow step would have failed.
 Thinning in the north strip only still cut off the same channel. Commit
-60bfa6e returns to the rails of e894745, which CI routed clean, and the
-grid and LVS items stay open. The layout of run ci_e894745 has the same
-thinned rails.
+60bfa6e returned to the rails of e894745, which CI routed clean. The grid
+check of the floorplan then showed the cause: the channel's only VDD
+strap had an odd index, so its rows lost their one stack. In the flow of
+the next commit only rails in the north strip are thinned, and each rail
+of a net takes the other half of the straps from the rail before it, so
+that every strap keeps stacks along its length. Its floorplan passes the
+grid check (7 of 7 items, 18 s). Its full run (run p, 8 threads) had
+reached 32 router markers in its restarts when this record was written,
+as run route_h had before it closed; its end is not recorded here, and
+LVS and the drop were not run on it. The layout of run ci_e894745 has the
+thinned rails with the cut-off channel.
 
 6. Not checked
 ==============

@@ -8,9 +8,10 @@ It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
 fakeram_256x64 macros. The RTL is frozen at commit dfb5d8f, with a die of
 470.88 x 117.72 um (55,432 um2). The block is **not signed off**: it is
 routed to a GDS with no router marker, and DRC passes, but setup at SS, the
-clock skew, the drop on VDD and several electrical items are open, and
-the layouts with thinned rail stacks leave rows of one way channel cut off
-from the supply grid (see the table).
+clock skew, the drop on VDD and several electrical items are open. The
+two latest recorded layouts left rows of one way channel cut off from the
+supply grid; the flow now thins rail stacks in the north strip only, and
+its floorplan passes the grid check (see the table).
 
 ![Placed block of run final_72cf6bc, way channels fenced](runs/layout.png)
 
@@ -41,7 +42,7 @@ scan enable. Later commits change no layout step.
 | Clock insertion and skew | 380 ps, 60 ps | clk_core 399.0 ps, skew 120.1 ps SS and 95.0 ps FF; clk_axi 388.1 ps, 4.3 ps | e894745, ci_e894745 | skew open |
 | Clock slew | 60 ps at sign-off | 123.4 ps at TT on 29 of 12,947 pins | route_h | open |
 | Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | e894745, ci_e894745; route_h | met |
-| DRC, LVS, grid | clean, in one piece | route_h: all pass; final_72cf6bc: DRC passes, grid and LVS fail on 1,172 cut-off supply pins per net from thinned rail stacks; with every rail stack kept (run m) the route ended at 344 markers | route_h; 72cf6bc, final_72cf6bc; 7888432, m | open |
+| DRC, LVS, grid | clean, in one piece | route_h: all pass; final_72cf6bc: DRC passes, grid and LVS fail on 1,172 cut-off supply pins per net from thinned rail stacks; with every rail stack kept (run m) the route ended at 344 markers; the current flow's floorplan passes the grid check, its routed layout not checked | route_h; 72cf6bc, final_72cf6bc; 7888432, m | open |
 | Static IR drop | 2% per rail | VDD 2.34%, VSS within | route_h | open |
 | Rule report (clock trunk, reserved tracks, padding) | clean | trunk wires below M6 on 193 of 634 trunk nets; leaf layers, reserved tracks and padding pass | e894745, ci_e894745 | open |
 | Scan shift | every chain flushes | 8 of 8 chains on the final netlist | e894745, ci_e894745 | met |
