@@ -145,6 +145,17 @@ and every other cell is kept out. Without the fences the placer filled the
 channels with top-level and install cells and moved way compare logic into
 the neighbouring channel, 40 um from its macro pins (runs/placement_fences.rst).
 
+The sweep engine's cells are held to an inclusive region of the north strip
+over bank 0's inner ways, 80 um wide and ending 10 um short of the center.
+The engine takes its starts from the configuration registers at the west
+edge and from the invalidation port at the south edge of the center, and
+its way ownership drives both banks. Left free, its ownership registers sat
+at the west edge and its rekey state near bank 0, so one path crossed the
+die twice, and detailed placement ended 222 ps short with the sweep engine
+worst. Held to the region, no sweep path leads (runs/sweep_region.rst). The
+region stays out of the center, where it raised the fill buffer's worst
+density bin above 70%.
+
 Every master with five or more signal pins, and every scan flop and clock
 gate, keeps one site free on each side. The placer's target density was
 chosen so that every 20 um bin of the center stays at or under 70% with this

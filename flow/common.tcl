@@ -96,10 +96,14 @@ proc apply_padding {} {
     close $out
 }
 
-# Members of each fence group by name: a way channel holds its two ways.
+# Members of each fence group by name: a way channel holds its two ways,
+# and the sweep region the sweep engine.
 proc fence_members {group_name} {
     if {[regexp {^channel_(\d)_(\d)$} $group_name -> bank pair]} {
         return [list u_bank$bank.u_way[expr {2 * $pair}]. u_bank$bank.u_way[expr {2 * $pair + 1}].]
+    }
+    if {$group_name eq "sweep"} {
+        return [list u_sweep.]
     }
     return {}
 }

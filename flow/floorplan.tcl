@@ -176,6 +176,22 @@ foreach bank {0 1} {
     }
 }
 
+# The sweep engine drives the ways of both banks and takes its starts from
+# the configuration and the invalidation port. Left free, its registers
+# spread from the west edge to the center and its paths crossed the die
+# twice, so its cells are held to the north strip over bank 0's inner
+# ways, beside the center. Over the center itself they raised the fill
+# buffer's worst density bin from 0.64 to 0.75.
+set sweep_span 80.0
+set sweep_gap  10.0
+set sweep_y0 [expr {[tcl::mathfunc::max {*}[lmap inst [ram_instances] {[$inst getBBox] yMax}]]
+    + round(($ram_halo_y + $row_height) * [$block getDbUnitsPerMicron])}]
+set region [odb::dbRegion_create $block sweep]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [dbu [expr {$center_x0 - $sweep_gap - $sweep_span}]] $sweep_y0 \
+    [dbu [expr {$center_x0 - $sweep_gap}]] [$core yMax]
+odb::dbGroup_create $region sweep
+
 # ============================================================================
 # Pins
 # ============================================================================
