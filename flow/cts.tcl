@@ -131,9 +131,15 @@ run_hook cts
 
 # Both trees are brought to the insertion delay that the neighbours are
 # balanced to, measured as the mean arrival at SS. Buffers are added one at
-# a time at the clock port, ahead of the root, so skew is unchanged.
+# a time at the clock port, ahead of the root, so skew is unchanged, and
+# only while one brings the mean nearer the aim. The placement estimate
+# falls short of the routed tree by an allowance for each clock: clk_core
+# came out 15 to 25 ps later once routed, on its long leaf wires, and
+# clk_axi, whose delay is mostly the chain at its port, 5 to 7 ps.
 set insertion_target  380.0
+set routing_allowance {clk_core 20.0 clk_axi 5.0}
 set delay_buffer      BUFx2_ASAP7_75t_SL
+set delay_step        13.0
 set delay_limit       40
 
 set ::clock_tree_built 1
@@ -143,16 +149,14 @@ foreach clock {clk_core clk_axi} {
     set port [$block findBTerm $clock]
     set box [[lindex [$port getBPins] 0] getBBox]
     set location [list [expr {[um [$box xMax]] + 2.0}] [um [$box yMin]]]
+    set aim [expr {$insertion_target - [dict get $routing_allowance $clock]}]
     set added 0
     estimate_parasitics -placement
     set mean [mean_clock_arrival $clock slow]
     set before $mean
-    set step 0.0
+    set step $delay_step
     while {$added < $delay_limit} {
-        if {$added && $insertion_target - $mean < $step / 2} {
-            break
-        }
-        if {$insertion_target - $mean <= 0} {
+        if {$aim - $mean < $step / 2} {
             break
         }
         insert_buffer -buffer_cell $delay_buffer -net [[$port getNet] getName] -location $location \
@@ -161,7 +165,7 @@ foreach clock {clk_core clk_axi} {
         estimate_parasitics -placement
         set last $mean
         set mean [mean_clock_arrival $clock slow]
-        set step [expr {$mean - $last}]
+        set step [expr {max($mean - $last, 1.0)}]
     }
     dict set insertion $clock [list $before $mean $added]
 }
