@@ -23,10 +23,26 @@ proc open_corners {name} {
 
 # Constraints behind a built tree: port delays count from the mean arrival
 # at the registers, so the parasitics must be in place before this is read.
+#
+# Shift mode is timed beside it at both corners, because it clocks the reset
+# ports at an input delay of 0 where functional mode has no hold check, and
+# hold repair must see that. The first named mode takes over the session's
+# default mode, so the functional mode is read first.
 proc read_built_sdc {} {
     set ::clock_tree_built 1
-    read_sdc $::env(FUNC_SDC)
+    read_sdc -mode func $::env(FUNC_SDC)
     set_propagated_clock [all_clocks]
+
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    if {![info exists ::shift_scenes]} {
+        set libraries [lmap library [get_libs *] {get_name $library}]
+        define_scene shift_slow -mode shift -liberty [lsearch -all -inline -not $libraries *_FF_*]
+        define_scene shift_fast -mode shift -liberty [lsearch -all -inline -not $libraries *_SS_*]
+        set ::shift_scenes {shift_slow shift_fast}
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # Setup and hold by corner, worst paths and limits
