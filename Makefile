@@ -89,7 +89,8 @@ FLOW_CORNERS  := $(FLOW_COMMON) flow/corners.tcl
 KEY_CTS       := $(call stage_key,cts,$(KEY_DPLACE) $(FLOW_CORNERS) flow/cts.tcl $(wildcard $(PNR_HOOKS)/cts*.tcl),$(FAST_LIBS) $(FAST_REPAIR_LIBS))
 KEY_GROUTE    := $(call stage_key,groute,$(KEY_CTS) $(FLOW_CORNERS) flow/route_global.tcl $(wildcard $(PNR_HOOKS)/route_global.tcl))
 KEY_DROUTE    := $(call stage_key,droute,$(KEY_GROUTE) $(FLOW_CORNERS) flow/route_detail.tcl $(wildcard $(PNR_HOOKS)/route_detail*.tcl))
-KEY_FINAL     := $(call stage_key,final,$(KEY_DROUTE) $(FLOW_CORNERS) flow/finish.tcl)
+KEY_ECO       := $(call stage_key,eco,$(KEY_DROUTE) $(FLOW_CORNERS) flow/eco.tcl $(wildcard $(PNR_HOOKS)/eco*.tcl))
+KEY_FINAL     := $(call stage_key,final,$(KEY_ECO) $(FLOW_CORNERS) flow/finish.tcl)
 
 # ============================================================================
 # Flow stages
@@ -140,13 +141,14 @@ $(BUILD)/$(FINAL_STAGE).v: $(BUILD)/$(FINAL_STAGE).odb flow/write_netlist.tcl
 # Clock tree, routing and final views
 # ============================================================================
 
-.PHONY: cts groute droute final gds
+.PHONY: cts groute droute eco final gds
 
 FINAL        := $(BUILD)/final/$(DESIGN)
 
 cts:        $(BUILD)/7_cts.odb
 groute:     $(BUILD)/8_groute.odb
 droute:     $(BUILD)/9_droute.odb
+eco:        $(BUILD)/10_eco.odb
 final:      $(FINAL).odb
 gds:        $(FINAL).gds
 
@@ -159,7 +161,10 @@ $(BUILD)/8_groute.odb: $(KEY_GROUTE) $(BUILD)/7_cts.odb
 $(BUILD)/9_droute.odb: $(KEY_DROUTE) $(BUILD)/8_groute.odb
 	$(PNR_RUN) $(PNR_LOG) $(BUILD)/9_droute.log flow/route_detail.tcl > /dev/null
 
-$(FINAL).odb: $(KEY_FINAL) $(BUILD)/9_droute.odb
+$(BUILD)/10_eco.odb: $(KEY_ECO) $(BUILD)/9_droute.odb
+	$(PNR_RUN) $(PNR_LOG) $(BUILD)/10_eco.log flow/eco.tcl > /dev/null
+
+$(FINAL).odb: $(KEY_FINAL) $(BUILD)/10_eco.odb
 	$(PNR_RUN) $(PNR_LOG) $(BUILD)/10_final.log flow/finish.tcl > /dev/null
 
 $(FINAL).gds: $(FINAL).odb flow/gds.py
@@ -236,8 +241,8 @@ check-rules-bad:
 ROUTE_CASE := tests/cases/route_bad
 
 check-route: $(FINAL).odb
-	python3 scripts/check_route.py --drc $(REPORTS)/9_droute_drc.rpt \
-	    --wiring $(REPORTS)/9_droute_wiring.txt $(REPORTS)/9_droute_nets.txt \
+	python3 scripts/check_route.py --drc $(REPORTS)/10_eco_drc.rpt \
+	    --wiring $(REPORTS)/10_eco_wiring.txt $(REPORTS)/10_eco_nets.txt \
 	    --summary $(REPORTS)/10_final_summary.txt --pending signoff/pending \
 	    --report $(REPORTS)/route_check.txt
 

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] corners.tcl]
 
-open_corners 9_droute
+open_corners 10_eco
 report_vt_mix $reports/10_final_vt.txt
 
 # ============================================================================
