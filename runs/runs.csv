@@ -26,3 +26,8 @@ route_h,final (filled),-165.6,-62471.1,18.1 SS / -3.6 FF,none,0,macro stacks on 
 signoff_h,whole sign-off,-145.0,,-42.7 (shift FF),none,drc pass,55432 die,,route_final.rst
 final_72cf6bc,final (filled),-77.6,-21335.4,21.0 SS / 10.0 FF,none,0,85999 placed instances; 105124 after routing,14.1,route_final.rst
 m,detailed routing (failed),,,,none,344,every rail stack kept; extraction refused,,route_final.rst
+p,final (filled),-102.4,-29661.1,18.3 SS / 10.1 FF,none,0,flow of dfc5e08 (the CI layout); placed -221.9 ps,,ci_dfc5e08.rst
+signoff_p,whole sign-off,-84.1,,-40.7 (shift SS),none,drc pass,55432 die; lvs and grid pass,,ci_dfc5e08.rst
+y8,final (filled),-4.4,-25.1,13.4 SS / 9.9 FF,none,0,sweep region; placed -39.1 ps; 108031 cells after routing,15.9,route_y8.rst
+signoff_y8,whole sign-off,-0.7,,8.2,none,drc pass,55432 die; lvs and grid pass,,route_y8.rst
+z,final (filled),-3.0,-11.6,14.0 SS / 10.1 FF,none,0,y8 with the repair stage on the routed database,15.8,route_y8.rst
