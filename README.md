@@ -6,11 +6,12 @@ ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash.
 It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
 fakeram_256x64 macros. The RTL is frozen at commit dfb5d8f, with a die of
-470.88 x 117.72 um (55,432 um2). The block is **not signed off**. The routed layout of commit 9759373 (run
-z) misses setup at SS by 3.0 ps on the flow's own timing, and the last whole
-sign-off (run y8, one stage earlier) found 0.7 ps on two endpoints, with the
-clock skew, clock slew, the scan enable's slew and the drop on both rails
-open. DRC, LVS, the grid, routing, equivalence and the bench pass there.
+470.88 x 117.72 um (55,432 um2). The block is **not signed off**. On the routed layout of commit 9759373
+(run z) the whole sign-off meets setup and hold in both modes at every
+corner, and DRC, LVS, the grid, routing, equivalence and the bench pass.
+Open are the drop on both rails, the clock skew and clock slew, one input
+port without a buffer, and the flow's own timing, which reads 3.0 ps short
+at SS.
 
 ![Placed block of run y8, way channels fenced and the sweep region north of bank 0](runs/layout.png)
 
@@ -24,9 +25,9 @@ commit dfc5e08, before the sweep region.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | -3.0 ps, TNS -11.6 ps (flow's own timing); whole sign-off of y8: -0.7 ps on 2 of 28,137 endpoints; -102.4 ps in run p | 9759373, z; e736a42, y8; dfc5e08, p | open |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | whole sign-off of z: met in both modes at every corner; flow's own timing -3.0 ps, TNS -11.6 ps; sign-off of y8 -0.7 ps; -102.4 ps in run p | 9759373, z; e736a42, y8; dfc5e08, p | met at sign-off |
 | Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -39.1 ps, TNS -1.6 ns; -221.9 ps before the sweep region | e736a42, y8; dfc5e08, x | met |
-| Hold, all corners | no negative slack | 14.0 ps SS, 10.1 ps FF in the flow; whole sign-off of y8 passes hold in both modes (8.2 ps) | 9759373, z; e736a42, y8 | met |
+| Hold, all corners | no negative slack | whole sign-off of z: met in both modes; 14.0 ps SS, 10.1 ps FF in the flow | 9759373, z | met |
 | Instances | about 85,000 | 72,672 synthesized, 85,483 placed without taps, 108,049 after routing with taps | 9759373, z | met at placement |
 | Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
 | Fill buffer center density | at most 70% padded | 0.666 in the worst 20 um bin | e736a42, y8 | met |
@@ -42,11 +43,12 @@ commit dfc5e08, before the sweep region.
 | Clock slew and port skew | 60 ps at TT; port registers within 5% of the period | 79.3 ps at TT on 53 of 12,948 pins; one port register 48.1 ps from the mean against 43.5 ps | e736a42, sign-off y8 | open |
 | Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults after the repair stage; sign-off routing passes on y8 | 9759373, z; e736a42, y8 | met |
 | DRC, LVS, grid | clean, in one piece | all pass in the whole sign-offs of y8 and p; final_72cf6bc, with rail stacks thinned all over, failed grid and LVS | e736a42, y8; dfc5e08, p | met |
+| Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | z: slew, capacitance and fanout pass, ptw_rsp_ppn[1] has no buffer; y8: 219 pins over the slew limit at SS, on the scan enable tree | 9759373, z; e736a42, y8 | open |
 | Static IR drop | 2% per rail | VDD 3.27%, VSS 3.39% (4.39% and 2.94% in p; VDD 2.34% in route_h, which kept every rail stack) | e736a42, sign-off y8 | open |
 | Rule report (clock trunk, leaf layers, reserved tracks, padding) | clean | trunk wires below M6 on 151 of 534 trunk nets; 12 leaf wires on M6 on 8 leaf nets; reserved tracks and padding pass | 9759373, z | open |
 | Scan shift | every chain flushes | 8 of 8 chains on the final netlist | 9759373, z | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | 9759373, z | met |
-| Whole sign-off | SIGNOFF PASS | y8: SIGNOFF FAIL on record (figures past the record of final_72cf6bc), open ir, slack (-0.7 ps), clocks, electrical; p: SIGNOFF OPEN (ir, slack -84.1 ps, clocks, electrical) | e736a42, y8; dfc5e08, p | open |
+| Whole sign-off | SIGNOFF PASS | z: slack, DRC, LVS, grid, routing, equiv, rtl, bench pass; open ir, electrical (one port buffer); the clock items had not ended at landing; y8: SIGNOFF FAIL on record, open ir, slack (-0.7 ps), clocks, electrical | 9759373, z; e736a42, y8 | open |
 
 Open items with their figures stand in `signoff/pending`.
 
