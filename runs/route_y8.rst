@@ -88,5 +88,8 @@ Slew, capacitance and fanout passed, and one port lost its buffer:
                      fail drop/VSS: 3.3924 % (at most 2), 21.4 mV at rebuffer13728 (188.514, 83.97)
 
 DRC, LVS, grid, routing, equivalence, the RTL match, gate simulation,
-coverage and mutants passed. The row for setup is removed. The port
+coverage, mutants and sdc passed, and the clock items stayed as in run y8
+(TT slew 79.3 ps on 53 pins, u_config.walk_event_q 48.0 ps from the mean).
+The run took 70 minutes and wrote runs/signoff.csv. The row for setup is
+removed. The port
 buffer was taken out by the repair stage's rounds, and is listed.

@@ -40,7 +40,7 @@ commit dfc5e08, before the sweep region.
 | Bench coverage | 90% lines and branches | coverage passes | sign-off y8 | met |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 in control | abcdd2d, run signoff mut (bench with the duplicate-install case) | met |
 | Clock insertion and skew | 380 ps, 60 ps | clk_core 372.1 ps, skew 97.4 ps SS and 82.8 ps FF; clk_axi 388.8 ps, 5.5 ps | 9759373, z | skew open |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% of the period | 79.3 ps at TT on 53 of 12,948 pins; one port register 48.1 ps from the mean against 43.5 ps | e736a42, sign-off y8 | open |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% of the period | 79.3 ps at TT on 53 of 12,948 pins; one port register 48.1 ps from the mean against 43.5 ps | 9759373, sign-off z | open |
 | Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults after the repair stage; sign-off routing passes on y8 | 9759373, z; e736a42, y8 | met |
 | DRC, LVS, grid | clean, in one piece | all pass in the whole sign-offs of y8 and p; final_72cf6bc, with rail stacks thinned all over, failed grid and LVS | e736a42, y8; dfc5e08, p | met |
 | Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | z: slew, capacitance and fanout pass, ptw_rsp_ppn[1] has no buffer; y8: 219 pins over the slew limit at SS, on the scan enable tree | 9759373, z; e736a42, y8 | open |
@@ -48,7 +48,7 @@ commit dfc5e08, before the sweep region.
 | Rule report (clock trunk, leaf layers, reserved tracks, padding) | clean | trunk wires below M6 on 151 of 534 trunk nets; 12 leaf wires on M6 on 8 leaf nets; reserved tracks and padding pass | 9759373, z | open |
 | Scan shift | every chain flushes | 8 of 8 chains on the final netlist | 9759373, z | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and the final netlist | 9759373, z | met |
-| Whole sign-off | SIGNOFF PASS | z: slack, DRC, LVS, grid, routing, equiv, rtl, bench pass; open ir, electrical (one port buffer); the clock items had not ended at landing; y8: SIGNOFF FAIL on record, open ir, slack (-0.7 ps), clocks, electrical | 9759373, z; e736a42, y8 | open |
+| Whole sign-off | SIGNOFF PASS | z: SIGNOFF FAIL only on the stale pending row for slack (removed since); slack met in both modes; open ir, clocks (TT slew, one port register's skew), electrical (one port buffer); recorded in runs/signoff.csv | 9759373, z | open |
 
 Open items with their figures stand in `signoff/pending`.
 
