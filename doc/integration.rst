@@ -1,0 +1,459 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes for the chip
+.. ============================================================================
+
+==================================
+Opossum-L2TLB integration notes
+==================================
+
+1 Design
+========
+
+Opossum-L2TLB is the second-level TLB of the secure client core. It is a
+flat ASAP7 block (``l2tlb``) of 470.88 x 117.72 um that runs at 1.15 GHz and
+holds 16 ``fakeram_256x128`` and 2 ``fakeram_256x64`` macros. The SoC places
+one block in each of its eight cores, with the load-store unit beyond its
+north edge and the L2 cache with its page walker beyond its south edge.
+Signals use M1 to M7, and the supply straps that serve as pins lie on M9.
+One track in four on M6 and M7 is left to the core's routing over the
+block.
+
+The behaviour at the ports is specified in ``doc/interface.rst`` and the
+design in ``doc/spec.rst``. These notes give what the chip needs to place,
+connect, time and test the block. Coordinates are in um from the south-west
+corner of the die. Layout figures are taken from run z, which is the routed
+layout of commit 9759373, unless another run is named.
+
+The block is not signed off. Section 11 lists what is open.
+
+2 Pins
+======
+
+2.1 Pin placement
+-----------------
+
+Every signal pin is a 24 x 84 nm rectangle whose outer edge lies on the die
+boundary. Pins on the north and south edges are on M5 and those on the west
+edge on M4. Neighbouring pins stand at least 0.096 um apart, and no pin
+lies on M6 or M7. The east edge, which faces the outer end of bank 1, has no pins.
+The edges are summarized below.
+
+=========  =====  ======  ====================  ==============================
+Edge       Layer  Pins    Span (um)             Interfaces
+=========  =====  ======  ====================  ==============================
+North      M5     280     x 206.892 to 263.628  ``ilk_``, ``rob_``, ``dlk_``
+South      M5     185     x 218.988 to 263.340  ``ptw_``, ``inv_``
+West       M4     134     y 0.780 to 116.940    ``axi_``, ``clk_``, ``rst_``,
+                                                ``scan_``
+East                      none
+=========  =====  ======  ====================  ==============================
+
+The pin placer orders the bits of neighbouring buses by their logic, so the
+spans of the buses of one interface overlap. The tables below give the span
+of each bus as the centres of its outermost bits.
+
+2.2 North edge
+--------------
+
+The lookup and retire pins lie over the center region, at y = 117.678 um.
+
+======================  ===  =====  ====================
+Bus                     Dir  Width  x span (um)
+======================  ===  =====  ====================
+``ilk_req_vpn``         in   36     206.892 to 216.972
+``ilk_req_rob``         in   9      210.732 to 211.692
+``ilk_req_ready``       out  1      215.916
+``ilk_req_valid``       in   1      216.108
+``ilk_req_domain``      in   2      216.204 to 216.300
+``ilk_rsp_rob``         out  9      221.580 to 225.228
+``ilk_rsp_valid``       out  1      221.676
+``ilk_rsp_attr``        out  8      226.092 to 237.516
+``ilk_rsp_ppn``         out  40     226.284 to 236.652
+``ilk_rsp_size``        out  2      232.140 to 232.332
+``ilk_req_asid``        in   16     234.924 to 236.460
+``ilk_rsp_perm``        out  4      236.748 to 237.228
+``ilk_rsp_fault``       out  1      237.612
+``rob_retire_tag``      in   9      237.708 to 239.436
+``rob_squash_valid``    in   1      237.996
+``rob_squash_tag``      in   9      238.188 to 239.532
+``rob_retire_valid``    in   1      239.052
+``dlk_req_domain``      in   2      245.196 to 245.292
+``dlk_req_ready``       out  1      245.388
+``dlk_req_rob``         in   9      245.484 to 246.252
+``dlk_req_valid``       in   1      246.348
+``dlk_req_vpn``         in   36     246.444 to 249.804
+``dlk_rsp_attr``        out  8      249.900 to 260.748
+``dlk_rsp_ppn``         out  40     249.996 to 262.860
+``dlk_req_asid``        in   16     251.628 to 255.660
+``dlk_rsp_rob``         out  9      254.220 to 255.948
+``dlk_rsp_size``        out  2      256.044 to 256.140
+``dlk_rsp_valid``       out  1      256.236
+``dlk_rsp_perm``        out  4      258.156 to 263.628
+``dlk_rsp_fault``       out  1      261.708
+======================  ===  =====  ====================
+
+2.3 South edge
+--------------
+
+The walker and invalidation pins lie at y = 0.042 um, in the same columns
+as the north pins.
+
+======================  ===  =====  ====================
+Bus                     Dir  Width  x span (um)
+======================  ===  =====  ====================
+``ptw_rsp_valid``       in   1      218.988
+``ptw_rsp_ppn``         in   40     225.900 to 243.180
+``ptw_rsp_attr``        in   8      226.284 to 244.908
+``ptw_req_vpn``         out  36     230.796 to 246.636
+``ptw_flush_ack``       in   1      239.724
+``ptw_req_ready``       in   1      240.492
+``ptw_flush_req``       out  1      240.588
+``ptw_req_valid``       out  1      240.780
+``ptw_rsp_perm``        in   4      241.548 to 241.836
+``ptw_rsp_size``        in   2      243.276 to 243.372
+``ptw_rsp_id``          in   6      243.468 to 244.140
+``ptw_rsp_fault``       in   1      244.236
+``ptw_req_id``          out  6      246.732 to 247.212
+``ptw_req_domain``      out  2      247.308 to 247.404
+``ptw_req_asid``        out  16     247.500 to 248.940
+``inv_done``            out  1      249.036
+``inv_req_domain``      in   2      249.132 to 249.228
+``inv_req_kind``        in   2      249.324 to 249.420
+``inv_req_ready``       out  1      249.516
+``inv_req_valid``       in   1      249.612
+``inv_req_vpn``         in   36     249.708 to 263.340
+``inv_req_asid``        in   16     250.092 to 263.244
+======================  ===  =====  ====================
+
+2.4 West edge
+-------------
+
+The configuration, clock, reset and scan pins lie at x = 0.042 um. Both
+clocks enter at mid-height, 0.384 um apart.
+
+======================  ===  =====  ====================
+Bus                     Dir  Width  y span (um)
+======================  ===  =====  ====================
+``scan_in``             in   8      0.780 to 115.308
+``clk_axi``             in   1      58.476
+``clk_core``            in   1      58.860
+``scan_out``            out  8      59.628 to 70.572
+``axi_wdata``           in   32     90.252 to 97.644
+``axi_wstrb``           in   4      91.308 to 94.572
+``rst_core_n``          in   1      93.420
+``scan_en``             in   1      93.996
+``axi_wvalid``          in   1      95.820
+``axi_wready``          out  1      96.588
+``axi_awaddr``          in   12     97.452 to 115.788
+``axi_bready``          in   1      97.740
+``axi_bresp``           out  2      97.836 to 98.412
+``axi_bvalid``          out  1      98.700
+``axi_rdata``           out  32     99.756 to 108.492
+``axi_awvalid``         in   1      100.044
+``axi_araddr``          in   12     100.332 to 116.940
+``scan_mode``           in   1      100.812
+``axi_awready``         out  1      100.908
+``axi_arvalid``         in   1      102.156
+``axi_arready``         out  1      102.252
+``rst_axi_n``           in   1      102.924
+``axi_rready``          in   1      104.652
+``axi_rvalid``          out  1      105.708
+``axi_rresp``           out  2      105.996 to 106.764
+``axi_awprot``          in   3      115.404 to 115.596
+``axi_arprot``          in   3      115.884 to 116.076
+======================  ===  =====  ====================
+
+The ``scan_in`` span covers the whole edge because ``scan_in[0]`` stands
+near the north-west corner and ``scan_in[1]`` to ``scan_in[7]`` near the
+south-west corner (section 6). ``axi_araddr[1:0]``, ``axi_awaddr[1:0]`` and
+the ``*prot`` inputs are not read by the logic.
+
+2.5 Supply pins
+---------------
+
+The supply pins are the block's M9 straps. Each strap is 1.2 um wide and
+runs north and south over the full height of the core, from y = 1.31 to
+116.41 um. The two nets alternate every 2.56 um, as shown below.
+
+=======  =======  ======  ========================  =========
+Net      Layer    Straps  Centres x (um)            Pitch
+=======  =======  ======  ========================  =========
+``VDD``  M9       91      4.176 to 464.976          5.12 um
+``VSS``  M9       92      1.616 to 467.536          5.12 um
+=======  =======  ======  ========================  =========
+
+Every strap must be joined to the chip's grid along its length. The
+drop analysis of the block assumes an ideal supply on every strap (section
+7).
+
+3 Port budgets
+==============
+
+3.1 Functional mode
+-------------------
+
+The budgets below are the specification's, set as input and output delays
+in the functional constraints (``constraints/l2tlb_func.sdc``). An input
+budget is the time after the launching edge by which the outside drives
+the pin. An output budget is the time that the outside needs after the pin
+before the capturing edge. Both are counted from the mean clock arrival at
+the block's registers, so the chip sees them at the pins shifted by the
+block's insertion delay (section 4). Every minimum delay is zero, so an
+input may change as early as the clock edge and the receiver of an output
+gets no hold margin beyond it.
+
+======================  ==========  =========  =========  ====================
+Ports                   Clock       Input      Output     Note
+======================  ==========  =========  =========  ====================
+``ilk_*``, ``dlk_*``    clk_core    390 ps     435 ps
+``rob_*``               clk_core    480 ps                the ROB is across
+                                                          the core
+``ptw_*``, ``inv_*``    clk_core    350 ps     350 ps
+``axi_*``               clk_axi     700 ps     700 ps
+``scan_in``,            clk_core    350 ps     350 ps     not used in this
+``scan_out``                                              mode
+``rst_core_n``,         none        600 ps                pin to the first
+``rst_axi_n``                       maximum               synchronizer stage
+======================  ==========  =========  =========  ====================
+
+The setup uncertainty is 25 ps on ``clk_core`` and 50 ps on ``clk_axi`` and
+on paths between them, and the hold uncertainty is 8 ps. The timing uses 5%
+derates on cells and nets, and 10% on the macros, which have a typical view
+only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
+loaded with 10 fF. A weaker driver or a larger load at the chip comes off
+the slack of the port paths.
+
+The whole sign-off of run z met these budgets at every corner. The worst
+setup path at SS starts at ``ptw_rsp_id[5]`` with 2.5 ps of slack, and the
+worst output has 110.6 ps (``dlk_req_ready``).
+
+3.2 Scan shift mode
+-------------------
+
+In shift mode (``constraints/l2tlb_shift.sdc``) both clocks run at 10 ns.
+Every functional and scan port has a budget of 2.0 ns in and out against
+its own clock, and ``scan_in`` and ``scan_out`` against both clocks,
+because a chain may start or end in either domain. Each reset is timed as
+an input of its own domain with the same budget, since the tester holds it
+steady while it shifts. Uncertainties, derates, drivers and loads are those
+of functional mode.
+
+4 Clocks
+========
+
+``clk_axi`` must come from the same source as ``clk_core`` at half its
+rate, and each of its rising edges must coincide with every other rising
+edge of ``clk_core``. The block times the paths between the two domains as
+synchronous paths and has no synchronizer between them. Its constraints
+take both clocks at their pins at the same time, so a difference between
+them at the pins comes off the slack of those paths.
+
+The clock tree of each domain is built to an insertion delay of 380 ps,
+which balances the block with its neighbours. The clocks are listed below
+with the insertion that the project's clock script measured over every
+sink, macro clock pins included (run z).
+
+===========  ==========  ========  =========  ===============  ========  =======
+Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
+===========  ==========  ========  =========  ===============  ========  =======
+clk_core     869.565 ps  12,857    SS         372.1 ps         340.7 to  97.4 ps
+                                                               438.1
+clk_core                           FF         257.4 ps         233.1 to  82.8 ps
+                                                               315.9
+clk_axi      1739.13 ps  109       SS         388.8 ps         385.6 to  5.5 ps
+                                                               391.1
+clk_axi                            FF         236.2 ps         232.6 to  5.7 ps
+                                                               238.3
+===========  ==========  ========  =========  ===============  ========  =======
+
+The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
+count the 5 scan lockup latches. The skew target is 60 ps, which
+``clk_core`` misses (section 11).
+
+Scan shift runs both clocks at 100 MHz, in phase, and only in scan mode
+(``scan_mode`` and ``scan_en`` high). In functional mode both controls are
+held low.
+
+5 Resets
+========
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-stage synchronizer in its own domain on both edges, so its domain
+enters and leaves reset on one of its own clock edges. The minimum lengths
+cover the synchronizer and one cycle of internal reset.
+
+===============  ======================  ================================
+Reset            Minimum low time        Internal reset follows the pin
+===============  ======================  ================================
+``rst_core_n``   4 ``clk_core`` cycles   2 to 3 ``clk_core`` cycles later
+``rst_axi_n``    4 ``clk_axi`` cycles    2 to 3 ``clk_axi`` cycles later
+===============  ======================  ================================
+
+The resets may be applied alone or together, in any order and with any
+overlap. A core reset alone returns every register to its reset value,
+clears the keys, the fill buffer, the replacement log, the engines and the
+lookup pipeline, and then writes every set of every macro to zero in 256
+cycles. The lookup and invalidation ports are ready again no later than
+264 ``clk_core`` cycles after ``rst_core_n`` rises. An AXI reset alone
+clears the slave's handshake state and keeps the configuration, while the
+core domain goes on serving lookups, walks and invalidations. The outcome
+of each reset against an AXI transfer in flight is given in
+``doc/interface.rst``, section 8.7.
+
+The ROB, the L1 TLBs and the invalidation requester must share
+``rst_core_n``, and the AXI master must share ``rst_axi_n``. The page walker
+does not share ``rst_core_n``. The block raises ``ptw_flush_req`` from the
+start of a core reset and lowers it in the cycle after it samples
+``ptw_flush_ack`` high, so the walker must acknowledge once no answer to an
+earlier walk can arrive. In scan mode the synchronizers pass the reset pins
+through, so the tester controls both resets directly.
+
+6 Scan
+======
+
+The block has full scan in eight chains. The flops are ``SDFHx1`` scan
+flops, which have only an inverted output, so the data inverts at every
+flop and the tester's patterns must take the order and polarity from the
+final netlist. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A chain
+that crosses from ``clk_axi`` to ``clk_core`` starts with its ``clk_axi``
+section, and a low-transparent lockup latch clocked by ``clk_axi``
+(``DLLx1``, ``DLLx3`` on chain 4 after repair) stands where the domain
+changes. The chains of run z are listed below.
+
+=====  =============  ==============  ======  =======  ======  ========
+Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
+       (um)           (um)                    flops    latch   flops
+=====  =============  ==============  ======  =======  ======  ========
+0      115.308        68.652          1,618   0        none    1,618
+1      1.356          70.572          1,618   0        none    1,618
+2      1.260          70.380          1,618   0        none    1,618
+3      1.164          70.284          1,618   5        1       1,613
+4      1.068          59.628          1,617   55       1       1,562
+5      0.972          59.820          1,618   26       1       1,592
+6      0.876          61.548          1,618   15       1       1,603
+7      0.780          69.516          1,618   3        1       1,615
+=====  =============  ==============  ======  =======  ======  ========
+
+The chains hold 12,943 flops. The longest chain takes 1,618 shift cycles,
+or 16.18 us at 100 MHz. The project's scan shift simulation flushes all
+eight chains on the final netlist of run z.
+
+7 Power
+=======
+
+The block is fed only through its M9 straps (section 2.5). The power grid
+is described in the power grid section of ``doc/floorplan.rst``.
+
+The specification limits the static drop to 2% of the supply on each rail,
+which is 12.6 mV at the SS corner (0.63 V), and states the limit with 3.0 mW
+for each 256x128 macro and 1.5 mW for each 256x64 macro, 51 mW in all. The
+sign-off's drop analysis adds these figures to the power of the testbench
+workload at SS and feeds each net at all of its M9 straps with an ideal
+supply. The sign-off's power run of run z reads 134.4 mW at SS on that
+workload, of which 109.7 mW are the macros as their Liberty models them. The
+macro models are typical-only stand-ins, so that figure is an estimate.
+
+The drop of the chip's grid down to the M9 straps adds to the block's own
+drop. In a hierarchy the IR-drop limit is therefore shared out between the
+levels, and the chip must budget the drop to the straps in addition to the
+block's 2%.
+
+8 Reserved tracks
+=================
+
+One track in four on M6 and on M7 is reserved for the core's routes over
+the block. Tracks are counted on each layer's grid from the die origin,
+with the first M6 track at y = 0.016 um and the first M7 track at
+x = 0.016 um and a pitch of 0.064 um. A track whose index mod 4 is 3 is
+reserved, which puts the reserved tracks at 0.208 + 0.256 k um on both
+layers (``doc/floorplan.rst``, section 4).
+
+The LEF abstract draws each reserved M6 and M7 track as an obstruction
+across the block, as the specification asks. The obstructions mark the
+tracks that the core's routes over the block use. The block's own signal and
+clock wires keep off them (rule report of run z). The supply via stacks,
+however, stand on 262 of the 459 reserved M6 tracks and 7 of the 1,839
+reserved M7 tracks (section 11), where the core's wires would meet the
+block's supply.
+
+9 Keys and the set hash
+=======================
+
+The set index is hashed under each domain's 64-bit key in two rounds
+(``doc/spec.rst``, section 5.3). Key bits 63 to 36 enter only the second,
+linear round, after the nonlinear step, where they XOR one constant into
+the set index of every page of the domain. They move every page to another
+set but never change which pages share a set. Which pages share a bank and
+a set depends on key bits 35 to 0 alone. Software that rekeys a domain must
+therefore draw new values for bits 35 to 0. A rekey that changes only bits
+63 to 36 leaves every group of colliding pages as it was. The RTL is frozen
+with this hash, and a change belongs to a later release with its own
+design review (``doc/spec.rst``, section 15.1).
+
+10 Views
+========
+
+``make handoff`` builds the views below from the final database. Figures
+that rest on the macros' abstract and typical-only models are estimates.
+
+================================  ============================  ==================
+View                              Corner or mode                Use
+================================  ============================  ==================
+GDS                               one view                      assembly, DRC, LVS
+LEF abstract                      one view                      chip placement and
+                                                                routing
+Liberty                           SS (0.63 V, 100 C) and FF     chip timing
+                                  (0.77 V, 0 C)
+Netlist with physical-only cells  one view                      LVS
+Netlist without them              one view                      simulation, timing
+SPEF                              SS and FF                     timing of the
+                                                                block's paths
+SDC                               func and shift                the modes of
+                                                                section 3
+================================  ============================  ==================
+
+The kit has one set of extraction rules, so the two SPEF views carry the
+same wire parasitics (220.5 pF of wire capacitance at every corner in the
+sign-off of run z). The SDC in ``constraints/`` takes the mean clock
+arrival from the sign-off tools when it is read, so the hand-off SDC must
+carry that arrival as a number.
+
+11 Open at release
+==================
+
+The block is not signed off. The items below are open on the layout of
+commit 9759373. Each figure names its source, and this table is updated
+with the final figures at release.
+
+=======================  ================================  ==============  ==========
+Item                     Figure                            Source          Limit
+=======================  ================================  ==============  ==========
+Static drop, VDD         3.27%, 20.6 mV near (118.4,       sign-off of     2%
+                         85.9) um; 2.34% in run route_h    run z
+Static drop, VSS         3.39%, 21.4 mV near (188.5,       sign-off of     2%
+                         84.0) um                          run z
+clk_core skew            97.4 ps at SS, 82.8 ps at FF      run z           60 ps
+Clock slew at TT         79.3 ps on 53 of 12,948           sign-off of     60 ps
+                         register clock pins               run z
+Port register skew       ``u_config.walk_event_q`` 48.0    sign-off of     43.5 ps
+                         ps from the mean at SS            run z
+Port buffer              ``ptw_rsp_ppn[1]`` meets logic    sign-off of     a buffer
+                         with no buffer                    run z           at each
+                                                                           port
+Clock trunk layers       3,080 wires below M6 on 151 of    run z           none
+                         534 trunk nets
+Leaf clock layers        12 wires on M6 on 8 of 1,274      run z           none
+                         leaf nets
+Reserved tracks          supply stacks on 262 of 459 M6    floorplan of    none
+                         and 7 of 1,839 M7 tracks          9759373
+Setup in the flow's      -3.0 ps, TNS -11.6 ps at SS       run z           0
+own timing               (the sign-off meets setup)
+Hand-off views           ``make handoff`` is not yet in    none            every view
+                         the repository                                    of section
+                                                                           10
+=======================  ================================  ==============  ==========
+
+The whole sign-off of run z meets setup and hold in both modes at every
+corner, and DRC, LVS, the grid, routing, equivalence and the testbench
+pass. The open items stand with their causes in ``signoff/pending``.
