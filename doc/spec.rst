@@ -307,7 +307,8 @@ j = 0 to 7, where ``B[j+32]`` counts only for j below 4.
 
 With every key at its reset value of zero, consecutive VPNs alternate
 banks. The set index hashes the VPN alone, so a global entry is found from
-every ASID.
+every ASID. Key bits 63:36 enter round two only, which limits what they
+protect (section 15.1).
 
 6 Translation
 =============
@@ -418,9 +419,12 @@ records. Retired records of one bank, set and domain coalesce, and one
 metadata read-modify-write commits them in order. An install's metadata
 write is the bank's one read-modify-write in flight, so a commit never
 overlaps an install. A squash drops the
-younger records. A full log drops new records and counts them in
-``LOG_DROPPED``. Replacement is a hint, so a dropped record costs hit rate
-only.
+younger records. A full log drops a new record and counts it in
+``LOG_DROPPED``. The log does not compare a new record with those it holds,
+so a dropped record is a lost update, even where it repeats one that waits
+in the log. Records coalesce only when a commit takes every retired record
+of the head's set and domain. Replacement is a hint, so a dropped record
+costs hit rate only (section 15.2).
 
 8 Rekey, sweep and invalidation
 ===============================
@@ -1020,7 +1024,8 @@ Run                       Content
 14.3 Figures
 ------------
 
-The workload run prints the figures below, which the locked goals bound.
+The workload run prints the figures below. The locked goals bound the
+first three.
 
 ============================  =========  =====================================
 Figure                        Goal       Measured as
@@ -1032,6 +1037,8 @@ Figure                        Goal       Measured as
 ``sweep_cycles_max``          <= 600     cycles from the ``REKEY`` response
                                          to the first read showing the
                                          sweep done
+``log_dropped_pct``           none       ``LOG_DROPPED`` over ``ARRAY_HITS``
+                                         at the end of the run, in percent
 ============================  =========  =====================================
 
 The sweep figure includes the polling of ``REKEY`` over AXI, so it is an
@@ -1069,3 +1076,95 @@ The block is implemented flat as one level, so timing across a hierarchy of
 hardened levels does not apply, and no level shares its IR-drop limit with
 another inside the block. At the chip, the block's 2% static drop adds to
 the drop of the levels above it.
+
+15 Limits
+=========
+
+15.1 Key bits of the set hash
+-----------------------------
+
+The bank bit takes key bits 35:0 only. The set hash takes bits 35:0 in
+round one, ahead of the nonlinear step, and bits 63:28 in round two, which
+is linear (section 5.3). Bits 63:36 therefore enter only as a constant that
+is XORed into the folded set index. For two keys ``K`` and ``K'`` of one
+domain with equal bits 35:0, every VPN ``V`` has the same bank under both
+keys and
+
+``set(V, K') = set(V, K) xor c``, with ``D = (K xor K')[63:28]`` and
+``c[j] = D[j+8] xor D[j+16] xor D[j+24] xor D[j+32]`` for j = 0 to 7,
+
+where ``D[j+32]`` counts only for j below 4 and ``D[7:0]`` is zero. Key
+bits 63:36 move every page of the domain to another set by the same XOR,
+but never change which pages share a bank and a set. The pages that
+collide depend on key bits 35:0 alone, so a domain's collisions take at
+most 2^36 forms, not 2^64. Bits 35:28 enter both rounds.
+
+A rekey that changes only bits 63:36 leaves every group of colliding pages
+as it was. Software must therefore draw new values for bits 35:0 at every
+rekey. The change that such bits make is not visible at the ports, so no
+test can detect it. This is why a mutant that forces bit 55 of domain 2's
+key at reset survives the mutant run in the sign-off of run z.
+
+The finding was read from the hash functions of ``rtl/l2tlb_pkg.sv`` and
+their uses in the arbiter (round one), the bank (round two, with the upper
+36 key bits) and the sweep engine's probe. It was confirmed outside the
+repository by evaluating both rounds for 200 random key pairs that differ
+only in bits 63:36, each over 200 random VPNs. The set indices of a pair
+always differed by ``c``. The RTL is frozen with this hash, and a change of
+the hash belongs to a later release with its own design review.
+
+15.2 Replacement log drops
+--------------------------
+
+The workload run reports ``log_dropped_pct`` as 57.8 (sign-off of run z).
+Every dropped record is a lost update and not a coalesced duplicate,
+because a full log discards the record without comparing it (section 7.4).
+A lost update leaves the set's pseudo-LRU tree for the domain as the last
+kept record of that set and domain left it. Until the next kept record, an
+install into that set may then evict the way that was hit most recently.
+Under the reset way masks each domain has two ways in a bank, so the
+evicted entry is the more recent of the domain's two pages in that set.
+
+Whether a loss changes the order depends on what the record repeats. The
+counts below were taken on the frozen RTL with the workload run at seed 1,
+which gives the same figures as the sign-off of run z (2000, 6, 522 and
+57.8). A monitor bound into each bank's log, in a scratch build of the
+testbench outside the repository, sorted every dropped record against the
+previous record of the same bank, set and domain that reached the log. It
+also kept two pseudo-LRU trees for each set and domain, one updated by
+every record and one by the kept records only.
+
+=================================================  =======  =======  =======
+Count                                              Bank 0   Bank 1   Both
+=================================================  =======  =======  =======
+Records that reached the log (array hits)          2,736    2,252    4,988
+Records kept                                       1,160    945      2,105
+Records dropped                                    1,576    1,307    2,883
+Dropped, same way as the previous record           1,393    1,288    2,681
+Dropped, another way than the previous record      168      0        168
+Dropped, first record of its set and domain        15       19       34
+Dropped while an equal record waited in the log    450      557      1,007
+Commits                                            953      859      1,812
+Kept records that joined another record's commit   207      86       293
+=================================================  =======  =======  =======
+
+The drops are 57.8% of the records, and 62.6% (1,753 of 2,800) in the
+phase of two hits a cycle on disjoint banks. Of the dropped records, 2,681
+(93.0%) repeat the way of the previous record of their set and domain, so
+the tree already holds that way as the most recent one, unless the
+previous record was dropped too. Another 34 (1.2%) are the first record of
+their set and domain, whose way the install has already marked. The
+remaining 168 (5.8%) are lost updates that change the order. All of them
+fall in bank 0, in the two sets in which one domain held two pages of the
+working set. In every other set each domain held one page, and its other
+way is the invalid way that is chosen as victim whatever the tree holds.
+
+In those two sets, the victim from the kept records differed from the
+victim from every record for 2,010 set-cycles of the 4,425-cycle run, at
+most 114 cycles in a row. One of them ended the run with its two ways in
+the reverse order. The trees leave out installs and rekeys and take each
+record when it reaches the log rather than when it commits, so they
+compare the effect of the drops alone. Up to the rekeys the workload
+installs pages only into sets with a free way, so no eviction there depends
+on the tree, and every lookup that it expects to hit does hit. The cost in
+hit rate under traffic that evicts was not measured.
