@@ -269,7 +269,9 @@ clk_axi                            FF         236.2 ps         232.6 to  5.7 ps
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
 count the 5 scan lockup latches. The skew target is 60 ps, which
-``clk_core`` misses (section 11).
+``clk_core`` misses (section 11). The port budgets of section 3 count from
+the mean arrival at the registers alone, which the sign-off of run z puts
+at 374.3 ps for ``clk_core`` and 389.5 ps for ``clk_axi`` at SS.
 
 Scan shift runs both clocks at 100 MHz, in phase, and only in scan mode
 (``scan_mode`` and ``scan_en`` high). In functional mode both controls are

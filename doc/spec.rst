@@ -1101,8 +1101,8 @@ most 2^36 forms, not 2^64. Bits 35:28 enter both rounds.
 
 A rekey that changes only bits 63:36 leaves every group of colliding pages
 as it was. Software must therefore draw new values for bits 35:0 at every
-rekey. The change that such bits make is not visible at the ports, so no
-test can detect it. This is why a mutant that forces bit 55 of domain 2's
+rekey. The change that such bits make is not visible at the ports, so the
+testbench cannot detect it. This is why a mutant that forces bit 55 of domain 2's
 key at reset survives the mutant run in the sign-off of run z.
 
 The finding was read from the hash functions of ``rtl/l2tlb_pkg.sv`` and
