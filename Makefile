@@ -255,8 +255,10 @@ check-route-bad:
 	    --report $(REPORTS)/route_check_bad.txt
 	test $$(grep -c '^FAIL' $(REPORTS)/route_check_bad.txt) -eq 5
 
-picture: $(BUILD)/6_dplace.odb
-	$(VIEW_RUN) $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
+# The routed block, from the DEF that the final stage writes beside its database
+picture: $(FINAL).def
+	@mkdir -p $(REPORTS)
+	$(VIEW_RUN) -gui $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
 
 clean-flow:
 	rm -rf $(BUILD)

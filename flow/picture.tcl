@@ -1,33 +1,113 @@
 # ----------------------------------------------------------------------------
 # picture.tcl
-# Layout picture of the placed block
+# Layout picture of the routed block
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] settings.tcl]
+# The router's session hooks hold settings that the viewer does not take.
+unset -nocomplain ::env(PNR_HOOKS)
+source [file join [file dirname [info script]] common.tcl]
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-    read_lef $lef
+read_kit_views
+read_def $build/final/$::env(DESIGN).def
+set block [ord::get_db_block]
+
+# ============================================================================
+# Units
+# ============================================================================
+
+# Highlight group of each unit, by the first instance name of its cells.
+# The group number picks the viewer's colour.
+set unit_groups {
+    u_bank0             0
+    u_bank1             1
+    u_fill_buffer       2
+    u_sweep             3
+    u_config            8
+    u_axi_slave         8
+    u_axi_reset         8
+    u_instruction_port  7
+    u_data_port         7
+    u_arbiter           7
+    u_retire            7
+    u_core_reset        7
+    u_response          7
 }
-read_def $::env(BUILD)/6_dplace.def
+set trunk_group 4
 
-# Cells and macros over the rails, with the M9 straps and the reserved
-# track obstructions left out
+set group_of [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set top [lindex [split [string map {\\ {}} [$inst getName]] .] 0]
+    if {[dict exists $unit_groups $top]} {
+        dict set group_of $inst [dict get $unit_groups $top]
+        lappend queue $inst
+    }
+}
+
+# Repair, hold and clock buffers sit at the top level under names of their
+# own. Each takes the unit of the nearest named cell in the netlist. Nets of
+# more than 64 pins, such as resets and scan enables, carry no unit.
+while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+        set group [dict get $group_of $inst]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getITermCount] > 64} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {![dict exists $group_of $neighbour] && [[$neighbour getMaster] getType] eq "CORE"} {
+                    dict set group_of $neighbour $group
+                    lappend next $neighbour
+                }
+            }
+        }
+    }
+    set queue $next
+}
+
+dict for {inst group} $group_of {
+    gui::highlight_inst [$inst getName] $group
+}
+
+# ============================================================================
+# Clock trunk
+# ============================================================================
+
+# Clock tree synthesis gives the trunk rule to every clock net above the
+# final buffer level, and the DEF keeps it.
+set trunk_nets 0
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        gui::highlight_net [$net getName] $trunk_group
+        incr trunk_nets
+    }
+}
+puts "picture: [dict size $group_of] cells by unit, $trunk_nets clock trunk nets"
+
+# ============================================================================
+# Image
+# ============================================================================
+
+# Macros and cells over the M9 straps, with the lower routing, fill and
+# tap cells, fences and names left out
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M9" visible true
+gui::set_display_controls "Layers/M9" color "#505050ff"
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Regions" visible false
+gui::set_display_controls "Misc/Scale bar" visible false
+
+# Offscreen, the viewer writes no image unless it is given the area.
+set die [$block getDieArea]
 save_image -width 1000 \
-    -display_option {Layers/M9 false} \
-    -display_option {Layers/M7 false} \
-    -display_option {Layers/M6 false} \
-    -display_option {Layers/V1 false} \
-    -display_option {Layers/V2 false} \
-    -display_option {Layers/V3 false} \
-    -display_option {Layers/V4 false} \
-    -display_option {Layers/V5 false} \
-    -display_option {Layers/V6 false} \
-    -display_option {Layers/V7 false} \
-    -display_option {Layers/V8 false} \
-    -display_option {Layers/M2 false} \
-    -display_option {Layers/M3 false} \
-    -display_option {Layers/M4 false} \
-    -display_option {Layers/M5 false} \
-    -display_option {Layers/M8 false} \
-    $::env(REPORTS)/layout.png
+    -area [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] \
+    $reports/layout.png
