@@ -96,7 +96,7 @@ KEY_FINAL     := $(call stage_key,final,$(KEY_ECO) $(FLOW_CORNERS) flow/finish.t
 # Flow stages
 # ============================================================================
 
-.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map clean-flow
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -259,6 +259,14 @@ check-route-bad:
 picture: $(FINAL).def
 	@mkdir -p $(REPORTS)
 	$(VIEW_RUN) -gui $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
+
+# Static IR drop of both nets from a sign-off folder, over the die of the DEF
+IR_DIR       ?= build/signoff/$(DESIGN)/ir
+IR_LABEL     ?=
+
+drop-map: $(FINAL).def
+	@mkdir -p $(REPORTS)
+	python3 scripts/drop_map.py $(IR_DIR) --def $(FINAL).def --label '$(IR_LABEL)' --out $(REPORTS)/drop_map.png
 
 clean-flow:
 	rm -rf $(BUILD)
