@@ -7,7 +7,10 @@
 unset -nocomplain ::env(PNR_HOOKS)
 source [file join [file dirname [info script]] common.tcl]
 
-read_kit_views
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
 read_def $build/final/$::env(DESIGN).def
 set block [ord::get_db_block]
 
