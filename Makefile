@@ -96,7 +96,7 @@ KEY_FINAL     := $(call stage_key,final,$(KEY_ECO) $(FLOW_CORNERS) flow/finish.t
 # Flow stages
 # ============================================================================
 
-.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture clean-flow
+.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map clean-flow
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -255,8 +255,18 @@ check-route-bad:
 	    --report $(REPORTS)/route_check_bad.txt
 	test $$(grep -c '^FAIL' $(REPORTS)/route_check_bad.txt) -eq 5
 
-picture: $(BUILD)/6_dplace.odb
-	$(VIEW_RUN) $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
+# The routed block, from the DEF that the final stage writes beside its database
+picture: $(FINAL).def
+	@mkdir -p $(REPORTS)
+	$(VIEW_RUN) -gui $(VIEW_LOG) $(REPORTS)/picture.log flow/picture.tcl > /dev/null
+
+# Static IR drop of both nets from a sign-off folder, over the die of the DEF
+IR_DIR       ?= build/signoff/$(DESIGN)/ir
+IR_LABEL     ?=
+
+drop-map: $(FINAL).def
+	@mkdir -p $(REPORTS)
+	python3 scripts/drop_map.py $(IR_DIR) --def $(FINAL).def --label '$(IR_LABEL)' --out $(REPORTS)/drop_map.png
 
 clean-flow:
 	rm -rf $(BUILD)
