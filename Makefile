@@ -79,7 +79,7 @@ endef
 
 FLOW_COMMON   := flow/settings.tcl flow/common.tcl $(wildcard $(PNR_HOOKS)/session.tcl)
 KEY_SYNTH     := $(call stage_key,synth,$(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),$(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLOW_LIBS) $(TOOL_VERSIONS))
-KEY_FLOORPLAN := $(call stage_key,floorplan,$(KEY_SYNTH) $(FLOW_COMMON) flow/floorplan.tcl $(FUNC_SDC) $(wildcard $(PNR_HOOKS)/floorplan.tcl))
+KEY_FLOORPLAN := $(call stage_key,floorplan,$(KEY_SYNTH) $(FLOW_COMMON) flow/floorplan.tcl flow/power_grid.tcl $(FUNC_SDC) $(wildcard $(PNR_HOOKS)/floorplan.tcl))
 KEY_SCAN      := $(call stage_key,scan,$(KEY_FLOORPLAN) $(FLOW_COMMON) flow/scan_swap.tcl)
 KEY_GPLACE    := $(call stage_key,gplace,$(KEY_SCAN) $(FLOW_COMMON) flow/place_global.tcl $(wildcard $(PNR_HOOKS)/place_global.tcl))
 KEY_CHAINS    := $(call stage_key,chains,$(KEY_GPLACE) $(FLOW_COMMON) flow/scan_stitch.tcl)

@@ -99,41 +99,114 @@ layers. Each one is a routing obstruction of the layer's width across the die.
 5. Power grid
 =============
 
-The grid uses M1 rails and M9 straps only. Each rail meets every M9 strap of
-its net through a stack of single vias whose M2 to M8 metal is kept to the
-least width. The macros' M4 supply pins meet the M9 straps in the same way,
-on every fourth supply stripe of each macro. Over the macros M6 is the only
-free layer across the bank, and each stack takes two or three of its tracks
-next to the stripe, so a stack on every stripe left about 45% of M6 for
-wires that cross a macro. A macro draws about 4 mA, which 27 stacks of each
-net under each strap carry.
+The grid uses M1 rails, each doubled by an M2 followpin, and M9 straps. The
+rails meet the straps of their net through stacks of single vias from M2
+to M9 whose M3 to M8 metal is kept to the least width. The macros' M4
+supply pins meet the M9 straps in the same way. The M9 straps are the
+block's supply pins, so the core feeds the block over their whole length.
 
 .. table:: Power grid
 
    ======================  ==========================================================
    Item                    Value
    ======================  ==========================================================
-   Rails                   M1, 0.018 um, on every row edge
+   Rails                   M1 and M2, 0.018 um each, on every row edge, joined
+                           along their length
    Straps                  M9, 1.2 um wide, VDD and VSS alternating every 2.56 um
    Strap pitch             5.12 um per net, at least one strap of each net per channel
    Stack position          strap centre at x = 0.336 + 0.256 k um, midway between
                            two reserved M7 tracks
+   Stacks over rows        under every strap of the net; in the north strip under
+                           every second strap, alternating between the rails of a net
+   Stacks over macros      every fourth supply stripe of a way macro, every second
+                           of a metadata macro
+   Rail ends               a stack and an M8 strap of 0.04 um where a rail piece
+                           runs over 2.0 um past its last stack
    Supply pins             the M9 straps
    ======================  ==========================================================
 
-M8 carries no straps. M8 runs parallel to the rails and to the macro supply
-pins, so an M8 strap could join neither, and the stacks of the other net pass
-through it. A grid with M8 straps was built once and shorted to 3,633 stack
-shapes. This departs from the plan, which names M8 and M9.
+M8 carries only those short straps. M8 runs parallel to the rails and to the
+macro supply pins, so a long M8 strap could join neither, and the stacks of
+the other net pass through it. A grid with long M8 straps was built once
+and shorted to 3,633 stack shapes.
 
-The stacks keep every reserved M7 track free but for 3 of 1,834, whose
-obstructions are cut where a stack stands. On M6 the stacks stand at the rail heights, which
-repeat every 0.27 um against a reserved-track period of 0.256 um, so about
-half of the rails lie on or beside a reserved M6 track. The obstructions are
-cut around those stack pads: 296 of the 457 reserved M6 tracks are cut
-(run ci_3fcdade). The core's wires on those tracks
-would meet the block's supply pads at the strap columns. Stacks that jog on
-M5 to the nearest free M6 height would clear them, and are not built yet.
+5.1 Drop budget
+---------------
+
+The specification allows a static drop of 2% of 0.63 V, 12.6 mV, on each
+rail at SS. In a hierarchy that figure is shared with the levels above, and
+the block's share is taken whole here, since the core's own grid is not
+known to the block. The resistances are those of the kit's extraction
+rules, which the sign-off uses.
+
+.. table:: Resistances of the grid
+
+   ======================================  ==============
+   Element                                 Resistance
+   ======================================  ==============
+   M1 rail, 0.018 um (1.268 ohm/sq)        70.4 ohm/um
+   M2 followpin, 0.018 um (0.832 ohm/sq)   46.2 ohm/um
+   Both rails together                     27.9 ohm/um
+   Stack from M1 to M9, one cut each       97.9 ohm
+   Stack from M2 to M9, one cut each       80.7 ohm
+   M8 rail-end strap, 0.04 um              10.0 ohm/um
+   ======================================  ==============
+
+The current of a rail comes from the two half rows beside it. In the
+sign-off of run z the cells drew 16.7 mW in the drop analysis, 0.51 uA per
+um of VDD rail on average, but the clock buffers gather it: the worst
+5.12 um stretch of a rail carried 24.8 uA/um and the tenth worst 11.0
+uA/um. For a stretch of length L between two stacks, loaded evenly with i
+per um, the rail drops i r L^2 / 8 at its middle and each stack carries
+i L. A rail end d beyond its last stack drops i r d^2 / 2.
+
+.. table:: Drop of a hot rail stretch (11.0 uA/um)
+
+   ===============================  ===========  ===========  ==========
+   Term                             Old grid     This grid    Budget
+   ===============================  ===========  ===========  ==========
+   Rail between stacks, L 5.12 um   2.5 mV       1.0 mV       2.0 mV
+   Rail end, d 3.9 um (channel)     5.9 mV       1.3 mV       2.0 mV
+   Stack                            5.5 mV       4.5 mV       6.0 mV
+   Macro stacks and pins            see below    see below    2.6 mV
+   ===============================  ===========  ===========  ==========
+
+The old grid had M1 rails alone, stacks from M1 and no stack at rail ends,
+and it read 3.27% on VDD and 3.39% on VSS in the sign-off of run z, worst
+at the ends of channel rails and in the north strip, where clock buffers
+stand. The rail ends were the largest term: a channel rail piece is 7.83 um
+long and holds one stack of one of the nets, up to 3.9 um from its ends.
+With the M2 followpins the rail term falls by 60%. With a stack within
+2.0 um of each end the end term is 0.6 mV on the rails and 0.7 mV on the
+M8 end strap, which carries the stretch's current to the strap's stack.
+
+The macros draw 3.0 mW (way) and 1.5 mW (metadata) as the specification
+assumes, on top of their own views' power, through the stacks on their
+stripes. The metadata macro, half as tall, dropped 10.9 mV with every fourth
+stripe stacked, and keeps every second one.
+
+On run z's placement and power, the new grid reads 1.68% on VDD and 1.30%
+on VSS in the flow's own drop analysis, with the sign-off's instance powers
+and resistances, and 0.32 points of the limit left. The worst points are the
+centre's west rows beside bank 0's metadata macro, between two stacks
+under clock buffers, and the north strip's lowest rail. These figures are
+estimates on a grid rebuilt over run z's cells; the sign-off of the run
+built with the grid gives the figures of record.
+
+5.2 Reserved tracks
+-------------------
+
+The rails repeat every 0.27 um and the reserved M6 tracks every 0.256 um,
+so a stack at the rail height would put its M6 pad on or beside a reserved
+track for about half of the rails. Such a stack keeps its lower part at the
+rail height, and from the M5 to M6 via up it moves along an M5 jog of at
+most 0.1 um to the nearest height whose M6 pad clears both neighbouring
+reserved tracks by more than the spacing. The stacks stand midway between
+two reserved M7 tracks, and a macro's stacks at the end of a stripe, which
+fall off that phase, move along an M6 jog to the nearest clear column. No
+supply shape then reaches a reserved M6 or M7 track, and no reserved-track
+obstruction is cut (reports/floorplan.txt: reserved_cut_M6 and
+reserved_cut_M7 are 0; 262 and 7 with the old grid).
 
 6. Placement
 ============

@@ -234,126 +234,15 @@ place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 # Power grid
 # ============================================================================
 
-connect_supplies
-set_voltage_domain -name Core -power VDD -ground VSS
-
-# M1 rails under M9 straps, joined by one-cut via stacks whose M2 to M8
-# metal is kept to the least width. VDD and VSS straps alternate every
-# 2.56 um, a whole number of four-track groups on M7, and each stack sits
-# midway between two reserved M7 tracks (the offset places a strap's
-# centre line). The pitch also puts a strap of each
-# net over every channel between facing macros. M8 carries no straps: it
-# runs parallel to both the rails and the macro supply pins, and straps
-# there would short the stacks of the other net.
-set strap_width  1.2
-set strap_pitch  5.12
-set thin_layers  {M2 M3 M4 M5 M6 M7 M8}
-
-set m7 [$tech findLayer M7]
-set m7_tracks [[$block findTrackGrid $m7] getGridX]
-set m7_origin [um [lindex $m7_tracks 0]]
-set m7_pitch  [expr {[um [lindex $m7_tracks 1]] - $m7_origin}]
-set group     [expr {$reserved_period * $m7_pitch}]
-set stack_x   [expr {$m7_origin + ($reserved_phase + $reserved_period / 2.0) * $m7_pitch}]
-set m9_offset [expr {$stack_x - $core_x0}]
-set m9_offset [expr {$m9_offset - floor($m9_offset / $group) * $group + $group}]
-
-define_pdn_grid -name core -voltage_domains Core -pins M9
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset $m9_offset
-add_pdn_connect -grid core -layers {M1 M9} -max_columns 1 -min_width_layers $thin_layers
-
-# Macro supply pins run on M4 along the macro, so they are joined to the M9
-# straps that cross them.
-define_pdn_grid -name rams -macro -default -voltage_domains Core -halo {0 0 0 0}
-add_pdn_connect -grid rams -layers {M4 M9} -max_columns 1 -min_width_layers [lrange $thin_layers 3 end]
-
-pdngen
-
-# Every stack takes a few tracks of each layer that it passes, and over the
-# macros M6 is the only free layer across the bank. The macros draw little
-# current, so only the stacks on every fourth of their supply stripes are
-# kept. In the north strip, whose rows run the width of the die, each rail
-# keeps a stack under every second strap of its net, 10.24 um apart, over
-# which an M1 rail drops well under 1 mV; the next rail of the net takes the
-# other straps, so that every strap keeps stacks along its length. Rows
-# below the strip are short pieces and keep every stack, or some would be
-# cut off from the grid.
-set ram_stack_step  4
-set rail_stack_step 2
-set ram_boxes [lmap inst [ram_instances] {$inst getBBox}]
-set stripe_ys {}
-foreach mpin [[[[ord::get_db] findMaster fakeram_256x128] findMTerm VDD] getMPins] {
-    foreach shape [$mpin getGeometry] {
-        lappend stripe_ys [$shape yMin]
-    }
-}
-set stripe_ys [lsort -integer $stripe_ys]
-set stripe_pitch [um [expr {[lindex $stripe_ys 1] - [lindex $stripe_ys 0]}]]
-set strap_layer [lindex $power_layers end]
-set rail_layer  [lindex $power_layers 0]
-set strip_y0 [expr {[tcl::mathfunc::max {*}[lmap ram $ram_boxes {$ram yMax}]]
-    + round(($ram_halo_y + $row_height) * [$block getDbUnitsPerMicron])}]
-set removed [dict create ram 0 rail 0]
-foreach net_name {VDD VSS} {
-    set net [$block findNet $net_name]
-    set straps {}
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq $strap_layer} {
-                lappend straps [list [$box xMin] [$box xMax]]
-            }
-        }
-    }
-    set straps [lsort -integer -unique -index 0 $straps]
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] in [list $strap_layer $rail_layer]} {
-                continue
-            }
-            set x [expr {([$box xMin] + [$box xMax]) / 2}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2}]
-            set over_ram 0
-            foreach ram $ram_boxes {
-                if {$x > [$ram xMin] && $x < [$ram xMax] && $y > [$ram yMin] && $y < [$ram yMax]} {
-                    set over_ram 1
-                    set stripe [expr {int(floor(([um $y] - [um [$ram yMin]]) / $stripe_pitch))}]
-                    if {$stripe % $ram_stack_step != 0} {
-                        odb::dbSBox_destroy $box
-                        dict incr removed ram
-                    }
-                    break
-                }
-            }
-            if {$over_ram} {
-                continue
-            }
-            if {$y < $strip_y0} {
-                continue
-            }
-            set row [expr {int(round(($y - [$core yMin]) / double([$site getHeight])))}]
-            set index 0
-            foreach strap $straps {
-                if {$x >= [lindex $strap 0] && $x <= [lindex $strap 1]} {
-                    if {($index + $row / 2) % $rail_stack_step != 0} {
-                        odb::dbSBox_destroy $box
-                        dict incr removed rail
-                    }
-                    break
-                }
-                incr index
-            }
-        }
-    }
-}
-puts "stack shapes removed: [dict get $removed ram] over macros, [dict get $removed rail] over rows"
+source [file join [file dirname [info script]] power_grid.tcl]
 
 # ============================================================================
 # Reserved tracks
 # ============================================================================
 
-# Each reserved track is a routing obstruction across the die, cut where the
-# block's own supply via stacks stand on it.
+# Each reserved track is a routing obstruction across the die. The grid
+# keeps off them, and a supply shape that still reaches one cuts the
+# obstruction there and is counted in the report.
 set die [$block getDieArea]
 set reserved_count [dict create]
 set reserved_cut [dict create]

@@ -20,7 +20,7 @@ set port_buffer       BUFx2_ASAP7_75t_L
 
 set signal_layers     {M2 M7}
 set clock_layers      {M2 M7}
-set power_layers      {M1 M8 M9}
+set power_layers      {M1 M2 M8 M9}
 set pin_layer_hor     M4
 set pin_layer_ver     M5
 
