@@ -41,6 +41,43 @@ foreach {mode value} $scan_enable_case {
 set_mode func
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every port that switches keeps a repeater of its own: an input drives one
+# buffer, delay cell or inverter and nothing else, and an output is driven
+# by one. Unread inputs and the ports that every mode holds by case analysis
+# are left out. A repair that took one out stops the flow here.
+set repeater_masters {BUF* HB* INV* CKINV*}
+set held_ports {scan_mode}
+set bare_ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND} || [$bterm getName] in $held_ports} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    set lone [expr {[llength $masters] == 1}]
+    foreach pattern $repeater_masters {
+        if {$lone && [string match $pattern [lindex $masters 0]]} {
+            set lone 2
+        }
+    }
+    if {[llength $masters] && $lone != 2} {
+        lappend bare_ports "[$bterm getName] ([join $masters {, }])"
+    }
+}
+set out [open $reports/10_eco_ports.txt w]
+puts $out [format "%-24s %10d" ports_without_buffer [llength $bare_ports]]
+foreach port $bare_ports {
+    puts $out "  $port"
+}
+close $out
+if {[llength $bare_ports]} {
+    error "ports without a buffer of their own: [join [lrange $bare_ports 0 4] {; }]"
+}
+
+# ============================================================================
 # Route checks
 # ============================================================================
 
