@@ -230,11 +230,17 @@ check-rules: $(FINAL).odb
 	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules.log scripts/check_rules.tcl
 
-# The check must fail on a layout that breaks each rule.
+# The check must fail on a layout that breaks each rule, and each rule
+# must report its own failure.
+RULES_BAD := trunk_routed trunk_layers leaf_layers reserved_M6 reserved_M7 reserved_supply supply_layers padding
+
 check-rules-bad:
 	@mkdir -p $(REPORTS)
 	! CHECK_DEF=tests/cases/rules_bad.def CHECK_SDC=tests/cases/rules_bad.sdc RULES_REPORT=$(REPORTS)/rules_bad.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules_bad.log scripts/check_rules.tcl
+	@for rule in $(RULES_BAD); do \
+	    grep -q "^FAIL *$$rule " $(REPORTS)/check_rules_bad.log || { echo "rule $$rule did not fail"; exit 1; }; \
+	done
 
 # Router markers, open nets and final slack, each unless signoff/pending
 # lists it

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_rules.tcl
-# Clock layers, reserved tracks and padding of the final layout
+# Clock, reserved-track, supply and padding rules of a layout
 # ----------------------------------------------------------------------------
 
 set flow_dir [file join [file dirname [info script]] .. flow]
@@ -277,6 +277,7 @@ check leaf_layers [expr {$high_wires == 0}] \
 
 # A signal shape must keep the layer's spacing from a reserved track, as a
 # wire of default width drawn on it would need.
+set reserved_grids [dict create]
 foreach layer_name $reserved_layers {
     set layer [$tech findLayer $layer_name]
     set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
@@ -291,6 +292,8 @@ foreach layer_name $reserved_layers {
     set period [expr {$reserved_period * $pitch}]
     set keep [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
     set first [expr {$origin + $reserved_phase * $pitch}]
+    set count [expr {([llength $tracks] - $reserved_phase + $reserved_period - 1) / $reserved_period}]
+    dict set reserved_grids $layer_name [list $horizontal $first $period $keep $count]
 
     set hits 0
     set nets [dict create]
@@ -320,6 +323,160 @@ foreach layer_name $reserved_layers {
     check reserved_$layer_name [expr {$hits == 0}] \
         [format "%d of %d signal shapes within spacing of a reserved track, on %d nets" $hits $checked [dict size $nets]]
 }
+
+# ============================================================================
+# Supply shapes
+# ============================================================================
+
+# Metal of the supply nets as {net layer kind xmin ymin xmax ymax}. The kind
+# is via for the metal of a via, wire for a routed wire, and otherwise the
+# special wire's shape type (FOLLOWPIN, STRIPE, DRCFILL and so on).
+set supply_shapes {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                foreach via_box [$box getViaBoxes] {
+                    set layer [$via_box getTechLayer]
+                    if {[$layer getType] eq "ROUTING"} {
+                        lappend supply_shapes [list $name [$layer getName] via \
+                            [$via_box xMin] [$via_box yMin] [$via_box xMax] [$via_box yMax]]
+                    }
+                }
+            } else {
+                lappend supply_shapes [list $name [[$box getTechLayer] getName] [$box getWireShapeType] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach shape [net_shapes $net] {
+        lassign $shape layer x0 y0 x1 y1 kind
+        lappend supply_shapes [list $name $layer [expr {$kind eq "via" ? "via" : "wire"}] $x0 $y0 $x1 $y1]
+    }
+}
+
+# Supply metal on a reserved track counts as a blocked track, with the same
+# keep-out as a signal wire.
+set supply_hits 0
+set details {}
+dict for {layer_name grid} $reserved_grids {
+    lassign $grid horizontal first period keep count
+    set tracks [dict create]
+    foreach shape $supply_shapes {
+        lassign $shape net name kind x0 y0 x1 y1
+        if {$name ne $layer_name} {
+            continue
+        }
+        lassign [expr {$horizontal ? [list $y0 $y1] : [list $x0 $x1]}] low high
+        set index [expr {max(0, int(floor(double($low - $keep - $first) / $period)) + 1)}]
+        while {$index < $count} {
+            set track [expr {$first + $index * $period}]
+            if {$track - $keep >= $high} {
+                break
+            }
+            if {$track + $keep > $low} {
+                dict lappend tracks $index [list $net $kind $x0 $y0 $x1 $y1]
+            }
+            incr index
+        }
+    }
+    foreach index [lsort -integer [dict keys $tracks]] {
+        set shapes [dict get $tracks $index]
+        incr supply_hits [llength $shapes]
+        lassign [lindex $shapes 0] net kind x0 y0 x1 y1
+        puts $report [format "reserved_supply_%s  track %.3f  %d shapes, first %s %s (%.3f %.3f) (%.3f %.3f)" \
+            $layer_name [um [expr {$first + $index * $period}]] [llength $shapes] $net $kind [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    lappend details [format "%s %d shapes on %d of %d tracks" $layer_name \
+        [tcl::mathop::+ 0 {*}[lmap {index shapes} $tracks {llength $shapes}]] [dict size $tracks] $count]
+}
+check reserved_supply [expr {$supply_hits == 0}] "supply metal within spacing of a reserved track: [join $details {, }]"
+
+# Below the strap layers the grid may hold rails on the layers that the
+# floorplan declares, followpins on M2, and via-stack landings: the metal of
+# each via, and the patches that touch a via of their net on their layer.
+set strap_level [layer_number M8]
+set rail_layers {}
+foreach name $power_layers {
+    if {[layer_number $name] < $strap_level} {
+        lappend rail_layers $name
+    }
+}
+set bucket [expr {round(1.0 * [$tech getDbUnitsPerMicron])}]
+set via_metal [dict create]
+foreach shape $supply_shapes {
+    lassign $shape net name kind x0 y0 x1 y1
+    if {$kind eq "via"} {
+        for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+            for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+                dict lappend via_metal "$net $name $i $j" [list $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+}
+
+proc touches_via {net name x0 y0 x1 y1} {
+    for {set i [expr {$x0 / $::bucket}]} {$i <= $x1 / $::bucket} {incr i} {
+        for {set j [expr {$y0 / $::bucket}]} {$j <= $y1 / $::bucket} {incr j} {
+            if {![dict exists $::via_metal "$net $name $i $j"]} {
+                continue
+            }
+            foreach box [dict get $::via_metal "$net $name $i $j"] {
+                lassign $box a0 b0 a1 b1
+                if {$a0 <= $x1 && $a1 >= $x0 && $b0 <= $y1 && $b1 >= $y0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+set layers_used [dict create]
+set stray 0
+foreach shape $supply_shapes {
+    lassign $shape net name kind x0 y0 x1 y1
+    if {[layer_number $name] >= $strap_level} {
+        continue
+    }
+    if {$kind eq "via"} {
+        set role landing
+    } elseif {$name in $rail_layers || ($name eq "M2" && $kind eq "FOLLOWPIN")} {
+        set role rail
+    } elseif {$kind ne "wire" && [touches_via $net $name $x0 $y0 $x1 $y1]} {
+        set role landing
+    } else {
+        set role other
+        incr stray
+        puts $report [format "supply_layers  %-8s %s %s (%.3f %.3f) (%.3f %.3f)" \
+            $net $name $kind [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    dict incr layers_used "$name $role"
+}
+
+# Every supply layer below the straps, with its shapes by role
+set listed {}
+foreach layer [$tech getLayers] {
+    set name [$layer getName]
+    if {[$layer getType] ne "ROUTING" || [layer_number $name] >= $strap_level} {
+        continue
+    }
+    set counts [lmap role {rail landing other} {
+        expr {[dict exists $layers_used "$name $role"] ? [dict get $layers_used "$name $role"] : 0}
+    }]
+    if {[tcl::mathop::+ {*}$counts] == 0} {
+        continue
+    }
+    lappend listed $name
+    lassign $counts rails landings others
+    puts [format "%-6s %-28s %d rail, %d landing and %d other shapes" layer supply_$name $rails $landings $others]
+}
+check supply_layers [expr {$stray == 0}] \
+    "$stray supply shapes below M8 off the rail layers ([join $rail_layers /]) and via landings; used: [join $listed /]"
 
 # ============================================================================
 # Padding

@@ -33,6 +33,17 @@ NETS 4 ;
     - clock_leaf_net ( clock_leaf Y ) ( port_flop CLK ) + USE CLOCK
       + ROUTED M6 ( 8200 528 ) ( 12100 * ) ;
     - data_in ( PIN data_in ) ( port_flop D )
-      + ROUTED M6 ( 500 464 ) ( 11500 * ) ;
+      + ROUTED M6 ( 500 464 ) ( 11500 * )
+      NEW M7 ( 208 3000 ) ( * 6000 ) ;
 END NETS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1350 1350 ) ( 17550 1350 )
+      NEW M5 0 + SHAPE STRIPE ( 15500 4176 ) VIA56
+      NEW M6 54 + SHAPE DRCFILL ( 15473 4176 ) ( 15527 4176 )
+      NEW M6 54 + SHAPE DRCFILL ( 15000 208 ) ( 16000 208 ) ;
+    - VSS ( * VSS ) + USE GROUND
+      + ROUTED M7 32 + SHAPE STRIPE ( 208 6000 ) ( 208 9000 )
+      NEW M3 36 + SHAPE STRIPE ( 17000 3000 ) ( 17000 8000 ) ;
+END SPECIALNETS
 END DESIGN
