@@ -173,6 +173,52 @@ $(FINAL).gds: $(FINAL).odb flow/gds.py
 	$(GDS_RUN) flow/gds.py > $(BUILD)/11_gds.log 2>&1 || { tail -5 $(BUILD)/11_gds.log; exit 1; }
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: handoff
+
+HANDOFF       := $(BUILD)/handoff
+HANDOFF_CELL  := $(HANDOFF)/$(DESIGN)
+HANDOFF_VIEWS := $(HANDOFF_CELL).gds $(HANDOFF_CELL).lef $(HANDOFF_CELL).v $(HANDOFF_CELL)_physical.v \
+                 $(HANDOFF_CELL)_ss.lib $(HANDOFF_CELL)_ff.lib $(HANDOFF_CELL)_ss.spef $(HANDOFF_CELL)_ff.spef \
+                 $(HANDOFF_CELL)_func.sdc $(HANDOFF_CELL)_shift.sdc
+
+# The views come first, so that a failed rule leaves them complete.
+handoff: $(HANDOFF_VIEWS)
+	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(HANDOFF)/rules.txt \
+	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/rules.log scripts/check_rules.tcl
+
+$(HANDOFF_CELL).gds: $(FINAL).gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# Abstract and both netlists come from one session.
+$(HANDOFF_CELL).lef $(HANDOFF_CELL).v $(HANDOFF_CELL)_physical.v &: $(FINAL).odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) $(PNR_LOG) $(HANDOFF)/views.log flow/handoff.tcl > /dev/null
+
+# One session a corner
+$(HANDOFF_CELL)_%.lib: $(FINAL).odb $(FUNC_SDC) flow/handoff_model.tcl
+	@mkdir -p $(HANDOFF)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SPEF=$(FINAL).spef \
+	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/model_$*.log flow/handoff_model.tcl > /dev/null
+
+# The kit has one set of extraction rules, so both corners get the same
+# parasitics.
+$(HANDOFF_CELL)_ss.spef $(HANDOFF_CELL)_ff.spef: $(FINAL).odb
+	@mkdir -p $(HANDOFF)
+	cp $(FINAL).spef $@
+
+$(HANDOFF_CELL)_func.sdc: $(FUNC_SDC)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF_CELL)_shift.sdc: $(SHIFT_SDC)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+# ============================================================================
 # Reports
 # ============================================================================
 
