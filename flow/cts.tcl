@@ -21,6 +21,28 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $trunk_layers -]
 set_wire_rc -clock -layer $leaf_layer
 
 # ============================================================================
+# Fences lifted for the tree
+# ============================================================================
+
+# The tree builder keeps its cells out of every region. The way channels
+# then got their leaf buffers beyond the channel ends or beside the
+# neighbouring macro, and the leaf wires, which cannot cross a macro below
+# M5, came out up to four times longer once routed. The regions are taken
+# away while the tree is built and set up again from this record.
+set fences {}
+foreach region [$block getRegions] {
+    set boxes [lmap box [$region getBoundaries] {list [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    set groups [lmap group [$region getGroups] {$group getName}]
+    lappend fences [list [$region getName] [$region getRegionType] $boxes $groups]
+}
+foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+        $region removeGroup $group
+    }
+    odb::dbRegion_destroy $region
+}
+
+# ============================================================================
 # Macro clock pins
 # ============================================================================
 
@@ -189,7 +211,66 @@ dict for {name level} [clock_net_levels] {
     }
 }
 
+# ============================================================================
+# Fences back
+# ============================================================================
+
+foreach fence $fences {
+    lassign $fence name type boxes groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType $type
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
+    }
+    foreach group $groups {
+        $region addGroup [$block findGroup $group]
+    }
+}
+
+# Clock buffers and gates belong to the fence they stand in, and to no
+# other. The builder gives a few buffers the group of their sinks while
+# placing them outside its fence, and legalizing moved those up to 116 um.
+proc fence_at {x y} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                return [lindex [$region getGroups] 0]
+            }
+        }
+    }
+    return NULL
+}
+
+set clock_cells {}
+dict for {name level} [clock_net_levels] {
+    foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [clock_cell_kind [[$inst getMaster] getName]] in {buffer gate}} {
+            lappend clock_cells $inst
+        }
+    }
+}
+foreach inst $clock_cells {
+    set home [fence_at {*}[$inst getLocation]]
+    set group [$inst getGroup]
+    if {$group ne $home} {
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        if {$home ne "NULL"} {
+            $home addInst $inst
+        }
+    }
+}
+
 legalize
+
+# Later repairs legalize around new cells and moved clock buffers up to
+# 30 um along the crowded rows above the channels, which made the routed
+# tree up to 40 ps later than the one balanced here.
+foreach inst $clock_cells {
+    $inst setPlacementStatus FIRM
+}
 
 # ============================================================================
 # Repair behind the tree
