@@ -31,3 +31,4 @@ signoff_p,whole sign-off,-84.1,,-40.7 (shift SS),none,drc pass,55432 die; lvs an
 y8,final (filled),-4.4,-25.1,13.4 SS / 9.9 FF,none,0,sweep region; placed -39.1 ps; 108031 cells after routing,15.9,route_y8.rst
 signoff_y8,whole sign-off,-0.7,,8.2,none,drc pass,55432 die; lvs and grid pass,,route_y8.rst
 z,final (filled),-3.0,-11.6,14.0 SS / 10.1 FF,none,0,y8 with the repair stage on the routed database,15.8,route_y8.rst
+ck,detailed route,-17.3,-293.6,14.6 SS / 10.0 FF,not read,0,z placement with the tree built without fences; clk_core skew 57.6 ps SS,13.5,cts_skew.rst
