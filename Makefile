@@ -210,13 +210,11 @@ $(HANDOFF_CELL)_ss.spef $(HANDOFF_CELL)_ff.spef: $(FINAL).odb
 	@mkdir -p $(HANDOFF)
 	cp $(FINAL).spef $@
 
-$(HANDOFF_CELL)_func.sdc: $(FUNC_SDC)
+# One session a mode, written out resolved
+$(HANDOFF_CELL)_%.sdc: $(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	cp $< $@
-
-$(HANDOFF_CELL)_shift.sdc: $(SHIFT_SDC)
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* \
+	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null
 
 # ============================================================================
 # Reports
