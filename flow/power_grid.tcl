@@ -166,7 +166,6 @@ set m6_pitch  [expr {[lindex $m6_tracks 1] - $m6_origin}]
 set m6_period [expr {$reserved_period * $m6_pitch}]
 set m6_first  [expr {$m6_origin + $reserved_phase * $m6_pitch}]
 set m6_clear  [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
-set jog_width [[$tech findLayer $jog_layer] getWidth]
 set upper_cuts  {V5 V6 V7 V8}
 set upper_metal {M6 M7 M8}
 
@@ -221,13 +220,17 @@ foreach net_name {VDD VSS} {
             lassign [$box getViaXY] x y
             set half_height 0
             foreach shape [$box getViaBoxes] {
-                if {[[$shape getTechLayer] getName] eq $pad_layer} {
+                set layer [[$shape getTechLayer] getName]
+                if {$layer eq $pad_layer} {
                     set half_height [expr {max($half_height, ([$shape yMax] - [$shape yMin]) / 2)}]
+                }
+                if {$layer eq $jog_layer} {
+                    set jog_box [list [$shape xMin] [$shape xMax] [expr {([$shape yMax] - [$shape yMin]) / 2}]]
                 }
             }
             set target [clear_height $y $half_height]
             if {$target != $y} {
-                dict set moves "$x,$y" $target
+                dict set moves "$x,$y" [list $target {*}$jog_box]
             }
         }
     }
@@ -251,7 +254,7 @@ foreach net_name {VDD VSS} {
             if {![dict exists $moves "$x,$y"]} {
                 continue
             }
-            set dy [expr {[dict get $moves "$x,$y"] - $y}]
+            set dy [expr {[lindex [dict get $moves "$x,$y"] 0] - $y}]
             set type [$box getWireShapeType]
             if {[$box isVia]} {
                 set via [$box getBlockVia]
@@ -266,12 +269,14 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $box
         }
     }
-    set half [expr {$jog_width / 2}]
+    # The jog takes the width of the via's M5 pad, so that pad, jog and the
+    # lower via's M5 merge into one rectangle, as the layer requires.
     set swire [lindex $swires 0]
-    dict for {place target} $moves {
+    dict for {place move} $moves {
         lassign [split $place ,] x y
-        odb::dbSBox_create $swire [$tech findLayer $jog_layer] [expr {$x - $half}] \
-            [expr {min($y, $target) - $half}] [expr {$x + $half}] [expr {max($y, $target) + $half}] STRIPE
+        lassign $move target x0 x1 half
+        odb::dbSBox_create $swire [$tech findLayer $jog_layer] $x0 \
+            [expr {min($y, $target) - $half}] $x1 [expr {max($y, $target) + $half}] STRIPE
         incr jogged
     }
 }
@@ -280,13 +285,16 @@ puts "stacks moved off the reserved $pad_layer tracks: $jogged"
 # A macro's stacks stand where its supply stripes meet the straps, and a few
 # at a stripe's end fall off the stacks' phase, with their M7 pad beside a
 # reserved M7 track. Their part from the M6 to M7 via up moves along an M6
-# jog to the nearest column clear of the reserved tracks.
+# jog to the nearest column clear of the reserved tracks. The M6 to M7 and
+# M7 to M8 vias move, and the M8 pad, long enough for the shift, stays
+# under the strap with its via.
 set m7_first  [expr {[lindex $m7_tracks 0] + $reserved_phase * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0])}]
 set m7_period [expr {$reserved_period * ([lindex $m7_tracks 1] - [lindex $m7_tracks 0])}]
 set m7_clear  [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
-set column_cuts  {V6 V7 V8}
-set column_metal {M7 M8}
+set column_cuts  {V6 V7}
+set column_metal {M7}
 set shifted 0
+set m6_pad 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
     set swires [$net getSWires]
@@ -301,6 +309,11 @@ foreach net_name {VDD VSS} {
             foreach shape [$box getViaBoxes] {
                 if {[[$shape getTechLayer] getName] eq "M7"} {
                     set half_width [expr {max($half_width, ([$shape xMax] - [$shape xMin]) / 2)}]
+                }
+            }
+            foreach shape [$box getViaBoxes] {
+                if {[[$shape getTechLayer] getName] eq $pad_layer} {
+                    set m6_pad [expr {max($m6_pad, ([$shape xMax] - [$shape xMin]) / 2, ([$shape yMax] - [$shape yMin]) / 2)}]
                 }
             }
             set target [clear_position $x $half_width $m7_first $m7_period $m7_clear]
@@ -341,12 +354,13 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $box
         }
     }
-    set half [expr {[$m6 getWidth] / 2}]
+    # The jog spans the M6 pads at both columns, so that they merge into
+    # one rectangle.
     set swire [lindex $swires 0]
     dict for {place target} $moves {
         lassign [split $place ,] x y
-        odb::dbSBox_create $swire $m6 [expr {min($x, $target) - $half}] [expr {$y - $half}] \
-            [expr {max($x, $target) + $half}] [expr {$y + $half}] STRIPE
+        odb::dbSBox_create $swire $m6 [expr {min($x, $target) - $m6_pad}] [expr {$y - $m6_pad}] \
+            [expr {max($x, $target) + $m6_pad}] [expr {$y + $m6_pad}] STRIPE
         incr shifted
     }
 }
@@ -373,7 +387,7 @@ set feed_height  [dbu 0.04]
 set feed_clear   [expr {max([$feed_layer getSpacing], [$feed_layer getWidth]) + $feed_height / 2}]
 set phase_step   [dbu $group]
 set lower_cuts   {V2 V3 V4 V5 V6 V7}
-set lower_metal  {M3 M4 M6 M7}
+set lower_metal  {M3 M4 M5 M6 M7}
 
 # Stack columns, M8 landings and shapes of each net
 set columns [dict create]
@@ -511,11 +525,6 @@ foreach net_name {VDD VSS} {
                         odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $dx}] [$shape yMin] \
                             [expr {[$shape xMax] + $dx}] [$shape yMax] $type
                     }
-                }
-                if {$landing != $y} {
-                    set half [expr {$jog_width / 2}]
-                    odb::dbSBox_create $swire [$tech findLayer $jog_layer] [expr {$x - $half}] \
-                        [expr {min($y, $landing) - $half}] [expr {$x + $half}] [expr {max($y, $landing) + $half}] STRIPE
                 }
                 odb::dbSBox_create $swire $feed_layer $feed_x0 [expr {$landing - $feed_height / 2}] \
                     $feed_x1 [expr {$landing + $feed_height / 2}] STRIPE
