@@ -156,10 +156,11 @@ run_hook cts
 # a time at the clock port, ahead of the root, so skew is unchanged, and
 # only while one brings the mean nearer the aim. The placement estimate
 # falls short of the routed tree by an allowance for each clock: clk_core
-# came out 15 to 25 ps later once routed, on its long leaf wires, and
-# clk_axi, whose delay is mostly the chain at its port, 5 to 7 ps.
+# came out 7 ps later once routed with its leaf buffers inside the fences
+# (run ck; 15 to 25 ps before, on long leaf wires), and clk_axi, whose
+# delay is mostly the chain at its port, 5 to 7 ps.
 set insertion_target  380.0
-set routing_allowance {clk_core 20.0 clk_axi 5.0}
+set routing_allowance {clk_core 7.0 clk_axi 5.0}
 set delay_buffer      BUFx2_ASAP7_75t_SL
 set delay_step        13.0
 set delay_limit       40
