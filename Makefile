@@ -444,9 +444,14 @@ $(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
 
 CI_DIR       := build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
-CI_STEPS     := ci-function flow ci-early equivalence check-floorplan check-floorplan-bad \
+CI_STEPS     := flow ci-early equivalence check-floorplan check-floorplan-bad \
                 check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
                 scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
+
+# The function checks need no layout, so they run beside the flow on
+# threads of their own: 8 for the flow and 4 for them stay within the
+# machine's 15 cores.
+CI_FUNCTION_THREADS := 4
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
@@ -457,7 +462,12 @@ ci-early: $(BUILD)/6_dplace.odb
 # Every step runs, whatever failed before it, and each writes its own log.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
-	@passed=0; failed=0; \
+	@ci_start=$$(date +%s); \
+	( start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_THREADS) > $(CI_DIR)/ci-function.log 2>&1; then \
+	      result=pass; else result=FAIL; fi; \
+	  printf '%-6s %-22s %6d s\n' $$result ci-function $$(($$(date +%s) - start)) > $(CI_DIR)/ci-function.result ) & \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
@@ -468,7 +478,11 @@ ci:
 	    printf '%-6s %-22s %6d s\n' $$result $$step $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/summary.txt; \
 	    if [ $$result = FAIL ]; then tail -15 $(CI_DIR)/$$step.log | sed 's/^/       /'; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed" | tee -a $(CI_DIR)/summary.txt; \
+	wait; \
+	tee -a $(CI_DIR)/summary.txt < $(CI_DIR)/ci-function.result; \
+	if grep -q '^pass' $(CI_DIR)/ci-function.result; then passed=$$((passed + 1)); else \
+	    failed=$$((failed + 1)); tail -15 $(CI_DIR)/ci-function.log | sed 's/^/       /'; fi; \
+	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - ci_start)) s" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 
 # ============================================================================
