@@ -205,6 +205,34 @@ proc clear_height {y half_height} {
     return [clear_position $y $half_height $::m6_first $::m6_period $::m6_clear]
 }
 
+# Copy of an M5 to M6 via whose M5 metal is no wider than its cut, for
+# the moved stacks
+proc narrow_via {via} {
+    set block [ord::get_db_block]
+    set name [$via getName]_narrow
+    set narrow [$block findVia $name]
+    if {$narrow ne "NULL" && $narrow ne ""} {
+        return $narrow
+    }
+    set narrow [odb::dbVia_create $block $name]
+    set boxes [$via getBoxes]
+    foreach box $boxes {
+        if {[[$box getTechLayer] getName] eq "V5"} {
+            set cut_x0 [$box xMin]
+            set cut_x1 [$box xMax]
+        }
+    }
+    foreach box $boxes {
+        set layer [$box getTechLayer]
+        if {[$layer getName] eq $::jog_layer} {
+            odb::dbBox_create $narrow $layer $cut_x0 [$box yMin] $cut_x1 [$box yMax]
+        } else {
+            odb::dbBox_create $narrow $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    return $narrow
+}
+
 set jogged 0
 foreach net_name {VDD VSS} {
     set net [$block findNet $net_name]
@@ -225,12 +253,15 @@ foreach net_name {VDD VSS} {
                     set half_height [expr {max($half_height, ([$shape yMax] - [$shape yMin]) / 2)}]
                 }
                 if {$layer eq $jog_layer} {
-                    set jog_box [list [$shape xMin] [$shape xMax] [expr {([$shape yMax] - [$shape yMin]) / 2}]]
+                    set jog_half [expr {([$shape yMax] - [$shape yMin]) / 2}]
+                }
+                if {$layer eq "V5"} {
+                    set jog_x [list [$shape xMin] [$shape xMax]]
                 }
             }
             set target [clear_height $y $half_height]
             if {$target != $y} {
-                dict set moves "$x,$y" [list $target {*}$jog_box]
+                dict set moves "$x,$y" [list $target {*}$jog_x $jog_half]
             }
         }
     }
@@ -261,6 +292,9 @@ foreach net_name {VDD VSS} {
                 if {$via eq "NULL" || $via eq ""} {
                     set via [$box getTechVia]
                 }
+                if {$cut eq "V5"} {
+                    set via [narrow_via $via]
+                }
                 odb::dbSBox_create $swire $via $x [expr {$y + $dy}] $type
             } else {
                 odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [expr {[$box yMin] + $dy}] \
@@ -269,14 +303,24 @@ foreach net_name {VDD VSS} {
             odb::dbSBox_destroy $box
         }
     }
-    # The jog takes the width of the via's M5 pad, so that pad, jog and the
-    # lower via's M5 merge into one rectangle, as the layer requires.
+    # The jog is as wide as the cuts, like the M4 to M5 via's own M5, so
+    # that the jog and both vias' M5 merge into one rectangle, as the layer
+    # requires.
+    # A short jog is lengthened to the layer's least area.
     set swire [lindex $swires 0]
+    set jog [$tech findLayer $jog_layer]
     dict for {place move} $moves {
         lassign [split $place ,] x y
         lassign $move target x0 x1 half
-        odb::dbSBox_create $swire [$tech findLayer $jog_layer] $x0 \
-            [expr {min($y, $target) - $half}] $x1 [expr {max($y, $target) + $half}] STRIPE
+        set y0 [expr {min($y, $target) - $half}]
+        set y1 [expr {max($y, $target) + $half}]
+        set least [expr {int(ceil(double([$jog getArea]) / ($x1 - $x0)))}]
+        if {$y1 - $y0 < $least} {
+            set grow [expr {($least - ($y1 - $y0) + 1) / 2}]
+            set y0 [expr {$y0 - $grow}]
+            set y1 [expr {$y1 + $grow}]
+        }
+        odb::dbSBox_create $swire $jog $x0 $y0 $x1 $y1 STRIPE
         incr jogged
     }
 }
