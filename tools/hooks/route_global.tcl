@@ -16,3 +16,7 @@ dict for {name level} [clock_net_levels] {
 }
 set_net_routing -layers [join $::trunk_layers -] [get_nets $trunks]
 set_net_routing -layers [join $::leaf_layers -] [get_nets $leaves]
+
+# Port buffers stay through the repair on global routes, which took out
+# those of ilk_req_rob[5] and rob_squash_valid in run g5.
+set_opt_config -keep_port_buffers 1
