@@ -201,7 +201,12 @@ so a stack at the rail height would put its M6 pad on or beside a reserved
 track for about half of the rails. Such a stack keeps its lower part at the
 rail height, and from the M5 to M6 via up it moves along an M5 jog of at
 most 0.1 um to the nearest height whose M6 pad clears both neighbouring
-reserved tracks by more than the spacing. The stacks stand midway between
+reserved tracks by more than the spacing. The moved via is a copy whose
+M5 is no wider than its cut, like the M4 to M5 via, so that both vias and
+the jog form one M5 rectangle of 0.024 um, lengthened where needed to the
+layer's least area. A jog as wide as the via's own 0.046 um pad took two
+M5 tracks in the channels and cost over 100 ps of setup after the clock
+tree (run g4 in runs/power_grid.rst). The stacks stand midway between
 two reserved M7 tracks, and a macro's stacks at the end of a stripe, which
 fall off that phase, move along an M6 jog to the nearest clear column. No
 supply shape then reaches a reserved M6 or M7 track, and no reserved-track
