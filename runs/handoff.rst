@@ -30,14 +30,20 @@ whole target took 26 s on 4 threads.
    l2tlb_physical.v        netlist with taps, fill and supply connections
    l2tlb_ss.spef           final/l2tlb.spef
    l2tlb_ff.spef           final/l2tlb.spef (section 2)
-   l2tlb_func.sdc          constraints/l2tlb_func.sdc
-   l2tlb_shift.sdc         constraints/l2tlb_shift.sdc
+   l2tlb_func.sdc          constraints/l2tlb_func.sdc, written resolved
+   l2tlb_shift.sdc         constraints/l2tlb_shift.sdc, written resolved
    rules.txt, rules.log    rule report of the final DEF (section 7)
    ======================  ================================================
 
-The logical netlist is byte for byte the flow's final/l2tlb.v. Both SDC
-files source the sign-off tool's sdc.tcl for ``at_mean_arrival``, so they
-read as signed off only where that file is installed.
+The logical netlist is byte for byte the flow's final/l2tlb.v. The mode
+constraints find their port budgets' reference register with a procedure
+of the installed sign-off, so the hand-off copies are written by write_sdc
+after reading them (flow/handoff_sdc.tcl, one session a mode). They name
+that register and read on their own; the first build of this record copied
+the sources, which read only where the sign-off is installed. On run g6
+``make handoff`` built every view in 46 s on four threads, and its rule
+report passed but for the trunk layers that signoff/pending lists. The
+read-back below was made on run z's views and was not repeated on g6.
 
 2. Parasitics and corners
 =========================

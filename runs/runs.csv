@@ -32,3 +32,10 @@ y8,final (filled),-4.4,-25.1,13.4 SS / 9.9 FF,none,0,sweep region; placed -39.1 
 signoff_y8,whole sign-off,-0.7,,8.2,none,drc pass,55432 die; lvs and grid pass,,route_y8.rst
 z,final (filled),-3.0,-11.6,14.0 SS / 10.1 FF,none,0,y8 with the repair stage on the routed database,15.8,route_y8.rst
 ck,detailed route,-17.3,-293.6,14.6 SS / 10.0 FF,not read,0,z placement with the tree built without fences; clk_core skew 57.6 ps SS,13.5,cts_skew.rst
+g2,final (filled),-21.5,-1119.2,10.3 SS / 10.2 FF,none,12437,first form of the new grid; tree of run z; clk_core skew 108.4 ps SS,13.9,power_grid.rst
+g3,global route (stopped),-92.3,-15425.9,18.7 SS / 9.7 FF,none,not routed,new grid with jogs as wide as the via pads; tree of run ck,,power_grid.rst
+g4,global route (stopped),-101.0,-13281.4,-24.7 SS / -42.9 FF,none,not routed,as g3 with the tree of run z; -157.2 ps after the tree,,power_grid.rst
+e1,global route (probe),-46.6,-6178.5,13.5 SS,none,not routed,g3 without rail-end stacks; 4 threads,,power_grid.rst
+e2,global route (probe),-70.2,-6266.3,24.9 SS,none,not routed,g3 without the M5 jogs; 3 threads,,power_grid.rst
+g5,detailed route,-28.6,-2447.1,14.7 SS / 10.1 FF,none,5926,narrow vias at the jogs; repair stage stopped on two ports without buffers,,power_grid.rst
+g6,final (filled),-21.2,-977.0,20.9 SS / 10.0 FF,none,0,g5 with jogs of least area and port buffers kept; clk_core skew 94.1 ps SS; 103614 cells,13.0,power_grid.rst
