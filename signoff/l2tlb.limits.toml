@@ -105,3 +105,12 @@ max    = 6
 [[goal]]
 figure = "bench_sweep_cycles_max"
 max    = 600
+
+# ----------------------------------------------------------------------------
+# Outline fixed at RTL freeze
+# ----------------------------------------------------------------------------
+
+# 62% starting utilization at 4:1 on the frozen netlist: 470.88 x 117.72 um
+[[goal]]
+figure = "die_area_um2"
+max    = 55432
