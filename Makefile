@@ -486,6 +486,24 @@ ci:
 	test $$failed -eq 0
 
 # ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of the block and the project's own checks of the
+# targets that it does not measure. Every part runs, and the target fails
+# if any failed.
+.PHONY: signoff
+SIGNOFF_CHECKS := check-floorplan check-clock check-rules check-route scan-shift x-check x-check-netlist equivalence
+
+signoff: flow
+	@failed=0; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+# ============================================================================
 # Protocol models
 # ============================================================================
 
