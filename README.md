@@ -50,7 +50,7 @@ whole sign-off of run g6 is recorded in runs/signoff.csv.
 | Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | trunk wires below M6 on 134 of 384 trunk nets; no leaf wire above M5; no signal or supply shape on a reserved M6 or M7 track (262 and 7 tracks cut in z); padding passes | aceca81, g6 | trunk open |
 | Scan shift | every chain flushes | 8 of 8 chains on the final netlist | aceca81, g6 | met |
 | Four-state check | no control output unknown after reset | passes on the final netlist of g6 | aceca81, g6 | met |
-| Whole sign-off | SIGNOFF PASS | g6: 25 checks passed by the time of writing, among them ir, drc, lvs, grid, routing, electrical, equiv, rtl, bench, coverage, mutants; slack failed (-19.6 ps, func SS); lock failed only because the locked limits gained the outline goal during the run, and passes alone; clocks, sdc, constrained and exceptions were still running | aceca81, g6 | open |
+| Whole sign-off | SIGNOFF PASS | g6: 19 checks passed by the time of writing, among them drc, lvs, grid, routing, equiv, rtl, bench, coverage, mutants; ir and electrical met their limits and failed only on their pending rows, which are removed; slack failed (-19.6 ps, func SS); lock failed only because the locked limits gained the outline goal during the run, and passes alone; clocks, sdc, constrained and exceptions were still running | aceca81, g6 | open |
 
 Open items with their figures stand in `signoff/pending`.
 
