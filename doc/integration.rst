@@ -425,37 +425,23 @@ carry that arrival as a number.
 ==================
 
 The block is not signed off. The items below are open on the layout of
-commit 9759373. Each figure names its source, and this table is updated
-with the final figures at release.
+commit aceca81 (run g6). Each figure names its source.
 
 =======================  ================================  ==============  ==========
 Item                     Figure                            Source          Limit
 =======================  ================================  ==============  ==========
-Static drop, VDD         3.27%, 20.6 mV near (118.4,       sign-off of     2%
-                         85.9) um; 2.34% in run route_h    run z
-Static drop, VSS         3.39%, 21.4 mV near (188.5,       sign-off of     2%
-                         84.0) um                          run z
-clk_core skew            97.4 ps at SS, 82.8 ps at FF      run z           60 ps
-Clock slew at TT         79.3 ps on 53 of 12,948           sign-off of     60 ps
-                         register clock pins               run z
-Port register skew       ``u_config.walk_event_q`` 48.0    sign-off of     43.5 ps
-                         ps from the mean at SS            run z
-Port buffer              ``ptw_rsp_ppn[1]`` meets logic    sign-off of     a buffer
-                         with no buffer                    run z           at each
-                                                                           port
-Clock trunk layers       3,080 wires below M6 on 151 of    run z           none
-                         534 trunk nets
-Leaf clock layers        12 wires on M6 on 8 of 1,274      run z           none
-                         leaf nets
-Reserved tracks          supply stacks on 262 of 459 M6    floorplan of    none
-                         and 7 of 1,839 M7 tracks          9759373
-Setup in the flow's      -3.0 ps, TNS -11.6 ps at SS       run z           0
-own timing               (the sign-off meets setup)
-Hand-off views           ``make handoff`` is not yet in    none            every view
-                         the repository                                    of section
-                                                                           10
+Setup, func mode, SS     -19.6 ps on 83 of 28,137          sign-off of     0
+                         endpoints, lookup and walker      run g6
+                         answer inputs
+clk_core skew            94.1 ps at SS, 77.6 ps at FF      run g6          60 ps
+Clock trunk layers       3,232 wires below M6 on 134 of    run g6          none
+                         384 trunk nets
+Wiring loops             5 on clock leaf nets at M1        run g6          none
+Clock slew and port      79.3 ps at TT, one port           sign-off of     60 ps,
+register skew            register 48.0 ps from the mean    run z           43.5 ps
 =======================  ================================  ==============  ==========
 
-The whole sign-off of run z meets setup and hold in both modes at every
-corner, and DRC, LVS, the grid, routing, equivalence and the testbench
-pass. The open items stand with their causes in ``signoff/pending``.
+The static drop (1.28% on each rail), the reserved tracks (no supply or
+signal shape on a reserved M6 or M7 track) and the port buffers meet their
+limits in run g6. The open items stand with their causes in
+``signoff/pending``.
