@@ -82,9 +82,15 @@ proc clock_cell_kind {master} {
 }
 
 # Nets of the clock network from each clock port, as name {level gated root}.
-# A trunk net drives buffers and inverters only. A leaf net drives a
-# register, latch, macro or clock gate, so it is at the final buffer level.
-# A gated net lies behind a clock gate, and root names the port's net.
+# A trunk net lies above the final buffer level: it drives buffers,
+# inverters and clock gates only. A leaf net drives a register, latch or
+# macro, so it is at the final buffer level. A gated net lies behind a
+# clock gate, and root names the port's net.
+#
+# Nets into clock gates were leaf nets until run h0, kept to M2 to M5. The
+# chain of such nets to bank 0's way gates ran round the macros there, up to
+# 3.3 times its span, and its sinks came out up to 125 ps later at global
+# route than the tree had been balanced for (runs/clock_layers.rst).
 proc clock_net_levels {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -112,9 +118,6 @@ proc clock_net_levels {} {
                     if {$kind eq "sink"} {
                         set trunk 0
                         continue
-                    }
-                    if {$kind eq "gate"} {
-                        set trunk 0
                     }
                     foreach out [$inst getITerms] {
                         if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {

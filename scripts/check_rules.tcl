@@ -143,8 +143,9 @@ proc cell_kind {master} {
     return $::cell_kinds($master)
 }
 
-# From each clock port: a trunk net drives only buffers and inverters, a
-# leaf net drives a register, latch, macro or clock gate.
+# From each clock port: a trunk net lies above the final buffer level and
+# drives only buffers, inverters and clock gates; a leaf net drives a
+# register, latch or macro.
 set trunk_nets {}
 set leaf_nets {}
 set visited [dict create]
@@ -168,10 +169,8 @@ foreach clock [all_clocks] {
                 }
                 set inst [$iterm getInst]
                 set kind [cell_kind [[$inst getMaster] getName]]
-                if {$kind ne "buffer"} {
-                    set trunk 0
-                }
                 if {$kind eq "sink"} {
+                    set trunk 0
                     continue
                 }
                 foreach out [$inst getITerms] {
