@@ -45,6 +45,15 @@ proc read_built_sdc {} {
     set_mode func
 }
 
+# Cells for the repair rounds on routed wires, which mend setup and hold
+# together: the setup cells and the LVT delay cells. With the hold cells
+# alone these rounds had no SLVT cell to give a late path; the worst
+# endpoint of run h0 kept an LVT NOR2 of 62.6 ps on its way at the end.
+proc use_routed_cells {} {
+    use_setup_cells
+    unset_dont_use [get_lib_cells */[string trimright $::delay_cells *]*[string trimleft $::base_vt_cells *]]
+}
+
 # Setup and hold by corner, worst paths and limits
 proc report_corner_timing {prefix} {
     set out [open ${prefix}_summary.txt w]

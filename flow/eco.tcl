@@ -31,7 +31,7 @@ set_mode func
 # Setup, hold, slew and capacitance on extracted wires, rerouted where
 # cells change, with the hold margin of the earlier stages.
 set hold_margin 10
-use_hold_cells
+use_routed_cells
 run_hook eco
 
 foreach {mode value} $scan_enable_case {

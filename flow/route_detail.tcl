@@ -42,9 +42,10 @@ set out [open $reports/9_droute_nets.txt w]
 puts $out [format "%-24s %10d" unrouted_nets $unrouted]
 close $out
 
-# Hold is repaired again on extracted wires, keeping the same margin.
+# Hold is repaired again on extracted wires, keeping the same margin, and
+# setup beside it.
 set hold_margin 10
-use_hold_cells
+use_routed_cells
 run_hook route_detail
 
 # ============================================================================
