@@ -1,0 +1,216 @@
+..
+   ----------------------------------------------------------------------------
+   handoff_readback.rst
+   Hand-off views of run h0 read back in KLayout and OpenSTA
+   ----------------------------------------------------------------------------
+
+==============================================
+Readback of the hand-off views of run h0
+==============================================
+
+1. Views
+========
+
+Run h0 is the routed layout that the flow of commit aceca81 builds, and it
+is the same layout as run g6. ``make handoff THREADS=4`` wrote every view
+from its final database at commit 193b5bc, with no flow stage run again, in
+28 s. Its rule report ended in CHECK PASS, with one item open that
+signoff/pending lists:
+
+::
+
+   OPEN   trunk_layers                 3232 wires below M6 away from pins, on 134 of 384 trunk nets; 27187 um of trunk on M6/M7
+   pass   reserved_M6                  0 of 233333 signal shapes within spacing of a reserved track, on 0 nets
+   pass   reserved_M7                  0 of 113113 signal shapes within spacing of a reserved track, on 0 nets
+   pass   reserved_supply              supply metal within spacing of a reserved track: M6 0 shapes on 0 of 459 tracks, M7 0 shapes on 0 of 1839 tracks
+   pass   padding                      0 of 42737 padded cells without a free site beside them
+   CHECK PASS
+
+The views were then read back by the scripts in ``runs/readback/``, which
+print figures and pass no verdict. One command runs them all, in 1 min 58 s
+on four threads:
+
+::
+
+   PYTHON_EXE=/path/to/python-with-klayout THREADS=4 \
+   runs/readback/readback.sh build/l2tlb/handoff OUT_DIR
+
+The final DEF is taken from ``HANDOFF_DIR/../final/l2tlb.def`` unless
+``FINAL_DEF`` names another, and the kit from ``PLATFORM_DIR``. The scripts
+are listed below.
+
+.. table:: Readback scripts
+
+   =================  ======================================================
+   Script             Reads
+   =================  ======================================================
+   abstract.py        l2tlb.lef in KLayout, with the final DEF's tracks
+   layout.py          l2tlb.gds in KLayout, with the final DEF's tracks
+   reserved.py        DEF tracks, kit layer rules, reserved-track settings
+   port_slack.tcl     one model or flat-block session in OpenSTA
+   compare_slack.py   both sessions of a corner, port by port
+   netlists.tcl       one netlist, linked with the SS cell views
+   readback.sh        all of the above on one hand-off folder
+   =================  ======================================================
+
+Reserved tracks are found as the rule report finds them: every fourth track
+from index 3, counted from the first track of the layer's preferred
+direction in the DEF, with the period and phase read from
+``flow/settings.tcl``.
+
+2. Abstract
+===========
+
+The abstract was read in KLayout. The macro class and size come from the
+LEF header, since the reader keeps no class. A track counts as covered when
+one obstruction of at least the layer's width spans the die along it.
+
+.. table:: Abstract read back in KLayout
+
+   ================================  =============================================
+   Item                              Result
+   ================================  =============================================
+   Macro                             l2tlb, CLASS BLOCK, 470.880 x 117.720 um
+   North edge pins                   280, on M5
+   South edge pins                   185, on M5
+   West edge pins                    134, on M4
+   East edge pins                    0
+   Pins off their specified edge     0
+   Supply pins                       VDD and VSS, 183 M9 shapes, none off M9
+   Obstructions M1 to M5             26, 615, 5,437, 1,886 and 12,722 shapes
+   Obstructions M6                   79,542 shapes, 29.2% of the die
+   Obstructions M7                   32,094 shapes, 20.8% of the die
+   Reserved M6 tracks covered        459 of 459, each across the die
+   Reserved M7 tracks covered        1,839 of 1,839, each across the die
+   Obstructions M8, M9               3,228 and 125 shapes
+   Obstructions on implant layers    LVTN 11,956, LVTP 11,940, SLVTN 9,734,
+                                     SLVTP 9,725 shapes
+   ================================  =============================================
+
+The pin edges are taken from the port prefixes of the floorplan (north
+``ilk_``, ``dlk_``, ``rob_``, south ``ptw_``, ``inv_``, west ``axi_``,
+``clk_``, ``rst_``, ``scan_``). Every one of the 599 signal pin shapes
+carries a name.
+
+3. GDS
+======
+
+The GDS was read in KLayout with the layer map of the kit's technology
+file. Metal on M6 and M7 counts against a reserved track within half the
+layer's width plus its spacing (0.048 um), the keep-out of the rule report.
+
+.. table:: GDS read back in KLayout
+
+   ================================  =============================================
+   Item                              Result
+   ================================  =============================================
+   Top cell                          l2tlb, 470.880 x 117.720 um
+   Placed cells                      675,424, and 1,421,592 via instances
+   Cells without layout              fakeram_256x128 and fakeram_256x64
+   Pin shapes and labels             134 on M4, 465 on M5, 183 shapes and 2
+                                     labels on M9
+   Reserved M6 tracks with metal     0 of 459
+   Reserved M7 tracks with metal     0 of 1,839
+   ================================  =============================================
+
+The placed cells equal the instances of the physical netlist (section 5).
+To confirm that the keep-out test sees the metal at all, it was run once
+more with the phase moved to 0, 1 and 2. It then found metal on 459 or 460
+of the 460 M6 tracks and on 1,639 to 1,668 of the M7 tracks in each.
+
+4. Timing models
+================
+
+Each corner was read in two OpenSTA sessions of its own. The model session
+links a wrapper with one model instance behind ports of the same names,
+written from the header of l2tlb.v. The flat session links l2tlb.v with the
+corner's cell views and the corner's SPEF. Both take the two clocks from
+the hand-off functional SDC, propagated, and nothing else of it. Every data
+port gets zero input or output delay against both clocks, outputs a 10 fF
+load, scan_mode is held at 0, and no derate is set. A difference is the
+model's worst slack at a port less the flat block's, so a positive one is
+optimistic. The results are given below.
+
+.. table:: Model against the flat block, worst slack by port (ps)
+
+   ======  ============  =====  ========  ======  =============
+   Corner  Arcs          Ports  Max diff  Median  Range
+   ======  ============  =====  ========  ======  =============
+   SS      input setup   341    14.0      0.0     -14.0 to 0.8
+   SS      input hold    339    18.4      -0.1    -18.4 to 0.2
+   SS      output setup  237    0.8       -0.4    -0.8 to 0.4
+   SS      output hold   237    0.6       -0.1    -0.6 to 0.3
+   FF      input setup   341    5.1       -0.1    -5.1 to 0.9
+   FF      input hold    339    10.6      0.0     -10.6 to 0.1
+   FF      output setup  237    0.7       -0.4    -0.7 to -0.1
+   FF      output hold   237    0.5       -0.1    -0.5 to 0.1
+   ======  ============  =====  ========  ======  =============
+
+The models agree with the flat block within 18.4 ps at SS and 10.6 ps at
+FF, and within 1 ps on every output. The largest differences are on the
+``inv_req_*`` inputs (``inv_req_asid[6]`` hold at SS, ``inv_req_vpn[32]``
+hold at FF), where the model is pessimistic. The model is never more than
+0.9 ps optimistic.
+
+As on run z, 18 ports have no arcs in either view (the ten AXI inputs that
+drive no logic and the eight scan_out outputs), and scan_mode is held. The
+reset inputs have hold paths in the flat block but no hold arcs in the
+model, since the model was written with the functional SDC, which takes
+hold off them. In the flat sessions 360 drivers have no parasitics, and
+all of them drive no pin (unused macro read bits and full-adder outputs).
+
+5. Netlists
+===========
+
+Both netlists were read and linked in OpenSTA with the SS cell views, one
+session each.
+
+.. table:: Netlists read back in OpenSTA
+
+   ==================  =========  =======  ==========  ======  =====
+   File                Instances  Masters  Taps, fill  Nets    Ports
+   ==================  =========  =======  ==========  ======  =====
+   l2tlb.v             95,629     215      0           98,257  599
+   l2tlb_physical.v    675,424    220      579,795     98,259  601
+   ==================  =========  =======  ==========  ======  =====
+
+In the physical netlist the 8,003 tap and 571,792 filler cells link as
+black boxes, because they have no Liberty view, and the VDD and VSS pins of
+the 18 macros are reported as missing from their Liberty views (36
+warnings).
+
+6. Against run z
+================
+
+The readback of run z (runs/handoff.rst) is set beside this one below. The
+obstruction and netlist counts differ because the layouts differ.
+
+.. table:: Readback figures of runs z and h0
+
+   ==================================  ==========  ==========
+   Item                                Run z       Run h0
+   ==================================  ==========  ==========
+   Pins off their specified edge       0           0
+   Reserved tracks covered, M6/M7      459/1,839   459/1,839
+   GDS reserved M6 tracks with metal   262 of 459  0 of 459
+   GDS reserved M7 tracks with metal   7 of 1,839  0 of 1,839
+   Model max diff, SS                  16.8 ps     18.4 ps
+   Model max diff, FF                  10.2 ps     10.6 ps
+   Model most optimistic               0.6 ps      0.9 ps
+   ==================================  ==========  ==========
+
+7. Not checked
+==============
+
+- The abstract was not read by the router's LEF reader on this run, and it
+  has no antenna values.
+- The hand-off SDC files were read only for their clocks, and the shift
+  mode SDC not at all. The model readback does not compare pin limits
+  (transition, capacitance) or power.
+- The FF SPEF is a copy of the SS one, so the FF flat session sees nominal
+  wires, as the models do.
+- The scripts have no committed bad case. They were tried once on altered
+  copies outside the repository: a pin moved to the wrong edge gave one pin
+  off its edge, and a removed track obstruction gave 458 of 459 M6 tracks
+  covered.
+- DRC, LVS and the GDS against the final DEF are left to sign-off.
