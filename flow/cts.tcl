@@ -82,7 +82,12 @@ report_cts -out_file $reports/7_cts_tree.txt
 # its registers, against their mean, and by distance. Nets that drive only
 # clock gates sit levels higher in the tree, and a twin of their driver
 # clocked the macros up to 200 ps early.
+#
+# The twin's feed wire and the macro's clock pin load put each macro 8 to
+# 23 ps after the registers of its leaf buffer, at this stage and routed
+# alike (runs h0 and t1), so the leaf is chosen that much ahead of the mean.
 set arrival_per_um 0.5
+set macro_lead     20.0
 estimate_parasitics -placement
 set leaf_buffers [dict create]
 set register_sum 0.0
@@ -129,7 +134,7 @@ foreach inst [ram_instances] {
     foreach leaf [dict get $leaf_buffers $root] {
         lassign $leaf buffer arrival
         lassign [$buffer getLocation] x y
-        set score [expr {abs($arrival - $register_mean) + $arrival_per_um * [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
+        set score [expr {abs($arrival - $register_mean + $macro_lead) + $arrival_per_um * [um [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]}]
         if {$chosen eq "" || $score < $best} {
             set chosen $buffer
             set best $score
@@ -155,12 +160,12 @@ run_hook cts
 # balanced to, measured as the mean arrival at SS. Buffers are added one at
 # a time at the clock port, ahead of the root, so skew is unchanged, and
 # only while one brings the mean nearer the aim. The placement estimate
-# falls short of the routed tree by an allowance for each clock: clk_core
-# came out 7 ps later once routed with its leaf buffers inside the fences
-# (run ck; 15 to 25 ps before, on long leaf wires), and clk_axi, whose
-# delay is mostly the chain at its port, 5 to 7 ps.
+# falls short of the routed tree by an allowance for each clock. Routed
+# with trunks at the layers' own spacing (run t1), clk_core came out 10.8 ps
+# and clk_axi, whose delay is mostly the chain at its port, 17.4 ps later
+# than estimated here.
 set insertion_target  380.0
-set routing_allowance {clk_core 7.0 clk_axi 5.0}
+set routing_allowance {clk_core 11.0 clk_axi 17.0}
 set delay_buffer      BUFx2_ASAP7_75t_SL
 set delay_step        13.0
 set delay_limit       40
@@ -198,16 +203,14 @@ set_dont_use [get_lib_cells $delay_buffer]
 # Trunk rule
 # ============================================================================
 
-# Trunk nets keep twice the spacing on their layers. Their width stays the
-# least, because the width tables of M6 and M7 go from 0.032 um straight
-# to 0.16 um, and the router draws any width between as the least one
-# without the rule's spacing.
-set trunk_rule clock_trunk
-create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2]
+# Trunk nets keep the layers' own width and spacing. With twice the
+# spacing on M6 and M7 they could not pass the supply stacks' pads on their
+# track and stepped round them through M5 and M4, 3,235 times on 135 nets
+# (run h0). Run h1's global route, routed without the rule, left 5 wires
+# below M6 on 2 nets (run t1).
 set trunk_nets 0
 dict for {name level} [clock_net_levels] {
     if {[lindex $level 0] eq "trunk"} {
-        assign_ndr -ndr $trunk_rule -net $name
         incr trunk_nets
     }
 }
