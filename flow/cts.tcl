@@ -203,14 +203,16 @@ set_dont_use [get_lib_cells $delay_buffer]
 # Trunk rule
 # ============================================================================
 
-# Trunk nets keep the layers' own width and spacing. With twice the
-# spacing on M6 and M7 they could not pass the supply stacks' pads on their
-# track and stepped round them through M5 and M4, 3,235 times on 135 nets
-# (run h0). Run h1's global route, routed without the rule, left 5 wires
-# below M6 on 2 nets (run t1).
+# Trunk nets keep twice the spacing on their layers through global
+# routing, so that the router leaves room beside them. Their width stays the
+# least, because the width tables of M6 and M7 go from 0.032 um straight
+# to 0.16 um. Detailed routing takes the rule off again (route_detail.tcl).
+set trunk_rule clock_trunk
+create_ndr -name $trunk_rule -spacing [list [join $trunk_layers :] *2]
 set trunk_nets 0
 dict for {name level} [clock_net_levels] {
     if {[lindex $level 0] eq "trunk"} {
+        assign_ndr -ndr $trunk_rule -net $name
         incr trunk_nets
     }
 }
