@@ -46,11 +46,18 @@ proc read_built_sdc {} {
 }
 
 # Cells for the repair rounds on routed wires, which mend setup and hold
-# together: the setup cells and the LVT delay cells. With the hold cells
-# alone these rounds had no SLVT cell to give a late path; the worst
-# endpoint of run h0 kept an LVT NOR2 of 62.6 ps on its way at the end.
+# together: every SLVT logic cell and the LVT delay cells. These rounds
+# change a few hundred cells, so the share stays near that of placement.
+# With the setup cells alone, the lookup ports' ready registers kept LVT
+# complex gates on their paths and missed by 11.6 ps (run h2); with all
+# logic cells the same stage met setup by 0.7 ps at 13.4% SLVT (run e4).
 proc use_routed_cells {} {
-    use_setup_cells
+    unset_dont_use [get_lib_cells $::repair_vt_cells]
+    set barred [get_lib_cells */[string trimright $::delay_cells *]*[string trimleft $::repair_vt_cells *]]
+    foreach kind {*DFF* *SDF* *DHL* *DLL* ICG*} {
+        set barred [concat $barred [get_lib_cells -quiet */[string trimright $kind *]*[string trimleft $::repair_vt_cells *]]]
+    }
+    set_dont_use $barred
     unset_dont_use [get_lib_cells */[string trimright $::delay_cells *]*[string trimleft $::base_vt_cells *]]
 }
 
