@@ -135,8 +135,8 @@ The table below lists every finding with its cover.
      - high
      - An LVT clock trunk over the 500 um reach took 355 to 405 ps before
        derate, above the 380 ps insertion target.
-     - Trunk and tree levels use SLVT buffers at double width and spacing,
-       padded to 380 ps (section 12).
+     - Trunk and tree levels use SLVT buffers on M6 and M7, padded to
+       380 ps (section 12).
      - Clock tree run record, with insertion and skew from the project's
        clock script at every corner
    * - R12

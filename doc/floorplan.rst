@@ -278,3 +278,10 @@ netlist (run first_placement) placed at -147.9 ps with 24.5% SLVT, which
 leaves no room for the clock tree inside the 25% limit. With the rule above
 it placed at -255.3 ps with 13.6%, and the netlist of section 1 at -6.5 ps
 with 15.3%.
+
+The repair rounds on routed wires may use every SLVT logic cell, but no
+SLVT flop, latch, clock gate or delay cell. They work on the last failing
+paths, whose complex gates the two-input rule kept at LVT. On run h2's
+routing these rounds met setup by 0.7 ps (run e4), where the two-input
+rule left -11.6 ps. In run h3 they added 34 SLVT cells, and the share
+after routing was 17.1%.

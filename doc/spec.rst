@@ -792,19 +792,25 @@ Target                     Value
 Insertion delay            380 ps mean at SS, within 20 ps
 Skew                       60 ps over every sink
 Trunk and tree layers      M6 and M7 only, above the final level
-Trunk wire                 double width (64 nm), double spacing (80 nm)
+Trunk wire                 least width; twice the spacing in global routing
 =========================  ===========================================
 
 The reach from the west edge to bank 1's outer channel is about 500 um. An
 LVT line over it takes 355 to 405 ps before derate, which exceeds the
-insertion target before the final level is counted. SLVT buffers at
-double width and spacing take about 0.33 ps/um, or about 165 ps for the
-reach. The final level and its nets add about 100 ps, and the rest up to
-380 ps is padded at the root. All three figures are estimates.
+insertion target before the final level is counted. SLVT buffers on M6
+and M7 take about 0.33 ps/um, or about 165 ps for the reach. The final
+level and its nets add about 100 ps, and the rest up to 380 ps is padded
+at the root. All three figures are estimates.
 
-A trunk wire on M6 or M7 stands on a track with k mod 4 equal to 1. Its
-edges and double spacing then keep within tracks 0 to 2 of its group, and
-it keeps 80 nm from the reserved tracks on both sides.
+A trunk net is every clock net above the final buffer level, so the nets
+into the clock gates are trunks too. Trunk wires keep the least width of
+M6 and M7, because the width tables of both layers step from 32 nm
+straight to 160 nm. Global routing keeps twice the spacing beside them, so
+that signal wires leave them room. Detailed routing takes the least
+spacing, because with twice the spacing the trunks could not pass the
+supply stacks' pads on their tracks and stepped round them on M5 and M4.
+Like every signal wire, a trunk keeps the layer's spacing from the reserved
+tracks, which the rule report checks.
 
 12.2 Power grid
 ---------------

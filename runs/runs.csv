@@ -39,3 +39,9 @@ e1,global route (probe),-46.6,-6178.5,13.5 SS,none,not routed,g3 without rail-en
 e2,global route (probe),-70.2,-6266.3,24.9 SS,none,not routed,g3 without the M5 jogs; 3 threads,,power_grid.rst
 g5,detailed route,-28.6,-2447.1,14.7 SS / 10.1 FF,none,5926,narrow vias at the jogs; repair stage stopped on two ports without buffers,,power_grid.rst
 g6,final (filled),-21.2,-977.0,20.9 SS / 10.0 FF,none,0,g5 with jogs of least area and port buffers kept; clk_core skew 94.1 ps SS; 103614 cells,13.0,power_grid.rst
+h0,final (filled),-21.2,-977.0,20.9 SS / 10.0 FF,none,0,flow of aceca81 from an empty build folder on a new machine; equal to g6 figure for figure; clk_core skew 128.9 ps SS at global route,13.0,clock_layers.rst
+e3,repair stage (probe),-17.7,-481.5,20.8 SS / 10.1 FF,none,0,h0's detailed route through the repair stage with the SLVT setup cells and the rings opened; 4 threads,,clock_layers.rst
+h1,global route (stopped),-4.7,-21.0,18.2 SS / 10.1 FF,none,not routed,h0 with nets into clock gates counted as trunks; clk_core skew 59.0 ps SS at global route,,clock_layers.rst
+t1,detailed route (probe),3.0,0.0,-5.5 SS / -12.1 FF,none,0,h1's global route routed without the trunks' double spacing and without repair; 5 trunk wires below M6; clk_core skew 58.9 ps SS; 4 threads,,clock_layers.rst
+h2,final (filled),-11.6,-36.7,17.6 SS / 10.0 FF,none,0,trunk rule dropped before global routing; macro twins led by 20 ps; SLVT setup cells in the routed rounds; clk_core skew 67.5 ps SS / 46.7 FF; 17 trunk wires below M6 on 4 nets; 0 wiring faults,13.4,clock_layers.rst
+e4,repair stage (probe),0.7,0.0,17.6 SS / 10.0 FF,none,0,h2's detailed route through the repair stage with every SLVT logic cell; 4 threads,13.4,clock_layers.rst
