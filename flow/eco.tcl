@@ -25,6 +25,88 @@ foreach {mode value} $scan_enable_case {
 set_mode func
 
 # ============================================================================
+# Early clock groups
+# ============================================================================
+
+# The tree builder balances gated branches coarsely, and routed, the
+# registers behind a few leaf buffers and clock gates in bank 0 and the
+# configuration column arrived 33 to 41 ps before clk_core's mean, while the
+# latest fill buffer groups came 26 ps after it (run h3, 67.0 ps of skew at
+# SS). Each leaf driver whose earliest register is more than the lead below
+# the mean gets a delay buffer at its clock input. The repair rounds below
+# route the changed nets and mend the hold and setup paths that move.
+set lead_limit    30.0
+set delay_buffer  BUFx2_ASAP7_75t_SL
+
+proc delay_early_groups {pass} {
+    set block [ord::get_db_block]
+    set groups {}
+    set sum 0.0
+    set count 0
+    dict for {name level} [clock_net_levels] {
+        lassign $level kind gated root
+        if {$kind ne "leaf" || $root ne "clk_core"} {
+            continue
+        }
+        set net [$block findNet $name]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || [$master isBlock] || [clock_cell_kind [$master getName]] ne "sink"} {
+                continue
+            }
+            lappend arrivals [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+        }
+        if {![llength $arrivals]} {
+            continue
+        }
+        set sum [expr {$sum + [tcl::mathop::+ {*}$arrivals]}]
+        incr count [llength $arrivals]
+        lappend groups [list [$driver getInst] [tcl::mathfunc::min {*}$arrivals] [llength $arrivals]]
+    }
+    set mean [expr {$sum / $count}]
+
+    set delayed {}
+    foreach group $groups {
+        lassign $group inst earliest sinks
+        if {$earliest >= $mean - $::lead_limit} {
+            continue
+        }
+        set kind [clock_cell_kind [[$inst getMaster] getName]]
+        set input [$inst findITerm [expr {$kind eq "gate" ? "CLK" : "A"}]]
+        if {$input eq "NULL"} {
+            continue
+        }
+        set wire [[$input getNet] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $::delay_buffer -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] \
+            -location [list [um $x] [um $y]] -buffer_name clock_delay -net_name clock_delay
+        lappend delayed [list [$inst getName] $earliest $sinks]
+    }
+    legalize
+
+    set out [open $::reports/10_eco_clock_$pass.txt w]
+    puts $out [format "%-24s %10.1f" register_mean_ps $mean]
+    puts $out [format "%-24s %10d" delayed_groups [llength $delayed]]
+    foreach group $delayed {
+        puts $out [format "  %-60s %8.1f %5d" {*}$group]
+    }
+    close $out
+    return [llength $delayed]
+}
+
+# Rerouting a feed net can hasten the other groups on it, so a second
+# pass follows the first repair, with one more repair behind it.
+delay_early_groups 1
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -33,6 +115,9 @@ set_mode func
 set hold_margin 10
 use_routed_cells
 run_hook eco
+if {[delay_early_groups 2]} {
+    run_hook eco
+}
 
 foreach {mode value} $scan_enable_case {
     set_mode $mode
