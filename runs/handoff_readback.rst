@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------------
    handoff_readback.rst
-   Hand-off views of run h0 read back in KLayout and OpenSTA
+   Hand-off views of runs h0 and h4 read back
    ----------------------------------------------------------------------------
 
 ==============================================
@@ -214,3 +214,34 @@ obstruction and netlist counts differ because the layouts differ.
   off its edge, and a removed track obstruction gave 458 of 459 M6 tracks
   covered.
 - DRC, LVS and the GDS against the final DEF are left to sign-off.
+
+8. Run h4
+=========
+
+The views of run h4, the layout whose whole sign-off is recorded in
+``runs/signoff_h4.rst``, were built by ``make handoff THREADS=4`` in 32 s
+and read back by the same command in 1 min 51 s. The rule report ended in
+CHECK PASS with trunk_layers open (17 wires below M6 on 3 of 469 trunk
+nets). The figures below compare with those of run h0 above.
+
+.. table:: Readback of run h4 against run h0
+
+   ================================  ======================  ======================
+   Figure                            Run h0                  Run h4
+   ================================  ======================  ======================
+   Pins by edge (N, S, W, E)         280, 185, 134, 0        280, 185, 134, 0
+   Pins off their specified edge     0                       0
+   Supply pins on M9                 183 shapes              183 shapes
+   Reserved M6 / M7 tracks covered   459 / 1,839             459 / 1,839
+   Obstruction cover M6 / M7         29.2% / 20.8%           30.3% / 21.4%
+   GDS placed cells                  675,424                 676,057
+   Reserved tracks with metal        0 / 0                   0 / 0
+   Model vs flat, SS, largest        18.4 ps (input hold)    18.6 ps (input hold)
+   Model vs flat, FF, largest        10.6 ps (input hold)    11.7 ps (input hold)
+   Model vs flat, outputs            within 0.8 ps           within 0.7 ps
+   l2tlb.v instances / nets          95,629 / 98,257         97,309 / 99,935
+   ================================  ======================  ======================
+
+As on run h0, the largest differences are on inputs of the invalidation
+port, where the model is the more pessimistic side, and the reset inputs
+have hold arcs only in the flat block.

@@ -45,3 +45,9 @@ h1,global route (stopped),-4.7,-21.0,18.2 SS / 10.1 FF,none,not routed,h0 with n
 t1,detailed route (probe),3.0,0.0,-5.5 SS / -12.1 FF,none,0,h1's global route routed without the trunks' double spacing and without repair; 5 trunk wires below M6; clk_core skew 58.9 ps SS; 4 threads,,clock_layers.rst
 h2,final (filled),-11.6,-36.7,17.6 SS / 10.0 FF,none,0,trunk rule dropped before global routing; macro twins led by 20 ps; SLVT setup cells in the routed rounds; clk_core skew 67.5 ps SS / 46.7 FF; 17 trunk wires below M6 on 4 nets; 0 wiring faults,13.4,clock_layers.rst
 e4,repair stage (probe),0.7,0.0,17.6 SS / 10.0 FF,none,0,h2's detailed route through the repair stage with every SLVT logic cell; 4 threads,13.4,clock_layers.rst
+h3,final (filled),1.4,0.0,15.9 SS / 10.1 FF,none,0,trunk rule kept for global routing and taken off for detailed routing; every SLVT logic cell in the routed rounds; clk_core skew 67.0 ps SS / 42.2 FF; sign-off slack met (7.9 ps func SS); clocks check not finished,17.1,clock_layers.rst
+p1,clock tree (probe),,,,,,tree builder bound 30 ps against 40; same tree; stopped; 4 threads,,clock_layers.rst
+c1,repair stage (probe),,,,,,the router's own tree repair on h3's routed layout; no change kept; 4 threads,,clock_layers.rst
+e5,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route with 20 early clock groups delayed in one pass; clk_core skew 65.6 ps SS; 4 threads,,clock_layers.rst
+e6,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,as e5 with a second pass (4 more groups) and repair; clk_core skew 55.0 ps SS / 37.8 FF; 4 threads,,clock_layers.rst
+h4,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route through the ECO stage with the early clock groups delayed; clk_core skew 55.0 ps SS / 37.8 FF; 17 trunk wires below M6 on 3 nets,17.1,clock_layers.rst
