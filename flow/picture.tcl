@@ -83,12 +83,37 @@ dict for {inst group} $group_of {
 # Clock trunk
 # ============================================================================
 
-# Clock tree synthesis gives the trunk rule to every clock net above the
-# final buffer level, and the DEF keeps it.
+# A trunk is a clock net above the final buffer level: it drives clock
+# buffers, inverters and clock gates only. The trunk rule is taken off
+# before detailed routing, so the masters of the loads tell them apart.
+set tree_masters {BUF* INV* CKINV* HB* ICG*}
 set trunk_nets 0
 foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads 0
+    set trunk 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        incr loads
+        set master [[$iterm getInst] getMaster]
+        set known [expr {![$master isBlock]}]
+        if {$known} {
+            set known 0
+            foreach pattern $tree_masters {
+                if {[string match $pattern [$master getName]]} {
+                    set known 1
+                }
+            }
+        }
+        if {!$known} {
+            set trunk 0
+        }
+    }
+    if {$trunk && $loads} {
         gui::highlight_net [$net getName] $trunk_group
         incr trunk_nets
     }
