@@ -224,9 +224,9 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run z met these budgets at every corner. The worst
-setup path at SS starts at ``ptw_rsp_id[5]`` with 2.5 ps of slack, and the
-worst output has 110.6 ps (``dlk_req_ready``).
+The whole sign-off of run h4 met these budgets at every corner. The worst
+setup path at SS runs from ``ilk_req_vpn[29]`` to the data port's ready
+register with 7.2 ps of slack, and the worst hold path at FF has 1.2 ps.
 
 3.2 Scan shift mode
 -------------------
@@ -252,26 +252,25 @@ them at the pins comes off the slack of those paths.
 The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
-sink, macro clock pins included (run z).
+sink, macro clock pins included (run h4).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
-clk_core     869.565 ps  12,857    SS         372.1 ps         340.7 to  97.4 ps
-                                                               438.1
-clk_core                           FF         257.4 ps         233.1 to  82.8 ps
-                                                               315.9
-clk_axi      1739.13 ps  109       SS         388.8 ps         385.6 to  5.5 ps
-                                                               391.1
-clk_axi                            FF         236.2 ps         232.6 to  5.7 ps
-                                                               238.3
+clk_core     869.565 ps  12,857    SS         385.5 ps         356.3 to  55.0 ps
+                                                               411.3
+clk_core                           FF         261.0 ps         240.0 to  37.8 ps
+                                                               277.7
+clk_axi      1739.13 ps  109       SS         379.5 ps         377.1 to  5.2 ps
+                                                               382.2
+clk_axi                            FF         229.4 ps         226.8 to  4.4 ps
+                                                               231.1
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
-count the 5 scan lockup latches. The skew target is 60 ps, which
-``clk_core`` misses (section 11). The port budgets of section 3 count from
-the mean arrival at the registers alone, which the sign-off of run z puts
-at 374.3 ps for ``clk_core`` and 389.5 ps for ``clk_axi`` at SS.
+count the 5 scan lockup latches. The skew target is 60 ps. The port
+budgets of section 3 count from the mean arrival at the registers alone,
+which the constraints take from the layout when they are read.
 
 Scan shift runs both clocks at 100 MHz, in phase, and only in scan mode
 (``scan_mode`` and ``scan_en`` high). In functional mode both controls are
@@ -374,10 +373,9 @@ layers (``doc/floorplan.rst``, section 4).
 The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
-clock wires keep off them (rule report of run z). The supply via stacks,
-however, stand on 262 of the 459 reserved M6 tracks and 7 of the 1,839
-reserved M7 tracks (section 11), where the core's wires would meet the
-block's supply.
+clock wires and its supply via stacks keep off them (rule report of run
+h4), so the core's wires on these tracks meet no metal of the block on M6
+and M7.
 
 9 Keys and the set hash
 =======================
@@ -424,24 +422,19 @@ carry that arrival as a number.
 11 Open at release
 ==================
 
-The block is not signed off. The items below are open on the layout of
-commit aceca81 (run g6). Each figure names its source.
+The items below are open on the layout of run h4. Each figure names its
+source.
 
 =======================  ================================  ==============  ==========
 Item                     Figure                            Source          Limit
 =======================  ================================  ==============  ==========
-Setup, func mode, SS     -19.6 ps on 83 of 28,137          sign-off of     0
-                         endpoints, lookup and walker      run g6
-                         answer inputs
-clk_core skew            94.1 ps at SS, 77.6 ps at FF      run g6          60 ps
-Clock trunk layers       3,232 wires below M6 on 134 of    run g6          none
-                         384 trunk nets
-Wiring loops             5 on clock leaf nets at M1        run g6          none
-Clock slew and port      79.3 ps at TT, one port           sign-off of     60 ps,
-register skew            register 48.0 ps from the mean    run z           43.5 ps
+Clock trunk layers       17 wires below M6 on 3 of 469     rule report,    none
+                         trunk nets, steps of 0.2 um or    run h4
+                         less
 =======================  ================================  ==============  ==========
 
-The static drop (1.28% on each rail), the reserved tracks (no supply or
-signal shape on a reserved M6 or M7 track) and the port buffers meet their
-limits in run g6. The open items stand with their causes in
-``signoff/pending``.
+Setup and hold, the clock skew and insertion, the static drop, the reserved
+tracks (no supply or signal shape on a reserved M6 or M7 track) and the
+port buffers meet their limits in run h4. The whole sign-off of run h4 is
+recorded in ``runs/signoff_h4.rst``, and the open item stands with its
+cause and attempts in ``signoff/pending``.
