@@ -25,7 +25,7 @@ connect, time and test the block. Coordinates are in um from the south-west
 corner of the die. Layout figures are taken from run z, which is the routed
 layout of commit 9759373, unless another run is named.
 
-The block is not signed off. Section 11 lists what is open.
+The whole sign-off of run h4 passes. Section 11 lists what is open.
 
 2 Pins
 ======

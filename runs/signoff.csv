@@ -3,16 +3,16 @@ l2tlb,bench_hit_latency_max,6
 l2tlb,bench_log_dropped_pct,57.8
 l2tlb,bench_lookups_per_kcycle,2000
 l2tlb,bench_sweep_cycles_max,522
-l2tlb,cell_area_um2,11903.9
+l2tlb,cell_area_um2,11779.7
 l2tlb,core_area_um2,53850.1
 l2tlb,die_area_um2,55432
 l2tlb,excepted_endpoints,8
 l2tlb,exceptions,6
-l2tlb,hold_slack_ns,0.00823
+l2tlb,hold_slack_ns,0.001192
 l2tlb,max_delays_ns,0.6
 l2tlb,period_ns,0.869565
-l2tlb,power_mw,134.363
-l2tlb,setup_slack_ns,0.002494
+l2tlb,power_mw,133.583
+l2tlb,setup_slack_ns,0.007163
 l2tlb,synth_cells,72654
 l2tlb,timed_endpoints,56754
-l2tlb,wire_length_um,1.30653e+06
+l2tlb,wire_length_um,1.27597e+06

@@ -6,53 +6,57 @@ ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash.
 It is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
 fakeram_256x64 macros. The RTL is frozen at commit dfb5d8f, with a die of
-470.88 x 117.72 um (55,432 um2). The block is **not signed off**. On the
-routed layout of commit aceca81 (run g6) the whole sign-off passes the
-static drop (1.28% on each rail), DRC, LVS, the grid, routing, the port
-buffers, equivalence, the bench, coverage and mutants. Open are setup in
-func mode at SS (-19.6 ps on 83 endpoints), the clk_core skew (94.1 ps at
-SS), clock trunk wires below M6 and five clock wiring loops. Run z, on the
-grid before, met setup but dropped 3.3% on each rail.
+470.88 x 117.72 um (55,432 um2). The whole sign-off of run h4 (flow of
+commit e106aa7) ends in **SIGNOFF PASS**, with
+setup met by 7.2 ps and hold by 1.2 ps, clk_core skew of 55.0 ps, a static
+drop of 1.28% on each rail, and DRC, LVS, equivalence, the bench, coverage
+and mutants passing. The rule report that goes with the hand-off is not
+clean: 17 clock trunk wires lie below M6 on 3 of 469 trunk nets, an item
+that three attempts have missed (signoff/pending).
 
-![Routed block of run g6: cells by unit (green bank 0, yellow bank 1, cyan fill buffer, magenta sweep engine, orange configuration and AXI4-Lite, blue ports and response), macros hatched, M9 straps grey, clock trunk red](runs/layout.png)
+**Release 1.0** is the flow of commit e106aa7 with the records that follow
+it, up to the commit whose README first names this release. `make signoff`
+builds it and the views of section Use come from `make handoff`.
+
+![Routed block of run h4: cells by unit (green bank 0, yellow bank 1, cyan fill buffer, magenta sweep engine, orange configuration and AXI4-Lite, blue ports and response), macros hatched, M9 straps grey, clock trunk red](runs/layout.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run g6 is the
-flow of commit aceca81, which is the flow at HEAD, with the power grid of
-runs/power_grid.rst and the clock tree of runs/cts_skew.rst. Run z is the
-flow of commit 9759373 on the grid before, and run y8 that of e736a42. The
-whole sign-off of run g6 is recorded in runs/signoff.csv.
+in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run h4 is the
+flow of commit e106aa7, which is the flow at HEAD: the power grid of
+runs/power_grid.rst, and the clock tree, trunk layers and ECO stage of
+runs/clock_layers.rst. Its whole sign-off is recorded in
+runs/signoff_h4.rst and runs/signoff.csv.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | whole sign-off of g6: -19.6 ps in func mode at SS on 83 endpoints (0.45 ns), met at FF and in shift mode; flow -21.2 ps, TNS -1.0 ns; sign-off of z met in both modes | aceca81, g6; 9759373, z | open |
-| Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -39.1 ps, TNS -1.6 ns; -221.9 ps before the sweep region | e736a42, y8; dfc5e08, x | met |
-| Hold, all corners | no negative slack | whole sign-off of g6: met in both modes; 20.9 ps SS, 10.0 ps FF in the flow | aceca81, g6 | met |
-| Instances | about 85,000 | 72,672 synthesized; 103,614 after routing in g6 (85,483 placed without taps in z) | aceca81, g6; 9759373, z | met at placement |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | whole sign-off of h4: 7.2 ps in func mode at SS, met at every corner in both modes; flow 1.4 ps | e106aa7, h4 | met |
+| Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -39.1 ps, TNS -1.6 ns | e736a42, y8 | met |
+| Hold, all corners | no negative slack | whole sign-off of h4: 1.2 ps at FF, 21.1 ps at SS; flow 21.1 ps SS, 10.1 ps FF | e106aa7, h4 | met |
+| Instances | about 85,000 | 72,672 synthesized; 85,455 placed cells without taps; 105,294 after routing | e106aa7, h4 | met at placement |
 | Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
 | Fill buffer center density | at most 70% padded | 0.666 in the worst 20 um bin | e736a42, y8 | met |
-| SLVT share | at most 25% | 13.0% after routing | aceca81, g6 | met |
-| Lookups per 1000 cycles | at least 1980 | 2000 | dfb5d8f RTL, sign-off y8 | met |
-| Hit latency | at most 6 cycles | 6 | dfb5d8f RTL, sign-off y8 | met |
-| Sweep of 512 sets | at most 600 cycles | 522 | dfb5d8f RTL, sign-off y8 | met |
-| Replacement records dropped | stated, no limit | 57.8% | dfb5d8f RTL, sign-off y8 | recorded |
-| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass in the sign-off of g6; the CI proof passes on g6 | aceca81, g6 | met |
-| Bench coverage | 90% lines and branches | coverage passes | sign-off g6 | met |
-| Mutants caught | 26 of 30, 14 of 20 in control | mutants pass; four survivors listed (key bit 55 of domain 2, walk queue, sweep domain and pair registers) | sign-off g6 | met |
-| Clock insertion and skew | 380 ps, 60 ps | clk_core 383.0 ps, skew 94.1 ps SS and 77.6 ps FF; clk_axi 388.0 ps, 5.4 ps; 57.6 ps SS and 45.9 ps FF in run ck on the grid before | aceca81, g6; f3eecec, ck | skew open |
-| Clock slew and port skew | 60 ps at TT; port registers within 5% of the period | g6: the sign-off's clock check had not ended when this was written; z: 79.3 ps at TT on 53 of 12,948 pins, one port register 48.1 ps from the mean against 43.5 ps (57.6 ps skew and 39.2 ps TT slew in run ck, flow-side reading) | 9759373, sign-off z | open |
-| Detailed routing | no marker, no open | 0 markers, 0 unrouted nets; 5 wiring loops on clock leaf nets after the repair stage; sign-off routing passes | aceca81, g6 | loops open |
-| DRC, LVS, grid | clean, in one piece | all pass in the whole sign-off of g6 | aceca81, g6 | met |
-| Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes in the sign-off of g6; the repair stage stops the flow on a port without a buffer (ptw_rsp_ppn[1] in run z) | aceca81, g6 | met |
-| Static IR drop | 2% per rail | VDD 1.28%, VSS 1.28% (3.27% and 3.39% in z); drop map in runs/drop_map_g6.png | aceca81, sign-off g6 | met |
-| Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | trunk wires below M6 on 134 of 384 trunk nets; no leaf wire above M5; no signal or supply shape on a reserved M6 or M7 track (262 and 7 tracks cut in z); padding passes | aceca81, g6 | trunk open |
-| Scan shift | every chain flushes | 8 of 8 chains on the final netlist | aceca81, g6 | met |
-| Four-state check | no control output unknown after reset | passes on the final netlist of g6 | aceca81, g6 | met |
-| Whole sign-off | SIGNOFF PASS | g6: 19 checks passed by the time of writing, among them drc, lvs, grid, routing, equiv, rtl, bench, coverage, mutants; ir and electrical met their limits and failed only on their pending rows, which are removed; slack failed (-19.6 ps, func SS); lock failed only because the locked limits gained the outline goal during the run, and passes alone; clocks, sdc, constrained and exceptions were still running | aceca81, g6 | open |
+| SLVT share | at most 25% | 17.1% after routing | e106aa7, h4 | met |
+| Lookups per 1000 cycles | at least 1980 | 2000 | dfb5d8f RTL, sign-off h4 | met |
+| Hit latency | at most 6 cycles | 6 | dfb5d8f RTL, sign-off h4 | met |
+| Sweep of 512 sets | at most 600 cycles | 522 | dfb5d8f RTL, sign-off h4 | met |
+| Replacement records dropped | stated, no limit | 57.8%, lost updates (doc/spec.rst, section 15) | dfb5d8f RTL, sign-off h4 | recorded |
+| Equivalence and RTL match of the final netlist | proved | equiv and rtl pass in the sign-off of h4; `make equivalence` passes on h4 | e106aa7, h4 | met |
+| Bench coverage | 90% lines and branches | coverage passes | sign-off h4 | met |
+| Mutants caught | 26 of 30, 14 of 20 in control | mutants pass; the survivors are listed in the sign-off log | sign-off h4 | met |
+| Clock insertion and skew | 380 ps, 60 ps | clk_core 385.5 ps, skew 55.0 ps SS and 37.8 ps FF; clk_axi 379.5 ps, 5.2 ps SS | e106aa7, h4 | met |
+| Clock slew and port skew | 60 ps at TT; port registers within 5% of the period | sign-off of h4: clock slew 34.8 ps at TT; port registers within 29.0 ps of the mean against 43.5 ps; latency 389.4 ps, skew 54.7 ps on its own measure | e106aa7, sign-off h4 | met |
+| Detailed routing | no marker, no open | 0 markers, 0 unrouted nets, 0 wiring faults; sign-off routing passes | e106aa7, h4 | met |
+| DRC, LVS, grid | clean, in one piece | all pass in the whole sign-off of h4 | e106aa7, h4 | met |
+| Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes in the sign-off of h4; the repair stage stops the flow on a port without a buffer | e106aa7, h4 | met |
+| Static IR drop | 2% per rail | VDD 1.28%, VSS 1.28% (8.1 and 8.0 mV, worst at (461.2, 43.3) um); drop map in runs/drop_map_h4.png | e106aa7, sign-off h4 | met |
+| Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | 17 trunk wires below M6 on 3 of 469 trunk nets (3,232 on 134 in g6); no leaf wire above M5; no signal or supply shape on a reserved M6 or M7 track; padding passes | e106aa7, h4 | trunk open |
+| Scan shift | every chain flushes | 8 of 8 chains on the final netlist | e106aa7, h4 | met |
+| Four-state check | no control output unknown after reset | passes on the RTL and on the final netlist of h4 | e106aa7, h4 | met |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on h4: 28 checks passed, none failed; frozen, antenna, rebuilt, levels, faults and record not applicable (runs/signoff_h4.rst) | e106aa7, h4 | met |
 
-Open items with their figures stand in `signoff/pending`.
+Open items with their figures and attempts stand in `signoff/pending`.
 
 ## Repository
 
