@@ -61,7 +61,43 @@ The limits are 60 ps of clock skew in the project's clock check, 43.5 ps
 of port register skew and 60 ps of clock slew at TT in the sign-off, and
 2% of drop on each rail.
 
-3. Project checks on the same layout
+3. Flow and sign-off side by side
+=================================
+
+The ten worst setup endpoints of clk_core in the flow's own timing at SS
+(the final database with its extracted SPEF, read again in one session with
+the fast corner) are listed below beside the sign-off's slack for the same
+endpoint. The sign-off's report lists the five worst endpoints of each
+group, so an endpoint that is not among them is given as above 11.0 ps,
+its fifth worst.
+
+.. table:: Setup slack at SS, flow and sign-off (ps)
+
+   ===============================================  ======  =========
+   Endpoint                                         Flow    Sign-off
+   ===============================================  ======  =========
+   ``u_response.g_port[1].xlate_register[22]``      1.4     > 11.0
+   ``u_fill_buffer.answer_xlate_q[15]``             2.5     > 11.0
+   ``u_response.g_port[1].xlate_register[20]``      4.4     > 11.0
+   ``u_response.g_port[1].xlate_register[17]``      4.5     > 11.0
+   ``u_data_port.req_ready``                        8.5     7.2
+   ``u_fill_buffer.entry_state[20][2]``             8.7     8.4
+   ``u_instruction_port.req_ready``                 8.8     7.9
+   ``u_fill_buffer.g_entry[38].u_answer_gate`` ENA  9.8     > 11.0
+   ``u_fill_buffer.answer_rob_q[10]``               10.0    > 11.0
+   ``u_fill_buffer.entry_state[18][2]``             10.2    11.0
+   ``u_response.buffer_hit_event[0]``               10.4    7.5
+   ===============================================  ======  =========
+
+The last row is the sign-off's second worst endpoint, which is eleventh in
+the flow. On the endpoints that both list, the sign-off reads 0.9 to
+2.9 ps less on the port paths (``req_ready``, ``buffer_hit_event``) and
+within 0.8 ps on the fill buffer's entry state, where it takes each port's
+clock from its own reference register. The flow's four worst
+endpoints, on the response and fill buffer translation registers, have at
+least 6.5 ps more in the sign-off.
+
+4. Project checks on the same layout
 ====================================
 
 ``make check-clock``, ``check-rules``, ``check-route``,
@@ -76,7 +112,7 @@ The rule report kept one item open:
 The clock check read 55.0 ps of clk_core skew at SS and 37.8 ps at FF, the
 scan shift passed all 8 chains, and the equivalence proof passed in 66 s.
 
-4. Not checked
+5. Not checked
 ==============
 
 - ``make signoff`` from a clean checkout into an empty build folder was not
