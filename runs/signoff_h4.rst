@@ -92,8 +92,7 @@ its fifth worst.
 The last row is the sign-off's second worst endpoint, which is eleventh in
 the flow. On the endpoints that both list, the sign-off reads 0.9 to
 2.9 ps less on the port paths (``req_ready``, ``buffer_hit_event``) and
-within 0.8 ps on the fill buffer's entry state, where it takes each port's
-clock from its own reference register. The flow's four worst
+within 0.8 ps on the fill buffer's entry state. The flow's four worst
 endpoints, on the response and fill buffer translation registers, have at
 least 6.5 ps more in the sign-off.
 
