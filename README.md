@@ -34,7 +34,7 @@ runs/signoff_h4.rst and runs/signoff.csv.
 | Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | whole sign-off of h4: 7.2 ps in func mode at SS, met at every corner in both modes; flow 1.4 ps | e106aa7, h4 | met |
 | Setup after detailed placement, SS, ideal clocks | within 5% of the period (-43 ps) | -39.1 ps, TNS -1.6 ns | e736a42, y8 | met |
 | Hold, all corners | no negative slack | whole sign-off of h4: 1.2 ps at FF, 21.1 ps at SS; flow 21.1 ps SS, 10.1 ps FF | e106aa7, h4 | met |
-| Instances | about 85,000 | 72,672 synthesized; 85,455 placed cells without taps; 105,294 after routing | e106aa7, h4 | met at placement |
+| Instances | about 85,000 | 72,654 synthesized (sign-off of h4); 85,455 placed cells without taps; 105,294 after routing | e106aa7, h4 | met at placement |
 | Starting utilization and outline | 62%, 4:1 | 62.0%, core 468.18 x 115.02 um, die 470.88 x 117.72 um, frozen | dfb5d8f, floorplan stage | met, frozen |
 | Fill buffer center density | at most 70% padded | 0.666 in the worst 20 um bin | e736a42, y8 | met |
 | SLVT share | at most 25% | 17.1% after routing | e106aa7, h4 | met |
