@@ -12,7 +12,8 @@ setup met by 7.2 ps and hold by 1.2 ps, clk_core skew of 55.0 ps, a static
 drop of 1.28% on each rail, and DRC, LVS, equivalence, the bench, coverage
 and mutants passing. The rule report that goes with the hand-off is not
 clean: 17 clock trunk wires lie below M6 on 3 of 469 trunk nets, an item
-that three attempts have missed (signoff/pending).
+that three attempts have missed (signoff/pending). The block is therefore
+not signed off in full: the requirements ask for both.
 
 **Release 1.0** is the flow of commit e106aa7 with the records that follow
 it, up to the commit whose README first names this release. `make signoff`
