@@ -155,8 +155,8 @@ The whole sign-off of run h4 is recorded in ``runs/signoff_h4.rst``.
 =======
 
 - 17 trunk wires below M6 remain on 3 nets, steps of 0.2 um or less. Each
-  lies 1 to 4 um from a buffer pin of its net in the fill buffer's north
-  strip, on the way between the pin and M6, beyond the rule's 0.5 um reach
+  lies 1 to 4 um from a buffer pin of its net in the north strip at
+  x = 289 to 367 um, on the way between the pin and M6, beyond the rule's 0.5 um reach
   around a pin. They stay in ``signoff/pending`` with the three attempts.
 - The early groups are found on the flow's own extraction. The latest
   registers, behind fill buffer entry gates that stand up to 57 um from
