@@ -51,3 +51,4 @@ c1,repair stage (probe),,,,,,the router's own tree repair on h3's routed layout;
 e5,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route with 20 early clock groups delayed in one pass; clk_core skew 65.6 ps SS; 4 threads,,clock_layers.rst
 e6,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,as e5 with a second pass (4 more groups) and repair; clk_core skew 55.0 ps SS / 37.8 FF; 4 threads,,clock_layers.rst
 h4,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route through the ECO stage with the early clock groups delayed; clk_core skew 55.0 ps SS / 37.8 FF; 17 trunk wires below M6 on 3 nets,17.1,clock_layers.rst
+r,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,make flow of commit 78b9f8b in a clean clone and an empty build folder; final DEF equal to h4's,17.1,signoff_h4.rst

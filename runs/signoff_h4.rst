@@ -114,10 +114,12 @@ scan shift passed all 8 chains, and the equivalence proof passed in 66 s.
 5. Not checked
 ==============
 
-- ``make signoff`` from a clean checkout into an empty build folder was not
-  run here. Run h4 reused earlier stages by their content keys, which
-  stand for the same inputs; the CI run of the landing commit builds the
-  flow from an empty folder.
+- Run h4 reused earlier stages by their content keys. ``make flow`` was
+  then run at eight threads in a clean clone of commit 78b9f8b with an
+  empty build folder (run r, 16 minutes): every stage's timing summary and
+  the final DEF, less its comment lines, equal run h4's, and ``make
+  handoff`` passed on it in 22 s. The whole sign-off was not run a second
+  time on run r.
 - The hold slack at FF is 1.2 ps in the sign-off against 10.1 ps in the
   flow's own timing, which reads both corners in one session.
 - The macros' timing and power are estimates, as the sign-off notes,
