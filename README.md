@@ -88,6 +88,7 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | `signoff run signoff/l2tlb.toml` | the whole sign-off |
 | `make signoff` | the flow, the whole sign-off and the project's own checks (clock, rules, route, floorplan, scan shift, four-state, equivalence) |
 | `make handoff` | the hand-off views under `build/l2tlb/handoff/`: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode, rule report |
+| `runs/readback/readback.sh HANDOFF_DIR OUT_DIR` | the hand-off views read back in KLayout and OpenSTA, as figures (runs/handoff_readback.rst) |
 | `make picture`, `make drop-map IR_DIR=...` | the layout picture and the drop map of a sign-off |
 
 `build/` may be a link to a cache folder. Every stage reruns when the content of
