@@ -814,8 +814,8 @@ tracks, which the rule report checks.
 
 The tree builder balances gated branches coarsely. Once routed and
 extracted, every leaf buffer or clock gate whose earliest register comes
-more than 30 ps before the mean arrival gets one buffer at its clock input
-(about 13 ps at SS), in two passes around the repair of the ECO stage.
+more than 30 ps before the mean arrival gets one buffer at its clock input,
+in two passes around the repair of the ECO stage.
 
 12.2 Power grid
 ---------------
