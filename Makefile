@@ -96,7 +96,7 @@ KEY_FINAL     := $(call stage_key,final,$(KEY_ECO) $(FLOW_CORNERS) flow/finish.t
 # Flow stages
 # ============================================================================
 
-.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map clean-flow
+.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map trunk-steps clean-flow
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -317,6 +317,19 @@ IR_LABEL     ?=
 drop-map: $(FINAL).def
 	@mkdir -p $(REPORTS)
 	python3 scripts/drop_map.py $(IR_DIR) --def $(FINAL).def --label '$(IR_LABEL)' --out $(REPORTS)/drop_map.png
+
+# Surroundings of the trunk wires that the rule report lists, and a zoomed
+# picture of one of them (STEP_NETS, the trunk first, and STEP_AREA in um)
+STEP_NETS    ?=
+STEP_AREA    ?=
+
+trunk-steps: $(FINAL).def
+	CHECK_DEF=$(FINAL).def RULES_REPORT=$(REPORTS)/rules.txt DIAG_REPORT=$(REPORTS)/trunk_steps.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/trunk_steps.log runs/trunk_steps/diagnose.tcl > /dev/null
+	if [ -n "$(STEP_NETS)" ]; then \
+	    SITE_DEF=$(FINAL).def SITE_NETS="$(STEP_NETS)" SITE_AREA="$(STEP_AREA)" SITE_IMAGE=$(REPORTS)/trunk_step.png \
+	    $(VIEW_RUN) -gui $(VIEW_LOG) $(REPORTS)/trunk_step.log runs/trunk_steps/site.tcl > /dev/null; \
+	fi
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -107,6 +107,167 @@ proc delay_early_groups {pass} {
 delay_early_groups 1
 
 # ============================================================================
+# Trunk steps
+# ============================================================================
+
+# In the north strip the fill buffer's trunks run side by side on M6 among
+# the signal nets. Where a trunk changes M6 track and the M7 column for its
+# jog is taken by a long signal wire or a supply stack's pads, the router
+# steps through M5 and M4 instead (17 wires on 3 nets in run h4). Such a
+# trunk is rerouted together with the signal nets that have wires on M5 to
+# M7 within step_clearance of the step, and the passes repeat on any step
+# that the reroute moves elsewhere. The reroute moves the fill buffer's
+# clocks by a few picoseconds (hold at FF went from 10.1 to 5.5 ps in run
+# e7), so a repair round follows it, and a second reroute takes any step
+# that the repair makes.
+set trunk_layers    {M6 M7}
+set leaf_layers     {M2 M5}
+set pin_reach       [dbu 0.5]
+set step_clearance  [dbu 1.0]
+set step_passes     4
+
+# Metal of a net's wire as {level xmin ymin xmax ymax}, vias included
+proc wire_metal {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set found {}
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            set boxes [expr {$via eq "NULL" ? [[$shape getVia] getBoxes] : [$via getBoxes]}]
+            foreach box $boxes {
+                set layer [$box getTechLayer]
+                if {[$layer getType] eq "ROUTING"} {
+                    lappend found [list [$layer getRoutingLevel] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            }
+        } else {
+            lappend found [list [[$shape getTechLayer] getRoutingLevel] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax]]
+        }
+    }
+    return $found
+}
+
+# Trunk metal below the trunk layers and beyond pin_reach of the net's pins,
+# as {net xmin ymin xmax ymax}
+proc trunk_steps {trunks} {
+    set block [ord::get_db_block]
+    set lowest [[[ord::get_db_tech] findLayer [lindex $::trunk_layers 0]] getRoutingLevel]
+    set steps {}
+    foreach name $trunks {
+        set net [$block findNet $name]
+        set areas {}
+        foreach term [concat [$net getITerms] [$net getBTerms]] {
+            set box [$term getBBox]
+            lappend areas [list [expr {[$box xMin] - $::pin_reach}] [expr {[$box yMin] - $::pin_reach}] \
+                [expr {[$box xMax] + $::pin_reach}] [expr {[$box yMax] + $::pin_reach}]]
+        }
+        foreach shape [wire_metal $net] {
+            lassign $shape level x0 y0 x1 y1
+            if {$level >= $lowest} {
+                continue
+            }
+            set near 0
+            foreach area $areas {
+                lassign $area ax0 ay0 ax1 ay1
+                if {$x0 >= $ax0 && $x1 <= $ax1 && $y0 >= $ay0 && $y1 <= $ay1} {
+                    set near 1
+                    break
+                }
+            }
+            if {!$near} {
+                lappend steps [list $name $x0 $y0 $x1 $y1]
+            }
+        }
+    }
+    return $steps
+}
+
+# Signal nets with wires on the jog layers within the clearance of a step
+proc nets_around {steps} {
+    set block [ord::get_db_block]
+    set lowest [expr {[[[ord::get_db_tech] findLayer [lindex $::trunk_layers 0]] getRoutingLevel] - 1}]
+    set reach $::step_clearance
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        set bbox [[$net getWire] getBBox]
+        foreach step $steps {
+            lassign $step name x0 y0 x1 y1
+            if {[$bbox xMin] > $x1 + $reach || [$bbox xMax] < $x0 - $reach
+                || [$bbox yMin] > $y1 + $reach || [$bbox yMax] < $y0 - $reach} {
+                continue
+            }
+            set hit 0
+            foreach shape [wire_metal $net] {
+                lassign $shape level sx0 sy0 sx1 sy1
+                if {$level >= $lowest && $sx0 <= $x1 + $reach && $sx1 >= $x0 - $reach
+                    && $sy0 <= $y1 + $reach && $sy1 >= $y0 - $reach} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                lappend found [$net getName]
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# One reroute of every trunk net with steps, in passes until none is left.
+# Returns the number of passes that rerouted.
+proc reroute_trunk_steps {round} {
+    set trunks {}
+    dict for {name level} [clock_net_levels] {
+        if {[lindex $level 0] eq "trunk"} {
+            lappend trunks $name
+        }
+    }
+    set steps [trunk_steps $trunks]
+    set out [open $::reports/10_eco_trunk_$round.txt w]
+    puts $out [format "%-24s %10d" trunk_nets [llength $trunks]]
+    puts $out [format "%-24s %10d" step_shapes_before [llength $steps]]
+    set ::route_args [list -bottom_routing_layer [lindex $::signal_layers 0] \
+        -top_routing_layer [lindex $::signal_layers end] -output_drc $::reports/10_eco_trunk_drc.rpt -verbose 1]
+    run_hook route_detail_options
+    set pass 0
+    while {$pass < $::step_passes && [llength $steps]} {
+        incr pass
+        set stepped [lsort -unique [lmap step $steps {lindex $step 0}]]
+        set cleared [lsort -unique [concat $stepped [nets_around $steps]]]
+        run_hook eco_trunk
+        global_route -start_incremental
+        foreach name $cleared {
+            odb::dbWire_destroy [[[ord::get_db_block] findNet $name] getWire]
+        }
+        global_route -end_incremental
+        detailed_route {*}$::route_args
+        set steps [trunk_steps $trunks]
+        puts $out [format "pass %d: %d trunk nets and %d signal nets rerouted, %d step shapes left" \
+            $pass [llength $stepped] [expr {[llength $cleared] - [llength $stepped]}] [llength $steps]]
+    }
+    puts $out [format "%-24s %10d" step_shapes_after [llength $steps]]
+    foreach step $steps {
+        lassign $step name x0 y0 x1 y1
+        puts $out [format "  %-40s (%.3f %.3f) (%.3f %.3f)" $name [um $x0] [um $y0] [um $x1] [um $y1]]
+    }
+    close $out
+    return $pass
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
@@ -117,6 +278,10 @@ use_routed_cells
 run_hook eco
 if {[delay_early_groups 2]} {
     run_hook eco
+}
+if {[reroute_trunk_steps 1]} {
+    run_hook eco
+    reroute_trunk_steps 2
 }
 
 foreach {mode value} $scan_enable_case {
