@@ -116,7 +116,8 @@ delay_early_groups 1
 # steps through M5 and M4 instead (17 wires on 3 nets in run h4). Such a
 # trunk is rerouted together with the signal nets that have wires on M5 to
 # M7 within step_clearance of the step, and the passes repeat on any step
-# that the reroute moves elsewhere. The reroute moves the fill buffer's
+# that the reroute moves elsewhere, each clearing one step_clearance
+# further. The reroute moves the fill buffer's
 # clocks by a few picoseconds (hold at FF went from 10.1 to 5.5 ps in run
 # e7), so a repair round follows it, and a second reroute takes any step
 # that the repair makes.
@@ -191,11 +192,10 @@ proc trunk_steps {trunks} {
     return $steps
 }
 
-# Signal nets with wires on the jog layers within the clearance of a step
-proc nets_around {steps} {
+# Signal nets with wires on the jog layers within reach of a step
+proc nets_around {steps reach} {
     set block [ord::get_db_block]
     set lowest [expr {[[[ord::get_db_tech] findLayer [lindex $::trunk_layers 0]] getRoutingLevel] - 1}]
-    set reach $::step_clearance
     set found {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
@@ -246,7 +246,7 @@ proc reroute_trunk_steps {round} {
     while {$pass < $::step_passes && [llength $steps]} {
         incr pass
         set stepped [lsort -unique [lmap step $steps {lindex $step 0}]]
-        set cleared [lsort -unique [concat $stepped [nets_around $steps]]]
+        set cleared [lsort -unique [concat $stepped [nets_around $steps [expr {$pass * $::step_clearance}]]]]
         run_hook eco_trunk
         global_route -start_incremental
         foreach name $cleared {
