@@ -96,7 +96,7 @@ KEY_FINAL     := $(call stage_key,final,$(KEY_ECO) $(FLOW_CORNERS) flow/finish.t
 # Flow stages
 # ============================================================================
 
-.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map trunk-steps clean-flow
+.PHONY: report-place synth floorplan scan place chains dplace flow netlist check-floorplan check-floorplan-bad picture drop-map trunk-steps hold-endpoints clean-flow
 
 synth:      $(BUILD)/1_synth.v
 floorplan:  $(BUILD)/2_floorplan.odb
@@ -331,6 +331,12 @@ trunk-steps: $(FINAL).def
 	    $(VIEW_RUN) -gui $(VIEW_LOG) $(REPORTS)/trunk_step.log runs/trunk_steps/site.tcl > /dev/null; \
 	fi
 
+# Hold slack of every endpoint at the fast corner, as the flow times it,
+# to set beside a sign-off's (runs/hold_compare/compare.py)
+hold-endpoints: $(FINAL).odb
+	ENDPOINT_REPORT=$(REPORTS)/hold_endpoints.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/hold_endpoints.log runs/hold_compare/endpoints.tcl > /dev/null
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -508,9 +514,13 @@ ci:
 .PHONY: signoff
 SIGNOFF_CHECKS := check-floorplan check-clock check-rules check-route scan-shift x-check x-check-netlist equivalence
 
+# The sign-off's jobs are set apart from the flow's threads, which fix the
+# layout. Its clock checks took 3,680 s at 10 jobs (runs/signoff_h4.rst).
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: flow
 	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || failed=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \

@@ -293,9 +293,13 @@ use_setup_cells
 repair_timing -setup -setup_margin 0
 legalize
 
-# Hold cells are LVT. The margin covers the wires to come and the few
-# picoseconds that the block loses when it is timed flat in the core.
-set hold_margin 10
+# Hold cells are LVT. The margin is 20 ps. Half covers the wires to come
+# and the few picoseconds that the block loses when it is timed flat in the
+# core. The other half covers sign-off's own extraction, which reads hold at
+# FF up to 9.6 ps lower than the flow's on the same wires (run h4), mostly
+# through a later clk_core capture on the long trunks; clk_axi to clk_core
+# paths get no reconvergence credit for it.
+set hold_margin 20
 use_hold_cells
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

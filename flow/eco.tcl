@@ -273,7 +273,7 @@ proc reroute_trunk_steps {round} {
 
 # Setup, hold, slew and capacitance on extracted wires, rerouted where
 # cells change, with the hold margin of the earlier stages.
-set hold_margin 10
+set hold_margin 20
 use_routed_cells
 run_hook eco
 if {[delay_early_groups 2]} {

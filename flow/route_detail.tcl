@@ -63,7 +63,7 @@ close $out
 
 # Hold is repaired again on extracted wires, keeping the same margin, and
 # setup beside it.
-set hold_margin 10
+set hold_margin 20
 use_routed_cells
 run_hook route_detail
 

@@ -39,8 +39,9 @@ report_corner_timing $reports/8_groute_before_repair
 # ============================================================================
 
 # Setup repair keeps to the placement's rule on SLVT, which held the share
-# at 8% after the tree. Hold keeps its margin at both corners.
-set hold_margin 10
+# at 8% after the tree. Hold keeps the margin of the tree stage at both
+# corners.
+set hold_margin 20
 global_route -start_incremental
 use_design_cells
 repair_design -case_ports
