@@ -34,8 +34,11 @@ set_mode func
 # latest fill buffer groups came 26 ps after it (run h3, 67.0 ps of skew at
 # SS). Each leaf driver whose earliest register is more than the lead below
 # the mean gets a delay buffer at its clock input. The repair rounds below
-# route the changed nets and mend the hold and setup paths that move.
-set lead_limit    30.0
+# route the changed nets and mend the hold and setup paths that move. At a
+# lead of 30 ps the earliest group of run h7 (u_config's read data, 29.3 ps
+# early) was left, for 55.7 ps of skew; at 29 ps run h8 read 54.6 ps. At
+# 27 ps (run h6) the many reroutes cost 14 ps of setup.
+set lead_limit    29.0
 set delay_buffer  BUFx2_ASAP7_75t_SL
 
 proc delay_early_groups {pass} {
