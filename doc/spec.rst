@@ -814,8 +814,23 @@ tracks, which the rule report checks.
 
 The tree builder balances gated branches coarsely. Once routed and
 extracted, every leaf buffer or clock gate whose earliest register comes
-more than 30 ps before the mean arrival gets one buffer at its clock input,
+more than 29 ps before the mean arrival gets one buffer at its clock input,
 in two passes around the repair of the ECO stage.
+
+In the north strip the fill buffer's trunks run side by side on M6 among
+the signal wires. Where a trunk changes M6 track and a long signal wire
+holds the M7 column of the jog, the router steps through M5 instead. The
+ECO stage finds every trunk wire below M6 that lies more than 0.5 um from
+a pin of its net, and reroutes that trunk together with the signal nets
+that have wires on M5 to M7 near the step, clearing 1 um further in each
+pass, up to four passes. A repair round follows, since the reroute moves
+the fill buffer's clocks by a few picoseconds.
+
+Hold is repaired to a margin of 20 ps in every stage. Half of it covers
+the wires still to come and the loss when the block is timed flat in the
+core. The other half covers the sign-off's own extraction, which reads
+hold at FF up to 9.6 ps lower than the flow's on the same wires, mostly
+through a later ``clk_core`` capture on the long trunks.
 
 12.2 Power grid
 ---------------

@@ -52,3 +52,9 @@ e5,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route wit
 e6,repair stage (probe),1.4,0.0,21.1 SS / 10.1 FF,none,0,as e5 with a second pass (4 more groups) and repair; clk_core skew 55.0 ps SS / 37.8 FF; 4 threads,,clock_layers.rst
 h4,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,h3's detailed route through the ECO stage with the early clock groups delayed; clk_core skew 55.0 ps SS / 37.8 FF; 17 trunk wires below M6 on 3 nets,17.1,clock_layers.rst
 r,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,make flow of commit 78b9f8b in a clean clone and an empty build folder; final DEF equal to h4's,17.1,signoff_h4.rst
+e7,final (filled),0.9,0.0,20.7 SS / 5.5 FF,none,0,h4's ECO stage with the trunk reroute after the repair; rule report clean; fill buffer hold at FF fell,17.1,trunk_steps.rst
+e8,final (filled),1.4,0.0,21.1 SS / 10.1 FF,none,0,h4's ECO stage with the trunk reroute and a repair round behind it; rule report clean; clk_core skew 55.6 ps SS / 37.7 FF; sign-off slack run setup 8.4 ps hold 0.9 ps,17.1,trunk_steps.rst
+h5,final (filled),0.8,0.0,26.0 SS / 20.0 FF,none,0,hold margin 20 ps from the clock tree on with e8's ECO stage; rule report clean; clk_core skew 55.9 ps SS / 40.3 FF; 107643 cells; sign-off slack run setup 8.8 ps hold 12.5 ps,14.4,hold_margin.rst
+h6,final (filled),-12.5,-12.5,29.8 SS / 14.9 FF,none,0,h5's detailed route with an early-group lead of 27 ps; trunk reroute did not converge (46 step shapes); skew 56.3 ps SS,14.4,trunk_steps.rst
+h7,final (filled),0.8,0.0,25.9 SS / 20.0 FF,none,0,h5's detailed route with the reroute clearance growing 1 um a pass; two passes; skew 55.7 ps SS / 40.4 FF,14.4,trunk_steps.rst
+h8,final (filled),1.4,0.0,29.4 SS / 20.0 FF,none,0,h7 with an early-group lead of 29 ps; four passes; rule report clean; skew 54.6 ps SS / 40.0 FF,14.4,trunk_steps.rst

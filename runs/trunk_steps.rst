@@ -64,8 +64,8 @@ layer range (tools/hooks/eco_trunk.tcl). Passes repeat while steps are
 left, up to four. A step can move to another place on the same net, so
 more than one pass may be needed.
 
-The first runs of the section (on run h4's routed database, four threads,
-then eight) gave these counts. Step shapes count the via metal as well as
+The first runs of the section (on run h4's routed database, eight threads)
+gave these counts. Step shapes count the via metal as well as
 the wires, so they exceed the rule report's 17 wires.
 
 .. table:: Trunk reroute on run h4's database
@@ -87,9 +87,42 @@ SS, hold 21.1 ps at SS and 10.1 ps at FF), the rule report passes, and
 the clock check reads clk_core skew 55.6 ps at SS and 37.7 ps at FF
 against h4's 55.0 and 37.8.
 
-4. Not checked
+4. Runs with the hold margin
+============================
+
+Runs h5 to h8 carry the hold margin of 20 ps (runs/hold_margin.rst) from
+the clock tree stage on, so their detailed routes differ from run h4's and
+have steps of their own (4 step shapes after the repair, on one net). Runs
+h6 to h8 rerun only the ECO stage on run h5's detailed route. The table
+below gives the reroute's passes, the flow's final timing in ps, and the
+clock check. The left column counts step shapes after the reroute; the
+rule report of each run with none left passed.
+
+.. table:: Trunk reroute and the ECO stage, runs h5 to h8
+
+   ===  ==================================  ======================  =========  ========  ============  =====================
+   Run  Change                              Passes (signal nets)    Left       Setup SS  Hold SS / FF  clk_core skew SS / FF
+   ===  ==================================  ======================  =========  ========  ============  =====================
+   h4   none (release 1.0)                  \-                      17 wires   1.4       21.1 / 10.1   55.0 / 37.8
+   h5   hold margin 20 ps, 1 um clearance   4 (52, 105, 75, 48)     0          0.8       26.0 / 20.0   55.9 / 40.3
+   h6   as h5, lead 27 ps                   4 and 4, not converged  46 shapes  -12.5     29.8 / 14.9   56.3 / 36.5
+   h7   as h5, clearance grows 1 um a pass  2 (52, 223)             0          0.8       25.9 / 20.0   55.7 / 40.4
+   h8   as h7, lead 29 ps                   4 (52, 321, 318, 238)   0          1.4       29.4 / 20.0   54.6 / 40.0
+   ===  ==================================  ======================  =========  ========  ============  =====================
+
+In run h6 the lower lead delayed 21 groups instead of 12, and the reroute
+did not converge: each pass moved the steps to new places on the fill
+buffer's trunks. Growing the clearance by 1 um a pass (run h7) took the
+same start to no step in two passes. Run h8 needed all four passes, each
+clearing more signal nets, so the reroute converges with little to
+spare. Run h8 is the flow of release 1.1.
+
+5. Not checked
 ==============
 
-- Run e8 had no whole sign-off; it was followed by the change of the hold
-  repair target (runs/hold_margin.rst), and the release run carries both.
-- The reroute's 1 um clearance was not varied.
+- Runs e7, e8 and h5 to h8 had no whole sign-off. The release run of
+  runs/signoff_r11.rst carries the flow of run h8.
+- The reroute has no proof of convergence. Where four passes leave a step,
+  the stage says so in reports/10_eco_trunk_1.txt and the rule report
+  fails.
+- The clearance step of 1 um was not varied.
