@@ -25,7 +25,8 @@ connect, time and test the block. Coordinates are in um from the south-west
 corner of the die. Layout figures are taken from run z, which is the routed
 layout of commit 9759373, unless another run is named.
 
-The whole sign-off of run h4 passes. Section 11 lists what is open.
+The whole sign-off of run r11 (release 1.1) passes and nothing is open
+(section 11).
 
 2 Pins
 ======
@@ -224,9 +225,10 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run h4 met these budgets at every corner. The worst
-setup path at SS runs from ``ilk_req_vpn[29]`` to the data port's ready
-register with 7.2 ps of slack, and the worst hold path at FF has 1.2 ps.
+The whole sign-off of run r11 met these budgets at every corner. The
+worst setup path at SS runs from ``ilk_req_vpn[31]`` to the instruction
+port's ready register with 6.1 ps of slack, and the worst hold path at FF
+has 12.7 ps.
 
 3.2 Scan shift mode
 -------------------
@@ -252,19 +254,19 @@ them at the pins comes off the slack of those paths.
 The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
-sink, macro clock pins included (run h4).
+sink, macro clock pins included (run r11).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
-clk_core     869.565 ps  12,857    SS         385.5 ps         356.3 to  55.0 ps
-                                                               411.3
-clk_core                           FF         261.0 ps         240.0 to  37.8 ps
-                                                               277.7
-clk_axi      1739.13 ps  109       SS         379.5 ps         377.1 to  5.2 ps
-                                                               382.2
-clk_axi                            FF         229.4 ps         226.8 to  4.4 ps
-                                                               231.1
+clk_core     869.565 ps  12,857    SS         380.2 ps         353.3 to  54.6 ps
+                                                               408.0
+clk_core                           FF         256.2 ps         233.5 to  40.0 ps
+                                                               273.5
+clk_axi      1739.13 ps  109       SS         380.8 ps         378.3 to  5.3 ps
+                                                               383.5
+clk_axi                            FF         230.0 ps         227.4 to  4.4 ps
+                                                               231.8
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
@@ -374,7 +376,7 @@ The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
 clock wires and its supply via stacks keep off them (rule report of run
-h4), so the core's wires on these tracks meet no metal of the block on M6
+r11), so the core's wires on these tracks meet no metal of the block on M6
 and M7.
 
 9 Keys and the set hash
@@ -414,27 +416,17 @@ SDC                               func and shift                the modes of
 ================================  ============================  ==================
 
 The kit has one set of extraction rules, so the two SPEF views carry the
-same wire parasitics (220.5 pF of wire capacitance at every corner in the
-sign-off of run z). The SDC in ``constraints/`` takes the mean clock
+same wire parasitics (222.8 pF of wire capacitance at every corner in the
+sign-off of run r11). The SDC in ``constraints/`` takes the mean clock
 arrival from the sign-off tools when it is read, so the hand-off SDC must
 carry that arrival as a number.
 
 11 Open at release
 ==================
 
-The items below are open on the layout of run h4. Each figure names its
-source.
-
-=======================  ================================  ==============  ==========
-Item                     Figure                            Source          Limit
-=======================  ================================  ==============  ==========
-Clock trunk layers       17 wires below M6 on 3 of 469     rule report,    none
-                         trunk nets, steps of 0.2 um or    run h4
-                         less
-=======================  ================================  ==============  ==========
-
-Setup and hold, the clock skew and insertion, the static drop, the reserved
-tracks (no supply or signal shape on a reserved M6 or M7 track) and the
-port buffers meet their limits in run h4. The whole sign-off of run h4 is
-recorded in ``runs/signoff_h4.rst``, and the open item stands with its
-cause and attempts in ``signoff/pending``.
+Nothing is open on the layout of run r11. The rule report that goes with
+the views is clean: no clock trunk wire lies below M6, no leaf wire above
+M5, and no signal or supply shape on a reserved M6 or M7 track. Setup and
+hold, the clock skew and insertion, the static drop and the port buffers
+meet their limits. The whole sign-off of run r11 and the project's checks
+are recorded in ``runs/signoff_r11.rst``, and ``signoff/pending`` is empty.

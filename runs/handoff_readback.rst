@@ -245,3 +245,37 @@ nets). The figures below compare with those of run h0 above.
 As on run h0, the largest differences are on inputs of the invalidation
 port, where the model is the more pessimistic side, and the reset inputs
 have hold arcs only in the flat block.
+
+9. Run r11
+==========
+
+The views of run r11, the layout of release 1.1 whose whole sign-off is
+recorded in ``runs/signoff_r11.rst``, were built by ``make handoff
+THREADS=4`` in its clean clone after ``make signoff``, and read back by
+``runs/readback/readback.sh`` at four threads. The rule report that goes
+with the views ended in CHECK PASS with no open item (trunk_layers: 0
+wires below M6 on 469 trunk nets). The figures below compare with those
+of run h4.
+
+.. table:: Readback of run r11 against run h4
+
+   ===============================  ====================  ====================
+   Figure                           Run h4                Run r11
+   ===============================  ====================  ====================
+   Pins by edge (N, S, W, E)        280, 185, 134, 0      280, 185, 134, 0
+   Pins off their specified edge    0                     0
+   Supply pins on M9                183 shapes            183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,839           459 / 1,839
+   Obstruction cover M6 / M7        30.3% / 21.4%         30.5% / 21.8%
+   GDS placed cells                 676,057               671,317
+   Reserved tracks with metal       0 / 0                 0 / 0
+   Model vs flat, SS, largest       18.6 ps (input hold)  17.9 ps (input hold)
+   Model vs flat, FF, largest       11.7 ps (input hold)  9.8 ps (input hold)
+   Model vs flat, outputs           within 0.7 ps         within 0.8 ps
+   l2tlb.v instances / nets         97,309 / 99,935       99,658 / 102,283
+   ===============================  ====================  ====================
+
+In the physical netlist the tap and filler cells again link as black
+boxes, and the 36 supply pins of the macros are missing from their Liberty
+views, as in section 5. The largest model differences stay on inputs of the
+invalidation port, with the model the more pessimistic side.

@@ -21,8 +21,8 @@ tree on.
 
 The worst path of the sign-off, u_axi_slave.read_address[4] (clk_axi) to
 u_config.read_data[8] (clk_core), was timed with one input of the
-sign-off's set at a time in place of the flow's (laypnr and openroad
-sessions with two threads, in a scratch folder). Only the parasitics moved
+sign-off's set at a time in place of the flow's (sessions of the router
+and of OpenROAD with two threads, in a scratch folder). Only the parasitics moved
 it. The sign-off extracts the DEF with OpenROAD's extractor, the flow with
 the router's own, with the same rules file and cut resistances. The two
 networks differ in shape: the router cuts a long wire into segments of
@@ -96,34 +96,40 @@ largest difference between the two extractions, 9.63 ps.
 
 Run h5 is the flow of this change from the clock tree stage on, with the
 trunk reroute of runs/trunk_steps.rst, at eight threads. The flow's final
-timing reads hold 26.0 ps at SS and 20.0 ps at FF, and setup 0.8 ps at SS
+timing read hold 26.0 ps at SS and 20.0 ps at FF, and setup 0.8 ps at SS
 (1.4 ps in run h4). ``signoff run --only slack,electrical`` on its layout
-read hold 12.5 ps and setup 8.8 ps (7.2 ps in run h4), both passing. The
-table below sets its ten worst hold endpoints at func FF beside the flow.
+read hold 12.5 ps and setup 8.8 ps (7.2 ps in run h4).
 
-.. table:: Run h5, worst sign-off hold endpoints at FF (ps)
+Run r11 is ``make signoff`` of commit f7d99b7 in a clean clone, whose
+layout equals run h8's (runs/signoff_r11.rst). Its flow reads hold 29.4 ps
+at SS and 20.0 ps at FF and setup 1.4 ps at SS. The table below sets the
+sign-off's ten worst hold endpoints at func FF beside the flow
+(``make hold-endpoints`` and runs/hold_compare/compare.py).
+
+.. table:: Run r11, worst sign-off hold endpoints at FF (ps)
 
    =======================================  ========  =====  ==========
    Endpoint                                 Sign-off  Flow   Difference
    =======================================  ========  =====  ==========
-   u_bank0.u_meta.u_macro addr_in[3]        12.48     20.31  -7.83
-   u_bank0.u_meta.u_macro addr_in[6]        13.38     21.78  -8.40
-   u_bank0.u_way6.u_ram.u_macro addr_in[3]  14.85     21.72  -6.87
-   u_bank0.g_pair[3].vpn_q[4] SI            14.85     20.66  -5.80
-   u_bank0.u_way6.u_ram.u_macro ce_in       15.45     21.08  -5.63
-   u_response.g_port[1].l2_lookup[54] D     15.50     22.95  -7.44
-   u_bank0.u_meta.u_macro addr_in[1]        15.68     24.20  -8.51
-   u_bank1.u_way6.u_ram.u_macro ce_in       15.78     22.04  -6.26
-   u_bank0.u_way2.xlate[34] SI              15.85     22.27  -6.42
-   u_fill_buffer.ptw_req_vpn[21] SI         15.86     21.49  -5.62
+   u_bank0.u_meta.u_macro addr_in[3]        12.74     20.51  -7.77
+   u_bank0.u_meta.u_macro addr_in[6]        13.65     21.99  -8.34
+   u_config.read_data[7] D (from clk_axi)   14.51     23.46  -8.95
+   u_bank0.u_way6.u_ram.u_macro addr_in[3]  14.91     21.74  -6.84
+   u_bank0.g_pair[3].vpn_q[4] SI            15.25     21.04  -5.78
+   u_response.g_port[1].l2_lookup[54] D     15.54     22.96  -7.42
+   u_bank0.u_way6.u_ram.u_macro ce_in       15.57     21.13  -5.56
+   u_fill_buffer.ptw_req_vpn[21] SI         15.81     21.38  -5.57
+   u_bank0.u_way2.xlate[34] SI              15.91     22.31  -6.40
+   u_bank0.u_meta.u_macro addr_in[1]        15.94     24.40  -8.45
    =======================================  ========  =====  ==========
 
-Over the 8,117 endpoints under 30 ps in the flow the sign-off reads up to
-9.55 ps less, 5.15 ps at the first percentile and 0.62 ps at the median.
-The worst endpoints are now macro address and enable pins, 5.6 to 8.5 ps
-below the flow, and no clk_axi to clk_core path is among the ten.
+The worst hold at sign-off is now 12.74 ps against 1.19 ps in release
+1.0. Over the 8,132 endpoints under 30 ps in the flow the sign-off reads
+up to 9.49 ps less, 5.12 ps at the first percentile and 0.62 ps at the
+median, so the gap itself is unchanged and the margin covers it. The worst
+endpoints are now macro address and enable pins.
 
-The margin costs cells. Run h5 has 107,643 cells after routing against
+The margin costs cells. Run r11 has 107,643 cells after routing against
 105,294 in run h4 (2.2% more), and its SLVT share is 14.4% against
 17.1%, since the hold cells are LVT.
 

@@ -58,3 +58,4 @@ h5,final (filled),0.8,0.0,26.0 SS / 20.0 FF,none,0,hold margin 20 ps from the cl
 h6,final (filled),-12.5,-12.5,29.8 SS / 14.9 FF,none,0,h5's detailed route with an early-group lead of 27 ps; trunk reroute did not converge (46 step shapes); skew 56.3 ps SS,14.4,trunk_steps.rst
 h7,final (filled),0.8,0.0,25.9 SS / 20.0 FF,none,0,h5's detailed route with the reroute clearance growing 1 um a pass; two passes; skew 55.7 ps SS / 40.4 FF,14.4,trunk_steps.rst
 h8,final (filled),1.4,0.0,29.4 SS / 20.0 FF,none,0,h7 with an early-group lead of 29 ps; four passes; rule report clean; skew 54.6 ps SS / 40.0 FF,14.4,trunk_steps.rst
+r11,final (filled),1.4,0.0,29.4 SS / 20.0 FF,none,0,make signoff of commit f7d99b7 in a clean clone; layout equals h8; SIGNOFF PASS with setup 6.1 ps and hold 12.7 ps; rule report clean; release 1.1,14.4,signoff_r11.rst

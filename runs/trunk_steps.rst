@@ -117,6 +117,10 @@ same start to no step in two passes. Run h8 needed all four passes, each
 clearing more signal nets, so the reroute converges with little to
 spare. Run h8 is the flow of release 1.1.
 
+runs/trunk_step_r11.png shows the same area of release 1.1 (run r11,
+whose layout equals run h8's). The trunk there keeps to M6 and jogs on M7,
+and net20820 runs elsewhere.
+
 5. Not checked
 ==============
 
