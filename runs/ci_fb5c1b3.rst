@@ -35,6 +35,7 @@ this machine and not on the CI service. All 17 steps passed in 1,129 s
    17 passed, 0 failed in 1129 s
 
 The flow took 933 s against 802 s at commit 6e175ca (runs/ci_6e175ca.rst).
-The extra time is mostly the ECO stage's trunk reroute and its repair
-round. Its final DEF, less its comment lines, equals that of run r11. The
+The extra time was not broken down by stage; this flow adds the ECO
+stage's trunk reroute with a repair round, and more hold cells. Its final
+DEF, less its comment lines, equals that of run r11. The
 CI service's time for this commit is not yet on record.
