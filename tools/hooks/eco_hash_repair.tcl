@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# eco_hash_repair.tcl
+# Sizing and buffering round of laypnr for the hash ECO
+# ----------------------------------------------------------------------------
+
+# No cell moves, remapping, cloning or register copies, and no touch of the
+# clock tree: the start database's cells are dont_touch, so only the new
+# cells are sized and only buffers are added.
+set_opt_config -keep_port_buffers 1
+set_opt_config -area_per_period 30
+repair_design -case_ports
+repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap \
+    -skip_buffer_removal -skip_last_gasp -copy_registers off
+repair_timing -hold -hold_margin $::hold_margin -skip_cell_moves -copy_registers off
