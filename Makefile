@@ -465,7 +465,8 @@ CI_DIR       := build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 CI_STEPS     := flow ci-early equivalence check-floorplan check-floorplan-bad \
                 check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
-                scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
+                scan-shift scan-shift-bad x-check x-check-bad x-check-netlist \
+                collision collision-bad ci-eco-function
 
 # The function checks need no layout, so they run beside the flow on
 # threads of their own: 8 for the flow and 4 for them stay within the
@@ -474,6 +475,10 @@ CI_FUNCTION_THREADS := 4
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
+
+# The ECO's bench on the patched copy
+ci-eco-function: $(ECO_SRC)/patched
+	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_THREADS) --only design,bench --out $(CI_DIR)/eco_function
 
 ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
@@ -534,3 +539,9 @@ signoff: flow
 .PHONY: model
 model:
 	MODEL_OUT=$(BUILD)/model sh model/murphi/run_models.sh
+
+# ============================================================================
+# Release 1.2: set hash ECO
+# ============================================================================
+
+include eco/eco.mk

@@ -294,21 +294,104 @@ domain. The bank bit is a keyed parity:
 
 ``bank = V[0] xor (xor of all bits of V & K[35:0])``
 
-The set index is a keyed hash in two rounds. Round one is
+The set index is a keyed hash in two rounds. Each round has one nonlinear
+step ``chi``, which maps a 36-bit word ``X`` to
 
-``A = V xor K[35:0]``,
-``M[i] = A[i] xor (not A[(i+1) mod 36] and A[(i+2) mod 36])`` for i = 0 to 35,
+``chi(X)[i] = X[i] xor (not X[(i+1) mod 36] and X[(i+2) mod 36])`` for
+i = 0 to 35.
 
-and round two is
+Round one, in stage L0, is ``M = chi(V xor K[35:0])``. Round two, in stage
+L1, is ``N = chi(M xor K[63:28])``, and the set index folds ``N``:
 
-``B = M xor K[63:28]``,
-``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]`` for
-j = 0 to 7, where ``B[j+32]`` counts only for j below 4.
+``set[j] = N[j] xor N[j+8] xor N[j+16] xor N[j+24] xor N[j+32]`` for
+j = 0 to 7, where ``N[j+32]`` counts only for j below 4.
 
 With every key at its reset value of zero, consecutive VPNs alternate
 banks. The set index hashes the VPN alone, so a global entry is found from
-every ASID. Key bits 63:36 enter round two only, which limits what they
-protect (section 15.1).
+every ASID.
+
+This is the hash of release 1.2. Release 1.1, the layout that the 1.2 ECO
+starts from, has the same bank bit and round one, and folds
+``B = M xor K[63:28]`` without the second ``chi`` step:
+
+``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]``
+
+In 1.1, key bits 63:36 shift every page of a domain by the same XOR and
+never change which pages collide (section 15.1).
+
+5.3.1 Users of the hash
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The functions are computed at the places below. Each reads only key bits
+that its stage held in release 1.1, so the change of round two adds no
+register and no stage.
+
+=====================  =====  ====================  ==========================
+Place                  Stage  Computes              Key bits held
+=====================  =====  ====================  ==========================
+Lookup port            L0 in  bank bit              35:0 of every domain
+Arbiter                L0     round one             63:0 of the request
+Bank                   L1     round two, fold       63:28, registered at L0
+Sweep engine probe     own    bank bit (own copy    63:0 of every domain
+                              of the parity),
+                              round one, round two
+Reference model        none   bank bit, set index   63:0
+=====================  =====  ====================  ==========================
+
+The lookup and the probe call the same two round functions, so a page
+invalidation probes the set in which a lookup of that page reads. The
+probe forms the bank parity from four registered 9-bit parts, which give
+the same bit as the lookup port's parity.
+
+5.3.2 Why every key bit counts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two pages collide under a key when they have the same bank bit and the
+same set index. Take two keys ``K`` and ``K'`` of one domain that agree in
+bits 35:0 and let ``D = (K xor K')[63:28]``, which is zero in bits 7:0 and
+not zero elsewhere. Both keys give every page the same bank bit and the
+same ``M``. With ``B = M xor K[63:28]``,
+
+``chi(B xor D) xor chi(B) = D xor L(B) xor c``, with
+``L(X)[i] = D[i+2] and X[i+1] xor D[i+1] and X[i+2]`` (indices mod 36),
+
+where ``c`` depends on ``D`` only. ``L`` is linear in ``X``. Two pages
+with words ``B1`` and ``B2`` that collide under ``K`` therefore still
+collide under ``K'`` exactly when ``fold(L(B1 xor B2)) = 0``.
+
+If ``D[p]`` is 1, then ``L`` maps the unit word at bit ``p-1`` to bit
+``p-2``, plus bit ``p-3`` when ``D[p-2]`` is 1. The fold sends any two
+adjacent bits to different set bits, so ``fold(L(.))`` is not zero, and
+some pairs that collide under ``K`` are split under ``K'``. The collision
+groups differ for every nonzero ``D``. A random ``D`` gives ``fold(L(.))``
+rank 8, so about 1 in 256 colliding pairs still collide. A single flipped
+bit gives rank 2, so about a quarter of them still collide. Key bits 35:0
+enter round one ahead of both nonlinear steps and the bank bit.
+
+The figures below are measured on the reference model (section 14.3 names
+the script and the run). A pair collides when both pages have the same
+bank bit and set index.
+
+The script ``scripts/collision_figures.sv`` (``make collision``) measures
+them on the reference model's own functions with a fixed seed, and
+``make collision-bad`` shows that the 1.1 hash fails them. The figures
+below are from run c1 (runs/eco_hash/collision.rst).
+
+=======================================================  ========  ==========  =====
+Figure                                                   Bar       1.2 hash    1.1
+=======================================================  ========  ==========  =====
+Key pairs differing in bits 63:36 only (100 pairs,       <= 5%     0.44%       100%
+1,000,337 colliding pairs), share still colliding
+The same, worst key pair                                 <= 5%     1.59%       100%
+Single flipped key bit (20 keys, 200,067 colliding       <= 50%    25.18%      100%
+pairs a bit), worst bit                                            (bit 45)    (36)
+Single flipped bit, bits 63:36                                     24.7-25.2%  100%
+Single flipped bit, bits 35:28                                     2.1-4.4%
+Single flipped bit, bits 27:0                                      7.3-10.2%
+=======================================================  ========  ==========  =====
+
+A single upper bit keeps about a quarter of the pairs, as the rank of 2
+predicts. Chance is 1 in 256 (0.39%), since the bank bit stays.
 
 6 Translation
 =============
@@ -963,8 +1046,9 @@ Stage  Path                                         Estimate   Left   Margin
 L0     port register, hash round one (100 ps) in    230        675    445
        parallel with arbitration and credit
        (200 ps), wire in the center (30 ps)
-L1     hash round two (200 ps), 200 um of           350        650    300
-       buffered drive (150 ps), to macro address
+L1     hash round two (250 ps, 200 ps in 1.1),      400        650    250
+       200 um of buffered drive (150 ps), to
+       macro address
 L2     compare (200 ps) and channel wire (20 ps)    220        530    310
        after the macro read
 L3     fill buffer search (450 ps), merge and       600        675    75
@@ -972,6 +1056,10 @@ L3     fill buffer search (450 ps), merge and       600        675    75
        OR along the bank (300 ps)
 L4     response register to the north pins          60         305    245
 =====  ===========================================  =========  =====  ======
+
+The second ``chi`` step of release 1.2 adds one AND-NOT and one XOR level
+ahead of the fold, estimated at 50 ps. Release 1.1 as routed (run r11)
+met its worst macro address path with 129.9 ps to spare at SS.
 
 L3 is the critical stage, with no spare cycle behind it. The hit bound
 leaves no room for a wire stage, so it must close in one cycle as
