@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# eco_hash_repair_placed.tcl
+# hash_repair_placed.tcl
 # Sizing and buffering of laypnr on global routes for the hash ECO
 # ----------------------------------------------------------------------------
 
