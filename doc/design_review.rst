@@ -225,3 +225,88 @@ stage budgets, hold at the macro inputs, the static IR drop and the
 nearer 680 ps than 760 ps for logic and wire once the scan flop's
 clock-to-output is counted, and every stage still fit. Section 13 of the
 specification repeats these budgets for the pipeline as it now stands.
+
+4 Review of the set hash change
+===============================
+
+The change of the set hash for release 1.2 (specification, section 5.3)
+had one review before its ECO, against the requirements, the new section
+5.3 and the ECO plan (``runs/eco_hash/plan.rst``). It worked cases through
+ordinary operation, rekey, sweep, invalidation, mode changes and the
+timing budget, and checked the algebra of section 5.3.2 numerically. The
+table below lists its findings, H1 to H8, with their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The first 1.2 hash folded bits 35:32 onto set bits 3:0. The wrap of
+       the second ``chi`` step ties them to bits 1:0, so with zero keys
+       VPNs 0, 2, 4, 8 and 10 shared bank 0, set 0, and 64 contiguous pages
+       left 7 pages without a way under the reset masks (1.1: none).
+     - Bits 35:32 fold onto set bits 7:4, which is wiring only
+       (section 5.3).
+     - ``+test=workload`` and ``+test=placement`` on the patched bench,
+       collision script (run c2)
+   * - H2
+     - medium
+     - Copying the new cones back from the macro address pins leaves the
+       routed hold buffers of those pins without a load, so the ECO removes
+       them, and the install and engine address paths reach the macros
+       short at FF.
+     - The ECO places each new multiplexer where the old one stood and
+       repairs hold at FF with new buffers only (``eco/hash_eco.tcl``).
+     - ECO hold at FF on the macro address pins (runs/eco_hash/eco.rst)
+   * - H3
+     - low
+     - The stage table gave L1 250 ps of margin, where the added levels
+       cost 67 to 100 ps at the table's own rates against 129.9 ps
+       measured in run r11.
+     - Section 13.3 restates the L1 row and its margin.
+     - ECO setup at SS (runs/eco_hash/eco.rst)
+   * - H4
+     - low
+     - The plan did not say that new cells get the padding of their
+       masters.
+     - Padding is set by master before any legalization, new cells
+       included.
+     - Rule report of the ECO database
+   * - H5
+     - low
+     - Section 15.1 still described the linear round two as the hash.
+     - Section 15.1 now states the limit of release 1.1 and keeps the
+       software rule for all 64 key bits.
+     - Collision script on the 1.1 model (``make collision-bad``)
+   * - H6
+     - low
+     - Section 5.3.2 named no script or run for its figures.
+     - The figures name ``make collision`` and its run.
+     - ``make collision``
+   * - H7
+     - low
+     - A random ``D`` gives ``fold(L(.))`` rank 8 in about 88% of cases
+       only, and rank 7 or lower otherwise.
+     - Section 5.3.2 says most random ``D`` give rank 8.
+     - Collision script, figure 1
+   * - H8
+     - low
+     - No test caught a forced upper key bit.
+     - The keyed collision steps fill a domain's ways with pages that
+       collide under one key and not under a key that differs in bits
+       63:36 only, domain 2's bit 55 among them.
+     - ``+test=placement`` on the patched bench; mutant run of the ECO
+       configuration
+
+The review also checked, and found holding, the identity of section 5.3.2,
+that ``fold(L(.))`` is not zero for any nonzero ``D`` in bits 35:8, the
+rank of 2 for each single upper bit, the zero-key bank alternation, the
+global entries, the key copies at rekey, the counter-driven sweeps, scan,
+reset and the hit latency. It did not read the RTL, the bench or the ECO
+scripts.

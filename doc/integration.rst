@@ -383,15 +383,17 @@ and M7.
 =======================
 
 The set index is hashed under each domain's 64-bit key in two rounds
-(``doc/spec.rst``, section 5.3). Key bits 63 to 36 enter only the second,
-linear round, after the nonlinear step, where they XOR one constant into
-the set index of every page of the domain. They move every page to another
-set but never change which pages share a set. Which pages share a bank and
-a set depends on key bits 35 to 0 alone. Software that rekeys a domain must
-therefore draw new values for bits 35 to 0. A rekey that changes only bits
-63 to 36 leaves every group of colliding pages as it was. The RTL is frozen
-with this hash, and a change belongs to a later release with its own
-design review (``doc/spec.rst``, section 15.1).
+(``doc/spec.rst``, section 5.3). In release 1.2 key bits 63 to 36 pass the
+second round's nonlinear step, so every key bit changes which pages share a
+set. The bank bit takes key bits 35 to 0 only, so a rekey that changes only
+bits 63 to 36 keeps every page in its bank. Software that rekeys a domain
+must therefore write all 64 bits of ``KEY_NEXT`` with fresh random values
+before each ``REKEY``.
+
+Release 1.1 folds key bits 63 to 36 in linearly, so there they only move
+every page of a domain by one constant and never change which pages
+collide (``doc/spec.rst``, section 15.1). The rule above covers both
+releases.
 
 10 Views
 ========

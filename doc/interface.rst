@@ -399,6 +399,11 @@ write that names no domain, or whose strobe 0 is low, changes nothing and
 ends with OKAY. A ``KEY_NEXT`` write is always accepted and acts only at the
 next rekey of its domain.
 
+Software must write all 64 bits of ``KEY_NEXT[d]`` with fresh random values
+before each rekey of domain d. The bank of a page depends on key bits 35:0
+only, and in release 1.1 the pages that share a set depend on them alone
+(``doc/spec.rst``, sections 5.3 and 15.1).
+
 A ``WAYMASK`` write ends with SLVERR and changes nothing if the resulting
 masks overlap, if it adds to one domain a way that another domain's mask
 holds before the write, or if any sweep runs. The checks apply to the masks

@@ -303,8 +303,14 @@ i = 0 to 35.
 Round one, in stage L0, is ``M = chi(V xor K[35:0])``. Round two, in stage
 L1, is ``N = chi(M xor K[63:28])``, and the set index folds ``N``:
 
-``set[j] = N[j] xor N[j+8] xor N[j+16] xor N[j+24] xor N[j+32]`` for
-j = 0 to 7, where ``N[j+32]`` counts only for j below 4.
+``set[j] = N[j] xor N[j+8] xor N[j+16] xor N[j+24]`` for j = 0 to 3,
+
+``set[j] = N[j] xor N[j+8] xor N[j+16] xor N[j+24] xor N[j+28]`` for
+j = 4 to 7.
+
+Bits 35:32 of ``N`` fold onto set bits 7:4. The wrap-around of ``chi``
+ties ``N[35:34]`` to bits 1:0, so on set bits 3:0 low VPN bits would cancel,
+and with zero keys VPNs 0, 2, 4, 8 and 10 would share one set.
 
 With every key at its reset value of zero, consecutive VPNs alternate
 banks. The set index hashes the VPN alone, so a global entry is found from
@@ -317,7 +323,8 @@ starts from, has the same bank bit and round one, and folds
 ``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]``
 
 In 1.1, key bits 63:36 shift every page of a domain by the same XOR and
-never change which pages collide (section 15.1).
+never change which pages collide (section 15.1). Its fold adds ``B[j+32]``
+to set bits 3:0.
 
 5.3.1 Users of the hash
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,11 +368,12 @@ collide under ``K'`` exactly when ``fold(L(B1 xor B2)) = 0``.
 
 If ``D[p]`` is 1, then ``L`` maps the unit word at bit ``p-1`` to bit
 ``p-2``, plus bit ``p-3`` when ``D[p-2]`` is 1. The fold sends any two
-adjacent bits to different set bits, so ``fold(L(.))`` is not zero, and
-some pairs that collide under ``K`` are split under ``K'``. The collision
-groups differ for every nonzero ``D``. A random ``D`` gives ``fold(L(.))``
-rank 8, so about 1 in 256 colliding pairs still collide. A single flipped
-bit gives rank 2, so about a quarter of them still collide. Key bits 35:0
+adjacent bits to different set bits (bit 31 to set bit 7, bit 32 to set
+bit 4), so ``fold(L(.))`` is not zero, and some pairs that collide under
+``K`` are split under ``K'``. The collision groups differ for every
+nonzero ``D``. Most random ``D`` give ``fold(L(.))`` rank 8, so about 1 in
+256 colliding pairs still collide, and a few give rank 7 or 6. A single
+flipped bit gives rank 2, so about a quarter of them still collide. Key bits 35:0
 enter round one ahead of both nonlinear steps and the bank bit.
 
 The figures below are measured on the reference model (section 14.3 names
@@ -1046,7 +1054,7 @@ Stage  Path                                         Estimate   Left   Margin
 L0     port register, hash round one (100 ps) in    230        675    445
        parallel with arbitration and credit
        (200 ps), wire in the center (30 ps)
-L1     hash round two (250 ps, 200 ps in 1.1),      400        650    250
+L1     hash round two (300 ps, 200 ps in 1.1),      450        650    200
        200 um of buffered drive (150 ps), to
        macro address
 L2     compare (200 ps) and channel wire (20 ps)    220        530    310
@@ -1058,8 +1066,11 @@ L4     response register to the north pins          60         305    245
 =====  ===========================================  =========  =====  ======
 
 The second ``chi`` step of release 1.2 adds one AND-NOT and one XOR level
-ahead of the fold, estimated at 50 ps. Release 1.1 as routed (run r11)
-met its worst macro address path with 129.9 ps to spare at SS.
+ahead of the fold. At the table's own rates of 33 to 50 ps a level that
+costs 67 to 100 ps, so the L1 row's margin rests on the estimate alone.
+Release 1.1 as routed (run r11) met its worst macro address path with
+129.9 ps to spare at SS, which leaves 30 to 63 ps for the ECO's placement
+and wires. The ECO's routed figures are in runs/eco_hash.
 
 L3 is the critical stage, with no spare cycle behind it. The hit bound
 leaves no room for a wire stage, so it must close in one cycle as
@@ -1194,38 +1205,34 @@ the drop of the levels above it.
 15 Limits
 =========
 
-15.1 Key bits of the set hash
------------------------------
+15.1 Key bits of the set hash in release 1.1
+--------------------------------------------
 
-The bank bit takes key bits 35:0 only. The set hash takes bits 35:0 in
-round one, ahead of the nonlinear step, and bits 63:28 in round two, which
-is linear (section 5.3). Bits 63:36 therefore enter only as a constant that
-is XORed into the folded set index. For two keys ``K`` and ``K'`` of one
-domain with equal bits 35:0, every VPN ``V`` has the same bank under both
-keys and
+This limit holds for release 1.1, the frozen base of the 1.2 ECO, and is
+removed by release 1.2 (section 5.3).
+
+In release 1.1 the bank bit takes key bits 35:0 only. The set hash takes
+bits 35:0 in round one, ahead of the nonlinear step, and bits 63:28 in
+round two, which is linear. Bits 63:36 therefore enter only as a constant
+that is XORed into the folded set index. For two keys ``K`` and ``K'`` of
+one domain with equal bits 35:0, every VPN ``V`` has the same bank under
+both keys and
 
 ``set(V, K') = set(V, K) xor c``, with ``D = (K xor K')[63:28]`` and
 ``c[j] = D[j+8] xor D[j+16] xor D[j+24] xor D[j+32]`` for j = 0 to 7,
 
 where ``D[j+32]`` counts only for j below 4 and ``D[7:0]`` is zero. Key
 bits 63:36 move every page of the domain to another set by the same XOR,
-but never change which pages share a bank and a set. The pages that
-collide depend on key bits 35:0 alone, so a domain's collisions take at
-most 2^36 forms, not 2^64. Bits 35:28 enter both rounds.
+but never change which pages share a bank and a set. A domain's collisions
+take at most 2^36 forms, not 2^64. The collision script measures 100% of
+colliding pairs kept for every upper-bit rekey (run c1). The mutant that
+forces bit 55 of domain 2's key survived the mutant run of release 1.1.
 
-A rekey that changes only bits 63:36 leaves every group of colliding pages
-as it was. Software must therefore draw new values for bits 35:0 at every
-rekey. The change that such bits make is not visible at the ports, so the
-testbench cannot detect it. This is why a mutant that forces bit 55 of domain 2's
-key at reset survives the mutant run in the sign-off of run z.
-
-The finding was read from the hash functions of ``rtl/l2tlb_pkg.sv`` and
-their uses in the arbiter (round one), the bank (round two, with the upper
-36 key bits) and the sweep engine's probe. It was confirmed outside the
-repository by evaluating both rounds for 200 random key pairs that differ
-only in bits 63:36, each over 200 random VPNs. The set indices of a pair
-always differed by ``c``. The RTL is frozen with this hash, and a change of
-the hash belongs to a later release with its own design review.
+In release 1.2 the upper bits pass the second ``chi`` step, and an
+upper-bit rekey keeps 0.4% of colliding pairs. The bank bit still takes key
+bits 35:0 only, so pages keep their bank under an upper-bit rekey, and
+software must still draw all 64 key bits at every rekey
+(doc/integration.rst).
 
 15.2 Replacement log drops
 --------------------------

@@ -48,8 +48,11 @@ $(ECO_BUILD)/edits.txt: eco-synth $(FINAL).v eco/cones.py
 eco-cones: $(ECO_BUILD)/edits.txt
 
 KEY_ECO_LAYOUT := $(call stage_key,eco_layout,$(KEY_FINAL) $(FLOW_CORNERS) eco/hash_eco.tcl \
-                  $(wildcard $(PNR_HOOKS)/eco_hash*.tcl $(PNR_HOOKS)/eco_trunk.tcl $(PNR_HOOKS)/route_detail_options.tcl))
+                  $(wildcard $(PNR_HOOKS)/hash_repair*.tcl $(PNR_HOOKS)/eco_trunk.tcl $(PNR_HOOKS)/route_detail_options.tcl))
 
+# A make call on the ECO's build folder (the checks below) reads these
+# files as built and keeps the flow's own rules.
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_FINAL).odb $(ECO_FINAL).def &: $(KEY_ECO_LAYOUT) $(ECO_BUILD)/edits.txt $(FINAL).odb
 	@mkdir -p $(ECO_REPORTS)
 	ECO_BUILD=$(ECO_BUILD) ECO_EDITS=$(ECO_BUILD)/edits.txt REPORTS=$(ECO_REPORTS) \
@@ -63,6 +66,7 @@ $(ECO_FINAL).gds: $(ECO_FINAL).def flow/gds.py
 $(ECO_FINAL).v: $(ECO_FINAL).odb flow/write_netlist.tcl
 	BUILD=$(ECO_BUILD) NETLIST_STAGE=final/$(DESIGN) REPORTS=$(ECO_REPORTS) \
 	$(PNR_RUN) $(PNR_LOG) $(ECO_FINAL)_netlist.log flow/write_netlist.tcl > /dev/null
+endif
 
 eco-layout: $(ECO_FINAL).odb $(ECO_FINAL).gds
 eco-netlist: $(ECO_FINAL).v

@@ -1,12 +1,14 @@
 diff -ruN a/rtl/l2tlb_pkg.sv b/rtl/l2tlb_pkg.sv
 --- a/rtl/l2tlb_pkg.sv
 +++ b/rtl/l2tlb_pkg.sv
-@@ -94,14 +94,20 @@
+@@ -94,14 +94,22 @@
      return result;
    endfunction
  
 +  // The upper key bits pass a second nonlinear step before the fold, so that
-+  // every key bit changes which pages share a set.
++  // every key bit changes which pages share a set. Bits 35:32 fold onto set
++  // bits 7:4, because the step's wrap-around ties them to bits 1:0 and they
++  // would cancel on set bits 3:0.
    function automatic logic [SET_W-1:0] hash_round_two(input logic [VPN_W-1:0] round_one, input logic [KEY_W-1:0] key);
      logic [VPN_W-1:0] mixed;
 +    logic [VPN_W-1:0] stirred;
@@ -17,10 +19,11 @@ diff -ruN a/rtl/l2tlb_pkg.sv b/rtl/l2tlb_pkg.sv
 +    end
      for (int j = 0; j < SET_W; j++) begin
 -      result[j] = mixed[j] ^ mixed[j + 8] ^ mixed[j + 16] ^ mixed[j + 24];
-+      result[j] = stirred[j] ^ stirred[j + 8] ^ stirred[j + 16] ^ stirred[j + 24];
-       if (j < 4) begin
+-      if (j < 4) begin
 -        result[j] = result[j] ^ mixed[j + 32];
-+        result[j] = result[j] ^ stirred[j + 32];
++      result[j] = stirred[j] ^ stirred[j + 8] ^ stirred[j + 16] ^ stirred[j + 24];
++      if (j >= 4) begin
++        result[j] = result[j] ^ stirred[j + 28];
        end
      end
      return result;
@@ -54,10 +57,11 @@ diff -ruN a/model/l2tlb_model.sv b/model/l2tlb_model.sv
 +    round_two = chi(round_one ^ key[63:28]);
      for (int j = 0; j < 8; j++) begin
 -      set[j] = folded[j] ^ folded[j + 8] ^ folded[j + 16] ^ folded[j + 24];
-+      set[j] = round_two[j] ^ round_two[j + 8] ^ round_two[j + 16] ^ round_two[j + 24];
-       if (j < 4) begin
+-      if (j < 4) begin
 -        set[j] = set[j] ^ folded[j + 32];
-+        set[j] = set[j] ^ round_two[j + 32];
++      set[j] = round_two[j] ^ round_two[j + 8] ^ round_two[j + 16] ^ round_two[j + 24];
++      if (j >= 4) begin
++        set[j] = set[j] ^ round_two[j + 28];
        end
      end
      return set;

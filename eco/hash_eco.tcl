@@ -306,7 +306,7 @@ proc repair_round {hook} {
 global_route -end_incremental
 estimate_parasitics -global_routing
 global_route -start_incremental
-lappend touched {*}[repair_round eco_hash_repair_placed]
+lappend touched {*}[repair_round hash_repair_placed]
 
 # ============================================================================
 # Routing of the changed nets
@@ -332,7 +332,7 @@ foreach name [lsort -unique $touched] {
 reroute $rerouted
 
 set out [open $reports/12_hash_edits.txt w]
-puts $out [format "%-24s %10d" cells_copied [llength $added]]
+puts $out [format "%-24s %10d" cells_added [llength $added]]
 puts $out [format "%-24s %10d" endpoint_pins_moved $moved_pins]
 puts $out [format "%-24s %10d" cells_removed [llength $removed]]
 puts $out [format "%-24s %10d" nets_rerouted [llength $rerouted]]
@@ -380,7 +380,7 @@ extract_and_time 12_hash_routed
 set repair_rounds 2
 for {set round 1} {$round <= $repair_rounds && ![timing_met]} {incr round} {
     global_route -start_incremental
-    set changed [repair_round eco_hash_repair]
+    set changed [repair_round hash_repair]
     reroute $changed
     lappend rerouted {*}$changed
     save_eco 12_hash_repair_$round
@@ -391,6 +391,8 @@ unset_dont_touch [get_cells [dict keys $start_cells]]
 # ============================================================================
 # Fill and final views
 # ============================================================================
+
+report_vt_mix $reports/12_hash_vt.txt
 
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fill_cells
@@ -408,4 +410,3 @@ close $out
 file mkdir $eco_build/final $reports/final
 save_eco final/$::env(DESIGN) 1
 extract_and_time final/$::env(DESIGN)
-report_vt_mix $reports/12_hash_vt.txt

@@ -199,6 +199,47 @@ module collision_figures;
     end
   endtask
 
+  // Pages of a contiguous window beyond two in one bank and set, which the
+  // reset way masks give each domain. Reported only: no bar.
+  function automatic int crowded(bit [35:0] base, int count, bit [63:0] key);
+    int over;
+    over = 0;
+    foreach (slot_count[i]) slot_count[i] = 0;
+    for (int page = 0; page < count; page++) begin
+      bit [8:0] slot;
+      slot = slot_hash::of(base + 36'(page), key);
+      slot_count[slot]++;
+      if (slot_count[slot] > 2) over++;
+    end
+    return over;
+  endfunction
+
+  task automatic window_figure();
+    int zero_small, zero_large, worst_small;
+    longint sum_small, sum_large;
+    zero_small = crowded(36'h400, 64, '0);
+    zero_large = crowded(36'h400, 512, '0);
+    sum_small = 0;
+    sum_large = 0;
+    worst_small = 0;
+    for (int trial = 0; trial < 200; trial++) begin
+      bit [63:0] key;
+      bit [35:0] base;
+      int        over;
+      key  = next_random();
+      base = 36'(next_random());
+      over = crowded(base, 64, key);
+      sum_small += over;
+      if (over > worst_small) worst_small = over;
+      sum_large += crowded(base, 512, key);
+    end
+    $display("Figure 3: contiguous windows, pages beyond two in a bank and set (reported)");
+    $display("  64 pages from VPN 0x400, zero keys     %9d", zero_small);
+    $display("  512 pages from VPN 0x400, zero keys    %9d", zero_large);
+    $display("  64 pages, 200 random keys and bases    %9.2f mean, %0d worst", real'(sum_small) / 200.0, worst_small);
+    $display("  512 pages, 200 random keys and bases   %9.2f mean", real'(sum_large) / 200.0);
+  endtask
+
   // ==========================================================================
   // Start
   // ==========================================================================
@@ -208,6 +249,7 @@ module collision_figures;
     failures     = 0;
     upper_key_figure();
     flip_figure();
+    window_figure();
     $display("%s", failures == 0 ? "COLLISION PASS" : "COLLISION FAIL");
     $finish;
   end
