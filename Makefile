@@ -456,6 +456,12 @@ $(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
 	rm -f $(SCAN_DIR)_$*/netlist.v
 
 # ============================================================================
+# Release 1.2: set hash ECO
+# ============================================================================
+
+include eco/eco.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -466,19 +472,17 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 CI_STEPS     := flow ci-early equivalence check-floorplan check-floorplan-bad \
                 check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
                 scan-shift scan-shift-bad x-check x-check-bad x-check-netlist \
-                collision collision-bad ci-eco-function
+                collision collision-bad eco eco-checks
 
 # The function checks need no layout, so they run beside the flow on
 # threads of their own: 8 for the flow and 4 for them stay within the
 # machine's 15 cores.
 CI_FUNCTION_THREADS := 4
 
-ci-function:
+# The ECO's bench runs on the patched copy after the frozen design's checks.
+ci-function: $(ECO_SRC)/patched
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
-
-# The ECO's bench on the patched copy
-ci-eco-function: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) -j $(CI_FUNCTION_THREADS) --only design,bench --out $(CI_DIR)/eco_function
+	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(CI_DIR)/eco_function
 
 ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
@@ -516,20 +520,25 @@ ci:
 # The whole sign-off of the block and the project's own checks of the
 # targets that it does not measure. Every part runs, and the target fails
 # if any failed.
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 SIGNOFF_CHECKS := check-floorplan check-clock check-rules check-route scan-shift x-check x-check-netlist equivalence
 
 # The sign-off's jobs are set apart from the flow's threads, which fix the
 # layout. Its clock checks took 3,680 s at 10 jobs (runs/signoff_h4.rst).
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: flow
+# Release 1.1, the frozen base of the ECO, under its own configuration
+signoff-1.1: flow
 	@failed=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Release 1.2: the flow of 1.1, the set hash ECO on its database, and the
+# ECO's configuration with the project's checks (eco/eco.mk)
+signoff: eco-signoff
 
 # ============================================================================
 # Protocol models
@@ -539,9 +548,3 @@ signoff: flow
 .PHONY: model
 model:
 	MODEL_OUT=$(BUILD)/model sh model/murphi/run_models.sh
-
-# ============================================================================
-# Release 1.2: set hash ECO
-# ============================================================================
-
-include eco/eco.mk

@@ -254,7 +254,7 @@ table below lists its findings, H1 to H8, with their cover.
      - Bits 35:32 fold onto set bits 7:4, which is wiring only
        (section 5.3).
      - ``+test=workload`` and ``+test=placement`` on the patched bench,
-       collision script (run c2)
+       collision script, figure 3 (runs c1 and c2)
    * - H2
      - medium
      - Copying the new cones back from the macro address pins leaves the

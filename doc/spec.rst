@@ -383,20 +383,32 @@ bank bit and set index.
 The script ``scripts/collision_figures.sv`` (``make collision``) measures
 them on the reference model's own functions with a fixed seed, and
 ``make collision-bad`` shows that the 1.1 hash fails them. The figures
-below are from run c1 (runs/eco_hash/collision.rst).
+below are from run c2 (runs/eco_hash/collision.rst).
 
 =======================================================  ========  ==========  =====
 Figure                                                   Bar       1.2 hash    1.1
 =======================================================  ========  ==========  =====
-Key pairs differing in bits 63:36 only (100 pairs,       <= 5%     0.44%       100%
-1,000,337 colliding pairs), share still colliding
-The same, worst key pair                                 <= 5%     1.59%       100%
-Single flipped key bit (20 keys, 200,067 colliding       <= 50%    25.18%      100%
-pairs a bit), worst bit                                            (bit 45)    (36)
-Single flipped bit, bits 63:36                                     24.7-25.2%  100%
-Single flipped bit, bits 35:28                                     2.1-4.4%
-Single flipped bit, bits 27:0                                      7.3-10.2%
+Key pairs differing in bits 63:36 only (100 pairs,       <= 5%     0.46%       100%
+1,000,326 colliding pairs), share still colliding
+The same, worst key pair                                 <= 5%     1.72%       100%
+Single flipped key bit (20 keys, 200,063 colliding       <= 50%    25.23%      100%
+pairs a bit), worst bit                                            (bit 39)    (36)
+Single flipped bit, bits 63:36                                     24.8-25.2%  100%
+Single flipped bit, bits 35:28                                     2.1-4.8%
+Single flipped bit, bits 27:0                                      7.7-10.0%
 =======================================================  ========  ==========  =====
+
+The script also reports, without a bar, the pages of a contiguous window
+beyond the two ways that the reset masks give a domain in a bank and set.
+
+=================================================  ========  =====
+Window                                             1.2 hash  1.1
+=================================================  ========  =====
+64 pages from VPN 0x400, zero keys                 0         0
+512 pages from VPN 0x400, zero keys                31        4
+64 pages, 200 random keys and bases, mean (worst)  0.01 (1)  0.18 (2)
+512 pages, 200 random keys and bases, mean         23.3      28.3
+=================================================  ========  =====
 
 A single upper bit keeps about a quarter of the pairs, as the rank of 2
 predicts. Chance is 1 in 256 (0.39%), since the bank bit stays.
@@ -1145,6 +1157,18 @@ Run                       Content
 ``+test=placement``       replacement choices seen through later hits and
                           misses
 ========================  ====================================================
+
+The bench of release 1.2, in ``eco/hash.patch``, adds keyed steps to
+``+test=placement``, so the bench keeps its twelve runs. For each domain,
+with known keys, it fills the domain's two ways of a bank and set with
+pages that the model says collide under one key and not under a key that
+differs in bits 63:36 only (domain 2's bit 55 among them), installs a
+third, and checks at the ports which page was evicted. It then places
+pages under random keys, before and after such a rekey, and checks that
+each page invalidation removes exactly the page that a lookup would hit,
+which ties the sweep engine's probe to the lookup's bank and set. These
+steps fail on the RTL of release 1.1 and with bit 55 of domain 2's key
+held at 0 or at 1.
 
 14.3 Figures
 ------------

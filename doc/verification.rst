@@ -277,8 +277,14 @@ fail on the same change made by hand in a copy of the RTL.
        except its own
      - ``+test=placement``: a page that was touched last is replaced
 
-The mutants that survive are listed below with the reason that no
-port-level test sees them.
+The mutants that survive in release 1.1 are listed below with the reason
+that no port-level test sees them. In the bench of release 1.2
+(``eco/hash.patch``) the keyed steps of ``+test=placement`` catch mutant 0,
+because there bit 55 of the key changes which pages share a set (ERROR
+"domain 2: expected a new walk, answered as a hit"). With it the bench
+catches 27 of 30 and 17 of 20 on the patched RTL, and mutants 13, 26, 28,
+92, 103 and 106 survive for the reasons below. These figures are from a
+run of the sign-off's function checks on the patched copy.
 
 .. list-table::
    :header-rows: 1

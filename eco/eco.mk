@@ -12,7 +12,7 @@ ECO_FINAL       := $(ECO_BUILD)/final/$(DESIGN)
 ECO_CONFIG      := signoff/$(DESIGN)_eco.toml
 ECO_PREFIX      := eco12_
 
-.PHONY: eco-src eco-synth eco-cones eco-layout eco-netlist eco eco-signoff eco-checks collision collision-bad
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-netlist eco eco-signoff eco-checks collision collision-bad eco-picture
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -91,9 +91,12 @@ eco-checks: eco
 	done; \
 	test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a release run.
+SIGNOFF_ARGS ?=
+
 eco-signoff: eco
 	@failed=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_BUILD)/signoff || failed=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	$(MAKE) --no-print-directory eco-checks || failed=1; \
 	$(MAKE) --no-print-directory collision || failed=1; \
 	test $$failed -eq 0
@@ -112,3 +115,17 @@ collision: $(ECO_SRC)/patched
 
 collision-bad:
 	! scripts/collision.sh model/l2tlb_model.sv $(ECO_BUILD)/collision_bad
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Cells of the ECO's DEF that the start DEF lacks, fill left out
+eco-picture: $(ECO_FINAL).def
+	python3 -c 'import re, sys; names = lambda path: set(re.findall(r"^\s*- (\S+) ([A-Za-z]\S*) \+", open(path).read(), re.M)); \
+	old = {name for name, _ in names(sys.argv[1])}; \
+	print("\n".join(sorted(name for name, master in names(sys.argv[2]) if name not in old and not master.startswith("FILLER"))))' \
+	    $(FINAL).def $(ECO_FINAL).def > $(ECO_REPORTS)/added_cells.txt
+	ECO_DEF=$(ECO_FINAL).def ECO_ADDED=$(ECO_REPORTS)/added_cells.txt ECO_PREFIX=$(ECO_PREFIX) \
+	ECO_IMAGE=$(ECO_REPORTS)/layout.png REPORTS=$(ECO_REPORTS) \
+	$(VIEW_RUN) -gui $(VIEW_LOG) $(ECO_REPORTS)/picture.log eco/picture.tcl > /dev/null

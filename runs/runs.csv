@@ -59,3 +59,7 @@ h6,final (filled),-12.5,-12.5,29.8 SS / 14.9 FF,none,0,h5's detailed route with 
 h7,final (filled),0.8,0.0,25.9 SS / 20.0 FF,none,0,h5's detailed route with the reroute clearance growing 1 um a pass; two passes; skew 55.7 ps SS / 40.4 FF,14.4,trunk_steps.rst
 h8,final (filled),1.4,0.0,29.4 SS / 20.0 FF,none,0,h7 with an early-group lead of 29 ps; four passes; rule report clean; skew 54.6 ps SS / 40.0 FF,14.4,trunk_steps.rst
 r11,final (filled),1.4,0.0,29.4 SS / 20.0 FF,none,0,make signoff of commit f7d99b7 in a clean clone; layout equals h8; SIGNOFF PASS with setup 6.1 ps and hold 12.7 ps; rule report clean; release 1.1,14.4,signoff_r11.rst
+x1,hash ECO (stopped in repair),-2685.7,-152621.7,25.0 SS / 16.9 FF,none,not finished,"copied cells placed at their pins' mean, 20 ps hold margin; stopped",not measured,eco_hash/eco.rst
+x2,hash ECO final (filled),0.3,0.0,42.6 SS / 14.9 FF,none,0,"first 1.2 fold; anchored cells, repair on global routes, 12 ps hold margin",not measured,eco_hash/eco.rst
+e12,hash ECO final (filled),0.0,0.0,42.8 SS / 16.3 FF,none,0,"make eco at 5e0960d; 544 copied, 462 removed, 2604 hold buffers; [frozen] passes",14.4,eco_hash/eco.rst
+x3,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"e12 with hold repair of missed ends only (2f746df), 4 threads; 6 hold buffers",14.8,eco_hash/eco.rst
