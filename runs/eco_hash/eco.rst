@@ -141,6 +141,6 @@ SLVT share                             14.4%       14.8%
 Stage time                             228 s       247 s (4 threads)
 =====================================  ==========  ==========
 
-The whole sign-off in section 6 is of e12. The committed ECO is x3's, and
+The whole sign-off of e12 is recorded in runs/eco_hash/signoff_e12.rst. The committed ECO is x3's, and
 its sign-off and the clean ``make signoff`` of release 1.2 have not been
 run yet.

@@ -11,14 +11,19 @@ clone of commit f7d99b7 (run r11) ends in **SIGNOFF PASS**, with setup met by
 6.1 ps and hold by 12.7 ps, clk_core skew of 54.6 ps, a static drop of 1.28%
 on each rail, and DRC, LVS, equivalence, the bench, coverage and mutants
 passing. Every project check passes and the rule report that goes with the
-hand-off is clean, with no open item in `signoff/pending`. The block is signed
-off in full.
+hand-off is clean. Release 1.1 is signed off in full.
 
 Release 1.1 is the flow of commit f7d99b7 with the records that follow
-it, up to the commit whose README first names this release. `make signoff`
-builds it and the views of section Use come from `make handoff`. Release
-1.0 (flow of commit e106aa7, run h4) left 17 clock trunk wires below M6
-and met hold at FF by 1.2 ps.
+it, up to the commit whose README first names this release. `make signoff-1.1`
+builds and signs it off, and the views of section Use come from
+`make handoff`. Release 1.0 (flow of commit e106aa7, run h4) left 17 clock
+trunk wires below M6 and met hold at FF by 1.2 ps.
+
+**Release 1.2 is in progress and not signed off.** It changes the keyed set
+hash by a functional ECO on the routed database of release 1.1, so that
+every key bit changes which pages share a set (doc/spec.rst, section 5.3).
+See section Release 1.2 below: release 1.1 stays the released design until
+a clean `make signoff` of 1.2 passes.
 
 ![Routed block of run r11: cells by unit (green bank 0, yellow bank 1, cyan fill buffer, magenta sweep engine, orange configuration and AXI4-Lite, blue ports and response), macros hatched, M9 straps grey, clock trunk red](runs/layout.png)
 
@@ -60,7 +65,55 @@ runs/signoff_r11.rst. runs/signoff.csv holds the figures of run h4.
 | Four-state check | no control output unknown after reset | passes on the RTL and on the final netlist of r11 | f7d99b7, r11 | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS on r11: 28 checks passed, none failed; lock (no locked limits beside the clean clone), frozen, antenna, rebuilt, levels and faults not applicable (runs/signoff_r11.rst) | f7d99b7, r11 | met |
 
-No item is open: `signoff/pending` is empty. Figures that release 1.1 reads worse than release 1.0, all within their limits, are listed in runs/signoff_r11.rst.
+No item of release 1.1 is open. `signoff/pending` lists one item of release 1.2 (section Release 1.2). Figures that release 1.1 reads worse than release 1.0, all within their limits, are listed in runs/signoff_r11.rst.
+
+## Release 1.2 (set hash ECO)
+
+Release 1.2 adds a second nonlinear step to round two of the set hash
+(doc/spec.rst, section 5.3). It is done as an ECO on the final database of
+release 1.1. The RTL, bench, constraints and flow of 1.1 are unchanged.
+`eco/hash.patch` changes the RTL, the reference model and the bench, and
+`make eco` applies it to a copy, synthesizes that copy with the flow's own
+script, copies the 152 changed endpoints' cones into the database, repairs
+by sizing and buffering only, and fills. The set index now depends on every
+key bit: a rekey of bits 63:36 keeps 0.46% of colliding pairs (1.1: 100%),
+and the worst single key bit keeps 25.2% (run c2, runs/eco_hash/collision.rst).
+
+Run e12 (`make eco` at commit 5e0960d) was signed off in the checkout with
+`signoff run signoff/l2tlb_eco.toml -j 10` (runs/eco_hash/signoff_e12.rst).
+Every check of the design passed, [frozen] included, and the run ended in
+SIGNOFF FAIL on `record` alone, because runs/signoff.csv has no row for the
+new configuration until a run with `--record` writes it. That item stands
+in `signoff/pending`. Its figures stand beside release 1.1's below. Two things keep 1.2 from being released. Commit 2f746df
+then limited the ECO's hold repair to the ends under its margin (run x3:
+6 hold buffers in place of e12's 2,604), and that ECO has not been signed
+off. A `make signoff` of 1.2 from a clean checkout with `--record` has not
+been run, so runs/signoff.csv still holds run h4's figures.
+
+| Target | Specification | 1.2, run e12 | 1.1, run r11 | State |
+|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | 29 checks passed; FAIL on `record` only (no row for the new configuration), listed in `signoff/pending` | SIGNOFF PASS | open |
+| Setup, SS, 5% OCV, extracted | no negative slack | 3.1 ps (flow 0.0 ps) | 6.1 ps | met |
+| Hold, FF | no negative slack | 8.5 ps, at a way macro's address pin from the sweep's set register (flow 16.3 ps) | 12.7 ps | met |
+| Frozen layout | ports, pins, pin order, outline, clock tree, placement kept | [frozen] passes: 0 start cells moved or resized, 462 removed (excepted), 3,503 added, 11,991 nets rerouted | | met |
+| ECO stage time | | 228 s for the layout stage, 297 s for `make eco`, against 933 s for the flow of 1.1 | | recorded |
+| Clock skew and insertion, clk_core | 60 ps, 380 ps | 53.5 ps SS, 39.3 ps FF, 383.6 ps (project check); sign-off clocks pass, latency 391.9 ps | 54.6, 40.0, 380.2 ps | met |
+| Static IR drop, DRC, LVS | 2% per rail, clean | 1.28% (8.09 mV); DRC and LVS pass | 1.28%, pass | met |
+| SLVT share | at most 25% | 14.4% | 14.4% | met |
+| Rule report | clean | CHECK PASS, 0 trunk wires below M6 on 469 trunk nets, padding passes | clean | met |
+| Equivalence of the ECO netlist with the patched RTL | proved | the project's proof: EQUIVALENT; sign-off equiv and rtl pass | proved | met |
+| Scan shift, four-state check | pass | 8 of 8 chains; RTL and netlist pass | pass | met |
+| Bench, coverage, mutants, gate simulation (patched copy) | pass | 16 of 16; lines 100%, branches 99.75%; 90.0% and 85.0% caught, the bit-55 key mutant among them; gatesim 24 of 24 | 86.7%, 85.0% | met |
+| Lookups per 1000 cycles, hit latency, sweep | 1980, 6, 600 | 2000, 6, 522 | 2000, 6, 522 | met |
+| Collision figures | at most 5% (upper-bit rekey), at most 50% (one bit) | 1.72% worst pair, 25.23% worst bit (39) | 100%, 100% | met |
+| Clean `make signoff` of 1.2 with `--record` | SIGNOFF PASS | not run | r11 | open |
+
+The ECO's run records are runs/eco_hash/plan.rst, runs/eco_hash/eco.rst
+and runs/eco_hash/collision.rst. The design review of the change (findings
+H1 to H8) is in doc/design_review.rst, section 4. The hand-off views of 1.2
+have not been built or read back.
+
+![Release 1.2, run e12: cells that the ECO copied in green, its repair and hold buffers in yellow](runs/layout_1_2.png)
 
 ## Repository
 
@@ -73,7 +126,8 @@ No item is open: `signoff/pending` is empty. Figures that release 1.1 reads wors
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/`, `scripts/` | the project's own layout stages and checks |
 | `tools/` | the tool layer: commands, synthesis script, versions ([tools/README.rst](tools/README.rst)) |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | the set hash ECO of release 1.2: the patch against 1.1, its design list, the cone search, the layout stage and its make include |
+| `signoff/` | sign-off configurations of 1.1 (`l2tlb.toml`) and of the 1.2 ECO (`l2tlb_eco.toml`), locked limits, pending items |
 | `runs/` | run records and the table of runs |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 
@@ -85,11 +139,14 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | function checks of the sign-off, the flow to the GDS, early sign-off, equivalence, and the floorplan, clock, rule, route, scan shift and four-state checks with their bad cases |
+| `make ci` | function checks of the sign-off (and the bench of the 1.2 copy), the flow to the GDS, early sign-off, equivalence, the floorplan, clock, rule, route, scan shift and four-state checks with their bad cases, the collision figures, and the ECO with its checks |
 | `make flow` | synthesis to the routed, filled database and the GDS under `build/l2tlb/` |
 | `make model` | the Murphi protocol models (outside CI) |
-| `signoff run signoff/l2tlb.toml` | the whole sign-off |
-| `make signoff` | the flow, the whole sign-off and the project's own checks (clock, rules, route, floorplan, scan shift, four-state, equivalence); `SIGNOFF_JOBS` sets the sign-off's jobs apart from the flow's `THREADS` |
+| `signoff run signoff/l2tlb.toml` | the whole sign-off of release 1.1 |
+| `make signoff-1.1` | release 1.1: the flow, its whole sign-off and the project's own checks (clock, rules, route, floorplan, scan shift, four-state, equivalence); `SIGNOFF_JOBS` sets the sign-off's jobs apart from the flow's `THREADS` |
+| `make eco` | release 1.2: the patched copy (`eco/hash.patch`) under `build/eco/src`, its synthesis, the changed cones (`eco/cones.py`) and the ECO stage (`eco/hash_eco.tcl`) on the final database of 1.1, to `build/eco/final/` |
+| `make signoff` | release 1.2: `make eco`, the whole sign-off of `signoff/l2tlb_eco.toml`, the project's checks on the ECO database (`make eco-checks`) and the collision figures (`make collision`); `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make collision`, `make collision-bad` | the set collision figures of the 1.2 reference model, and their failure on the 1.1 model |
 | `make handoff` | the hand-off views under `build/l2tlb/handoff/`: GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode, rule report |
 | `runs/readback/readback.sh HANDOFF_DIR OUT_DIR` | the hand-off views read back in KLayout and OpenSTA, as figures (runs/handoff_readback.rst) |
 | `make picture`, `make drop-map IR_DIR=...` | the layout picture and the drop map of a sign-off |
