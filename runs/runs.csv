@@ -63,3 +63,4 @@ x1,hash ECO (stopped in repair),-2685.7,-152621.7,25.0 SS / 16.9 FF,none,not fin
 x2,hash ECO final (filled),0.3,0.0,42.6 SS / 14.9 FF,none,0,"first 1.2 fold; anchored cells, repair on global routes, 12 ps hold margin",not measured,eco_hash/eco.rst
 e12,hash ECO final (filled),0.0,0.0,42.8 SS / 16.3 FF,none,0,"make eco at 5e0960d; 544 copied, 462 removed, 2604 hold buffers; [frozen] passes",14.4,eco_hash/eco.rst
 x3,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"e12 with hold repair of missed ends only (2f746df), 4 threads; 6 hold buffers",14.8,eco_hash/eco.rst
+e13,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"committed ECO (hold repair of missed ends only) in make ci at 749c57d, 8 threads; eco-checks pass; no whole sign-off yet",not measured,eco_hash/eco.rst

@@ -144,3 +144,41 @@ Stage time                             228 s       247 s (4 threads)
 The whole sign-off of e12 is recorded in runs/eco_hash/signoff_e12.rst. The committed ECO is x3's, and
 its sign-off and the clean ``make signoff`` of release 1.2 have not been
 run yet.
+
+6 Run e13: the committed ECO at eight threads
+=============================================
+
+e13 is the ECO step of ``make ci THREADS=8`` at commit 749c57d, in the
+checkout, on the database of release 1.1. Its stage took 206 s and gave
+x3's figures: setup 0.4 ps at SS, hold 16.5 ps at FF (flow's
+extraction), 462 cells removed and 1,427 nets rerouted. The project's
+checks on it passed in the same CI run (``eco-checks``, 135 s). Its whole
+sign-off has not been run.
+
+The local CI run passed all 21 steps in 773 s. The flow of 1.1 was
+already built (1 s), so a CI run from an empty folder adds about 930 s:
+
+.. code-block:: text
+
+   pass   flow                        1 s
+   pass   ci-early                  138 s
+   pass   equivalence                83 s
+   pass   check-floorplan             2 s
+   pass   check-floorplan-bad         1 s
+   pass   check-clock                 7 s
+   pass   check-clock-bad             1 s
+   pass   check-rules                 8 s
+   pass   check-rules-bad             1 s
+   pass   check-route                 1 s
+   pass   check-route-bad             0 s
+   pass   scan-shift                  8 s
+   pass   scan-shift-bad             31 s
+   pass   x-check                     1 s
+   pass   x-check-bad                 2 s
+   pass   x-check-netlist             4 s
+   pass   collision                  12 s
+   pass   collision-bad              12 s
+   pass   eco                       325 s
+   pass   eco-checks                135 s
+   pass   ci-function               672 s
+   21 passed, 0 failed in 773 s

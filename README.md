@@ -86,8 +86,10 @@ SIGNOFF FAIL on `record` alone, because runs/signoff.csv has no row for the
 new configuration until a run with `--record` writes it. That item stands
 in `signoff/pending`. Its figures stand beside release 1.1's below. Two things keep 1.2 from being released. Commit 2f746df
 then limited the ECO's hold repair to the ends under its margin (run x3:
-6 hold buffers in place of e12's 2,604), and that ECO has not been signed
-off. A `make signoff` of 1.2 from a clean checkout with `--record` has not
+6 hold buffers in place of e12's 2,604). That ECO (run e13 in a local
+`make ci` at commit 749c57d: setup 0.4 ps and hold 16.5 ps in the flow's
+timing, project checks passing, 21 of 21 CI steps in 773 s with the flow
+already built) has not had a whole sign-off. A `make signoff` of 1.2 from a clean checkout with `--record` has not
 been run, so runs/signoff.csv still holds run h4's figures.
 
 | Target | Specification | 1.2, run e12 | 1.1, run r11 | State |
