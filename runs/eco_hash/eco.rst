@@ -38,8 +38,7 @@ on the extracted wires with the flow's hold margin of 20 ps.
 - The copied way multiplexers (OAI22xp33) were pulled away from their
   macros, up to 47.2 um, and drove the address pins over 85 fF. The worst
   slew was 3,335 ps, and setup at SS was -2,685.7 ps.
-- Repair left -152.6 ps. Its area rule stopped it with room to spare
-  (RSZ-9933).
+- Repair left -152.6 ps. Its area rule stopped it with room to spare.
 - Hold repair at 20 ps padded 3,740 endpoints. The flow's own timing of
   the start database reads 16.9 ps of hold at FF, so a 20 ps margin pads
   endpoints that release 1.1 signed off.
@@ -116,7 +115,7 @@ The project's checks on e12 (``make eco-checks``) all passed:
    pass   padding                      0 of 42587 padded cells without a free site beside them
    scan shift: all 8 chains passed after 3300 shifts
    XCHECK PASS  (RTL of the patched copy, and the final netlist)
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0, scan_mode=0
+   equivalence: proved, with scan_en and scan_mode held at 0
 
 The ECO routing left no clock trunk step, so the trunks needed no holding.
 The layout picture with the added cells marked is runs/layout_1_2.png
@@ -125,9 +124,9 @@ The layout picture with the added cells marked is runs/layout_1_2.png
 5 Run x3: hold repair of the ends under the margin only
 =======================================================
 
-laypnr's hold repair keeps slack in hand at ends that already meet the
-margin unless it is told not to (``-hold_missed_only``). x3 is e12's stage
-with that option in ``tools/hooks/hash_repair.tcl`` (commit 2f746df), run
+The layout tool's hold repair keeps slack in hand at ends that already
+meet the margin unless it is told not to. x3 is e12's stage with that
+option set in ``tools/hooks/hash_repair.tcl`` (commit 2f746df), run
 in a scratch folder at four threads, not eight.
 
 =====================================  ==========  ==========
