@@ -469,15 +469,19 @@ include eco/eco.mk
 
 CI_DIR       := build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
-CI_STEPS     := flow ci-early equivalence check-floorplan check-floorplan-bad \
-                check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
-                scan-shift scan-shift-bad x-check x-check-bad x-check-netlist \
-                collision collision-bad eco eco-checks
 
-# The function checks need no layout, so they run beside the flow on
-# threads of their own: 8 for the flow and 4 for them stay within the
-# machine's 15 cores.
-CI_FUNCTION_THREADS := 4
+# Two branches run side by side in each phase, 8 threads for the layout
+# and 4 for the rest, which stays within the machine's 15 cores. The
+# layout branch keeps 8 threads, since the flow and the ECO repeat exactly
+# only at a fixed thread count.
+CI_LAYOUT_THREADS := 8
+CI_OTHER_THREADS  := 4
+CI_FIRST_LAYOUT   := flow
+CI_FIRST_OTHER    := ci-function collision collision-bad eco-synth
+CI_SECOND_LAYOUT  := eco eco-checks
+CI_SECOND_OTHER   := ci-early equivalence check-floorplan check-floorplan-bad \
+                     check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
+                     scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
 
 # The ECO's bench runs on the patched copy after the frozen design's checks.
 ci-function: $(ECO_SRC)/patched
@@ -487,29 +491,23 @@ ci-function: $(ECO_SRC)/patched
 ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
 
-# Every step runs, whatever failed before it, and each writes its own log.
+# The first phase builds the flow beside the function checks and the ECO's
+# synthesis, and the second runs the ECO beside the checks of 1.1's layout.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@ci_start=$$(date +%s); \
-	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory ci-function THREADS=$(CI_FUNCTION_THREADS) > $(CI_DIR)/ci-function.log 2>&1; then \
-	      result=pass; else result=FAIL; fi; \
-	  printf '%-6s %-22s %6d s\n' $$result ci-function $$(($$(date +%s) - start)) > $(CI_DIR)/ci-function.result ) & \
-	passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	        result=pass; passed=$$((passed + 1)); \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    printf '%-6s %-22s %6d s\n' $$result $$step $$(($$(date +%s) - start)) | tee -a $(CI_DIR)/summary.txt; \
-	    if [ $$result = FAIL ]; then tail -15 $(CI_DIR)/$$step.log | sed 's/^/       /'; fi; \
-	done; \
+	scripts/ci_steps.sh $(CI_DIR) first_layout $(CI_LAYOUT_THREADS) $(CI_FIRST_LAYOUT) & \
+	scripts/ci_steps.sh $(CI_DIR) first_other $(CI_OTHER_THREADS) $(CI_FIRST_OTHER); \
 	wait; \
-	tee -a $(CI_DIR)/summary.txt < $(CI_DIR)/ci-function.result; \
-	if grep -q '^pass' $(CI_DIR)/ci-function.result; then passed=$$((passed + 1)); else \
-	    failed=$$((failed + 1)); tail -15 $(CI_DIR)/ci-function.log | sed 's/^/       /'; fi; \
+	scripts/ci_steps.sh $(CI_DIR) second_layout $(CI_LAYOUT_THREADS) $(CI_SECOND_LAYOUT) & \
+	scripts/ci_steps.sh $(CI_DIR) second_other $(CI_OTHER_THREADS) $(CI_SECOND_OTHER); \
+	wait; \
+	cat $(CI_DIR)/first_layout.result $(CI_DIR)/first_other.result \
+	    $(CI_DIR)/second_layout.result $(CI_DIR)/second_other.result > $(CI_DIR)/summary.txt; \
+	passed=$$(grep -c '^pass' $(CI_DIR)/summary.txt); \
+	failed=$$(grep -vc '^pass' $(CI_DIR)/summary.txt); \
+	steps=$$(echo $(CI_FIRST_LAYOUT) $(CI_FIRST_OTHER) $(CI_SECOND_LAYOUT) $(CI_SECOND_OTHER) | wc -w); \
+	if [ $$((passed + failed)) -ne $$steps ]; then failed=$$((steps - passed)); fi; \
 	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - ci_start)) s" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
 

@@ -12,7 +12,7 @@ ECO_FINAL       := $(ECO_BUILD)/final/$(DESIGN)
 ECO_CONFIG      := signoff/$(DESIGN)_eco.toml
 ECO_PREFIX      := eco12_
 
-.PHONY: eco-src eco-synth eco-cones eco-layout eco-netlist eco eco-signoff eco-checks collision collision-bad eco-picture
+.PHONY: eco-src eco-synth eco-cones eco-layout eco-netlist eco eco-signoff eco-checks collision collision-bad eco-picture eco-handoff
 
 # ============================================================================
 # Patched copy and its synthesis
@@ -90,6 +90,10 @@ eco-checks: eco
 	    $(ECO_MAKE) $$check || failed=1; \
 	done; \
 	test $$failed -eq 0
+
+# Hand-off views of 1.2, by the flow's own rules on the ECO's folder
+eco-handoff: eco
+	$(ECO_MAKE) -o $(ECO_FINAL).gds -o $(ECO_FINAL).spef handoff
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a release run.
 SIGNOFF_ARGS ?=
