@@ -1,7 +1,7 @@
 ..
    ----------------------------------------------------------------------------
    handoff_readback.rst
-   Hand-off views of runs h0 and h4 read back
+   Hand-off views of runs h0 to r12 read back
    ----------------------------------------------------------------------------
 
 ==============================================
@@ -279,3 +279,44 @@ In the physical netlist the tap and filler cells again link as black
 boxes, and the 36 supply pins of the macros are missing from their Liberty
 views, as in section 5. The largest model differences stay on inputs of the
 invalidation port, with the model the more pessimistic side.
+
+10. Run r12, release 1.2
+========================
+
+The views of release 1.2 come from the ECO's final database by
+``make eco-handoff``, which runs the flow's own hand-off rules on the ECO's
+build folder. They were built at commit 686aa93 in the checkout, on the
+ECO database of run e13, in 55 s at two threads, and read back by
+``runs/readback/readback.sh build/eco/handoff OUT_DIR`` in 2 min 25 s at
+two threads. The clean ``make signoff`` of run r12 wrote a final DEF and
+netlist byte for byte equal to e13's, so these are run r12's views. The
+rule report that goes with them ended in CHECK PASS with no open item (0
+trunk wires below M6 on 469 trunk nets, 0 signal shapes on a reserved
+track, padding clean). The figures below compare with those of run r11.
+
+.. table:: Readback of run r12 against run r11
+
+   ===============================  ====================  ====================
+   Figure                           Run r11               Run r12
+   ===============================  ====================  ====================
+   Pins by edge (N, S, W, E)        280, 185, 134, 0      280, 185, 134, 0
+   Pins off their specified edge    0                     0
+   Supply pins on M9                183 shapes            183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,839           459 / 1,839
+   Obstruction cover M6 / M7        30.5% / 21.8%         30.7% / 21.8%
+   GDS placed cells                 671,317               669,951
+   Reserved tracks with metal       0 / 0                 0 / 0
+   Model vs flat, SS, largest       17.9 ps (input hold)  17.9 ps (input hold)
+   Model vs flat, FF, largest       9.8 ps (input hold)   9.8 ps (input hold)
+   Model vs flat, outputs           within 0.8 ps         within 0.8 ps
+   Model most optimistic            not recorded          2.6 ps (SS input setup)
+   l2tlb.v instances / nets         99,658 / 102,283      100,100 / 102,741
+   ===============================  ====================  ====================
+
+The largest differences stay on inputs of the invalidation port
+(``inv_req_vpn[23]`` hold at SS, ``inv_req_vpn[25]`` hold at FF), with the
+model the more pessimistic side. The model is up to 2.6 ps optimistic at
+SS setup on ``ptw_rsp_id[3:1]``, whose paths have about 840 ps of slack.
+In the physical netlist the tap and filler cells again link as black boxes,
+and the 36 supply pins of the macros are missing from their Liberty views.
+The views were not rebuilt in the clean clone itself.
