@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------------
+   collision.rst
+   Collision figure runs c1 and c2
+   ----------------------------------------------------------------------------
+
 ==================================
 Runs c1 and c2: collision figures
 ==================================

@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------------
+   eco.rst
+   Hash ECO runs x1 to e13
+   ----------------------------------------------------------------------------
+
 ==========================================
 Runs x1, x2, e12 and x3: the hash ECO
 ==========================================
@@ -118,8 +124,10 @@ The project's checks on e12 (``make eco-checks``) all passed:
    equivalence: proved, with scan_en and scan_mode held at 0
 
 The ECO routing left no clock trunk step, so the trunks needed no holding.
-The layout picture with the added cells marked is runs/layout_1_2.png
-(copied cones green, repair and hold buffers yellow).
+The layout picture of e12 with the added cells marked was drawn this way
+(copied cones green, repair and hold buffers yellow). runs/layout_1_2.png
+now holds the same drawing of e13's database, which has e12's copied cells
+and 6 hold buffers in place of its 2,604.
 
 5 Run x3: hold repair of the ends under the margin only
 =======================================================

@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------------
+   plan.rst
+   Plan of the set hash ECO
+   ----------------------------------------------------------------------------
+
 ==========================================
 ECO plan: set hash of release 1.2
 ==========================================

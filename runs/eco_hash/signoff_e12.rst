@@ -1,3 +1,9 @@
+..
+   ----------------------------------------------------------------------------
+   signoff_e12.rst
+   Whole sign-off of ECO run e12
+   ----------------------------------------------------------------------------
+
 ===============================
 Run e12: whole sign-off of 1.2
 ===============================
