@@ -25,8 +25,11 @@ connect, time and test the block. Coordinates are in um from the south-west
 corner of the die. Layout figures are taken from run z, which is the routed
 layout of commit 9759373, unless another run is named.
 
-The whole sign-off of run r11 (release 1.1) passes and nothing is open
-(section 11).
+These notes describe release 1.2, the set hash ECO on the layout of
+release 1.1 (``doc/spec.rst``, section 5.3). Pins, outline, clock tree and
+the placement of every cell of 1.1 are unchanged by it. The whole sign-off
+of run r13 (release 1.2) passes and nothing is open (section 11). Figures
+of release 1.1 (run r11) are given beside them where they differ.
 
 2 Pins
 ======
@@ -225,10 +228,12 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run r11 met these budgets at every corner. The
-worst setup path at SS runs from ``ilk_req_vpn[31]`` to the instruction
-port's ready register with 6.1 ps of slack, and the worst hold path at FF
-has 12.7 ps.
+The whole sign-off of run r13 met these budgets at every corner. The
+worst setup path at SS runs from ``ilk_req_vpn[21]`` to the instruction
+port's ready register with 7.3 ps of slack (release 1.1: 6.1 ps from
+``ilk_req_vpn[31]``). The worst hold path at FF has 8.5 ps (release 1.1:
+12.7 ps) and lies inside the block, from the AXI read address register to
+the configuration read data.
 
 3.2 Scan shift mode
 -------------------
@@ -254,15 +259,15 @@ them at the pins comes off the slack of those paths.
 The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
-sink, macro clock pins included (run r11).
+sink, macro clock pins included (run r13, release 1.2).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
-clk_core     869.565 ps  12,857    SS         380.2 ps         353.3 to  54.6 ps
-                                                               408.0
-clk_core                           FF         256.2 ps         233.5 to  40.0 ps
-                                                               273.5
+clk_core     869.565 ps  12,857    SS         383.6 ps         357.7 to  53.5 ps
+                                                               411.2
+clk_core                           FF         258.8 ps         236.5 to  39.3 ps
+                                                               275.9
 clk_axi      1739.13 ps  109       SS         380.8 ps         378.3 to  5.3 ps
                                                                383.5
 clk_axi                            FF         230.0 ps         227.4 to  4.4 ps
@@ -270,7 +275,10 @@ clk_axi                            FF         230.0 ps         227.4 to  4.4 ps
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
-count the 5 scan lockup latches. The skew target is 60 ps. The port
+count the 5 scan lockup latches. The skew target is 60 ps. The ECO of
+release 1.2 leaves the tree as it was (the sign-off's frozen clock tree
+check passes), and release 1.1 read 380.2 ps and 54.6 ps for ``clk_core``
+at SS. The port
 budgets of section 3 count from the mean arrival at the registers alone,
 which the constraints take from the layout when they are read.
 
@@ -418,17 +426,26 @@ SDC                               func and shift                the modes of
 ================================  ============================  ==================
 
 The kit has one set of extraction rules, so the two SPEF views carry the
-same wire parasitics (222.8 pF of wire capacitance at every corner in the
-sign-off of run r11). The SDC in ``constraints/`` takes the mean clock
+same wire parasitics (227.1 pF of wire capacitance at every corner in the
+sign-off of run r13, 222.8 pF in release 1.1). The views of release 1.2
+come from ``make eco-handoff``, which builds them from the ECO's final
+database. They were read back as those of release 1.1 were
+(``runs/handoff_readback.rst``, section 10): the pins, supply pins and
+reserved-track obstructions are unchanged, and the Liberty models agree
+with the flat block within 17.9 ps at SS and 9.8 ps at FF, the model being
+the more pessimistic side except for up to 2.6 ps on ``ptw_rsp_id`` inputs
+with about 840 ps of slack. The SDC in ``constraints/`` takes the mean clock
 arrival from the sign-off tools when it is read, so the hand-off SDC must
 carry that arrival as a number.
 
 11 Open at release
 ==================
 
-Nothing is open on the layout of run r11. The rule report that goes with
-the views is clean: no clock trunk wire lies below M6, no leaf wire above
-M5, and no signal or supply shape on a reserved M6 or M7 track. Setup and
-hold, the clock skew and insertion, the static drop and the port buffers
-meet their limits. The whole sign-off of run r11 and the project's checks
-are recorded in ``runs/signoff_r11.rst``, and ``signoff/pending`` is empty.
+Nothing is open on the layout of run r13, release 1.2. The rule report
+that goes with the views is clean: no clock trunk wire lies below M6, no
+leaf wire above M5, and no signal or supply shape on a reserved M6 or M7
+track. Setup and hold, the clock skew and insertion, the static drop and
+the port buffers meet their limits. The whole sign-off of run r13 and the
+project's checks are recorded in ``runs/signoff_r13.rst``, and
+``signoff/pending`` is empty. Release 1.1 (run r11,
+``runs/signoff_r11.rst``) remains buildable with ``make signoff-1.1``.

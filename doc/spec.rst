@@ -1261,7 +1261,10 @@ software must still draw all 64 key bits at every rekey
 15.2 Replacement log drops
 --------------------------
 
-The workload run reports ``log_dropped_pct`` as 57.8 (sign-off of run z).
+The workload run reports ``log_dropped_pct`` as 57.8 (sign-off of run z)
+on the 1.1 hash, and 59.3 on the 1.2 hash (sign-off of run r13), because
+the new hash puts the workload's pages in other sets. The counts below are
+those of the 1.1 hash and were not taken again on 1.2.
 Every dropped record is a lost update and not a coalesced duplicate,
 because a full log discards the record without comparing it (section 7.4).
 A lost update leaves the set's pseudo-LRU tree for the domain as the last

@@ -64,3 +64,5 @@ x2,hash ECO final (filled),0.3,0.0,42.6 SS / 14.9 FF,none,0,"first 1.2 fold; anc
 e12,hash ECO final (filled),0.0,0.0,42.8 SS / 16.3 FF,none,0,"make eco at 5e0960d; 544 copied, 462 removed, 2604 hold buffers; [frozen] passes",14.4,eco_hash/eco.rst
 x3,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"e12 with hold repair of missed ends only (2f746df), 4 threads; 6 hold buffers",14.8,eco_hash/eco.rst
 e13,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"committed ECO (hold repair of missed ends only) in make ci at 749c57d, 8 threads; eco-checks pass; no whole sign-off yet",not measured,eco_hash/eco.rst
+r12,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"make signoff --record of fea0599 in a clean clone; layout equals e13; sign-off setup 7.3 ps, hold 8.5 ps; FAIL on record only (stale pending row); wrote the l2tlb_eco rows",14.8,signoff_r13.rst
+r13,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"make signoff of 02e4dee in a clean clone; layout equals r12; SIGNOFF PASS with [frozen] and record; project checks and collision pass; release 1.2",14.8,signoff_r13.rst

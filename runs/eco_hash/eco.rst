@@ -160,7 +160,10 @@ checkout, on the database of release 1.1. Its stage took 206 s and gave
 x3's figures: setup 0.4 ps at SS, hold 16.5 ps at FF (flow's
 extraction), 462 cells removed and 1,427 nets rerouted. The project's
 checks on it passed in the same CI run (``eco-checks``, 135 s). Its whole
-sign-off has not been run.
+sign-off was not run in the checkout. The clean runs r12 and r13 built the
+same DEF and netlist byte for byte, and r13 ended in SIGNOFF PASS
+(runs/signoff_r13.rst). A ``--only slack,electrical`` sign-off of e13 in
+the checkout read setup 7.3 ps and hold 8.5 ps, as r13 did.
 
 The local CI run passed all 21 steps in 773 s. The flow of 1.1 was
 already built (1 s), so a CI run from an empty folder adds about 930 s:
