@@ -96,6 +96,13 @@ come from `make eco-handoff` and were read back
 KEY_NEXT with fresh values before each rekey (doc/interface.rst, section
 6.3).
 
+CI runs the bench of the patched copy, the collision figures, the ECO and
+its checks. The CI service took 1,956 s on commit fea0599, over the aim of
+30 minutes. CI now runs in two phases of two branches side by side, and a
+local `bash .ci/run` from an empty folder at commit 2b96653 passed 22 of 22
+steps in 1,630 s (runs/ci_fea0599.rst). The service's time for this
+landing is not known yet.
+
 Weaknesses of release 1.2, found by the review and the runs:
 - With every key at zero, 512 contiguous pages leave 31 pages beyond two
   ways in their bank and set (1.1: 4). With random keys the new hash does
