@@ -264,13 +264,16 @@ table below lists its findings, H1 to H8, with their cover.
      - The ECO places each new multiplexer where the old one stood and
        repairs hold at FF with new buffers only (``eco/hash_eco.tcl``).
      - ECO hold at FF on the macro address pins (runs/eco_hash/eco.rst)
+       and the whole sign-off of run r13: hold 8.5 ps at FF, on a path
+       that the ECO did not change (runs/signoff_r13.rst)
    * - H3
      - low
      - The stage table gave L1 250 ps of margin, where the added levels
        cost 67 to 100 ps at the table's own rates against 129.9 ps
        measured in run r11.
      - Section 13.3 restates the L1 row and its margin.
-     - ECO setup at SS (runs/eco_hash/eco.rst)
+     - ECO setup at SS (runs/eco_hash/eco.rst) and the whole sign-off of
+       run r13: setup 7.3 ps at SS (runs/signoff_r13.rst)
    * - H4
      - low
      - The plan did not say that new cells get the padding of their
