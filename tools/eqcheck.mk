@@ -17,6 +17,7 @@ EQUIV_REF_RUN   = gatesyn ref --top $(DESIGN) --threads $(THREADS) \
 # ============================================================================
 
 EQUIV_JOB      := tools/eqcheck/job.yaml.in
+EQUIV_STAGES   ?= $(BUILD)/synth_stages
 EQUIV_BUDGET_S ?= 1800
 EQUIV_STOP_S   ?= 2100
 
@@ -27,7 +28,7 @@ equiv_list      = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(strip $(
 equiv_quoted    = $(call equiv_list,$(patsubst %,'%',$(1)))
 
 EQUIV_FILL      = sed -e "s|@TOP@|$(DESIGN)|g" \
-                      -e "s|@LIBERTY@|$(call equiv_quoted,$(SLOW_LIBS) $(REPAIR_LIBS) $(MACRO_LIBS))|" \
+                      -e "s|@LIBERTY@|$(call equiv_quoted,$(SLOW_LIBS) $(REPAIR_LIBS) $(EXTRA_SLOW_LIBS) $(MACRO_LIBS))|" \
                       -e "s|@CLOCKS@|$(call equiv_quoted,$(CLOCK_PORTS))|" \
                       -e "s|@CONSTANTS@|$(subst =,: ,$(call equiv_list,$(SCAN_HOLD)))|" \
                       -e "s|@THREADS@|$(THREADS)|" \
@@ -50,7 +51,7 @@ define equiv_prove
 rm -rf $(1) && mkdir -p $(1)/in
 $(EQUIV_REF_RUN) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 tclsh scripts/netlist_drop_ports.tcl $(2) $(1)/in/net.v $(SCAN_OUTPUTS)
-cp -r $(BUILD)/synth_stages $(1)/in/stages
+cp -r $(EQUIV_STAGES) $(1)/in/stages
 $(EQUIV_FILL) > $(1)/job.yaml
 cd "$$(realpath $(1))" && { timeout $(EQUIV_STOP_S) eqcheck --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
 @grep -h 'Verdict' $(1)/run.log || tail -5 $(1)/run.log
