@@ -55,6 +55,18 @@ CELL_GDS         := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_
 MACRO_GDS        :=
 GDS_ALLOW_EMPTY  := fakeram_.*
 
+# Views that a later release adds for the checks and the hand-off alone. No
+# stage of the flow or stage key reads them, so 1.1 and 1.2 build as before.
+EXTRA_CELL_LEFS  ?=
+EXTRA_SLOW_LIBS  ?=
+EXTRA_FAST_LIBS  ?=
+EXTRA_CELL_GDS   ?=
+
+# Environment of a check or hand-off session with those views added
+CHECK_VIEWS       = CELL_LEFS="$(strip $(CELL_LEFS) $(EXTRA_CELL_LEFS))" \
+                    SLOW_LIBS="$(strip $(SLOW_LIBS) $(EXTRA_SLOW_LIBS))" \
+                    FAST_LIBS="$(strip $(FAST_LIBS) $(EXTRA_FAST_LIBS))"
+
 # ============================================================================
 # Synthesis settings
 # ============================================================================
@@ -186,7 +198,7 @@ HANDOFF_VIEWS := $(HANDOFF_CELL).gds $(HANDOFF_CELL).lef $(HANDOFF_CELL).v $(HAN
 
 # The views come first, so that a failed rule leaves them complete.
 handoff: $(HANDOFF_VIEWS)
-	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(HANDOFF)/rules.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(HANDOFF)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/rules.log scripts/check_rules.tcl
 
 $(HANDOFF_CELL).gds: $(FINAL).gds
@@ -201,7 +213,7 @@ $(HANDOFF_CELL).lef $(HANDOFF_CELL).v $(HANDOFF_CELL)_physical.v &: $(FINAL).odb
 # One session a corner
 $(HANDOFF_CELL)_%.lib: $(FINAL).odb $(FUNC_SDC) flow/handoff_model.tcl
 	@mkdir -p $(HANDOFF)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SPEF=$(FINAL).spef \
+	$(CHECK_VIEWS) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_SPEF=$(FINAL).spef \
 	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/model_$*.log flow/handoff_model.tcl > /dev/null
 
 # The kit has one set of extraction rules, so both corners get the same
@@ -213,7 +225,7 @@ $(HANDOFF_CELL)_ss.spef $(HANDOFF_CELL)_ff.spef: $(FINAL).odb
 # One session a mode, written out resolved
 $(HANDOFF_CELL)_%.sdc: $(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/handoff_sdc.tcl
 	@mkdir -p $(HANDOFF)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* \
+	$(CHECK_VIEWS) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* \
 	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/sdc_$*.log flow/handoff_sdc.tcl > /dev/null
 
 # ============================================================================
@@ -258,10 +270,10 @@ check-floorplan-bad:
 	! CHECK_DEF=tests/cases/floorplan_bad.def FLOORPLAN_REPORT=tests/cases/floorplan_bad.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_floorplan_bad.log scripts/check_floorplan.tcl
 
-.PHONY: check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad
+.PHONY: check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad check-views check-views-bad
 
 check-clock: $(FINAL).odb
-	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock.log scripts/check_clock.tcl
 
 # The check must fail on a tree with skew and a short insertion delay.
@@ -271,7 +283,7 @@ check-clock-bad:
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock_bad.log scripts/check_clock.tcl
 
 check-rules: $(FINAL).odb
-	CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules.log scripts/check_rules.tcl
 
 # The check must fail on a layout that breaks each rule, and each rule
@@ -285,6 +297,25 @@ check-rules-bad:
 	@for rule in $(RULES_BAD); do \
 	    grep -q "^FAIL *$$rule " $(REPORTS)/check_rules_bad.log || { echo "rule $$rule did not fail"; exit 1; }; \
 	done
+
+# Every master of the final DEF has a LEF macro, Liberty at both corners and
+# a layout. Fill and tap cells have no signal pin and need no Liberty.
+VIEWS_LEFS   = $(TECH_LEF) $(CELL_LEFS) $(EXTRA_CELL_LEFS) $(MACRO_LEFS)
+VIEWS_SLOW   = $(SLOW_LIBS) $(REPAIR_LIBS) $(EXTRA_SLOW_LIBS) $(MACRO_LIBS)
+VIEWS_FAST   = $(FAST_LIBS) $(FAST_REPAIR_LIBS) $(EXTRA_FAST_LIBS) $(MACRO_LIBS)
+VIEWS_GDS    = $(CELL_GDS) $(EXTRA_CELL_GDS) $(MACRO_GDS)
+
+check-views: $(FINAL).odb
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_views.py --def $(FINAL).def --lef $(VIEWS_LEFS) --slow $(VIEWS_SLOW) \
+	    --fast $(VIEWS_FAST) --gds $(VIEWS_GDS) --allow-no-gds '$(GDS_ALLOW_EMPTY)' --report $(REPORTS)/views.txt
+
+# The check must fail when the cells' fast views are left out.
+check-views-bad: $(FINAL).odb
+	@mkdir -p $(REPORTS)
+	! python3 scripts/check_views.py --def $(FINAL).def --lef $(VIEWS_LEFS) --slow $(VIEWS_SLOW) \
+	    --fast $(MACRO_LIBS) --gds $(VIEWS_GDS) --allow-no-gds '$(GDS_ALLOW_EMPTY)' --report $(REPORTS)/views_bad.txt
+	grep -q '^FAIL *liberty_ff ' $(REPORTS)/views_bad.txt
 
 # Router markers, open nets and final slack, each unless signoff/pending
 # lists it
@@ -415,7 +446,7 @@ SCAN_DIR       := $(BUILD)/scan_shift
 
 CELL_MODELS    := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v) \
                   $(PLATFORM_DIR)/verilog/stdcell/empty.v
-SEQ_LIBS       := $(strip $(foreach lib,$(SLOW_LIBS) $(REPAIR_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
+SEQ_LIBS       := $(strip $(foreach lib,$(SLOW_LIBS) $(REPAIR_LIBS) $(EXTRA_SLOW_LIBS),$(if $(findstring _SEQ_,$(lib)),$(lib))))
 MACRO_MODELS   := model/fakeram_256x128.sv model/fakeram_256x64.sv
 SCAN_BENCH     := tb/scan_shift_tb.sv
 
@@ -462,6 +493,12 @@ $(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
 include eco/eco.mk
 
 # ============================================================================
+# Release 1.3: power and area recovery
+# ============================================================================
+
+include eco/recover.mk
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
@@ -478,10 +515,12 @@ CI_LAYOUT_THREADS := 8
 CI_OTHER_THREADS  := 4
 CI_FIRST_LAYOUT   := flow
 CI_FIRST_OTHER    := ci-function collision collision-bad eco-synth
-CI_SECOND_LAYOUT  := eco eco-checks
+CI_SECOND_LAYOUT  := eco rec
 CI_SECOND_OTHER   := ci-early equivalence check-floorplan check-floorplan-bad \
                      check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
                      scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
+CI_THIRD_LAYOUT   := rec-gate
+CI_THIRD_OTHER    := rec-layout-checks eco-checks
 
 # The ECO's bench runs on the patched copy after the frozen design's checks.
 ci-function: $(ECO_SRC)/patched
@@ -492,7 +531,9 @@ ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
 
 # The first phase builds the flow beside the function checks and the ECO's
-# synthesis, and the second runs the ECO beside the checks of 1.1's layout.
+# synthesis, the second runs the ECO and the recovery beside the checks of
+# 1.1's layout, and the third times the recovery beside the checks of the
+# two ECOs' layouts.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@ci_start=$$(date +%s); \
@@ -502,11 +543,16 @@ ci:
 	scripts/ci_steps.sh $(CI_DIR) second_layout $(CI_LAYOUT_THREADS) $(CI_SECOND_LAYOUT) & \
 	scripts/ci_steps.sh $(CI_DIR) second_other $(CI_OTHER_THREADS) $(CI_SECOND_OTHER); \
 	wait; \
+	scripts/ci_steps.sh $(CI_DIR) third_layout $(CI_LAYOUT_THREADS) $(CI_THIRD_LAYOUT) & \
+	scripts/ci_steps.sh $(CI_DIR) third_other $(CI_OTHER_THREADS) $(CI_THIRD_OTHER); \
+	wait; \
 	cat $(CI_DIR)/first_layout.result $(CI_DIR)/first_other.result \
-	    $(CI_DIR)/second_layout.result $(CI_DIR)/second_other.result > $(CI_DIR)/summary.txt; \
+	    $(CI_DIR)/second_layout.result $(CI_DIR)/second_other.result \
+	    $(CI_DIR)/third_layout.result $(CI_DIR)/third_other.result > $(CI_DIR)/summary.txt; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/summary.txt); \
 	failed=$$(grep -vc '^pass' $(CI_DIR)/summary.txt); \
-	steps=$$(echo $(CI_FIRST_LAYOUT) $(CI_FIRST_OTHER) $(CI_SECOND_LAYOUT) $(CI_SECOND_OTHER) | wc -w); \
+	steps=$$(echo $(CI_FIRST_LAYOUT) $(CI_FIRST_OTHER) $(CI_SECOND_LAYOUT) $(CI_SECOND_OTHER) \
+	    $(CI_THIRD_LAYOUT) $(CI_THIRD_OTHER) | wc -w); \
 	if [ $$((passed + failed)) -ne $$steps ]; then failed=$$((steps - passed)); fi; \
 	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - ci_start)) s" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0
@@ -518,7 +564,7 @@ ci:
 # The whole sign-off of the block and the project's own checks of the
 # targets that it does not measure. Every part runs, and the target fails
 # if any failed.
-.PHONY: signoff signoff-1.1
+.PHONY: signoff signoff-1.1 signoff-1.2
 SIGNOFF_CHECKS := check-floorplan check-clock check-rules check-route scan-shift x-check x-check-netlist equivalence
 
 # The sign-off's jobs are set apart from the flow's threads, which fix the
@@ -536,7 +582,11 @@ signoff-1.1: flow
 
 # Release 1.2: the flow of 1.1, the set hash ECO on its database, and the
 # ECO's configuration with the project's checks (eco/eco.mk)
-signoff: eco-signoff
+signoff-1.2: eco-signoff
+
+# Release 1.3: 1.1 and 1.2 rebuilt, the recovery on 1.2's database, and its
+# configuration with the project's checks (eco/recover.mk)
+signoff: rec-signoff
 
 # ============================================================================
 # Protocol models

@@ -313,3 +313,103 @@ rank of 2 for each single upper bit, the zero-key bank alternation, the
 global entries, the key copies at rekey, the counter-driven sweeps, scan,
 reset and the hit latency. It did not read the RTL, the bench or the ECO
 scripts.
+
+5 Review of the power recovery
+===============================
+
+The plan of the power and area recovery of release 1.3
+(``runs/recovery_plan.rst``) and its scripts were reviewed once, by a
+reviewer who had no part in them, against the requirements and the
+release's targets. The review worked cases through ordinary operation,
+the corners, shift mode, reset and the AXI clock at half rate, and the
+margins, with figures from a development run of the recovery and short
+timing sessions on its database. The plan was then fixed. Findings P1 to
+P9 are listed below with their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The database writes instance names with escaped brackets, and the
+       timer's path pins have none. A removal whose load had a bracket in
+       its name could never be put back: hold162390 left the scan input
+       of u_data_port.request_rob[4] at 7.67 ps at FF through every
+       round. Swaps behind such names could not go back one by one.
+     - Names are compared with the escapes taken off, and the timer's
+       names are escaped before a database lookup.
+     - ``make rec-gate`` (no margin miss at the end); the stage's
+       put-back report (runs/recovery.rst)
+   * - P2
+     - high
+     - Nothing failed when a margin miss stayed at the end.
+     - ``eco/rec_gate.py`` compares the final timing with 1.2's on the
+       same extraction and fails on a hold or setup margin miss that the
+       recovery caused, and on the near-critical count.
+     - ``make rec-gate``, shown to fail on the development database
+   * - P3
+     - high
+     - Any HB cell counted as a hold cell, so slew buffers were removed:
+       removing load_slew203612 left load_slew203376/A at 381.1 ps
+       against the 320 ps limit.
+     - Hold cells are the cells that the hold repair named ``hold*``,
+       13,872 of them in 1.2.
+     - ``signoff run --only slack,electrical`` on the final layout
+   * - P4
+     - high
+     - Port buffers behind a slew buffer are not on the port's net, so
+       input220 and input296 were swapped and removed.
+     - Port buffers are also known by the flow's names (``input*``,
+       ``output*``, ``scan_in_buffer*``, ``scan_out_buffer*``).
+     - ``[frozen]`` and the stage's reports (runs/recovery.rst)
+   * - P5
+     - medium
+     - The removal's prediction missed by more than its 1 ps guard:
+       hold162390 was predicted at 10.39 ps or more and measured
+       7.67 ps, because its driver got lighter and faster. The driver's
+       other paths were not judged.
+     - The guard is 3 ps, and every path from the driver must keep the
+       margin and the guard too.
+     - ``make rec-gate``
+   * - P6
+     - medium
+     - In a session with both corners the router drops an arc that only
+       the FF view of the RVT exclusive-or cells holds, and read hold up
+       to 1.86 ps and setup up to 2.43 ps optimistic there.
+     - Exclusive-or cells are not moved to RVT.
+     - ``make rec-correlation``
+   * - P7
+     - medium
+     - Setup fell after the hold rounds, with no cell of the path changed:
+       u_instruction_port.req_ready D from 7.26 to 5.12 ps, and
+       u_fill_buffer.entry_state[29][2] D from 21.25 to 16.70 ps. Nothing
+       timed setup after the swaps.
+     - ``signoff run --only slack`` after the swaps, and ``make rec-gate``
+       on the final layout, which fails on a setup margin miss that the
+       recovery caused.
+     - ``make rec-gate``; runs/recovery.rst
+   * - P8
+     - medium
+     - No step counted the setup endpoints within 20 ps at SS (21 in 1.2,
+       36 in the development run, 42 allowed).
+     - ``eco/rec_gate.py`` counts them and fails over twice 1.2's count.
+     - ``make rec-gate``
+   * - P9
+     - low
+     - A margin miss in shift mode was traced by its endpoint alone, so a
+       removal further up its path was never put back.
+     - The timing of each mode writes the pins of each miss's worst path,
+       and the put-back reads them.
+     - The stage's put-back report (runs/recovery.rst)
+
+The review also checked, and found holding, the final timing's settings
+against sign-off's, paths between ``clk_core`` and ``clk_axi``, reset
+paths, the clock network's exclusion, chains of hold cells within a round,
+endpoints in several path groups, fill and tap cells, and hold at SS,
+which never binds.

@@ -981,6 +981,44 @@ LVT is the base. Timing repair and the clock tree may use SLVT, up to 25%
 of instances. The clock tree needs an estimated 2,000 SLVT buffers, which
 is 2.4% of the instances.
 
+From release 1.3 the data path also uses RVT. The power recovery moves
+each combinational cell of the data path to the highest threshold that
+its setup slack at SS allows, SLVT to LVT and then LVT to RVT, in place
+and with the same footprint. The clock tree, registers, latches, clock
+gates, macros and port buffers keep their threshold. At SS an SLVT cell
+leaks about 6.4 times as much as its LVT twin (BUFx2: 71.3 against
+11.1 nW), and LVT about 7 times as much as RVT. The RVT exclusive-or
+cells stay at LVT, because their FF view has an arc that the SS view
+lacks (tools/README.rst). SLVT stays within 25% of instances.
+
+12.4 Timing margins
+-------------------
+
+The flow repairs hold to 20 ps in its own timing (section 12.1), since its
+extraction reads hold up to 9.6 ps higher than sign-off's.
+
+The power recovery of release 1.3 times its changes on the extraction that
+sign-off runs, and its timing must agree with sign-off's within 3 ps at
+every endpoint that a change reaches (runs/correlation.rst). When the
+block is timed flat in the core, hold inside it reads 4 to 6 ps worse
+than in the block alone. Both margins of the recovery are the sum of the
+two allowances, so they hold for any timing that meets the correlation
+bar.
+
+==================  =========  ==========================================
+Margin              Value      Applies to
+==================  =========  ==========================================
+Hold                9 ps       every endpoint that a removal or a swap
+                               reaches, at FF and SS, func and shift
+Setup, for swaps    9 ps       every endpoint at SS, or its slack before
+                               the swaps where that was less
+==================  =========  ==========================================
+
+A hold cell is removed only when the predicted slack of every path
+through it, and of every path from its driver, stays 3 ps above the hold
+margin. The 3 ps cover the driver, which gets faster when the cell's
+input and wire loaded it more than the moved loads do.
+
 13 Size and timing
 ==================
 

@@ -36,19 +36,20 @@ proc endpoint_slacks {side scratch} {
     return $slacks
 }
 
-# Endpoints that a cell reaches through its outputs
+# Endpoints that the cells reach through their outputs, found in one walk
+# for each thousand cells
 proc cone_endpoints {cells} {
     set found [dict create]
+    set outputs {}
     foreach name $cells {
         set cell [get_cells -quiet $name]
         if {$cell eq ""} {
             error "no instance $name"
         }
-        set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
-        if {$outputs eq ""} {
-            continue
-        }
-        foreach pin [get_fanout -from $outputs -endpoints_only] {
+        lappend outputs {*}[get_pins -quiet -of_objects $cell -filter "direction == output"]
+    }
+    for {set first 0} {$first < [llength $outputs]} {incr first 1000} {
+        foreach pin [get_fanout -from [lrange $outputs $first [expr {$first + 999}]] -endpoints_only] {
             dict set found [string map {\\ {}} [get_full_name $pin]] 1
         }
     }
@@ -57,17 +58,18 @@ proc cone_endpoints {cells} {
 
 # One row for each endpoint and check of MODE at CORNER: mode, corner,
 # check, endpoint, slack in ps, and 1 where a cell of CELLS lies in its
-# fan-in cone
+# fan-in cone, or everywhere when CELLS is *
 proc write_endpoint_slacks {file mode corner {cells {}}} {
     set start [clock milliseconds]
-    set flagged [cone_endpoints $cells]
+    set every [expr {$cells eq "*"}]
+    set flagged [expr {$every ? [dict create] : [cone_endpoints $cells]}]
     set out [open $file w]
     puts $out [join {mode corner check endpoint slack_ps changed} \t]
     foreach {check side} [dict get $::endpoint_checks $corner] {
         set slacks [endpoint_slacks $side $file.report]
         foreach name [lsort [dict keys $slacks]] {
             puts $out [join [list $mode $corner $check $name \
-                [format %.3f [dict get $slacks $name]] [dict exists $flagged $name]] \t]
+                [format %.3f [dict get $slacks $name]] [expr {$every || [dict exists $flagged $name]}]] \t]
         }
     }
     close $out

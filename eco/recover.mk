@@ -1,0 +1,249 @@
+# ----------------------------------------------------------------------------
+# recover.mk
+# Power and area recovery of release 1.3 on 1.2's database
+# ----------------------------------------------------------------------------
+
+REC_BUILD       := build/rec
+REC_REPORTS     := $(REC_BUILD)/reports
+REC_FINAL       := $(REC_BUILD)/final/$(DESIGN)
+REC_CONFIG      := signoff/$(DESIGN)_rec.toml
+
+.PHONY: rec rec-swap rec-hold rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff
+
+# ============================================================================
+# Views and margins
+# ============================================================================
+
+# RVT comes in through these lists only. The flow's own lists and keys stay
+# as they are, so that 1.1 and 1.2 rebuild unchanged.
+REC_CELL_LEFS   := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+REC_SLOW_LIBS   := $(call vt_libs,RVT)
+REC_FAST_LIBS   := $(subst _SS_,_FF_,$(REC_SLOW_LIBS))
+REC_CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+# The correlation bar allows 3 ps between the ECO's timing and sign-off's,
+# and a block timed flat in the core reads hold up to 6 ps worse. Both
+# margins are their sum (specification, margins).
+REC_HOLD_MARGIN  := 9
+REC_SETUP_MARGIN := 9
+
+# Two rounds remove hold cells, and the last only puts back those that
+# the timing of the round before found under the margin. A round that
+# changes nothing keeps the extraction of the round before.
+REC_ROUNDS      := 1 2 3
+REC_REMOVE      := 1 1 0
+REC_LAST        := $(lastword $(REC_ROUNDS))
+
+export REC_CELL_LEFS REC_SLOW_LIBS REC_FAST_LIBS REC_HOLD_MARGIN REC_SETUP_MARGIN
+
+REC_ENV := REC_BUILD=$(REC_BUILD) BUILD=$(REC_BUILD) REPORTS=$(REC_REPORTS)
+
+KEY_REC_START := $(call stage_key,rec_start,$(KEY_ECO_LAYOUT) eco/rcx.tcl,$(REC_CELL_LEFS))
+KEY_REC_SWAP  := $(call stage_key,rec_swap,$(KEY_REC_START) $(FLOW_CORNERS) eco/recover_common.tcl eco/recover_swap.tcl \
+                 $(PNR_HOOKS)/rec_timing.tcl,$(REC_SLOW_LIBS) $(REC_FAST_LIBS) $(REC_SETUP_MARGIN))
+KEY_REC_HOLD  := $(call stage_key,rec_hold,$(KEY_REC_SWAP) eco/recover_dump.tcl eco/recover_hold.tcl eco/recover_check.tcl \
+                 $(wildcard $(PNR_HOOKS)/eco_trunk.tcl $(PNR_HOOKS)/route_detail_options.tcl),$(REC_HOLD_MARGIN) $(REC_ROUNDS) $(REC_REMOVE))
+
+# ============================================================================
+# Start and threshold swaps
+# ============================================================================
+
+# OpenROAD's extraction, as sign-off's, stands in for the router's, which
+# read hold up to 11.7 ps apart from sign-off (runs/correlation.rst).
+$(REC_BUILD)/13_start.spef: $(KEY_REC_START) $(ECO_FINAL).def
+	@mkdir -p $(REC_REPORTS)
+	RCX_DEF=$(ECO_FINAL).def RCX_SPEF=$@ CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" \
+	$(VIEW_RUN) $(VIEW_LOG) $(REC_BUILD)/13_start_rcx.log eco/rcx.tcl > /dev/null
+
+$(REC_BUILD)/13_swap.odb: $(KEY_REC_SWAP) $(REC_BUILD)/13_start.spef $(ECO_FINAL).odb
+	$(REC_ENV) REC_START_ODB=$(ECO_FINAL).odb REC_START_SPEF=$(REC_BUILD)/13_start.spef \
+	$(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_swap.log eco/recover_swap.tcl > /dev/null
+
+rec-swap: $(REC_BUILD)/13_swap.odb
+
+# ============================================================================
+# Hold cell rounds
+# ============================================================================
+
+# A round: shift mode's hold slack through the hold cells, the removals
+# and rerouting, extraction, and each mode's misses of the hold margin.
+define rec_round
+$(REC_BUILD)/13_hold_$(1).odb: $(KEY_REC_HOLD) $(2)
+	rm -f $(REC_REPORTS)/13_hold_$(1)_records.txt $(REC_BUILD)/13_hold_$(1).spef
+	if [ $(4) = 1 ]; then \
+	    $(REC_ENV) REC_IN_ODB=$(2) REC_IN_SPEF=$(3) REC_MODE=shift REC_DUMP=$(REC_BUILD)/13_hold_$(1)_dump.txt \
+	    $(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_hold_$(1)_dump.log eco/recover_dump.tcl > /dev/null; \
+	else \
+	    : > $(REC_BUILD)/13_hold_$(1)_dump.txt; \
+	fi
+	$(REC_ENV) REC_IN_ODB=$(2) REC_IN_SPEF=$(3) REC_SHIFT_DUMP=$(REC_BUILD)/13_hold_$(1)_dump.txt \
+	REC_ROUND=$(1) REC_REMOVE=$(4) REC_MISSES="$(5)" REC_OUT_ODB=$$@ \
+	$(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_hold_$(1).log eco/recover_hold.tcl > /dev/null
+	if [ "$$$$(awk '/^cells_(removed|put_back) / {n += $$$$2} END {print n + 0}' $(REC_REPORTS)/13_hold_$(1).txt)" = 0 ]; then \
+	    cp $(3) $(REC_BUILD)/13_hold_$(1).spef; \
+	else \
+	    RCX_DEF=$(REC_BUILD)/13_hold_$(1).def RCX_SPEF=$(REC_BUILD)/13_hold_$(1).spef \
+	    CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" \
+	    $(VIEW_RUN) $(VIEW_LOG) $(REC_BUILD)/13_hold_$(1)_rcx.log eco/rcx.tcl > /dev/null || exit 1; \
+	fi
+	for mode in func shift; do \
+	    $(REC_ENV) REC_IN_ODB=$$@ REC_IN_SPEF=$(REC_BUILD)/13_hold_$(1).spef REC_MODE=$$$$mode \
+	    REC_CHECK=$(REC_BUILD)/13_hold_$(1)_$$$$mode.txt \
+	    $(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_hold_$(1)_$$$$mode.log eco/recover_check.tcl > /dev/null || exit 1; \
+	done
+endef
+
+rec_previous = $(if $(filter 1,$(1)),$(REC_BUILD)/13_swap.odb,$(REC_BUILD)/13_hold_$(shell echo $$(($(1) - 1))).odb)
+rec_spef     = $(if $(filter 1,$(1)),$(REC_BUILD)/13_start.spef,$(REC_BUILD)/13_hold_$(shell echo $$(($(1) - 1))).spef)
+rec_misses   = $(if $(filter 1,$(1)),,$(foreach mode,func shift,$(REC_BUILD)/13_hold_$(shell echo $$(($(1) - 1)))_$(mode).txt))
+rec_remove   = $(word $(1),$(REC_REMOVE))
+
+$(foreach round,$(REC_ROUNDS),$(eval $(call rec_round,$(round),$(call rec_previous,$(round)),$(call rec_spef,$(round)),$(call rec_remove,$(round)),$(call rec_misses,$(round)))))
+
+rec-hold: $(REC_BUILD)/13_hold_$(REC_LAST).odb
+
+# ============================================================================
+# Final views
+# ============================================================================
+
+# The last round is the final database. Its extraction is the final one.
+ifneq ($(BUILD),$(REC_BUILD))
+$(REC_FINAL).odb $(REC_FINAL).def $(REC_FINAL).spef &: $(REC_BUILD)/13_hold_$(REC_LAST).odb
+	@mkdir -p $(REC_BUILD)/final
+	cp $(REC_BUILD)/13_hold_$(REC_LAST).odb $(REC_FINAL).odb
+	cp $(REC_BUILD)/13_hold_$(REC_LAST).def $(REC_FINAL).def
+	cp $(REC_BUILD)/13_hold_$(REC_LAST).spef $(REC_FINAL).spef
+	python3 eco/rec_figures.py $(ECO_FINAL).def $(REC_FINAL).def $(REC_REPORTS)/13_hold_*_nets.txt \
+	    > $(REC_REPORTS)/13_rec_edits.txt
+
+$(REC_FINAL).gds: $(REC_FINAL).def flow/gds.py
+	GDS_DEF=$(REC_FINAL).def GDS_OUT=$@ LAYOUT_TECH=$(LAYOUT_TECH) CELL_GDS="$(CELL_GDS) $(REC_CELL_GDS)" \
+	CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" MACRO_GDS="$(MACRO_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
+	$(GDS_RUN) flow/gds.py > $(REC_BUILD)/14_gds.log 2>&1 || { tail -5 $(REC_BUILD)/14_gds.log; exit 1; }
+
+$(REC_FINAL).v: $(REC_FINAL).odb flow/write_netlist.tcl
+	BUILD=$(REC_BUILD) NETLIST_STAGE=final/$(DESIGN) REPORTS=$(REC_REPORTS) \
+	$(PNR_RUN) $(PNR_LOG) $(REC_FINAL)_netlist.log flow/write_netlist.tcl > /dev/null
+endif
+
+rec-netlist: $(REC_FINAL).v
+rec-gds: $(REC_FINAL).gds
+rec: $(REC_FINAL).odb $(REC_FINAL).v
+
+# ============================================================================
+# Timing as sign-off times it
+# ============================================================================
+
+# The clock gates' combinational arcs lose their enable condition, as in
+# sign-off's views (recover_time.tcl gives the reason).
+REC_SEQ_DIR := $(REC_BUILD)/liberty
+REC_SEQ_LIBS := $(foreach vt,LVT SLVT RVT,$(foreach corner,SS FF,$(REC_SEQ_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(REC_SEQ_DIR)/%.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(REC_SEQ_DIR)
+	awk '/^ *(timing|internal_power) \(\) \{/ {arc = 0} /^ *timing_type : combinational/ {arc = 1} \
+	     arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ {print "        "; next} {print}' $< > $@
+
+REC_TIMING := $(REC_BUILD)/timing
+REC_ENDPOINTS := $(REC_TIMING)/endpoints.tsv
+REC_START_ENDPOINTS := $(REC_TIMING)/start.tsv
+
+# One session for each mode and corner, side by side: DEF, SPEF, changed
+# cells, table
+define rec_time
+	@mkdir -p $(REC_TIMING)
+	pids=; for mode in func shift; do for corner in SS FF; do \
+	    REC_MODE=$$mode REC_CORNER=$$corner REC_TIME_DEF=$(1) REC_TIME_SPEF=$(2) \
+	    REC_SEQ_DIR=$(REC_SEQ_DIR) REC_CHANGED=$(3) REC_ENDPOINTS=$(4).$${mode}_$${corner} \
+	    openroad -exit -no_splash -threads 1 -log $(4).$${mode}_$${corner}.log eco/recover_time.tcl > /dev/null & \
+	    pids="$$pids $$!"; \
+	done; done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; test $$failed -eq 0
+	{ head -1 $(4).func_SS; for part in func_SS func_FF shift_SS shift_FF; do tail -n +2 $(4).$$part; done; } > $(4)
+endef
+
+# 1.2's layout on the same extraction, the before figure
+$(REC_START_ENDPOINTS): $(REC_BUILD)/13_start.spef $(REC_SEQ_LIBS) eco/recover_time.tcl eco/endpoints.tcl
+	$(call rec_time,$(ECO_FINAL).def,$(REC_BUILD)/13_start.spef,,$@)
+
+$(REC_ENDPOINTS): $(REC_FINAL).def $(REC_FINAL).spef $(REC_SEQ_LIBS) eco/recover_time.tcl eco/endpoints.tcl
+	$(call rec_time,$(REC_FINAL).def,$(REC_FINAL).spef,all,$@)
+
+rec-timing: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
+
+# Margins and near-critical count of the final layout against 1.2's
+rec-gate: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS) eco/rec_gate.py
+	python3 eco/rec_gate.py $(REC_START_ENDPOINTS) $(REC_ENDPOINTS) \
+	    --hold-margin $(REC_HOLD_MARGIN) --setup-margin $(REC_SETUP_MARGIN) > $(REC_TIMING)/gate.txt; \
+	status=$$?; cat $(REC_TIMING)/gate.txt; exit $$status
+
+# The ECO's final timing against a sign-off folder of the same layout
+# (REC_SIGNOFF_OUT, from signoff run --only slack)
+REC_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_rec
+rec-correlation: $(REC_ENDPOINTS)
+	python3 eco/compare.py $(REC_ENDPOINTS) $(REC_SIGNOFF_OUT) \
+	    --hold-margin $(REC_HOLD_MARGIN) --setup-margin $(REC_SETUP_MARGIN) > $(REC_TIMING)/correlation.txt; \
+	status=$$?; cat $(REC_TIMING)/correlation.txt; exit $$status
+
+# ============================================================================
+# Checks, hand-off and sign-off of 1.3
+# ============================================================================
+
+# The project's checks of the final layout on the recovery's folder, with
+# the RVT views added. 1.2's synthesis stages serve the equivalence proof,
+# since the function is 1.2's.
+REC_MAKE := $(MAKE) --no-print-directory BUILD=$(REC_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+            SCAN_ORDER=$(REPORTS)/scan_order.txt SCAN_CHAINS=$(REPORTS)/scan_chains.txt \
+            EQUIV_STAGES=$(ECO_BUILD)/synth_stages \
+            EXTRA_CELL_LEFS="$(REC_CELL_LEFS)" EXTRA_SLOW_LIBS="$(REC_SLOW_LIBS)" \
+            EXTRA_FAST_LIBS="$(REC_FAST_LIBS)" EXTRA_CELL_GDS="$(REC_CELL_GDS)" \
+            -o $(REC_FINAL).odb -o $(REC_FINAL).def -o $(REC_FINAL).v -o $(REC_BUILD)/1_synth.v \
+            -o $(REC_FINAL).gds -o $(REC_FINAL).spef
+REC_CHECKS := check-views check-views-bad check-clock check-rules scan-shift x-check x-check-netlist equivalence
+
+# 1.2's synthesis netlist is the recovery's too
+$(REC_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.v
+	@mkdir -p $(REC_BUILD)
+	cp $< $@
+
+rec-layout-checks: rec $(REC_BUILD)/1_synth.v
+	@failed=0; \
+	for check in $(REC_CHECKS); do \
+	    $(REC_MAKE) $$check || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+rec-checks: rec $(REC_BUILD)/1_synth.v
+	@failed=0; \
+	$(MAKE) --no-print-directory rec-gate || failed=1; \
+	$(MAKE) --no-print-directory rec-layout-checks || failed=1; \
+	test $$failed -eq 0
+
+rec-handoff: rec $(REC_FINAL).gds
+	$(REC_MAKE) handoff
+
+rec-signoff: rec $(REC_FINAL).gds $(REC_BUILD)/1_synth.v
+	@failed=0; \
+	signoff run $(REC_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory rec-checks || failed=1; \
+	$(MAKE) --no-print-directory collision || failed=1; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Picture
+# ============================================================================
+
+# Cells of 1.2's DEF that the final DEF lacks, fill left out, at their
+# places in um
+rec-picture: $(REC_FINAL).def
+	python3 -c 'import re, sys; \
+	cells = lambda text: {name: (master, x, y) for name, master, x, y in re.findall(r"^\s*- (\S+) ([A-Za-z]\S*) [^;\n]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)}; \
+	start = open(sys.argv[1]).read(); unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", start).group(1)); \
+	old = cells(start); new = cells(open(sys.argv[2]).read()); \
+	print("\n".join(f"{name} {int(x) / unit:.3f} {int(y) / unit:.3f}" for name, (master, x, y) in sorted(old.items()) \
+	    if name not in new and not master.startswith("FILLER")))' \
+	    $(ECO_FINAL).def $(REC_FINAL).def > $(REC_REPORTS)/13_removed_places.txt
+	REC_DEF=$(REC_FINAL).def REC_REMOVED=$(REC_REPORTS)/13_removed_places.txt \
+	REC_SWAPPED=$(REC_REPORTS)/13_swap_cells.txt REC_IMAGE=$(REC_REPORTS)/layout.png \
+	CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" BUILD=$(REC_BUILD) REPORTS=$(REC_REPORTS) \
+	$(VIEW_RUN) -gui $(VIEW_LOG) $(REC_REPORTS)/picture.log eco/rec_picture.tcl > /dev/null
