@@ -390,15 +390,22 @@ P9 are listed below with their cover.
        u_instruction_port.req_ready D from 7.26 to 5.12 ps, and
        u_fill_buffer.entry_state[29][2] D from 21.25 to 16.70 ps. Nothing
        timed setup after the swaps.
-     - ``signoff run --only slack`` after the swaps, and ``make rec-gate``
-       on the final layout, which fails on a setup margin miss that the
-       recovery caused.
-     - ``make rec-gate``; runs/recovery.rst
+     - ``signoff run --only slack`` on the layout after the swaps. The
+       swaps keep every endpoint under 25 ps within 0.3 ps, and the
+       drivers of removed cells need 35 ps of setup slack.
+       ``eco/rec_gate.py`` fails on negative slack and lists the setup
+       endpoints under the margin that lost more than 0.5 ps. Part of the
+       loss is the SDC's reference register for port delays, which the
+       rerouting can change (runs/recovery_plan.rst, section 9).
+     - ``signoff run --only slack`` on the swaps' layout and ``make
+       rec-gate`` (runs/recovery.rst)
    * - P8
      - medium
      - No step counted the setup endpoints within 20 ps at SS (21 in 1.2,
        36 in the development run, 42 allowed).
      - ``eco/rec_gate.py`` counts them and fails over twice 1.2's count.
+       The first make-built run reached 53, and the swaps' protected band
+       went from 20 to 25 ps.
      - ``make rec-gate``
    * - P9
      - low

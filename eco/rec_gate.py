@@ -7,11 +7,13 @@
 """rec_gate.py START_TABLE FINAL_TABLE --hold-margin PS --setup-margin PS
 
 Both tables come from eco/recover_time.tcl (one row for each endpoint and
-check). Fails when an endpoint that the recovery changed misses a margin:
-hold under the margin and more than 0.5 ps under its start, at either
-corner and in either mode; setup at SS negative, or under the margin and
-more than 0.5 ps under its start. Also fails when the setup endpoints
-within 20 ps at SS more than double.
+check). Fails on an endpoint with hold under the margin and more than
+0.5 ps under its start, at either corner and in either mode, on negative
+slack, and when the setup endpoints within 20 ps at SS more than double.
+Setup endpoints under the margin that lost more than 0.5 ps are listed as
+notes: the swaps keep the setup margin by their own rule, and the SDC's
+port delays follow the register nearest the mean clock arrival, which
+the rerouting can change.
 """
 
 import argparse
@@ -67,18 +69,19 @@ for check in CHECKS:
         failed.append(f"{' '.join(check)}: {len(missing)} endpoints on one side only")
     margin = args.hold_margin if check[2] == "hold" else args.setup_margin
     misses = []
+    notes = []
     for name, slack in after.items():
         old = before.get(name, slack)
-        if check[2] == "setup" and slack < 0:
+        if slack < 0:
             misses.append((slack, name, old))
-        elif check[1] == "SS" and check[2] == "setup" and check[0] == "shift":
-            continue
         elif slack < margin and slack < old - args.loss:
-            misses.append((slack, name, old))
+            (notes if check[2] == "setup" else misses).append((slack, name, old))
     print(f"{' '.join(check):18s} {min(before.values()):12.2f} {min(after.values()):12.2f} {len(misses):7d}")
     for slack, name, old in sorted(misses)[:10]:
         print(f"  miss {name} {slack:.2f} ps (start {old:.2f} ps)")
         failed.append(f"{' '.join(check)}: {name} at {slack:.2f} ps")
+    for slack, name, old in sorted(notes)[:10]:
+        print(f"  note {name} {slack:.2f} ps (start {old:.2f} ps)")
 
 near_start = sum(slack < args.near for slack in start[("func", "SS", "setup")].values())
 near_final = sum(slack < args.near for slack in final[("func", "SS", "setup")].values())

@@ -27,11 +27,12 @@ REC_CELL_GDS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 REC_HOLD_MARGIN  := 9
 REC_SETUP_MARGIN := 9
 
-# Two rounds remove hold cells, and the last only puts back those that
-# the timing of the round before found under the margin. A round that
-# changes nothing keeps the extraction of the round before.
-REC_ROUNDS      := 1 2 3
-REC_REMOVE      := 1 1 0
+# The first round removes hold cells, and the second only puts back those
+# that the timing of the first found under the margin. A second removing
+# round took 672 more cells and 4.5 minutes (runs/recovery.rst). A round
+# that changes nothing keeps the extraction of the round before.
+REC_ROUNDS      := 1 2
+REC_REMOVE      := 1 0
 REC_LAST        := $(lastword $(REC_ROUNDS))
 
 export REC_CELL_LEFS REC_SLOW_LIBS REC_FAST_LIBS REC_HOLD_MARGIN REC_SETUP_MARGIN

@@ -222,13 +222,14 @@ foreach candidate [lsort -real -decreasing -index 1 $candidates] {
         continue
     }
 
-    # The driver takes the loads, so its own paths must keep the setup margin
+    # The driver takes the loads, so its own paths must stay clear of the
+    # near-critical band (25 ps) by 10 ps
     set driver [$in_net getFirstOutput]
     if {$driver eq "NULL"} {
         continue
     }
     set driver_slack [output_slack [[$driver getInst] getName] max]
-    if {$driver_slack < $setup_margin + 10} {
+    if {$driver_slack < 35} {
         continue
     }
     set ends [lmap pin [get_fanout -from [get_pins $name/Y] -endpoints_only] {get_full_name $pin}]

@@ -12,32 +12,28 @@ read_mode func $::env(REC_START_SPEF)
 set block [ord::get_db_block]
 set kept [untouchable_cells]
 
-# An endpoint under this slack at the start of a tier must not lose any,
-# and one above it must stay above it, so the near-critical count holds.
-set near_limit 20
+# Endpoints that start under this slack keep it within a tolerance, and
+# the others stay above it. It lies 5 ps above the 20 ps of the
+# near-critical count, since the hold rounds' rerouting costs setup too.
+set near_limit 25
 set near_start [setup_endpoints_under $near_limit]
 puts [format "setup endpoints under %d ps at SS: %d" $near_limit [dict size $near_start]]
 
 set swapped [dict create]
 set blocked [dict create]
 
-# Endpoints that the swaps pushed too far, against the start. Slack moves
-# by up to about 1 ps on paths that no swapped cell touches or loads,
-# between the first full timing and the incremental updates, so an
-# endpoint near the limit may lose 2 ps, and one under the margin 0.5 ps.
-set drift 2.0
-set drift_under_margin 0.5
+# Endpoints that the swaps pushed too far, against the start. Slack moved
+# by up to a few tenths of a ps on paths that no swapped cell touches or
+# loads, between the first full timing and the incremental updates, hence
+# the tolerance.
+set tolerance 0.3
 proc swap_victims {} {
     set victims {}
     dict for {pin slack} [setup_endpoints_under $::near_limit] {
-        if {![dict exists $::near_start $pin]} {
-            set limit [expr {$::near_limit - $::drift}]
+        if {[dict exists $::near_start $pin]} {
+            set limit [expr {[dict get $::near_start $pin] - $::tolerance}]
         } else {
-            set start [dict get $::near_start $pin]
-            set limit [expr {$start - $::drift}]
-            if {$slack < $::setup_margin} {
-                set limit [expr {$start - $::drift_under_margin}]
-            }
+            set limit [expr {$::near_limit - $::tolerance}]
         }
         if {$slack < $limit} {
             lappend victims $pin
