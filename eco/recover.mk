@@ -172,8 +172,10 @@ $(REC_ENDPOINTS): $(REC_FINAL).def $(REC_FINAL).spef $(REC_SEQ_LIBS) eco/recover
 
 rec-timing: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
 
-# Margins and near-critical count of the final layout against 1.2's
-rec-gate: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS) eco/rec_gate.py
+# Margins and near-critical count of the final layout against 1.2's. The
+# two tables are timed side by side, eight sessions of one thread.
+rec-gate: eco/rec_gate.py
+	$(MAKE) --no-print-directory -j2 $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
 	python3 eco/rec_gate.py $(REC_START_ENDPOINTS) $(REC_ENDPOINTS) \
 	    --hold-margin $(REC_HOLD_MARGIN) --setup-margin $(REC_SETUP_MARGIN) > $(REC_TIMING)/gate.txt; \
 	status=$$?; cat $(REC_TIMING)/gate.txt; exit $$status

@@ -96,8 +96,10 @@ proc revert_on_path {pin tier_cells} {
 
 # Cells with the most slack go first. After each tier the endpoints that
 # fell under their limit get back the swaps on their worst paths, and those
-# cells are not tried again.
-set tiers {400 200 120 80 50 35}
+# cells are not tried again. A cell with no timed path, such as a buffer of
+# the scan enable tree under case analysis, keeps its threshold: in a trial
+# its swap left 185 scan enable pins over the slew limit at sign-off.
+set tiers {400 200 120 80 50 35 30 27}
 set steps {{SL L} {L R}}
 set report [open $rec_reports/13_swap.txt w]
 puts $report [format "%-6s %6s %8s %8s %8s %10s" step tier tried reverted kept setup_ps]
@@ -114,7 +116,11 @@ foreach step $steps {
             }
             set master [[$inst getMaster] getName]
             set twin [vt_twin $master $from $to]
-            if {$twin eq "" || [output_slack $name max] < $tier} {
+            if {$twin eq ""} {
+                continue
+            }
+            set slack [output_slack $name max]
+            if {$slack < $tier || $slack >= 1e8} {
                 continue
             }
             dict set tier_cells $name $master
@@ -173,6 +179,63 @@ foreach step $steps {
         flush $report
     }
 }
+
+# ============================================================================
+# Slew and capacitance limits
+# ============================================================================
+
+# A swapped driver on a net that no timing check sees, such as the scan
+# enable tree under case analysis, can leave its loads over the slew
+# limit. The drivers of every pin over a limit go back to their first
+# master until none is left that a swap caused.
+proc limit_pins {} {
+    set report [file join $::rec_reports 13_swap_limits_check.txt]
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    set pins {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    close $in
+    return [lsort -unique $pins]
+}
+
+set limits_start [llength [limit_pins]]
+set limit_reverts 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set undone 0
+    foreach pin [limit_pins] {
+        set at [string last / $pin]
+        set inst [$block findInst [db_name [string range $pin 0 [expr {$at - 1}]]]]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$at + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {[dict exists $swapped $name]} {
+            replace_cell [get_cells $name] [lindex [dict get $swapped $name] 0]
+            dict unset swapped $name
+            incr undone
+        }
+    }
+    incr limit_reverts $undone
+    if {$undone == 0} {
+        break
+    }
+}
+set limits_left [llength [limit_pins]]
+puts $report [format "%-24s %10d" limit_pins_after_tiers $limits_start]
+puts $report [format "%-24s %10d" limit_reverts $limit_reverts]
+puts $report [format "%-24s %10d" limit_pins_left $limits_left]
 
 set counts [vt_counts]
 set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]

@@ -6,7 +6,8 @@
 
 # The scripts print figures and pass no verdict.
 
-# readback.sh HANDOFF_DIR OUT_DIR, with FINAL_DEF for another final DEF
+# readback.sh HANDOFF_DIR OUT_DIR, with FINAL_DEF for another final DEF and
+# CELL_VTS for other threshold flavors ("LVT SLVT RVT" from release 1.3)
 
 set -euo pipefail
 
@@ -33,7 +34,7 @@ layout_tech=$platform/KLayout/asap7.lyt
 # Cell views of one corner, as the flow reads them
 corner_libs() {
     local corner=${1^^} lib_dir=$platform/lib/NLDM vt
-    for vt in LVT SLVT; do
+    for vt in ${CELL_VTS:-LVT SLVT}; do
         echo "$lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz"
         echo "$lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz"
         echo "$lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz"
