@@ -222,7 +222,9 @@ rec-checks: rec $(REC_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory rec-layout-checks || failed=1; \
 	test $$failed -eq 0
 
+# The sub-make takes the final database as old, so the views are built anew
 rec-handoff: rec $(REC_FINAL).gds
+	rm -rf $(REC_BUILD)/handoff
 	$(REC_MAKE) handoff
 
 rec-signoff: rec $(REC_FINAL).gds $(REC_BUILD)/1_synth.v

@@ -251,7 +251,38 @@ layout against sign-off.
 Every endpoint of both modes is equal to sign-off's within 0.01 ps. This
 is the ECO's timing for the bar, and ``eco/rec_gate.py`` reads it.
 
-8. Run times
+8. After: the recovered database
+================================
+
+The bar applies to the recovered and rerouted database. The recovery
+changed 50,545 cells' thresholds and removed 6,577 hold cells all over the
+block, so every endpoint was taken as changed and judged, which is more
+than the bar asks. The table below compares ``make rec-timing`` on run
+q4's final DEF (commit 24d8b54, runs/recovery.rst) with ``signoff run
+signoff/l2tlb_rec.toml --only electrical,slack,frozen -j 6`` on the same
+DEF (``runs/correlation/after.txt``).
+
+.. table:: ECO's timing of the recovered database against sign-off (ps)
+
+   =============  ========  ======  ===============  =====
+   Check          Matched   Judged  99th percentile  Worst
+   =============  ========  ======  ===============  =====
+   func SS setup    28,374  28,374             0.00   0.00
+   func FF hold     28,370  28,370             0.00   0.00
+   func SS hold     28,370  28,370             0.00   0.00
+   shift SS setup   28,380  28,380             0.00   0.00
+   shift FF hold    28,380  28,380             0.00   0.00
+   shift SS hold    28,380  28,380             0.00   0.00
+   =============  ========  ======  ===============  =====
+
+The bar is met with no residual. The worst residual that the margins must
+cover is therefore that of the router's timer, in which the recovery makes
+its decisions: 0.71 ps optimistic on register paths of 1.2's layout
+(section 6), under the 3 ps that the margins allow for (doc/spec.rst,
+section 12.4). Its residual was not measured again on the recovered
+layout. Sign-off read setup 5.01 ps and hold 10.30 ps on it.
+
+9. Run times
 ============
 
 The run times on the full design at four threads are given below.
@@ -274,8 +305,8 @@ The run times on the full design at four threads are given below.
 With the 904 cells that the hash ECO added passed as changed cells, 2,631
 endpoints were flagged.
 
-9. Not checked
-==============
+10. Not checked
+===============
 
 - The timer swap with OpenSTA in section 4 covered func FF hold and func
   SS setup. The other checks were compared with the router only.

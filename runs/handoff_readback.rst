@@ -320,3 +320,75 @@ SS setup on ``ptw_rsp_id[3:1]``, whose paths have about 840 ps of slack.
 In the physical netlist the tap and filler cells again link as black boxes,
 and the 36 supply pins of the macros are missing from their Liberty views.
 The views were not rebuilt in the clean clone itself.
+
+11. Release 1.3
+===============
+
+The views of release 1.3 come from the recovery's final database by
+``make rec-handoff``, which runs the flow's own hand-off rules on the
+recovery's build folder with the RVT cell views added. They were built at
+commit 24d8b54 in the checkout, on the recovery database that make had
+built there at that commit (run q4, whose final DEF run r14 reproduced),
+and not in a clean clone. The build took about 50 s at two threads, and the rule report that goes with the views ended in
+CHECK PASS with no open item (0 trunk wires below M6 on 469 trunk nets,
+0 of 263,749 M6 and 0 of 129,953 M7 signal shapes on a reserved track,
+padding clean on 42,587 padded cells).
+
+The layout holds RVT cells beside the LVT and SLVT ones, so the readback
+was given the RVT Liberty views as well:
+
+::
+
+   PYTHON_EXE=/path/to/python-with-klayout THREADS=2 CELL_VTS="LVT SLVT RVT" \
+   runs/readback/readback.sh build/rec/handoff OUT_DIR
+
+It took 2 min 54 s at two threads. ``CELL_VTS`` defaults to LVT and SLVT.
+Read with the default, 1.3's netlist links its RVT cells as black
+boxes, while 1.2's views give the figures of section 10 once more. The
+figures below compare with those of run r12.
+
+.. table:: Readback of release 1.3 against run r12
+
+   ===============================  ========================  ========================
+   Figure                           Run r12, release 1.2      Release 1.3
+   ===============================  ========================  ========================
+   Pins by edge (N, S, W, E)        280, 185, 134, 0          280, 185, 134, 0
+   Pins off their specified edge    0                         0
+   Supply pins on M9                183 shapes                183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,839               459 / 1,839
+   Obstruction cover M6 / M7        30.7% / 21.8%             30.7% / 21.8%
+   GDS placed cells                 669,951                   677,202
+   Reserved tracks with metal       0 / 0                     0 / 0
+   Model vs flat, SS, largest       17.9 ps (input hold)      25.7 ps (input hold)
+   Model vs flat, FF, largest       9.8 ps (input hold)       12.5 ps (input hold)
+   Model vs flat, outputs           within 0.8 ps             within 0.7 ps
+   Model most optimistic            2.6 ps (SS input setup)   2.3 ps (SS input setup)
+   l2tlb.v instances / nets         100,100 / 102,741         93,523 / 96,164
+   ===============================  ========================  ========================
+
+The hand-off netlist has exactly 6,577 instances and 6,577 nets fewer than
+1.2's, which are the hold cells the recovery removed. Of its 93,523
+instances, 39,523 are RVT cells. The GDS has 7,251 placed cells more,
+because the sites the removed cells freed are taken by more filler
+cells. Every placed cell has a layout except the two RAM macros, as
+before, so the RVT cell layouts were merged. The abstract now carries RVTN
+and RVTP obstructions (33,980 and 33,942 shapes) beside those of LVT and
+SLVT.
+
+The largest model differences stay on inputs of the invalidation port
+(``inv_req_asid[5]`` hold at SS, ``inv_req_vpn[9]`` hold at FF), with the
+model the more pessimistic side, but they grew by 7.8 ps at SS and 2.7 ps
+at FF. The model
+is up to 2.3 ps optimistic at SS setup on ``ptw_rsp_id`` inputs, whose
+paths have about 850 ps of slack. In the physical netlist the tap and
+filler cells, RVT fillers now among them, link as black boxes, and the 36
+supply pins of the macros are missing from their Liberty views.
+
+Not checked on release 1.3:
+
+- Why the model's hold pessimism on the invalidation inputs grew was not
+  traced.
+- The items of section 7 stand as they were: no antenna values and no read
+  by the router's LEF reader for the abstract, the hand-off SDC read for its
+  clocks only, the FF SPEF a copy of the SS one, and DRC, LVS and the GDS
+  against the final DEF left to sign-off.

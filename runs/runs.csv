@@ -66,3 +66,10 @@ x3,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"e12 with hold repai
 e13,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"committed ECO (hold repair of missed ends only) in make ci at 749c57d, 8 threads; eco-checks pass; no whole sign-off yet",not measured,eco_hash/eco.rst
 r12,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"make signoff --record of fea0599 in a clean clone; layout equals e13; sign-off setup 7.3 ps, hold 8.5 ps; FAIL on record only (stale pending row); wrote the l2tlb_eco rows",14.8,signoff_r13.rst
 r13,hash ECO final (filled),0.4,0.0,27.5 SS / 16.5 FF,none,0,"make signoff of 02e4dee in a clean clone; layout equals r12; SIGNOFF PASS with [frozen] and record; project checks and collision pass; release 1.2",14.8,signoff_r13.rst
+q0,recovery trial (4 hold rounds),5.1 (sign-off timer),0.0,7.7 FF (under the 9 ps margin),none,0,"development trial before review: HB masters counted as hold cells (slew and port buffers removed), 1 ps guard; 58,514 swaps, 8,396 removed; faults became review findings P1 to P5",5.9,recovery.rst
+g1,recovery swaps (signoff --only slack),7.3,0.0,15.9 FF,none,not run,"signoff run --only slack on the swap layout of q1's swap rule before the name fix; 36 of 36 items pass",5.9,recovery.rst
+g2,recovery swaps (signoff --only slack),7.0,0.0,15.9 FF,none,not run,"signoff run --only slack on q1's swap layout (58,818 swaps); 36 of 36 items pass",5.9,recovery.rst
+q1,recovery final (make rec at f2f2c98),5.5 (OpenROAD timer),0.0,10.1 FF,none,0,"58,818 swaps, 7,372 hold cells removed in 2 rounds; gate FAIL: 53 setup endpoints within 20 ps at SS (1.2: 21, limit 42)",6.3,recovery.rst
+q3,recovery final (make rec at 7cba8fc),5.1 (OpenROAD timer),0.0,10.3 FF / 21.2 SS,none,0,"51,242 swaps, 6,578 hold cells removed in 1 round, none put back; gate PASS, 35 endpoints within 20 ps; signoff electrical FAIL (185 scan enable pins over the slew limit), leakage 27.5% under 1.2",10.0,recovery.rst
+q4,recovery final (make rec at 24d8b54),5.0 (sign-off),0.0,10.3 FF / 21.2 SS,none,0,"q3 with untimed cells kept and tiers to 27 ps; 50,545 swaps, 6,577 hold cells removed, none put back; gate PASS, 31 endpoints within 20 ps; signoff --only electrical,slack,frozen passes",9.9,recovery.rst
+g4,recovery swaps (signoff --only slack electrical),7.3,0.0,15.9 FF,none,not run,"signoff run --only slack,electrical on q4's swap layout; 36 of 36 and 13 of 13 items pass",9.9,recovery.rst
