@@ -25,11 +25,14 @@ connect, time and test the block. Coordinates are in um from the south-west
 corner of the die. Layout figures are taken from run z, which is the routed
 layout of commit 9759373, unless another run is named.
 
-These notes describe release 1.2, the set hash ECO on the layout of
-release 1.1 (``doc/spec.rst``, section 5.3). Pins, outline, clock tree and
-the placement of every cell of 1.1 are unchanged by it. The whole sign-off
-of run r13 (release 1.2) passes and nothing is open (section 11). Figures
-of release 1.1 (run r11) are given beside them where they differ.
+These notes describe release 1.3, the power and area recovery on the
+layout of release 1.2, which is the set hash ECO on the layout of release
+1.1 (``doc/spec.rst``, sections 5.3, 12.3 and 12.4). The recovery moves
+data-path cells to a higher threshold in place and removes hold cells;
+pins, outline, clock tree, function and the place of every remaining cell
+are unchanged. The state of the whole sign-off of run r14 is given in
+section 11. Figures of release 1.2 (run r13) are given beside them where
+they differ.
 
 2 Pins
 ======
@@ -228,12 +231,12 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run r13 met these budgets at every corner. The
-worst setup path at SS runs from ``ilk_req_vpn[21]`` to the instruction
-port's ready register with 7.3 ps of slack (release 1.1: 6.1 ps from
-``ilk_req_vpn[31]``). The worst hold path at FF has 8.5 ps (release 1.1:
-12.7 ps) and lies inside the block, from the AXI read address register to
-the configuration read data.
+The whole sign-off of run r14 (release 1.3) met these budgets at every
+corner. The worst setup path at SS runs from ``ilk_req_vpn[21]`` to the
+instruction port's ready register with 5.0 ps of slack (release 1.2:
+7.3 ps). Of the loss, 1.45 ps is the constraints' reference register for
+port delays, which the recovery's rerouting changed (section 4). The worst
+hold path at FF has 10.3 ps (release 1.2: 8.5 ps).
 
 3.2 Scan shift mode
 -------------------
@@ -276,9 +279,14 @@ clk_axi                            FF         230.0 ps         227.4 to  4.4 ps
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
 count the 5 scan lockup latches. The skew target is 60 ps. The ECO of
-release 1.2 leaves the tree as it was (the sign-off's frozen clock tree
-check passes), and release 1.1 read 380.2 ps and 54.6 ps for ``clk_core``
-at SS. The port
+release 1.2 and the recovery of release 1.3 leave the tree as it was (the
+sign-off's frozen clock tree check passes), and release 1.1 read 380.2 ps
+and 54.6 ps for ``clk_core`` at SS. On release 1.3 the project's clock
+script reads OpenROAD's extraction, and gives ``clk_core`` 392.0 ps and
+56.6 ps at SS with the same tree; the sign-off reads 56.5 ps of skew on
+both releases. The recovery's rerouting moved the clock arrivals by tenths
+of a ps, which made another register the one nearest the mean: port
+delays now count from a clock 1.45 ps later at SS than in release 1.2. The port
 budgets of section 3 count from the mean arrival at the registers alone,
 which the constraints take from the layout when they are read.
 
@@ -370,6 +378,12 @@ drop. In a hierarchy the IR-drop limit is therefore shared out between the
 levels, and the chip must budget the drop to the straps in addition to the
 block's 2%.
 
+Release 1.3 moved data-path cells to higher thresholds and removed hold
+cells. The project's leakage script on the sign-off's power table reads
+standard-cell leakage at SS of 1.582 mW in run r14, against 2.172 mW in
+release 1.2 (27.2% less); the macros' 2.320 mW are unchanged. The eight
+blocks of the SoC thus leak 4.8 mW less at SS.
+
 8 Reserved tracks
 =================
 
@@ -438,14 +452,28 @@ with about 840 ps of slack. The SDC in ``constraints/`` takes the mean clock
 arrival from the sign-off tools when it is read, so the hand-off SDC must
 carry that arrival as a number.
 
+The views of release 1.3 come from ``make rec-handoff``, which adds the
+RVT cell views to the same rules. They were read back with those views
+(``runs/handoff_readback.rst``, section 11): pins, supply pins and the
+reserved-track obstructions are unchanged, the netlist has 6,577 cells
+fewer (the removed hold cells), and the Liberty models agree with the flat
+block within 25.7 ps at SS and 12.5 ps at FF, on hold of invalidation
+inputs where the model is the pessimistic side. The models are up to
+2.3 ps optimistic on ``ptw_rsp_id`` inputs with about 850 ps of slack.
+The chip's timing and LVS need the kit's RVT Liberty, LEF and GDS besides
+the LVT and SLVT ones.
+
 11 Open at release
 ==================
 
-Nothing is open on the layout of run r13, release 1.2. The rule report
-that goes with the views is clean: no clock trunk wire lies below M6, no
-leaf wire above M5, and no signal or supply shape on a reserved M6 or M7
-track. Setup and hold, the clock skew and insertion, the static drop and
-the port buffers meet their limits. The whole sign-off of run r13 and the
-project's checks are recorded in ``runs/signoff_r13.rst``, and
-``signoff/pending`` is empty. Release 1.1 (run r11,
-``runs/signoff_r11.rst``) remains buildable with ``make signoff-1.1``.
+Release 1.3 is the layout of run r14, whose whole sign-off ends in
+SIGNOFF PASS with the lock and the [frozen] table passing. The rule report that goes
+with the views is clean: no clock trunk wire lies below M6, no leaf wire
+above M5, and no signal or supply shape on a reserved M6 or M7 track.
+Setup and hold, the clock skew and insertion, the static drop and the
+port buffers meet their limits. The one open item is the recovery's own
+leakage target: standard-cell leakage at SS is 27.2% under release 1.2's,
+against the 30% asked for (``signoff/pending``). The whole sign-off of run
+r14 and the project's checks are recorded in ``runs/signoff_r14.rst``.
+Releases 1.1 and 1.2 remain buildable with ``make signoff-1.1`` and
+``make signoff-1.2``.

@@ -18,7 +18,9 @@ puts back, in a second, what the timing of the first finds under the
 margin. Every figure below comes from ``make rec`` of commit 24d8b54 at
 eight threads in the checkout, on the database of run r13 (run q4),
 unless another run is named. Two runs of an earlier version of the stage
-from the same start gave byte-equal DEFs after each round.
+from the same start gave byte-equal DEFs after each round, and the release
+run r14 in a clean clone wrote a final DEF byte-equal to run q4's
+(runs/signoff_r14.rst).
 
 2. Runs that decided the stage
 ==============================

@@ -73,3 +73,4 @@ q1,recovery final (make rec at f2f2c98),5.5 (OpenROAD timer),0.0,10.1 FF,none,0,
 q3,recovery final (make rec at 7cba8fc),5.1 (OpenROAD timer),0.0,10.3 FF / 21.2 SS,none,0,"51,242 swaps, 6,578 hold cells removed in 1 round, none put back; gate PASS, 35 endpoints within 20 ps; signoff electrical FAIL (185 scan enable pins over the slew limit), leakage 27.5% under 1.2",10.0,recovery.rst
 q4,recovery final (make rec at 24d8b54),5.0 (sign-off),0.0,10.3 FF / 21.2 SS,none,0,"q3 with untimed cells kept and tiers to 27 ps; 50,545 swaps, 6,577 hold cells removed, none put back; gate PASS, 31 endpoints within 20 ps; signoff --only electrical,slack,frozen passes",9.9,recovery.rst
 g4,recovery swaps (signoff --only slack electrical),7.3,0.0,15.9 FF,none,not run,"signoff run --only slack,electrical on q4's swap layout; 36 of 36 and 13 of 13 items pass",9.9,recovery.rst
+r14,recovery final (make signoff at 24d8b54),5.0,0.0,10.3 FF / 21.2 SS,none,0,"make signoff --record in a clean clone with the lock beside it; 1.1, 1.2 and 1.3 DEFs equal r13, r13 and q4; SIGNOFF PASS with lock and [frozen] (record N/A: first rows); rec-checks and collision pass; power 132.63 mW, cell area 11,660.5 um2, leakage 27.2% under 1.2",9.9,signoff_r14.rst
