@@ -174,8 +174,11 @@ rec-timing: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
 
 # Margins and near-critical count of the final layout against 1.2's. The
 # two tables are timed side by side, eight sessions of one thread.
-rec-gate: eco/rec_gate.py
-	$(MAKE) --no-print-directory -j2 $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
+# The database is built first, so that the parallel sub-make finds it up
+# to date and never reaches the ECO's rules twice at once.
+rec-gate: rec eco/rec_gate.py
+	$(MAKE) --no-print-directory -j2 -o $(REC_FINAL).def -o $(REC_FINAL).spef -o $(REC_BUILD)/13_start.spef \
+	    $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
 	python3 eco/rec_gate.py $(REC_START_ENDPOINTS) $(REC_ENDPOINTS) \
 	    --hold-margin $(REC_HOLD_MARGIN) --setup-margin $(REC_SETUP_MARGIN) > $(REC_TIMING)/gate.txt; \
 	status=$$?; cat $(REC_TIMING)/gate.txt; exit $$status
