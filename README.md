@@ -137,8 +137,9 @@ Weaknesses of release 1.3, found by the review and the runs:
 - The recovery decides in the router's timer, which reads port paths up to
   17.5 ps pessimistic and register paths up to 0.71 ps optimistic; the
   decision timer's residual was not measured again on the recovered layout.
-- `make rec-gate` runs two sub-makes side by side, which both run 1.2's
-  cone search on the same file; they wrote equal results in r14.
+- In r14 `make rec-gate` ran two sub-makes side by side that both reached
+  1.2's cone search on the same file; they wrote equal results. Commit
+  078c0ae builds the database before the sub-make, which now stops there.
 
 ## The set hash ECO
 
