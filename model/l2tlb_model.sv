@@ -81,20 +81,24 @@ package l2tlb_model;
     return vpn[0] ^ (^(vpn & key[35:0]));
   endfunction
 
-  function automatic bit [7:0] set_of(bit [35:0] vpn, bit [63:0] key);
-    bit [35:0] mixed;
-    bit [35:0] round_one;
-    bit [35:0] folded;
-    bit [7:0]  set;
-    mixed = vpn ^ key[35:0];
+  function automatic bit [35:0] chi(bit [35:0] word);
+    bit [35:0] result;
     for (int i = 0; i < 36; i++) begin
-      round_one[i] = mixed[i] ^ (~mixed[(i + 1) % 36] & mixed[(i + 2) % 36]);
+      result[i] = word[i] ^ (~word[(i + 1) % 36] & word[(i + 2) % 36]);
     end
-    folded = round_one ^ key[63:28];
+    return result;
+  endfunction
+
+  function automatic bit [7:0] set_of(bit [35:0] vpn, bit [63:0] key);
+    bit [35:0] round_one;
+    bit [35:0] round_two;
+    bit [7:0]  set;
+    round_one = chi(vpn ^ key[35:0]);
+    round_two = chi(round_one ^ key[63:28]);
     for (int j = 0; j < 8; j++) begin
-      set[j] = folded[j] ^ folded[j + 8] ^ folded[j + 16] ^ folded[j + 24];
-      if (j < 4) begin
-        set[j] = set[j] ^ folded[j + 32];
+      set[j] = round_two[j] ^ round_two[j + 8] ^ round_two[j + 16] ^ round_two[j + 24];
+      if (j >= 4) begin
+        set[j] = set[j] ^ round_two[j + 28];
       end
     end
     return set;

@@ -94,14 +94,22 @@ package l2tlb_pkg;
     return result;
   endfunction
 
+  // The upper key bits pass a second nonlinear step before the fold, so that
+  // every key bit changes which pages share a set. Bits 35:32 fold onto set
+  // bits 7:4, because the step's wrap-around ties them to bits 1:0 and they
+  // would cancel on set bits 3:0.
   function automatic logic [SET_W-1:0] hash_round_two(input logic [VPN_W-1:0] round_one, input logic [KEY_W-1:0] key);
     logic [VPN_W-1:0] mixed;
+    logic [VPN_W-1:0] stirred;
     logic [SET_W-1:0] result;
     mixed = round_one ^ key[KEY_W-1:KEY_W-VPN_W];
+    for (int i = 0; i < VPN_W; i++) begin
+      stirred[i] = mixed[i] ^ (~mixed[(i + 1) % VPN_W] & mixed[(i + 2) % VPN_W]);
+    end
     for (int j = 0; j < SET_W; j++) begin
-      result[j] = mixed[j] ^ mixed[j + 8] ^ mixed[j + 16] ^ mixed[j + 24];
-      if (j < 4) begin
-        result[j] = result[j] ^ mixed[j + 32];
+      result[j] = stirred[j] ^ stirred[j + 8] ^ stirred[j + 16] ^ stirred[j + 24];
+      if (j >= 4) begin
+        result[j] = result[j] ^ stirred[j + 28];
       end
     end
     return result;

@@ -1372,6 +1372,7 @@ module l2tlb_tb;
       "buffer_full": test_buffer_full();
       "axi":         test_axi();
       "placement":   test_placement();
+      "collide":     test_collide();
       "reset":       test_reset();
       default:       model.fail($sformatf("unknown test %s", test_name));
     endcase
