@@ -83,6 +83,9 @@ in every other cycle:
 - an install, a page probe or a sweep access waits for a bank slot, and a
   port register still holds a request for that bank (both ports are not
   ready then),
+- ``ptw_rsp_valid`` was high in the previous cycle, whatever port the
+  answer serves, and also when the answer is ignored or its entry is
+  squashed (both ports are not ready then),
 - the core domain is in reset or init.
 
 When both port registers hold new requests for one bank, the instruction
@@ -92,6 +95,10 @@ port. The loser stays in its port register and wins the next cycle against
 any other request. The bank is the keyed parity of the VPN under the key of
 the request's domain (specification, section 5.3), so the testbench can
 predict every conflict from the keys it wrote.
+
+A request that a squash removes in its transfer cycle takes no part in
+arbitration. A request in its port register in the squash cycle still
+takes part in that cycle's arbitration and counts for the alternation.
 
 2.3 Responses
 -------------
@@ -176,9 +183,12 @@ retired. When both are valid in one cycle, the retire is applied first.
 
 A squash in cycle c removes every covered lookup whose response would leave
 after cycle c. A response driven in cycle c itself is still sent. A lookup
-that transfers in cycle c is removed too. A removed lookup allocates no
-entry, issues no walk, logs no replacement record and is not answered. A
-squashed entry sends no answer (section 8.3 gives each case).
+that transfers in cycle c is removed too. A removed lookup logs no
+replacement record and is not answered. It allocates no entry and issues no
+walk, except a miss removed in its L3 cycle, which allocates its entry
+squashed and still walks. A squashed entry sends no answer, but a lookup in
+L3 in cycle c+1 may still hit a filled entry that the squash covers
+(section 8.3 gives each case).
 
 The ROB keeps the rules below.
 
@@ -304,14 +314,16 @@ all        every entry is cleared                       every entry
 
 ``inv_done`` rises once no matching entry remains in the array or the fill
 buffer, every lookup that read a cleared entry has been answered or removed,
-and every
-poisoned entry that had not answered has sent its response or been
-dropped. After ``inv_done``, no response carries a translation that the
+and every poisoned entry that had not answered has sent its response or been
+dropped. The matching fill buffer entries are those poisoned at acceptance.
+An entry allocated after the acceptance cycle is not poisoned by the
+invalidation and does not delay ``inv_done``, unless a later rekey poisons
+it. After ``inv_done``, no response carries a translation that the
 invalidation covered, unless the walker returned it after acceptance.
 
-``inv_done`` rises within 600 cycles after the later of two events, its
-acceptance and the last walker answer to an entry that it poisoned. It
-never rises without an accepted invalidation.
+``inv_done`` rises within 600 cycles after the later of its acceptance and
+the last walker answer to any poisoned entry, including one that a rekey
+poisoned. It never rises without an accepted invalidation.
 
 6 Configuration
 ===============
@@ -358,11 +370,13 @@ register is 32 bits.
 ========  ===============  ====  ========  ===================================
 Offset    Name             Acc   Reset     Content
 ========  ===============  ====  ========  ===================================
-0x000     STATUS           RO    0         bit 0 init done, bit 1 any sweep
-                                           busy, bits 5:2 rekey sweep busy by
-                                           domain, bit 6 mask sweep busy,
-                                           bit 7 invalidation busy, bit 8
-                                           walker flush pending
+0x000     STATUS           RO    0         bit 0 init done, bit 1 set while
+                                           any rekey, mask or invalidation
+                                           sweep is pending or running, not
+                                           for a page probe, bits 5:2 rekey
+                                           sweep busy by domain, bit 6 mask
+                                           sweep busy, bit 7 invalidation
+                                           busy, bit 8 walker flush pending
 0x004     REKEY            RW    0         write 1 to bit d (3:0) to rekey
                                            domain d, reads rekey sweep busy
 0x008     WAYMASK          RW    C0300C03  bits 8d+7:8d are domain d's mask
@@ -390,14 +404,15 @@ read as zero.
 6.3 Register behaviour
 ----------------------
 
-A ``REKEY`` write names the domains whose bits are 1. If a sweep runs for
-any of them, the write ends with SLVERR and changes nothing. Otherwise, at
-one core edge and for each named domain d, ``KEY[d]`` takes ``KEY_NEXT[d]``,
-``EPOCH[d]`` increments (mod 4), every fill buffer entry of d is poisoned
-and d's sweep starts. The sweep ends within 600 cycles of that edge. A
-write that names no domain, or whose strobe 0 is low, changes nothing and
-ends with OKAY. A ``KEY_NEXT`` write is always accepted and acts only at the
-next rekey of its domain.
+A ``REKEY`` write names the domains whose bits are 1. It ends with SLVERR
+and changes nothing while a rekey sweep of any named domain runs or is
+pending, or while an ASID, domain, all or sweeping page invalidation covers
+one. A mask sweep refuses none. Otherwise, at one core edge and for each
+named domain d, ``KEY[d]`` takes ``KEY_NEXT[d]``, ``EPOCH[d]`` increments
+(mod 4), every fill buffer entry of d is poisoned and d's sweep starts. The
+sweep ends within 600 cycles of that edge. A write that names no domain, or
+whose strobe 0 is low, changes nothing and ends with OKAY. A ``KEY_NEXT``
+write is always accepted and acts only at the next rekey of its domain.
 
 Software must write all 64 bits of ``KEY_NEXT[d]`` with fresh random values
 before each rekey of domain d. The bank of a page depends on key bits 35:0
@@ -408,8 +423,11 @@ A ``WAYMASK`` write ends with SLVERR and changes nothing if the resulting
 masks overlap, if it adds to one domain a way that another domain's mask
 holds before the write, or if any sweep runs. The checks apply to the masks
 after the strobes. Ways that a write removes from a domain are swept
-write-only in 256 cycles, and ``STATUS`` bit 6 is set meanwhile. A domain
-with an empty mask never hits the array and installs nothing.
+write-only in 256 cycles, and up to 600 while a rekey or invalidation sweep
+shares the pass. ``STATUS`` bit 6 is set meanwhile. A domain with an empty
+mask never hits the array and installs nothing. A filled entry of a domain
+whose mask is empty is freed once it has answered, so a second lookup of its
+request walks again.
 
 The counters wrap at 2^32 and clear only at a core reset. They count the
 events below.
@@ -418,9 +436,10 @@ events below.
 Counter          Counts
 ===============  =============================================================
 LOOKUPS          request transfers, squashed ones included
-ARRAY_HITS       array hits in L3 of lookups not removed by then
-BUFFER_HITS      fill buffer hits in L3 of lookups not removed by then, when
-                 the array did not also hit
+ARRAY_HITS       array hits of lookups that a squash has not removed by the
+                 end of their L3 cycle
+BUFFER_HITS      fill buffer hits of lookups that a squash has not removed by
+                 the end of their L3 cycle, when the array did not also hit
 WALKS            walk request transfers
 LOG_DROPPED      replacement records dropped because the log was full
 INSTALLS         array writes by installs, skipped writes excluded
@@ -559,9 +578,11 @@ domain.
      - A miss whose request matches only poisoned entries
      - It walks again, and its answer is not shared with them.
    * - A8
-     - A lookup that hits both the array and the fill buffer
-     - The array hit is returned and counted. Both hold the same
-       translation.
+     - A lookup that hits the array and the fill buffer, or several fill
+       buffer entries
+     - The array hit is returned and counted. Otherwise the hitting entry
+       with the lowest walk id gives the whole translation. The entries may
+       hold different walker answers of one page.
    * - A9
      - A lookup and an install to one set
      - The lookup hits, in the array if it reads the set after the write,
@@ -636,7 +657,9 @@ from L1 on comes one cycle later.
      - Removed, as above.
    * - 4
      - L3
-     - Removed, as above. A hit's response, due in cycle 5, is not sent.
+     - A hit's response, due in cycle 5, is not sent, and its replacement
+       record is dropped. A miss allocates its entry squashed and its walk
+       is still issued, as in cycle 5.
    * - 5
      - L4, response on the pins
      - A hit's response is sent and its replacement record is dropped. A
@@ -692,8 +715,9 @@ one cycle.
      - Outcome
    * - W1
      - A squash that covers its entry
-     - The entry sends no answer and is freed. Merged entries that the
-       squash does not cover are filled and answer.
+     - The entry sends no answer and is freed. A lookup in L3 in the next
+       cycle may still hit it (section 3.3). Merged entries that the squash
+       does not cover are filled and answer.
    * - W2
      - A miss of the same request in L3 (a merge)
      - The miss either merges and is filled in that cycle, or hits the
@@ -746,7 +770,8 @@ in progress. Poisoning is that of section 5.3.
      - Installs of matching entries
      - Dropped at the write slot. Installs of entries it does not match go
        on, except that installs of a domain wait while a sweep covers the
-       domain's ways.
+       domain's ways. An install in flight when the sweep starts drops its
+       write, as in K5, and its entry is freed.
    * - I5
      - Lookups during an ASID, domain or all sweep
      - Lookups of a covered domain skip the array and are served by the
@@ -761,7 +786,7 @@ in progress. Poisoning is that of section 5.3.
      - Unaffected. A record naming a cleared way still commits, and only
        the replacement choice can change.
    * - I8
-     - A running rekey sweep
+     - A running rekey sweep of any domain, its own included
      - An invalidation sweep joins the pass at its current set and leaves
        after a full circle.
    * - I9
@@ -787,8 +812,9 @@ work in progress. The rekey takes effect at one core edge before the
        rekey edge
      - They keep the old key and epoch, and a request that transfers in
        the cycle of the edge does too. They do not hit the array. A miss
-       allocates an entry that answers, may be hit and merged, and never
-       installs. Every translation returned is still correct.
+       allocates its entry poisoned. It answers its own lookup and never
+       hits, accepts a merge or installs. Every translation returned is
+       still correct.
    * - K2
      - Lookups of the domain after the edge
      - New key and epoch. While the domain's sweep runs they skip the
@@ -805,8 +831,9 @@ work in progress. The rekey takes effect at one core edge before the
      - An install in flight drops its write. New installs wait until the
        sweep ends.
    * - K6
-     - A running sweep of the same domain
-     - SLVERR, and nothing changes.
+     - A rekey sweep of the same domain, running or pending, or an ASID,
+       domain, all or sweeping page invalidation that covers the domain
+     - SLVERR, and nothing changes. A mask sweep refuses no rekey.
    * - K7
      - A running sweep of another domain
      - The domain joins the pass at the current set and leaves after a
@@ -831,7 +858,7 @@ work in progress. The rekey takes effect at one core edge before the
      - SLVERR, and nothing changes.
    * - K12
      - A ``REKEY`` write that names several domains
-     - All rekey at one edge, or, if any of them is sweeping, the write is
+     - All rekey at one edge, or, if K6 refuses any of them, the write is
        refused whole.
 
 8.7 Resets and AXI transfers

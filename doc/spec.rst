@@ -250,6 +250,9 @@ Ready is registered. It is low in a cycle when any of the following holds:
 - an install, a probe or an engine access waits for a bank slot (both
   ports drop ready until no request for that bank remains in the port
   registers, and then the engine takes the slot),
+- ``ptw_rsp_valid`` was high in the previous cycle, whatever port the
+  answer serves, and also when the answer is ignored or its entry is
+  squashed (both ports),
 - the core domain is in reset or init.
 
 Installs, probes and sweeps never delay an accepted request, and each
@@ -424,10 +427,14 @@ matches any VPN inside the page.
 An array entry hits a lookup when it is valid, its VPN equals the lookup's
 VPN, its domain equals the lookup's domain, its ASID equals the lookup's or
 it is global, and its epoch is the domain's current epoch. A fill buffer
-entry hits a lookup when it is filled and neither squashed, poisoned nor
-faulted, its domain matches, its ASID matches or its attr bit 0 is set, and
-its VPN matches under its size (all 36 bits for 4 KB, bits 35:9 for 2 MB,
-bits 35:18 for 1 GB).
+entry hits a lookup when it is filled and neither poisoned, faulted nor
+squashed (a squash reaches the entries a cycle late, section 7.2), its
+domain matches, its ASID matches or its attr bit 0 is set, and its VPN
+matches under its size (all 36 bits for 4 KB, bits 35:9 for 2 MB, bits 35:18
+for 1 GB). When several entries hit, the one with the lowest index gives the
+whole translation, because two walks of one page can return different
+answers when the page table changes between them. An array hit takes
+precedence over the fill buffer.
 
 The response PPN is always the 4 KB frame of the requested VPN. For a
 large page, its low 9 (2 MB) or 18 (1 GB) bits come from the requested VPN
@@ -465,11 +472,12 @@ answered and poisoned flags. The walk id is the entry index.
   cycles of its walker answer, and further ones at least one every eight
   cycles.
 - Freeing. A faulted entry is freed once it has answered. A filled entry is
-  freed when it has installed or cannot install. While a port holds ready
-  low for credit, the oldest entry that has answered and waits only to
-  install gives up its install and is freed, at most one every three
-  cycles. Retired entries go first. An entry never gives up its slot before
-  it has answered.
+  freed when it has installed or cannot install. A filled entry of a domain
+  whose mask is empty is freed once it has answered, so a second lookup of
+  its request walks again. While a port holds ready low for credit, the
+  oldest entry that has answered and waits only to install gives up its
+  install and is freed, at most one every three cycles. Retired entries go
+  first. An entry never gives up its slot before it has answered.
 
 7.2 Retire and squash
 ---------------------
@@ -489,10 +497,13 @@ A squash in cycle c removes every younger lookup whose response would
 leave after cycle c, and a response driven in cycle c itself is still
 sent. A lookup that transfers in cycle c is removed too. The retire and
 squash inputs are also registered, and entries and log records follow one
-cycle later, which is invisible at the ports.
+cycle later, so in the cycle after a squash a lookup in L3 may still hit a
+filled entry that it covers, and a miss squashed in its L3 cycle still
+walks.
 
-A squashed lookup allocates nothing, logs nothing and is not answered. A
-squashed entry sends no answer. Every new primary walks exactly once, even
+A lookup squashed before its L3 cycle allocates nothing, logs nothing and is
+not answered. A miss squashed in its L3 cycle allocates its entry squashed.
+A squashed entry sends no answer. Every new primary walks exactly once, even
 if it is squashed or poisoned before its request leaves, and a walk request
 holds its payload until the walker accepts it. A squashed walking entry is
 freed when its walk returns, and the answer still fills the entries that
@@ -507,9 +518,10 @@ equal valid entry is present, chooses the victim and writes the way and the
 metadata, in two bank slots. Faulted, squashed, poisoned and stale-epoch
 entries never install, and an install drops its write if the entry has
 become poisoned or stale by its write slot. Installs of a domain wait while
-any sweep covers its ways, and an install is dropped if the domain's mask
-is empty. Each bank has at most
-one install and one metadata read-modify-write in flight.
+any sweep covers its ways. An install in flight when such a sweep starts
+drops its write, even for an entry that the sweep does not match, and its
+entry is freed. An install is dropped if the domain's mask is empty. Each
+bank has at most one install and one metadata read-modify-write in flight.
 
 An entry remains searchable in the fill buffer until every lookup that read
 the array before its write has passed L3.
@@ -517,17 +529,16 @@ the array before its write has passed L3.
 7.4 Replacement log
 -------------------
 
-Array hits record bank, set, way, domain and ROB tag in a log of 16
-records. Retired records of one bank, set and domain coalesce, and one
-metadata read-modify-write commits them in order. An install's metadata
+Each bank has its own log of 16 records, in which array hits record set,
+way, domain and ROB tag. Retired records of one set and domain coalesce, and
+one metadata read-modify-write commits them in order. An install's metadata
 write is the bank's one read-modify-write in flight, so a commit never
-overlaps an install. A squash drops the
-younger records. A full log drops a new record and counts it in
-``LOG_DROPPED``. The log does not compare a new record with those it holds,
-so a dropped record is a lost update, even where it repeats one that waits
-in the log. Records coalesce only when a commit takes every retired record
-of the head's set and domain. Replacement is a hint, so a dropped record
-costs hit rate only (section 15.2).
+overlaps an install. A squash drops the younger records. A full log drops a
+new record and counts it in ``LOG_DROPPED``. The log does not compare a new
+record with those it holds, so a dropped record is a lost update, even where
+it repeats one that waits in the log. Records coalesce only when a commit
+takes every retired record of the head's set and domain. Replacement is a
+hint, so a dropped record costs hit rate only (section 15.2).
 
 8 Rekey, sweep and invalidation
 ===============================
@@ -535,17 +546,18 @@ costs hit rate only (section 15.2).
 8.1 Rekey
 ---------
 
-Software writes ``KEY_NEXT[d]`` and then sets bit d of ``REKEY``. If no
-sweep runs for domain d, the block switches ``KEY[d]`` to ``KEY_NEXT[d]``,
-increments ``EPOCH[d]`` (mod 4), poisons every fill buffer entry of d and
-starts d's sweep, all at one clock edge. Otherwise the write ends with
-SLVERR and nothing changes. A write that names several domains is refused
-whole if any of them sweeps, and a write that names none changes nothing
-and ends with OKAY. A request takes the key and epoch of domain d
-in the cycle in which it enters the port register. A request whose epoch
-is no longer current when it reaches L3 does not hit the array, and it
-allocates its entry poisoned, so the entry answers its own lookup and never
-hits, merges or installs.
+Software writes ``KEY_NEXT[d]`` and then sets bit d of ``REKEY``. The block
+then switches ``KEY[d]`` to ``KEY_NEXT[d]``, increments ``EPOCH[d]``
+(mod 4), poisons every fill buffer entry of d and starts d's sweep, all at
+one clock edge. The write ends with SLVERR and nothing changes while a rekey
+sweep of d runs or is pending, or while an ASID, domain, all or sweeping
+page invalidation covers d. A mask sweep refuses none. A write that names
+several domains is refused whole if any of them is refused, and a write that
+names none changes nothing and ends with OKAY. A request takes the key and
+epoch of domain d in the cycle in which it enters the port register. A
+request whose epoch is no longer current when it reaches L3 does not hit the
+array, and it allocates its entry poisoned, so the entry answers its own
+lookup and never hits, merges or installs.
 
 8.2 Sweep
 ---------
@@ -557,17 +569,18 @@ takes 512 cycles, and the sweep ends within 600 cycles of the rekey. The
 engine has its own set address bus in each bank and owns the swept ways
 while it runs, so the other domains' ways keep serving lookups at full
 rate. The domain's own lookups skip the array during its sweep, and its
-installs wait until the sweep ends. A domain rekeyed during another's sweep
-joins the pass at the current set and leaves after a full circle.
+installs wait until the sweep ends. A domain rekeyed during another's
+sweep, and an invalidation sweep of any domain, join the running pass at
+its current set and leave after a full circle.
 
 8.3 Invalidation
 ----------------
 
 One invalidation runs at a time. Every kind poisons the matching fill
-buffer entries at once, including entries allocated or filled in the
-acceptance cycle. A walker answer in the acceptance cycle counts as given
-before it. A poisoned entry neither hits, nor accepts a merge,
-nor installs, and a walk in flight answers its own requester only.
+buffer entries in the acceptance cycle, including entries allocated or
+filled in that cycle. A walker answer in the acceptance cycle counts as
+given before it. A poisoned entry neither hits, nor accepts a merge, nor
+installs, and a walk in flight answers its own requester only.
 
 =========  ===========================================  ======================
 Kind       Array                                        Fill buffer poisoned
@@ -590,9 +603,12 @@ domain or all sweep clears it. An ASID sweep leaves it set.
 ``inv_done`` rises once no matching entry remains in the array or the fill
 buffer, every lookup that read a cleared entry has left L4, and every
 poisoned entry that was walking or held an unsent answer has had its answer
-and sent its response or been dropped. After ``inv_done``, no response carries a translation that
-the invalidation covered, unless the walker returned it after the
-invalidation was accepted.
+and sent its response or been dropped. The matching fill buffer entries are
+those poisoned at acceptance. An entry allocated after the acceptance cycle
+is not poisoned by the invalidation and does not delay ``inv_done``, unless
+a later rekey poisons it. After ``inv_done``, no response carries a
+translation that the invalidation covered, unless the walker returned it
+after the invalidation was accepted.
 
 8.4 Way masks
 -------------
@@ -600,9 +616,13 @@ invalidation was accepted.
 The four masks must be disjoint. A ``WAYMASK`` write ends with SLVERR and
 changes nothing if the new masks overlap, if it adds to one domain a way
 that another domain's mask holds before the write, or if any sweep runs.
-Ways that a write removes from a domain are swept write-only (256 cycles)
-before any mask may take them again. A rekey sweep therefore touches only
-the domain's current ways.
+Ways that a write removes from a domain are swept write-only before any
+mask may take them again. A rekey sweep therefore touches only the domain's
+current ways. From its start cycle the mask sweep owns exactly the ways
+that the write removed, and the ways that each domain keeps or has taken go
+on serving lookups, installs and probes. The mask sweep takes 256 cycles,
+and up to 600 while a rekey or invalidation sweep shares the pass, because
+such a pass takes two cycles a set.
 
 9 Configuration registers
 =========================
@@ -616,11 +636,13 @@ strobes select the bytes written.
 ========  ===============  ====  ========  ===================================
 Offset    Name             Acc   Reset     Content
 ========  ===============  ====  ========  ===================================
-0x000     STATUS           RO    0         bit 0 init done, bit 1 any sweep
-                                           busy, bits 5:2 rekey sweep busy by
-                                           domain, bit 6 mask sweep busy,
-                                           bit 7 invalidation busy, bit 8
-                                           walker flush pending
+0x000     STATUS           RO    0         bit 0 init done, bit 1 set while
+                                           any rekey, mask or invalidation
+                                           sweep is pending or running, not
+                                           for a page probe, bits 5:2 rekey
+                                           sweep busy by domain, bit 6 mask
+                                           sweep busy, bit 7 invalidation
+                                           busy, bit 8 walker flush pending
 0x004     REKEY            RW    0         write 1 to bit d (3:0) to rekey
                                            domain d; reads rekey sweep busy
 0x008     WAYMASK          RW    C0300C03  bits 8d+7:8d are domain d's mask

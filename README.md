@@ -50,6 +50,7 @@ files beside the clone (runs/signoff_r14.rst). Run r13 is release 1.2's
 | Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 5.0 ps in func mode at SS, met at every corner in both modes | 7.3 ps | met |
 | Hold, all corners | no negative slack | 10.3 ps at FF, 21.2 ps at SS | 8.5 ps at FF, 28.8 ps at SS | met |
 | Instances | about 85,000 | 72,172 synthesized (1.2's netlist); 93,505 placed cells at sign-off | 72,172; 100,082 | met at placement |
+| Fill buffer entries | 48 asked, 16 to 56 accepted | 40 built, the size nearest 85,000 instances that passes the center check (doc/spec.rst, section 13.2) | 40 | within the accepted range |
 | Starting utilization and outline | 62%, 4:1 | kept ([frozen] outline, pins and placement pass) | kept | met, frozen |
 | SLVT share | at most 25% | 9.9% of standard cells (9,274 of 93,505) | 14.8% | met |
 | Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (RTL of 1.2) | 2000, 6, 522 | met |
