@@ -421,8 +421,8 @@ only, and in release 1.1 the pages that share a set depend on them alone
 
 A ``WAYMASK`` write ends with SLVERR and changes nothing if the resulting
 masks overlap, if it adds to one domain a way that another domain's mask
-holds before the write, or if any sweep runs. The checks apply to the masks
-after the strobes. Ways that a write removes from a domain are swept
+holds before the write, or while any sweep is pending or runs (``STATUS``
+bit 1). The checks apply to the masks after the strobes. Ways that a write removes from a domain are swept
 write-only in 256 cycles, and up to 600 while a rekey or invalidation sweep
 shares the pass. ``STATUS`` bit 6 is set meanwhile. A domain with an empty
 mask never hits the array and installs nothing. A filled entry of a domain
@@ -853,8 +853,8 @@ work in progress. The rekey takes effect at one core edge before the
        write
      - The install drops its write.
    * - K11
-     - A ``WAYMASK`` write while any sweep runs, or one that overlaps or
-       takes another domain's way
+     - A ``WAYMASK`` write while any sweep is pending or runs, or one that
+       overlaps or takes another domain's way
      - SLVERR, and nothing changes.
    * - K12
      - A ``REKEY`` write that names several domains

@@ -615,7 +615,8 @@ after the invalidation was accepted.
 
 The four masks must be disjoint. A ``WAYMASK`` write ends with SLVERR and
 changes nothing if the new masks overlap, if it adds to one domain a way
-that another domain's mask holds before the write, or if any sweep runs.
+that another domain's mask holds before the write, or while any sweep is
+pending or runs.
 Ways that a write removes from a domain are swept write-only before any
 mask may take them again. A rekey sweep therefore touches only the domain's
 current ways. From its start cycle the mask sweep owns exactly the ways
