@@ -96,6 +96,7 @@ module l2tlb_sweep
   logic [SWEEPS-1:0]             active_q;
   logic [SWEEPS-1:0][PAIR_W-1:0] join_q;
   logic [WAYS-1:0]               mask_ways_q;
+  logic [WAYS-1:0]               mask_ways_d;
 
   logic [SWEEPS-1:0][WAYS-1:0]   sweep_ways_of;
   logic [SWEEPS-1:0]             compares;
@@ -152,7 +153,7 @@ module l2tlb_sweep
       compares[domain]      = 1'b1;
       starts[domain]        = rekey_start[domain];
     end
-    sweep_ways_of[MASK]         = mask_ways_q;
+    sweep_ways_of[MASK]         = mask_ways_d;
     compares[MASK]              = 1'b0;
     starts[MASK]                = mask_sweep_start;
     sweep_ways_of[INVALIDATION] = invalidation_ways;
@@ -160,12 +161,21 @@ module l2tlb_sweep
     starts[INVALIDATION]        = (state_q == DECIDE) & ~wait_rekey & ~use_probe;
   end
 
+  // The ways of a mask sweep count from its start cycle, so that owned_q
+  // never takes the ways of the previous one
+  always_comb begin
+    mask_ways_d = mask_ways_q;
+    if (mask_sweep_start) begin
+      mask_ways_d = (mask_ways_q & {WAYS{pending_q[MASK] | active_q[MASK]}})
+                  | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_ways_q <= '0;
-    end else if (mask_sweep_start) begin
-      mask_ways_q <= (mask_ways_q & {WAYS{pending_q[MASK] | active_q[MASK]}})
-                   | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
+    end else begin
+      mask_ways_q <= mask_ways_d;
     end
   end
 
@@ -207,9 +217,6 @@ module l2tlb_sweep
       if (active_d[sweep] | pending_d[sweep]) begin
         owned_d = owned_d | sweep_ways_of[sweep];
       end
-    end
-    if (starts[MASK]) begin
-      owned_d = owned_d | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
     end
   end
 
