@@ -322,16 +322,35 @@ module l2tlb_fill_buffer
     end
   end
 
-  // Two matching entries can only hold answers of one page table, so their
-  // translations are ORed without a priority pick.
+  // Two hitting entries can hold different answers, because the page table
+  // may change between their walks, so the lowest one is taken. Each level
+  // of the tree passes its lower half when that half hits, so the pick takes
+  // as many levels as an OR of the hits.
+  localparam int LEVELS = $clog2(ENTRIES);
+  localparam int LEAVES = 1 << LEVELS;
+
   for (genvar p = 0; p < 2; p++) begin : g_search_result
     logic [XLATE_W-1:0] found;
 
     always_comb begin
-      found = '0;
+      logic [LEAVES-1:0]              node_hit;
+      logic [LEAVES-1:0][XLATE_W-1:0] node_xlate;
+
+      node_hit   = '0;
+      node_xlate = '0;
       for (int i = 0; i < ENTRIES; i++) begin
-        found = found | ({XLATE_W{search_hit[p][i]}} & entry_xlate[i]);
+        node_hit[i]   = search_hit[p][i];
+        node_xlate[i] = {XLATE_W{search_hit[p][i]}} & entry_xlate[i];
       end
+
+      for (int width = LEAVES / 2; width > 0; width = width / 2) begin
+        for (int node = 0; node < width; node++) begin
+          node_xlate[node] = node_xlate[2 * node] | ({XLATE_W{~node_hit[2 * node]}} & node_xlate[2 * node + 1]);
+          node_hit[node]   = node_hit[2 * node] | node_hit[2 * node + 1];
+        end
+      end
+
+      found = node_xlate[0];
     end
 
     assign buffer_hit[p] = search_valid[p] & (search_hit[p] != '0);
