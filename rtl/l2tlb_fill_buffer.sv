@@ -146,9 +146,10 @@ module l2tlb_fill_buffer
   // Poison request, registered
   // --------------------------------------------------------------------------
 
-  // A poison is applied to the entries one cycle after its pulse. Until the
-  // flags take it, the registered request masks the matching entries, so
-  // searches and merges see it from the same cycle as before.
+  // Rekeys and invalidations are registered at the edge that accepts them.
+  // In the next cycle the registered request masks the matching entries,
+  // those allocated or filled at that edge included, and the entry flags
+  // hold the poison from then on.
   logic [3:0]        rekey_q;
   logic              inv_valid_q;
   logic [1:0]        inv_kind_q;

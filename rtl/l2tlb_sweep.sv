@@ -118,7 +118,6 @@ module l2tlb_sweep
   state_t                        state_d;
   logic                          ready_q;
   logic                          done_q;
-  logic                          poison_q;
   logic [1:0]                    kind_q;
   logic [VPN_W-1:0]              vpn_q;
   logic [ASID_W-1:0]             asid_q;
@@ -313,11 +312,12 @@ module l2tlb_sweep
     end
   end
 
-  assign inv_poison_valid  = poison_q;
-  assign inv_poison_kind   = kind_q;
-  assign inv_poison_domain = domain_q;
-  assign inv_poison_asid   = asid_q;
-  assign inv_poison_vpn    = vpn_q;
+  // The fill buffer registers the request at the same edge as kind_q
+  assign inv_poison_valid  = accept;
+  assign inv_poison_kind   = inv_req_kind;
+  assign inv_poison_domain = inv_req_domain;
+  assign inv_poison_asid   = inv_req_asid;
+  assign inv_poison_vpn    = inv_req_vpn;
 
   // --------------------------------------------------------------------------
   // Invalidation sequence
@@ -368,17 +368,15 @@ module l2tlb_sweep
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_q  <= IDLE;
-      ready_q  <= 1'b0;
-      done_q   <= 1'b0;
-      poison_q <= 1'b0;
-      drain_q  <= '0;
+      state_q <= IDLE;
+      ready_q <= 1'b0;
+      done_q  <= 1'b0;
+      drain_q <= '0;
     end else begin
-      state_q  <= state_d;
-      ready_q  <= init_done & (state_q == IDLE) & (state_d == IDLE);
-      done_q   <= (state_q == DRAIN) & drained;
-      poison_q <= accept;
-      drain_q  <= (state_q == DRAIN) ? drain_q + 2'(drain_q != 2'd3) : '0;
+      state_q <= state_d;
+      ready_q <= init_done & (state_q == IDLE) & (state_d == IDLE);
+      done_q  <= (state_q == DRAIN) & drained;
+      drain_q <= (state_q == DRAIN) ? drain_q + 2'(drain_q != 2'd3) : '0;
     end
   end
 
