@@ -125,13 +125,13 @@ module l2tlb_sweep
   logic                          probe_bank_q;
   logic [SET_W-1:0]              probe_set_q;
   logic [VPN_W-1:0]              probe_round_one_q;
+  logic [VPN_W-1:0]              probe_key_q;
   logic [3:0]                    probe_parity_q;
   logic [1:0]                    drain_q;
   logic                          match_asid_q;
   logic                          match_page_q;
   logic [DOMAINS-1:0]            large_page_q;
   logic                          accept;
-  logic                          wait_rekey;
   logic                          use_probe;
   logic                          drained;
   logic [WAYS-1:0]               invalidation_ways;
@@ -157,7 +157,7 @@ module l2tlb_sweep
     starts[MASK]                = mask_sweep_start;
     sweep_ways_of[INVALIDATION] = invalidation_ways;
     compares[INVALIDATION]      = (kind_q == INV_ASID) | (kind_q == INV_PAGE);
-    starts[INVALIDATION]        = (state_q == DECIDE) & ~wait_rekey & ~use_probe;
+    starts[INVALIDATION]        = (state_q == DECIDE) & ~use_probe;
   end
 
   // The ways of a mask sweep count from its start cycle, so that owned_q
@@ -327,9 +327,8 @@ module l2tlb_sweep
   // An install written up to one cycle after the poison has set its
   // large-page flag by then, because the install engine registers the
   // cancel, and a later one is cancelled.
-  assign wait_rekey = (kind_q != INV_ALL) & rekey_sweeping[domain_q];
-  assign use_probe  = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
-  assign drained    = (drain_q == 2'd3) & ~poisoned_pending;
+  assign use_probe = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
+  assign drained   = (drain_q == 2'd3) & ~poisoned_pending;
 
   always_comb begin
     state_d = state_q;
@@ -342,11 +341,7 @@ module l2tlb_sweep
       POISON:      state_d = SETTLE;
       SETTLE:      state_d = SETTLE_LATE;
       SETTLE_LATE: state_d = DECIDE;
-      DECIDE: begin
-        if (!wait_rekey) begin
-          state_d = use_probe ? PROBE : SWEEP;
-        end
-      end
+      DECIDE:      state_d = use_probe ? PROBE : SWEEP;
       PROBE: begin
         if (sweep_probe_done[probe_bank_q]) begin
           state_d = DRAIN;
@@ -387,10 +382,11 @@ module l2tlb_sweep
   // Page probe
   // --------------------------------------------------------------------------
 
-  // Round one and the parity are registered every cycle. A key that changed
-  // in the last cycle also starts its sweep, so the decision then waits.
+  // Round one, the key of round two and the parity are registered together
+  // every cycle, so a rekey edge just before DECIDE never mixes two keys.
   always_ff @(posedge clk) begin
     probe_round_one_q <= hash_round_one(vpn_q, key[domain_q]);
+    probe_key_q       <= key[domain_q][KEY_W-1:KEY_W-VPN_W];
     for (int part = 0; part < 4; part++) begin
       probe_parity_q[part] <= ^(vpn_q[9 * part +: 9] & key[domain_q][9 * part +: 9]);
     end
@@ -399,7 +395,7 @@ module l2tlb_sweep
   always_ff @(posedge clk) begin
     if (state_q == DECIDE) begin
       probe_bank_q <= vpn_q[0] ^ (^probe_parity_q);
-      probe_set_q  <= hash_round_two(probe_round_one_q, key[domain_q]);
+      probe_set_q  <= hash_round_two(probe_round_one_q, {probe_key_q, (KEY_W - VPN_W)'(0)});
     end
   end
 
