@@ -96,6 +96,7 @@ module l2tlb_sweep
   logic [SWEEPS-1:0]             active_q;
   logic [SWEEPS-1:0][PAIR_W-1:0] join_q;
   logic [WAYS-1:0]               mask_ways_q;
+  logic [WAYS-1:0]               mask_ways_d;
 
   logic [SWEEPS-1:0][WAYS-1:0]   sweep_ways_of;
   logic [SWEEPS-1:0]             compares;
@@ -117,7 +118,6 @@ module l2tlb_sweep
   state_t                        state_d;
   logic                          ready_q;
   logic                          done_q;
-  logic                          poison_q;
   logic [1:0]                    kind_q;
   logic [VPN_W-1:0]              vpn_q;
   logic [ASID_W-1:0]             asid_q;
@@ -125,13 +125,13 @@ module l2tlb_sweep
   logic                          probe_bank_q;
   logic [SET_W-1:0]              probe_set_q;
   logic [VPN_W-1:0]              probe_round_one_q;
+  logic [VPN_W-1:0]              probe_key_q;
   logic [3:0]                    probe_parity_q;
   logic [1:0]                    drain_q;
   logic                          match_asid_q;
   logic                          match_page_q;
   logic [DOMAINS-1:0]            large_page_q;
   logic                          accept;
-  logic                          wait_rekey;
   logic                          use_probe;
   logic                          drained;
   logic [WAYS-1:0]               invalidation_ways;
@@ -152,20 +152,29 @@ module l2tlb_sweep
       compares[domain]      = 1'b1;
       starts[domain]        = rekey_start[domain];
     end
-    sweep_ways_of[MASK]         = mask_ways_q;
+    sweep_ways_of[MASK]         = mask_ways_d;
     compares[MASK]              = 1'b0;
     starts[MASK]                = mask_sweep_start;
     sweep_ways_of[INVALIDATION] = invalidation_ways;
     compares[INVALIDATION]      = (kind_q == INV_ASID) | (kind_q == INV_PAGE);
-    starts[INVALIDATION]        = (state_q == DECIDE) & ~wait_rekey & ~use_probe;
+    starts[INVALIDATION]        = (state_q == DECIDE) & ~use_probe;
+  end
+
+  // The ways of a mask sweep count from its start cycle, so that owned_q
+  // never takes the ways of the previous one
+  always_comb begin
+    mask_ways_d = mask_ways_q;
+    if (mask_sweep_start) begin
+      mask_ways_d = (mask_ways_q & {WAYS{pending_q[MASK] | active_q[MASK]}})
+                  | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       mask_ways_q <= '0;
-    end else if (mask_sweep_start) begin
-      mask_ways_q <= (mask_ways_q & {WAYS{pending_q[MASK] | active_q[MASK]}})
-                   | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
+    end else begin
+      mask_ways_q <= mask_ways_d;
     end
   end
 
@@ -207,9 +216,6 @@ module l2tlb_sweep
       if (active_d[sweep] | pending_d[sweep]) begin
         owned_d = owned_d | sweep_ways_of[sweep];
       end
-    end
-    if (starts[MASK]) begin
-      owned_d = owned_d | mask_removed[0] | mask_removed[1] | mask_removed[2] | mask_removed[3];
     end
   end
 
@@ -306,11 +312,12 @@ module l2tlb_sweep
     end
   end
 
-  assign inv_poison_valid  = poison_q;
-  assign inv_poison_kind   = kind_q;
-  assign inv_poison_domain = domain_q;
-  assign inv_poison_asid   = asid_q;
-  assign inv_poison_vpn    = vpn_q;
+  // The fill buffer registers the request at the same edge as kind_q
+  assign inv_poison_valid  = accept;
+  assign inv_poison_kind   = inv_req_kind;
+  assign inv_poison_domain = inv_req_domain;
+  assign inv_poison_asid   = inv_req_asid;
+  assign inv_poison_vpn    = inv_req_vpn;
 
   // --------------------------------------------------------------------------
   // Invalidation sequence
@@ -320,9 +327,8 @@ module l2tlb_sweep
   // An install written up to one cycle after the poison has set its
   // large-page flag by then, because the install engine registers the
   // cancel, and a later one is cancelled.
-  assign wait_rekey = (kind_q != INV_ALL) & rekey_sweeping[domain_q];
-  assign use_probe  = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
-  assign drained    = (drain_q == 2'd3) & ~poisoned_pending;
+  assign use_probe = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
+  assign drained   = (drain_q == 2'd3) & ~poisoned_pending;
 
   always_comb begin
     state_d = state_q;
@@ -335,11 +341,7 @@ module l2tlb_sweep
       POISON:      state_d = SETTLE;
       SETTLE:      state_d = SETTLE_LATE;
       SETTLE_LATE: state_d = DECIDE;
-      DECIDE: begin
-        if (!wait_rekey) begin
-          state_d = use_probe ? PROBE : SWEEP;
-        end
-      end
+      DECIDE:      state_d = use_probe ? PROBE : SWEEP;
       PROBE: begin
         if (sweep_probe_done[probe_bank_q]) begin
           state_d = DRAIN;
@@ -361,17 +363,15 @@ module l2tlb_sweep
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      state_q  <= IDLE;
-      ready_q  <= 1'b0;
-      done_q   <= 1'b0;
-      poison_q <= 1'b0;
-      drain_q  <= '0;
+      state_q <= IDLE;
+      ready_q <= 1'b0;
+      done_q  <= 1'b0;
+      drain_q <= '0;
     end else begin
-      state_q  <= state_d;
-      ready_q  <= init_done & (state_q == IDLE) & (state_d == IDLE);
-      done_q   <= (state_q == DRAIN) & drained;
-      poison_q <= accept;
-      drain_q  <= (state_q == DRAIN) ? drain_q + 2'(drain_q != 2'd3) : '0;
+      state_q <= state_d;
+      ready_q <= init_done & (state_q == IDLE) & (state_d == IDLE);
+      done_q  <= (state_q == DRAIN) & drained;
+      drain_q <= (state_q == DRAIN) ? drain_q + 2'(drain_q != 2'd3) : '0;
     end
   end
 
@@ -382,10 +382,11 @@ module l2tlb_sweep
   // Page probe
   // --------------------------------------------------------------------------
 
-  // Round one and the parity are registered every cycle. A key that changed
-  // in the last cycle also starts its sweep, so the decision then waits.
+  // Round one, the key of round two and the parity are registered together
+  // every cycle, so a rekey edge just before DECIDE never mixes two keys.
   always_ff @(posedge clk) begin
     probe_round_one_q <= hash_round_one(vpn_q, key[domain_q]);
+    probe_key_q       <= key[domain_q][KEY_W-1:KEY_W-VPN_W];
     for (int part = 0; part < 4; part++) begin
       probe_parity_q[part] <= ^(vpn_q[9 * part +: 9] & key[domain_q][9 * part +: 9]);
     end
@@ -394,7 +395,7 @@ module l2tlb_sweep
   always_ff @(posedge clk) begin
     if (state_q == DECIDE) begin
       probe_bank_q <= vpn_q[0] ^ (^probe_parity_q);
-      probe_set_q  <= hash_round_two(probe_round_one_q, key[domain_q]);
+      probe_set_q  <= hash_round_two(probe_round_one_q, {probe_key_q, (KEY_W - VPN_W)'(0)});
     end
   end
 
