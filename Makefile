@@ -179,6 +179,8 @@ $(BUILD)/10_eco.odb: $(KEY_ECO) $(BUILD)/9_droute.odb
 $(FINAL).odb: $(KEY_FINAL) $(BUILD)/10_eco.odb
 	$(PNR_RUN) $(PNR_LOG) $(BUILD)/10_final.log flow/finish.tcl > /dev/null
 
+$(FINAL).def $(FINAL).spef: $(FINAL).odb ;
+
 $(FINAL).gds: $(FINAL).odb flow/gds.py
 	GDS_DEF=$(FINAL).def GDS_OUT=$@ LAYOUT_TECH=$(LAYOUT_TECH) CELL_GDS="$(CELL_GDS)" \
 	MACRO_GDS="$(MACRO_GDS)" GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' \
@@ -198,7 +200,7 @@ HANDOFF_VIEWS := $(HANDOFF_CELL).gds $(HANDOFF_CELL).lef $(HANDOFF_CELL).v $(HAN
 
 # The views come first, so that a failed rule leaves them complete.
 handoff: $(HANDOFF_VIEWS)
-	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(HANDOFF)/rules.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=tb/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(HANDOFF)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(HANDOFF)/rules.log scripts/check_rules.tcl
 
 $(HANDOFF_CELL).gds: $(FINAL).gds
@@ -273,7 +275,7 @@ check-floorplan-bad:
 .PHONY: check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad check-views check-views-bad
 
 check-clock: $(FINAL).odb
-	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=tb/pending CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(REPORTS)/clock.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock.log scripts/check_clock.tcl
 
 # The check must fail on a tree with skew and a short insertion delay.
@@ -283,7 +285,7 @@ check-clock-bad:
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_clock_bad.log scripts/check_clock.tcl
 
 check-rules: $(FINAL).odb
-	$(CHECK_VIEWS) CHECK_PENDING=signoff/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
+	$(CHECK_VIEWS) CHECK_PENDING=tb/pending CHECK_DEF=$(FINAL).def CHECK_SDC=$(FUNC_SDC) RULES_REPORT=$(REPORTS)/rules.txt \
 	$(PNR_RUN) $(PNR_LOG) $(REPORTS)/check_rules.log scripts/check_rules.tcl
 
 # The check must fail on a layout that breaks each rule, and each rule
@@ -317,14 +319,14 @@ check-views-bad: $(FINAL).odb
 	    --fast $(MACRO_LIBS) --gds $(VIEWS_GDS) --allow-no-gds '$(GDS_ALLOW_EMPTY)' --report $(REPORTS)/views_bad.txt
 	grep -q '^FAIL *liberty_ff ' $(REPORTS)/views_bad.txt
 
-# Router markers, open nets and final slack, each unless signoff/pending
+# Router markers, open nets and final slack, each unless tb/pending
 # lists it
 ROUTE_CASE := tests/cases/route_bad
 
 check-route: $(FINAL).odb
 	python3 scripts/check_route.py --drc $(REPORTS)/10_eco_drc.rpt \
 	    --wiring $(REPORTS)/10_eco_wiring.txt $(REPORTS)/10_eco_nets.txt \
-	    --summary $(REPORTS)/10_final_summary.txt --pending signoff/pending \
+	    --summary $(REPORTS)/10_final_summary.txt --pending tb/pending \
 	    --report $(REPORTS)/route_check.txt
 
 # The check must fail on each item of a route that breaks them all.
@@ -487,13 +489,30 @@ $(SCAN_BAD): scan-shift-bad-%: $(SCAN_NETLIST) $(SCAN_ORDER) $(SCAN_CHAINS)
 	rm -f $(SCAN_DIR)_$*/netlist.v
 
 # ============================================================================
-# Release 1.2: set hash ECO
+# Collision figures
 # ============================================================================
 
-include eco/eco.mk
+.PHONY: collision collision-bad
+
+COLLISION_BUILD := verilator --binary -j 2 -O2 --quiet -Wno-fatal --Mdir . -o collision_figures \
+                   --top-module collision_figures
+export COLLISION_BUILD
+
+collision:
+	scripts/collision.sh model/l2tlb_model.sv $(BUILD)/collision
+
+# The figures must fail for the model with the set hash of release 1.1,
+# which the model's part of eco/hash.patch, taken back, restores.
+COLLISION_BAD := $(BUILD)/collision_bad_model
+
+collision-bad:
+	rm -rf $(COLLISION_BAD) && mkdir -p $(COLLISION_BAD)/model
+	cp model/l2tlb_model.sv $(COLLISION_BAD)/model/
+	awk '/^--- / {keep = ($$2 == "a/model/l2tlb_model.sv")} keep' eco/hash.patch | patch -s -R -p1 -d $(COLLISION_BAD)
+	! scripts/collision.sh $(COLLISION_BAD)/model/l2tlb_model.sv $(BUILD)/collision_bad
 
 # ============================================================================
-# Release 1.3: power and area recovery
+# Threshold and hold cell recovery
 # ============================================================================
 
 include eco/recover.mk
@@ -509,31 +528,28 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 # Two branches run side by side in each phase, 8 threads for the layout
 # and 4 for the rest, which stays within the machine's 15 cores. The
-# layout branch keeps 8 threads, since the flow and the ECO repeat exactly
-# only at a fixed thread count.
+# layout branch keeps 8 threads, since the flow and the recovery repeat
+# exactly only at a fixed thread count.
 CI_LAYOUT_THREADS := 8
 CI_OTHER_THREADS  := 4
 CI_FIRST_LAYOUT   := flow
-CI_FIRST_OTHER    := ci-function collision collision-bad eco-synth
-CI_SECOND_LAYOUT  := eco rec
-CI_SECOND_OTHER   := ci-early equivalence check-floorplan check-floorplan-bad \
-                     check-clock check-clock-bad check-rules check-rules-bad check-route check-route-bad \
-                     scan-shift scan-shift-bad x-check x-check-bad x-check-netlist
+CI_FIRST_OTHER    := ci-function collision collision-bad
+CI_SECOND_LAYOUT  := rec
+CI_SECOND_OTHER   := ci-early check-floorplan check-floorplan-bad check-clock-bad check-rules-bad \
+                     check-route check-route-bad scan-shift-bad x-check x-check-bad
 CI_THIRD_LAYOUT   := rec-gate
-CI_THIRD_OTHER    := rec-layout-checks eco-checks
+CI_THIRD_OTHER    := rec-layout-checks
 
-# The ECO's bench runs on the patched copy after the frozen design's checks.
-ci-function: $(ECO_SRC)/patched
+ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only design,bench --out $(CI_DIR)/eco_function
 
 ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
 
-# The first phase builds the flow beside the function checks and the ECO's
-# synthesis, the second runs the ECO and the recovery beside the checks of
-# 1.1's layout, and the third times the recovery beside the checks of the
-# two ECOs' layouts.
+# The first phase builds the flow beside the function checks, the second
+# runs the recovery beside the checks of the flow's placement and routing
+# and the checks' bad cases, and the third times the recovered layout
+# beside its own checks, the equivalence proof among them.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@ci_start=$$(date +%s); \
@@ -564,28 +580,14 @@ ci:
 # The whole sign-off of the block and the project's own checks of the
 # targets that it does not measure. Every part runs, and the target fails
 # if any failed.
-.PHONY: signoff signoff-1.1 signoff-1.2
-SIGNOFF_CHECKS := check-floorplan check-clock check-rules check-route scan-shift x-check x-check-netlist equivalence
+.PHONY: signoff
 
 # The sign-off's jobs are set apart from the flow's threads, which fix the
 # layout. Its clock checks took 3,680 s at 10 jobs (runs/signoff_h4.rst).
 SIGNOFF_JOBS ?= $(THREADS)
 
-# Release 1.1, the frozen base of the ECO, under its own configuration
-signoff-1.1: flow
-	@failed=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) || failed=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || failed=1; \
-	done; \
-	test $$failed -eq 0
-
-# Release 1.2: the flow of 1.1, the set hash ECO on its database, and the
-# ECO's configuration with the project's checks (eco/eco.mk)
-signoff-1.2: eco-signoff
-
-# Release 1.3: 1.1 and 1.2 rebuilt, the recovery on 1.2's database, and its
-# configuration with the project's checks (eco/recover.mk)
+# The flow, the recovery on its final database, and the configuration with
+# the project's checks (eco/recover.mk)
 signoff: rec-signoff
 
 # ============================================================================

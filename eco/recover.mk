@@ -1,12 +1,14 @@
 # ----------------------------------------------------------------------------
 # recover.mk
-# Power and area recovery of release 1.3 on 1.2's database
+# Threshold and hold cell recovery on the flow's final database
 # ----------------------------------------------------------------------------
 
 REC_BUILD       := build/rec
+REC_BASE_BUILD  ?= build/$(DESIGN)
+REC_BASE        := $(REC_BASE_BUILD)/final/$(DESIGN)
 REC_REPORTS     := $(REC_BUILD)/reports
 REC_FINAL       := $(REC_BUILD)/final/$(DESIGN)
-REC_CONFIG      := signoff/$(DESIGN)_rec.toml
+REC_CONFIG      := signoff/$(DESIGN).toml
 
 .PHONY: rec rec-swap rec-hold rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff
 
@@ -14,8 +16,8 @@ REC_CONFIG      := signoff/$(DESIGN)_rec.toml
 # Views and margins
 # ============================================================================
 
-# RVT comes in through these lists only. The flow's own lists and keys stay
-# as they are, so that 1.1 and 1.2 rebuild unchanged.
+# RVT comes in through these lists only, after the flow's repairs, which
+# pick LVT and SLVT cells.
 REC_CELL_LEFS   := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 REC_SLOW_LIBS   := $(call vt_libs,RVT)
 REC_FAST_LIBS   := $(subst _SS_,_FF_,$(REC_SLOW_LIBS))
@@ -39,7 +41,7 @@ export REC_CELL_LEFS REC_SLOW_LIBS REC_FAST_LIBS REC_HOLD_MARGIN REC_SETUP_MARGI
 
 REC_ENV := REC_BUILD=$(REC_BUILD) BUILD=$(REC_BUILD) REPORTS=$(REC_REPORTS)
 
-KEY_REC_START := $(call stage_key,rec_start,$(KEY_ECO_LAYOUT) eco/rcx.tcl,$(REC_CELL_LEFS))
+KEY_REC_START := $(call stage_key,rec_start,$(KEY_FINAL) eco/rcx.tcl,$(REC_CELL_LEFS))
 KEY_REC_SWAP  := $(call stage_key,rec_swap,$(KEY_REC_START) $(FLOW_CORNERS) eco/recover_common.tcl eco/recover_swap.tcl \
                  $(PNR_HOOKS)/rec_timing.tcl,$(REC_SLOW_LIBS) $(REC_FAST_LIBS) $(REC_SETUP_MARGIN))
 KEY_REC_HOLD  := $(call stage_key,rec_hold,$(KEY_REC_SWAP) eco/recover_dump.tcl eco/recover_hold.tcl eco/recover_check.tcl \
@@ -51,13 +53,13 @@ KEY_REC_HOLD  := $(call stage_key,rec_hold,$(KEY_REC_SWAP) eco/recover_dump.tcl 
 
 # OpenROAD's extraction, as sign-off's, stands in for the router's, which
 # read hold up to 11.7 ps apart from sign-off (runs/correlation.rst).
-$(REC_BUILD)/13_start.spef: $(KEY_REC_START) $(ECO_FINAL).def
+$(REC_BUILD)/13_start.spef: $(KEY_REC_START) $(REC_BASE).def
 	@mkdir -p $(REC_REPORTS)
-	RCX_DEF=$(ECO_FINAL).def RCX_SPEF=$@ CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" \
+	RCX_DEF=$(REC_BASE).def RCX_SPEF=$@ CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" \
 	$(VIEW_RUN) $(VIEW_LOG) $(REC_BUILD)/13_start_rcx.log eco/rcx.tcl > /dev/null
 
-$(REC_BUILD)/13_swap.odb: $(KEY_REC_SWAP) $(REC_BUILD)/13_start.spef $(ECO_FINAL).odb
-	$(REC_ENV) REC_START_ODB=$(ECO_FINAL).odb REC_START_SPEF=$(REC_BUILD)/13_start.spef \
+$(REC_BUILD)/13_swap.odb: $(KEY_REC_SWAP) $(REC_BUILD)/13_start.spef $(REC_BASE).odb
+	$(REC_ENV) REC_START_ODB=$(REC_BASE).odb REC_START_SPEF=$(REC_BUILD)/13_start.spef \
 	$(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_swap.log eco/recover_swap.tcl > /dev/null
 
 rec-swap: $(REC_BUILD)/13_swap.odb
@@ -114,7 +116,7 @@ $(REC_FINAL).odb $(REC_FINAL).def $(REC_FINAL).spef &: $(REC_BUILD)/13_hold_$(RE
 	cp $(REC_BUILD)/13_hold_$(REC_LAST).odb $(REC_FINAL).odb
 	cp $(REC_BUILD)/13_hold_$(REC_LAST).def $(REC_FINAL).def
 	cp $(REC_BUILD)/13_hold_$(REC_LAST).spef $(REC_FINAL).spef
-	python3 eco/rec_figures.py $(ECO_FINAL).def $(REC_FINAL).def $(REC_REPORTS)/13_hold_*_nets.txt \
+	python3 eco/rec_figures.py $(REC_BASE).def $(REC_FINAL).def $(REC_REPORTS)/13_hold_*_nets.txt \
 	    > $(REC_REPORTS)/13_rec_edits.txt
 
 $(REC_FINAL).gds: $(REC_FINAL).def flow/gds.py
@@ -163,16 +165,16 @@ define rec_time
 	{ head -1 $(4).func_SS; for part in func_SS func_FF shift_SS shift_FF; do tail -n +2 $(4).$$part; done; } > $(4)
 endef
 
-# 1.2's layout on the same extraction, the before figure
+# The flow's final layout on the same extraction, the before figure
 $(REC_START_ENDPOINTS): $(REC_BUILD)/13_start.spef $(REC_SEQ_LIBS) eco/recover_time.tcl eco/endpoints.tcl
-	$(call rec_time,$(ECO_FINAL).def,$(REC_BUILD)/13_start.spef,,$@)
+	$(call rec_time,$(REC_BASE).def,$(REC_BUILD)/13_start.spef,,$@)
 
 $(REC_ENDPOINTS): $(REC_FINAL).def $(REC_FINAL).spef $(REC_SEQ_LIBS) eco/recover_time.tcl eco/endpoints.tcl
 	$(call rec_time,$(REC_FINAL).def,$(REC_FINAL).spef,all,$@)
 
 rec-timing: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
 
-# Margins and near-critical count of the final layout against 1.2's. The
+# Margins and near-critical count of the final layout against the flow's. The
 # two tables are timed side by side, eight sessions of one thread.
 # The database is built first, so that the parallel sub-make finds it up
 # to date and never reaches the ECO's rules twice at once.
@@ -192,23 +194,23 @@ rec-correlation: $(REC_ENDPOINTS)
 	status=$$?; cat $(REC_TIMING)/correlation.txt; exit $$status
 
 # ============================================================================
-# Checks, hand-off and sign-off of 1.3
+# Checks, hand-off and sign-off
 # ============================================================================
 
 # The project's checks of the final layout on the recovery's folder, with
-# the RVT views added. 1.2's synthesis stages serve the equivalence proof,
-# since the function is 1.2's.
-REC_MAKE := $(MAKE) --no-print-directory BUILD=$(REC_BUILD) DESIGN_JSON=$(ECO_DESIGN_JSON) \
+# the RVT views added. The flow's synthesis stages serve the equivalence
+# proof.
+REC_MAKE := $(MAKE) --no-print-directory BUILD=$(REC_BUILD) \
             SCAN_ORDER=$(REPORTS)/scan_order.txt SCAN_CHAINS=$(REPORTS)/scan_chains.txt \
-            EQUIV_STAGES=$(ECO_BUILD)/synth_stages \
+            EQUIV_STAGES=$(REC_BASE_BUILD)/synth_stages \
             EXTRA_CELL_LEFS="$(REC_CELL_LEFS)" EXTRA_SLOW_LIBS="$(REC_SLOW_LIBS)" \
             EXTRA_FAST_LIBS="$(REC_FAST_LIBS)" EXTRA_CELL_GDS="$(REC_CELL_GDS)" \
             -o $(REC_FINAL).odb -o $(REC_FINAL).def -o $(REC_FINAL).v -o $(REC_BUILD)/1_synth.v \
             -o $(REC_FINAL).gds -o $(REC_FINAL).spef
 REC_CHECKS := check-views check-views-bad check-clock check-rules scan-shift x-check x-check-netlist equivalence
 
-# 1.2's synthesis netlist is the recovery's too
-$(REC_BUILD)/1_synth.v: $(ECO_BUILD)/1_synth.v
+# The flow's synthesis netlist is the recovery's too
+$(REC_BUILD)/1_synth.v: $(REC_BASE_BUILD)/1_synth.v
 	@mkdir -p $(REC_BUILD)
 	cp $< $@
 
@@ -230,9 +232,12 @@ rec-handoff: rec $(REC_FINAL).gds
 	rm -rf $(REC_BUILD)/handoff
 	$(REC_MAKE) handoff
 
+# The flow's placement and routing checks read its own reports.
 rec-signoff: rec $(REC_FINAL).gds $(REC_BUILD)/1_synth.v
 	@failed=0; \
 	signoff run $(REC_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	$(MAKE) --no-print-directory check-floorplan || failed=1; \
+	$(MAKE) --no-print-directory check-route || failed=1; \
 	$(MAKE) --no-print-directory rec-checks || failed=1; \
 	$(MAKE) --no-print-directory collision || failed=1; \
 	test $$failed -eq 0
@@ -241,7 +246,7 @@ rec-signoff: rec $(REC_FINAL).gds $(REC_BUILD)/1_synth.v
 # Picture
 # ============================================================================
 
-# Cells of 1.2's DEF that the final DEF lacks, fill left out, at their
+# Cells of the flow's final DEF that the recovered DEF lacks, fill left out, at their
 # places in um
 rec-picture: $(REC_FINAL).def
 	python3 -c 'import re, sys; \
@@ -250,7 +255,7 @@ rec-picture: $(REC_FINAL).def
 	old = cells(start); new = cells(open(sys.argv[2]).read()); \
 	print("\n".join(f"{name} {int(x) / unit:.3f} {int(y) / unit:.3f}" for name, (master, x, y) in sorted(old.items()) \
 	    if name not in new and not master.startswith("FILLER")))' \
-	    $(ECO_FINAL).def $(REC_FINAL).def > $(REC_REPORTS)/13_removed_places.txt
+	    $(REC_BASE).def $(REC_FINAL).def > $(REC_REPORTS)/13_removed_places.txt
 	REC_DEF=$(REC_FINAL).def REC_REMOVED=$(REC_REPORTS)/13_removed_places.txt \
 	REC_SWAPPED=$(REC_REPORTS)/13_swap_cells.txt REC_IMAGE=$(REC_REPORTS)/layout.png \
 	CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" BUILD=$(REC_BUILD) REPORTS=$(REC_REPORTS) \

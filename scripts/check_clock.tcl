@@ -5,7 +5,7 @@
 
 set failures 0
 
-# Items that signoff/pending lists stay open and do not fail the check.
+# Items that tb/pending lists stay open and do not fail the check.
 set pending {}
 if {[info exists ::env(CHECK_PENDING)]} {
     set in [open $::env(CHECK_PENDING)]

@@ -12,8 +12,8 @@ related_clocks = [["clk_core", "clk_axi"]]
 
 [files]
 synth = "build/l2tlb/1_synth.v"
-def   = "build/l2tlb/final/l2tlb.def"
-gds   = "build/l2tlb/final/l2tlb.gds"
+def   = "build/rec/final/l2tlb.def"
+gds   = "build/rec/final/l2tlb.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
