@@ -453,8 +453,10 @@ package l2tlb_model;
         foreach (history[wanted][i]) begin
           walk_t walk;
           walk = history[wanted][i];
+
+          // A walk poisoned before the lookup's L3 cycle, four cycles after its transfer, took no merge from it.
           if (walk.answered >= lookup.accepted + 2 && walk.answered < now && walk.answer == seen
-              && !(walk.poison_merge >= 0 && walk.poison_merge <= lookup.accepted + 1)) begin
+              && !(walk.poison_merge >= 0 && walk.poison_merge <= lookup.accepted + 3)) begin
             if (!explained || walk.answered > best.answered) begin
               best = walk;
             end
