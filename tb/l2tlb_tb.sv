@@ -283,6 +283,8 @@ module l2tlb_tb;
   int             skip_pct;
   bit             squash_forced;
   bit [8:0]       squash_forced_tag;
+  bit             retire_forced;
+  bit [8:0]       retire_forced_tag;
   int             squashes;
 
   // walker
@@ -303,6 +305,7 @@ module l2tlb_tb;
   inv_request_t   inv_q[$];
   bit             inv_presenting;
   bit             inv_running;
+  bit             inv_late;
   longint         inv_accepted_at;
   longint         inv_done_at;
   int             inv_done_count;
@@ -426,6 +429,7 @@ module l2tlb_tb;
     rob_retired = 9'd511;
     foreach (tag_state[i]) tag_state[i] = 0;
     squash_forced = 1'b0;
+    retire_forced = 1'b0;
   endfunction
 
   function automatic void rob_answered(bit [8:0] tag);
@@ -442,7 +446,16 @@ module l2tlb_tb;
     squashed = 1'b0;
 
     // retire
-    if (retire_on && chance(retire_pct)) begin
+    if (retire_forced) begin
+      for (bit [8:0] t = rob_retired + 9'd1; t != retire_forced_tag + 9'd1; t++) begin
+        if (tag_state[t] == 1) model.fail($sformatf("planned retire of tag %0d passes unanswered tag %0d", retire_forced_tag, t));
+        tag_state[t] = 0;
+      end
+      retire        = 1'b1;
+      retire_tag    = retire_forced_tag;
+      rob_retired   = retire_forced_tag;
+      retire_forced = 1'b0;
+    end else if (retire_on && chance(retire_pct)) begin
       bit [8:0] tag;
       int       steps;
       int       limit;
@@ -925,9 +938,16 @@ module l2tlb_tb;
         && cycle > inv_done_at + 1 && !core_grace()) begin
       model.fail("inv_req_ready low with no invalidation running");
     end
-    if (inv_running && cycle > inv_accepted_at + 600 && cycle > model.invalidation_answered + 600) begin
+    if (inv_running && !inv_late && cycle > inv_accepted_at + 600 && cycle > model.invalidation_answered + 600) begin
       model.fail("inv_done not within 600 cycles of acceptance and the last poisoned walk answer");
+      inv_late = 1'b1;
+    end
+
+    // A late invalidation is followed to its inv_done, so that its delay is reported
+    if (inv_running && inv_late && cycle > inv_accepted_at + 4000) begin
+      model.fail("inv_done not within 4000 cycles of acceptance");
       inv_running = 1'b0;
+      inv_late    = 1'b0;
     end
     if (inv_req_valid && inv_req_ready) begin
       if (model.trace) $display("cycle %0d: invalidation kind %0d domain %0d asid %h vpn %h", cycle, inv_req_kind, inv_req_domain, inv_req_asid, inv_req_vpn);
@@ -938,8 +958,13 @@ module l2tlb_tb;
     end
     if (inv_done && !core_grace()) begin
       if (inv_running) begin
+        if (inv_late) begin
+          $display("cycle %0d: late inv_done, %0d cycles after acceptance in cycle %0d", cycle, cycle - inv_accepted_at,
+                   inv_accepted_at);
+        end
         model.invalidation_done();
         inv_running = 1'b0;
+        inv_late    = 1'b0;
         inv_done_at = cycle;
         inv_done_count++;
       end else begin
@@ -969,6 +994,7 @@ module l2tlb_tb;
       presented[1].valid = 1'b0;
       inv_presenting = 1'b0;
       inv_running    = 1'b0;
+      inv_late       = 1'b0;
       inv_q.delete();
       occupancy.delete();
     end
@@ -1314,6 +1340,7 @@ module l2tlb_tb;
     inv_presenting   = 1'b0;
     inv_done_at      = -10;
     inv_running      = 1'b0;
+    inv_late         = 1'b0;
     inv_done_count   = 0;
     axi_busy         = 1'b0;
     axi_ready_pct    = 70;
@@ -1364,17 +1391,21 @@ module l2tlb_tb;
     wait_init();
 
     case (test_name)
-      "workload":    test_workload();
-      "random":      test_random();
-      "invalidate":  test_invalidate();
-      "rekey":       test_rekey();
-      "review":      test_review();
-      "buffer_full": test_buffer_full();
-      "axi":         test_axi();
-      "placement":   test_placement();
-      "collide":     test_collide();
-      "reset":       test_reset();
-      default:       model.fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "random":           test_random();
+      "invalidate":       test_invalidate();
+      "rekey":            test_rekey();
+      "review":           test_review();
+      "buffer_full":      test_buffer_full();
+      "axi":              test_axi();
+      "placement":        test_placement();
+      "collide":          test_collide();
+      "reset":            test_reset();
+      "buffer_versions":  test_buffer_versions();
+      "poison_timing":    test_poison_timing();
+      "rekey_invalidate": test_rekey_invalidate();
+      "mask_handover":    test_mask_handover();
+      default:            model.fail($sformatf("unknown test %s", test_name));
     endcase
 
     settle();

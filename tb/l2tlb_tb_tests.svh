@@ -49,6 +49,14 @@
     end
   endtask
 
+  // A core reset ahead of a program that expects the reset masks, keys and
+  // large-page flags and an empty array
+  task automatic restart();
+    settle();
+    core_reset(4);
+    wait_init();
+  endtask
+
   task automatic read_counter(bit [11:0] address, output int value);
     bit [31:0] data;
     read_register(address, data);
@@ -525,6 +533,9 @@
     invalidate_probe_answer();
     invalidate_resident_hits();
     invalidate_install();
+
+    restart();
+    test_poison_timing();
   endtask
 
   // ==========================================================================
@@ -1030,6 +1041,11 @@
     read_register(12'h00C, value);
 
     rekey_sibling_merge();
+
+    restart();
+    test_rekey_invalidate();
+    restart();
+    test_mask_handover();
   endtask
 
   // REKEY write pushed in the cycle before a rising clk_axi edge, with the
@@ -1966,6 +1982,9 @@
       cycles(200);
       expect_hits(batch);
     end
+
+    restart();
+    test_buffer_versions();
   endtask
 
   // ==========================================================================
@@ -2313,4 +2332,525 @@
       wait_sweeps();
     end
     expect_write(12'h008, WAYMASK_RESET, RESP_OKAY);
+  endtask
+
+  // ==========================================================================
+  // Two answers of one page in the fill buffer
+  // ==========================================================================
+
+  // The walker reads the page table again for the walks of vpn that it still holds
+  function automatic void walker_reread(bit [35:0] vpn);
+    foreach (walker_q[i]) begin
+      if (walker_q[i].vpn == vpn) walker_q[i].answer = model.table_h.walk(walker_q[i].domain, walker_q[i].asid, vpn);
+    end
+  endfunction
+
+  function automatic string xlate_text(xlate_t value);
+    return $sformatf("PPN %h size %0d perm %h attr %h", value.ppn, value.size, value.perm, value.attr);
+  endfunction
+
+  // Two misses in one large page walk separately, and the page is remapped
+  // between their walker answers. With retirement held both entries stay
+  // filled, and lookups of two other VPNs of the page hit both of them.
+  // Each response carries one of the two answers, framed for its own VPN.
+  task automatic test_buffer_versions();
+    localparam bit [1:0]  DOMAIN = 2'd1;
+    localparam bit [15:0] ASID   = 16'd5;
+    bit [35:0] base;
+    bit [35:0] vpns[2];
+    bit [35:0] probes[2];
+    bit [1:0]  size;
+    int        tickets[2];
+    int        hits[2];
+    xlate_t    answers[2];
+    xlate_t    seen;
+    xlate_t    wanted[2];
+    int        early;
+    model.table_h.fault_share = 0;
+    retire_pct = 100;
+
+    for (int round = 0; round < 4; round++) begin
+      settle();
+      size  = round < 2 ? 2'd1 : 2'd2;
+      early = round % 2;
+      do begin
+        base = base_of(find_vpn(DOMAIN, size, 1'($urandom)), size);
+      end while (model.table_h.walk(DOMAIN, ASID, base).fault);
+      vpns   = '{base | 36'd1, base | 36'd2};
+      probes = '{base | 36'd3, base | 36'd4};
+
+      // both walks held, then answered one at a time around a remap
+      retire_on = 1'b0;
+      walker_hold_vpn[vpns[0]] = 1'b1;
+      walker_hold_vpn[vpns[1]] = 1'b1;
+      tickets[0] = lookup(1'b0, DOMAIN, ASID, vpns[0]);
+      tickets[1] = lookup(1'b1, DOMAIN, ASID, vpns[1]);
+      wait_walk(vpns[0]);
+      wait_walk(vpns[1]);
+      walker_hold_vpn.delete(vpns[early]);
+      wait_ticket(tickets[early]);
+      remap(page(DOMAIN, ASID, base));
+      walker_reread(vpns[1 - early]);
+      walker_hold_vpn.delete(vpns[1 - early]);
+      wait_ticket(tickets[1 - early]);
+      for (int i = 0; i < 2; i++) begin
+        answers[i] = model.outcomes.exists(tickets[i]) ? model.outcomes[tickets[i]].answer : '0;
+      end
+      if (answers[0].ppn == answers[1].ppn) begin
+        model.fail($sformatf("remap of the page at %h kept its PPN", base));
+      end
+      cycles(4);
+
+      // other VPNs of the page on both ports
+      hits[0] = lookup(1'b0, DOMAIN, ASID, probes[0], 1'b1);
+      hits[1] = lookup(1'b1, DOMAIN, ASID, probes[1], 1'b1);
+      for (int p = 0; p < 2; p++) begin
+        wait_ticket(hits[p]);
+        if (!model.outcomes.exists(hits[p])) continue;
+        seen = model.outcomes[hits[p]].answer;
+        for (int i = 0; i < 2; i++) begin
+          wanted[i]     = answers[i];
+          wanted[i].ppn = frame_of(answers[i].ppn, size, probes[p]);
+        end
+        if (seen != wanted[0] && seen != wanted[1]) begin
+          model.fail($sformatf("port %0d lookup of %h met two answers of one page and returned %s, neither %s nor %s",
+                               p, probes[p], xlate_text(seen), xlate_text(wanted[0]), xlate_text(wanted[1])));
+        end
+      end
+      retire_on = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Invalidation poison in the acceptance cycle
+  // ==========================================================================
+
+  // A 4 KB page of vpn's 1 GB region in the other bank, neither resident nor faulting
+  function automatic page_ref_t region_page(page_ref_t first);
+    page_ref_t result;
+    result = first;
+    for (int tries = 0; tries < 100000; tries++) begin
+      result.vpn[17:0] = 18'($urandom);
+      if (result.vpn != first.vpn && model.table_h.size_of(first.domain, result.vpn) == 2'd0
+          && bank_of(result.vpn, model.key[first.domain]) != bank_of(first.vpn, model.key[first.domain])
+          && !model.table_h.walk(first.domain, first.asid, result.vpn).fault) begin
+        return result;
+      end
+    end
+    model.fail($sformatf("no second page in the region of %h", first.vpn));
+    return result;
+  endfunction
+
+  // Request held has an entry that is walking, or filled and answered, and
+  // not retired. Lookups of held on the instruction port and of a fresh page
+  // of its 1 GB region on the data port transfer in cycle t, so that both
+  // search the buffer in cycle t + 4. A page invalidation under another ASID,
+  // which poisons held's entry, is accepted in cycle t + lead. Up to t + 3
+  // the lookup of held must walk, and the fresh page's entry, allocated after
+  // acceptance, takes a merge and installs. In t + 4 that entry is allocated
+  // in the acceptance cycle, so it is poisoned and the next miss walks again.
+  task automatic test_poison_timing();
+    localparam bit [1:0]  DOMAIN = 2'd1;
+    localparam bit [15:0] ASID   = 16'd1;
+    page_ref_t held;
+    page_ref_t fresh;
+    int        first_ticket;
+    int        tickets[$];
+    int        merge_ticket;
+    int        fresh_walks;
+    int        installs_before;
+    int        installs_after;
+    longint    transfer;
+    retire_pct = 100;
+    skip_pct   = 0;
+
+    for (int walking = 0; walking < 2; walking++) begin
+      for (int lead = 1; lead <= 4; lead++) begin
+        settle();
+        wait_installs();
+        held  = fresh_page(DOMAIN, ASID);
+        fresh = region_page(held);
+        read_counter(12'h054, installs_before);
+        retire_on = 1'b0;
+        walker_hold_vpn[held.vpn]  = 1'b1;
+        walker_hold_vpn[fresh.vpn] = 1'b1;
+        first_ticket = lookup(1'b0, held.domain, held.asid, held.vpn);
+        wait_walk(held.vpn);
+        if (!walking) begin
+          walker_hold_vpn.delete(held.vpn);
+          wait_ticket(first_ticket);
+          walker_hold_vpn[held.vpn] = 1'b1;
+        end
+        cycles(10);
+
+        // both lookups in cycle t, the invalidation in t + lead
+        tickets.delete();
+        transfer = cycle + 2;
+        tickets.push_back(lookup(1'b0, held.domain, held.asid, held.vpn, 1'b0, lead < 4));
+        tickets.push_back(lookup(1'b1, fresh.domain, fresh.asid, fresh.vpn, 1'b0, 1'b1));
+        cycles(lead);
+        invalidate(INV_PAGE, DOMAIN, ASID + 16'd1, held.vpn, 1'b0);
+        if (inv_accepted_at != transfer + lead) begin
+          model.fail($sformatf("invalidation accepted in cycle %0d, planned for %0d", inv_accepted_at, transfer + lead));
+        end
+
+        // a second miss of the fresh page while its walk is held
+        cycles(12);
+        merge_ticket = lookup(1'b1, fresh.domain, fresh.asid, fresh.vpn);
+        while (directed[1].size() != 0 || presented[1].valid) @(negedge clk_core);
+        cycles(8);
+        fresh_walks = walk_count(fresh.vpn);
+        walker_hold_vpn.delete();
+        wait_ticket(first_ticket);
+        foreach (tickets[i]) begin
+          wait_ticket(tickets[i]);
+          if (model.outcomes.exists(tickets[i])
+              && model.outcomes[tickets[i]].cycle - model.outcomes[tickets[i]].latency != transfer) begin
+            model.fail($sformatf("lookup %0d transferred in cycle %0d, planned for %0d", i,
+                                 model.outcomes[tickets[i]].cycle - model.outcomes[tickets[i]].latency, transfer));
+          end
+        end
+        wait_ticket(merge_ticket);
+        while (inv_running) @(negedge clk_core);
+        if (lead < 4 && fresh_walks != 1) begin
+          model.fail($sformatf("entry of %h allocated in cycle %0d, after the invalidation's acceptance in cycle %0d, %s: %0d walks",
+                               fresh.vpn, transfer + 4, transfer + lead, "took no merge", fresh_walks));
+        end
+        if (lead == 4 && fresh_walks != 2) begin
+          model.fail($sformatf("entry of %h allocated in the invalidation's acceptance cycle %0d took a merge: %0d walks",
+                               fresh.vpn, transfer + lead, fresh_walks));
+        end
+
+        // installs of the entries allocated after acceptance
+        retire_on = 1'b1;
+        cycles(20);
+        wait_installs();
+        read_counter(12'h054, installs_after);
+        if (lead < 4 && installs_after - installs_before != 2) begin
+          model.fail($sformatf("INSTALLS rose by %0d for entries allocated after the invalidation's acceptance, expected 2",
+                               installs_after - installs_before));
+        end
+        expect_hits('{fresh});
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Invalidations during a rekey sweep of their domain
+  // ==========================================================================
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) @(negedge clk_core);
+  endtask
+
+  // An ASID, a domain and a sweeping page invalidation of domain 0, each
+  // accepted 40 cycles after the response of the domain's REKEY write. Each
+  // joins the rekey pass and ends within 600 cycles. Entries that the
+  // domain filled after the rekey are poisoned only where the kind covers
+  // them.
+  task automatic rekey_invalidate_joins();
+    localparam bit [1:0] DOMAIN = 2'd0;
+    bit [1:0]  kinds[3];
+    page_ref_t covered;
+    page_ref_t spared;
+    page_ref_t large_page;
+    bit [1:0]  resp;
+    longint    answered;
+    int        tickets[2];
+    int        saved_delay[2];
+    kinds       = '{INV_ASID, INV_DOMAIN, INV_PAGE};
+    saved_delay = '{walker_delay_min, walker_delay_max};
+
+    foreach (kinds[round]) begin
+      settle();
+      wait_sweeps();
+
+      // a large page sets the flag, so that the page invalidation sweeps
+      if (kinds[round] == INV_PAGE) begin
+        do begin
+          large_page = page(DOMAIN, 16'd3, find_vpn(DOMAIN, 2'd1, 1'b0));
+        end while (model.table_h.walk(DOMAIN, 16'd3, large_page.vpn).fault);
+        warm('{large_page});
+        wait_installs();
+      end
+
+      // entries of the new epoch, walked quickly so that the invalidation keeps its cycle
+      covered = fresh_page(DOMAIN, 16'd1);
+      do begin
+        spared = fresh_page(DOMAIN, 16'd2);
+      end while (spared.vpn[35:18] == covered.vpn[35:18]);
+      rekey(int'(DOMAIN), {$urandom, $urandom}, resp, answered);
+      if (resp != RESP_OKAY) model.fail($sformatf("rekey of domain %0d refused", DOMAIN));
+      walker_delay_min = 1;
+      walker_delay_max = 4;
+      tickets[0] = lookup(1'b0, covered.domain, covered.asid, covered.vpn);
+      tickets[1] = lookup(1'b1, spared.domain, spared.asid, spared.vpn);
+      wait_ticket(tickets[0]);
+      wait_ticket(tickets[1]);
+      walker_delay_min = saved_delay[0];
+      walker_delay_max = saved_delay[1];
+      remap(covered);
+      remap(spared);
+
+      if (cycle > answered + 38) model.fail($sformatf("invalidation not placed 40 cycles after the REKEY response in cycle %0d", answered));
+      wait_cycle(answered + 38);
+      invalidate(kinds[round], DOMAIN, covered.asid, covered.vpn);
+      expect_walks('{covered});
+      if (kinds[round] == INV_DOMAIN) expect_walks('{spared});
+      else expect_hits('{spared});
+    end
+  endtask
+
+  // Page probes of domains 1 to 3 accepted in each cycle from the push of
+  // a REKEY write of their domain to its response, so that the rekey edge
+  // falls before, inside and after the probe's first cycles. The AXI
+  // master's waits are off, so each write keeps its timing.
+  task automatic rekey_invalidate_edges();
+    bit [1:0]  domain;
+    bit [1:0]  resp;
+    bit [63:0] key;
+    int        target;
+    longint    pushed;
+    longint    accepted;
+    longint    idle_at;
+    longint    span;
+
+    settle();
+    wait_sweeps();
+    axi_eager = 1'b1;
+    span      = 12;
+    for (int offset = 0; offset <= span; offset++) begin
+      domain = 2'(1 + offset % 3);
+      while (inv_running || inv_presenting) @(negedge clk_core);
+      wait_status_clear(32'(1 << (2 + domain)), idle_at);
+      key = {$urandom, $urandom};
+      expect_write(12'h010 + 12'(8 * domain), key[31:0], RESP_OKAY);
+      expect_write(12'h014 + 12'(8 * domain), key[63:32], RESP_OKAY);
+
+      while (clk_axi !== 1'b0) @(negedge clk_core);
+      pushed   = cycle + 10;
+      accepted = pushed + offset;
+      fork
+        begin
+          wait_cycle(pushed);
+          axi_q.push_back('{write: 1'b1, address: 12'h004, data: 32'(1 << domain), strobe: 4'hF});
+          axi_issued++;
+          target = axi_issued;
+        end
+        begin
+          wait_cycle(accepted - 2);
+          inv_q.push_back('{kind: INV_PAGE, domain: domain, asid: 16'd1, vpn: random_vpn()});
+        end
+      join
+      while (axi_completed < target || inv_q.size() != 0 || inv_presenting) @(negedge clk_core);
+      if (axi_last_resp != RESP_OKAY) model.fail($sformatf("REKEY write of domain %0d ended with %0d", domain, axi_last_resp));
+      if (inv_accepted_at != accepted) begin
+        model.fail($sformatf("invalidation accepted in cycle %0d, planned for %0d", inv_accepted_at, accepted));
+      end
+      if (offset == 0) span = response_first - pushed + 2;
+      while (inv_running) @(negedge clk_core);
+      if (model.trace) begin
+        $display("cycle %0d: domain %0d REKEY pushed in %0d and answered in %0d, probe accepted in %0d, inv_done in %0d",
+                 cycle, domain, pushed, response_first, inv_accepted_at, inv_done_at);
+      end
+    end
+    axi_eager = 1'b0;
+  endtask
+
+  task automatic test_rekey_invalidate();
+    retire_pct = 100;
+    rekey_invalidate_joins();
+    rekey_invalidate_edges();
+  endtask
+
+  // ==========================================================================
+  // Ways handed between domains and the next mask sweep
+  // ==========================================================================
+
+  // Domain 3 holds ways 2, 6 and 7 and domain 0 holds ways 0 and 1. Each
+  // round starts from these masks, with the owner holding the way that the
+  // last mask sweep cleared, and its WAYMASK write takes a way from the other
+  // domain, which starts the next mask sweep.
+  localparam bit [31:0] HANDED_MASKS = 32'hC430_0803;
+
+  function automatic bit [1:0] round_owner(int round);
+    return round % 2 == 0 ? 2'd3 : 2'd0;
+  endfunction
+
+  function automatic bit [31:0] round_masks(int round);
+    return round % 2 == 0 ? 32'hC430_0802 : 32'hC030_0803;
+  endfunction
+
+  // A 4 KB page alone in its set, so that it installs in the lowest way of
+  // the domain's mask, which is the handed way
+  function automatic page_ref_t lone_page(bit [1:0] domain, bit [15:0] asid, int bank);
+    page_ref_t result;
+    bit [31:0] slot;
+    for (int tries = 0; tries < 1000; tries++) begin
+      result = fresh_page(domain, asid, bank);
+      slot   = {21'd0, domain, bank_of(result.vpn, model.key[domain]), set_of(result.vpn, model.key[domain])};
+      if (!occupancy.exists(slot)) begin
+        occupancy[slot] = 1;
+        return result;
+      end
+    end
+    model.fail($sformatf("no empty set for domain %0d", domain));
+    return result;
+  endfunction
+
+  // The falling edge before a rising clk_axi edge, at least lead cycles ahead
+  function automatic longint axi_slot(int lead);
+    longint slot;
+    slot = cycle + lead;
+    if (((slot - cycle) % 2 == 1) == (clk_axi === 1'b0)) slot++;
+    return slot;
+  endfunction
+
+  // A page probe of P, accepted in cycle a, and the second of two installs
+  // of R, retired in cycle s + install_offset, where s = a + probe_offset is
+  // the start of the round's WAYMASK write. P and R sit in the handed way,
+  // in banks 0 and 1. The probe must clear P, and the install must find R's
+  // first copy and skip its write.
+  task automatic handover_round(int round, int probe_offset, int install_offset);
+    page_ref_t probed;
+    page_ref_t installed;
+    xlate_t    old;
+    request_t  request;
+    bit [8:0]  tags[2];
+    int        tickets[2];
+    int        installs[3];
+    int        target_axi;
+    longint    pushed;
+    longint    accepted;
+
+    // P in the handed way, remapped
+    settle();
+    probed = lone_page(round_owner(round), 16'd1, 0);
+    warm('{probed});
+    expect_hits('{probed});
+    old = model.table_h.walk(probed.domain, probed.asid, probed.vpn);
+    remap(probed);
+
+    // R twice in the buffer, the first copy installed
+    installed = lone_page(round_owner(round), 16'd3, 1);
+    retire_on = 1'b0;
+    walker_hold_vpn[installed.vpn] = 1'b1;
+    request           = '{default: 0};
+    request.fixed_rob = 1'b1;
+    request.vpn       = installed.vpn;
+    request.asid      = installed.asid;
+    request.domain    = installed.domain;
+    for (int i = 0; i < 2; i++) begin
+      tags[i]        = allocate_tag(1'b1);
+      next_ticket++;
+      tickets[i]     = next_ticket;
+      request.ticket = tickets[i];
+      request.rob    = tags[i];
+      directed[1].push_back(request);
+    end
+    wait_walk(installed.vpn);
+    while (directed[1].size() != 0 || presented[1].valid) @(negedge clk_core);
+    cycles(8);
+    walker_hold_vpn.delete(installed.vpn);
+    wait_ticket(tickets[0]);
+    wait_ticket(tickets[1]);
+    read_counter(12'h054, installs[0]);
+    retire_forced_tag = tags[0];
+    retire_forced     = 1'b1;
+    cycles(60);
+    read_counter(12'h054, installs[1]);
+
+    // the probe, the second install and the mask sweep start
+    pushed   = axi_slot(24);
+    accepted = pushed + 1 - probe_offset;
+    fork
+      begin
+        wait_cycle(pushed);
+        axi_q.push_back('{write: 1'b1, address: 12'h008, data: round_masks(round), strobe: 4'hF});
+        axi_issued++;
+        target_axi = axi_issued;
+      end
+      begin
+        wait_cycle(accepted - 2);
+        inv_q.push_back('{kind: INV_PAGE, domain: probed.domain, asid: probed.asid, vpn: probed.vpn});
+      end
+      begin
+        wait_cycle(pushed - 1 + install_offset);
+        retire_forced_tag = tags[1];
+        retire_forced     = 1'b1;
+      end
+    join
+    while (axi_completed < target_axi || inv_q.size() != 0 || inv_presenting || inv_running) @(negedge clk_core);
+    if (axi_last_resp != RESP_OKAY) begin
+      model.fail($sformatf("WAYMASK write %h ended with %0d", round_masks(round), axi_last_resp));
+    end
+    if (inv_accepted_at != accepted || axi_start != pushed + 1) begin
+      model.fail($sformatf("probe accepted in cycle %0d and WAYMASK write started in cycle %0d, planned for %0d and %0d",
+                           inv_accepted_at, axi_start, accepted, pushed + 1));
+    end
+    if (model.trace) begin
+      $display("cycle %0d: probe accepted in %0d, second install retired in %0d, WAYMASK write from %0d to %0d, inv_done in %0d",
+               cycle, inv_accepted_at, pushed + 1 + install_offset, axi_start, response_first, inv_done_at);
+    end
+    retire_on = 1'b1;
+    wait_sweeps();
+    read_counter(12'h054, installs[2]);
+
+    // P cleared, R written once
+    expect_walks('{probed});
+    expect_no_old_page(probed, old, '{});
+    if (installs[1] - installs[0] != 1 || installs[2] - installs[1] != 0) begin
+      model.fail($sformatf("%s %h, the second retired %0d cycles after the WAYMASK write started, wrote %0d and %0d entries",
+                           "two installs of", installed.vpn, install_offset, installs[1] - installs[0],
+                           installs[2] - installs[1]));
+    end
+    expect_hits('{installed});
+    expect_write(12'h008, HANDED_MASKS, RESP_OKAY);
+  endtask
+
+  // Pages of domain 3 in way 2 of both banks, looked up on both ports in
+  // every cycle across the WAYMASK write of an even round, after an odd
+  // round. Domain 3 keeps way 2, so every lookup hits.
+  task automatic handover_lookups();
+    page_ref_t kept[2];
+    bit [1:0]  resp;
+    settle();
+    for (int b = 0; b < 2; b++) kept[b] = lone_page(2'd3, 16'd2, b);
+    warm('{kept[0], kept[1]});
+    expect_hits('{kept[0], kept[1]});
+    for (int p = 0; p < 2; p++) begin
+      stream_pool[p].delete();
+      stream_pool[p].push_back(kept[p]);
+      stream_expect_hit[p] = 1'b1;
+      stream_fresh_pct[p]  = 0;
+      stream_pct[p]        = 100;
+    end
+    stream_on[0] = 1'b1;
+    stream_on[1] = 1'b1;
+    cycles(10);
+    axi_write(12'h008, round_masks(0), 4'hF, resp);
+    if (resp != RESP_OKAY) model.fail($sformatf("WAYMASK write %h ended with %0d", round_masks(0), resp));
+    cycles(20);
+    stream_on[0] = 1'b0;
+    stream_on[1] = 1'b0;
+    drain();
+    stream_expect_hit = '{1'b0, 1'b0};
+    wait_sweeps();
+    expect_write(12'h008, HANDED_MASKS, RESP_OKAY);
+  endtask
+
+  task automatic test_mask_handover();
+    retire_pct = 100;
+    skip_pct   = 0;
+    axi_eager  = 1'b1;
+
+    // domain 1 gives up way 2, and domain 3 takes it
+    expect_write(12'h008, 32'hC030_0803, RESP_OKAY);
+    wait_sweeps();
+    expect_write(12'h008, HANDED_MASKS, RESP_OKAY);
+
+    // probes from 3 cycles after the write's start to 4 before it, installs retired from 1 cycle before it to 6 after
+    for (int round = 0; round < 8; round++) handover_round(round, round - 3, round - 1);
+    handover_lookups();
+    axi_eager = 1'b0;
   endtask
