@@ -122,6 +122,8 @@ module l2tlb_sweep
   logic [VPN_W-1:0]              vpn_q;
   logic [ASID_W-1:0]             asid_q;
   logic [DOM_W-1:0]              domain_q;
+  logic [1:0]                    kind_d;
+  logic [DOM_W-1:0]              domain_d;
   logic                          probe_bank_q;
   logic [SET_W-1:0]              probe_set_q;
   logic [VPN_W-1:0]              probe_round_one_q;
@@ -136,6 +138,8 @@ module l2tlb_sweep
   logic                          drained;
   logic [WAYS-1:0]               invalidation_ways;
   logic [DOMAINS-1:0]            invalidation_domains;
+  logic [DOMAINS-1:0]            invalidation_domains_d;
+  logic [DOMAINS-1:0]            domain_sweeping_q;
   logic [DOMAINS-1:0]            large_page_clear;
   logic [DOMAINS-1:0]            large_page_new;
 
@@ -289,8 +293,23 @@ module l2tlb_sweep
   assign mask_sweep_busy   = pending_q[MASK] | active_q[MASK];
   assign sweep_busy        = (pending_q | active_q) != '0;
   assign invalidation_busy = state_q != IDLE;
-  assign domain_sweeping   = rekey_sweeping
-                           | (invalidation_domains & {DOMAINS{pending_q[INVALIDATION] | active_q[INVALIDATION]}});
+  assign domain_sweeping   = domain_sweeping_q;
+
+  // Domains under a sweep
+  // The install pick and the lookups read these flags at the start of long
+  // paths, so they are registered from the sweep registers' next state.
+  assign kind_d   = accept ? inv_req_kind : kind_q;
+  assign domain_d = accept ? inv_req_domain : domain_q;
+  assign invalidation_domains_d = (kind_d == INV_ALL) ? '1 : (DOMAINS'(1) << domain_d);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      domain_sweeping_q <= '0;
+    end else begin
+      domain_sweeping_q <= pending_d[DOMAINS-1:0] | active_d[DOMAINS-1:0]
+                         | (invalidation_domains_d & {DOMAINS{pending_d[INVALIDATION] | active_d[INVALIDATION]}});
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Invalidation request
