@@ -342,10 +342,10 @@ module l2tlb_sweep
   // Invalidation sequence
   // --------------------------------------------------------------------------
 
-  // The choice between probe and sweep waits three cycles after the poison.
-  // An install written up to one cycle after the poison has set its
-  // large-page flag by then, because the install engine registers the
-  // cancel, and a later one is cancelled.
+  // The choice between probe and sweep is made four cycles after the
+  // acceptance. An install written up to one cycle after the acceptance has
+  // set its large-page flag by then, because the install engine registers
+  // the cancel, and a later one is cancelled.
   assign use_probe = (kind_q == INV_PAGE) & ~large_page_q[domain_q];
   assign drained   = (drain_q == 2'd3) & ~poisoned_pending;
 
