@@ -580,8 +580,8 @@ domain.
    * - A8
      - A lookup that hits the array and the fill buffer, or several fill
        buffer entries
-     - The array hit is returned and counted. Otherwise the hitting entry
-       with the lowest walk id gives the whole translation. The entries may
+     - The array hit is returned and counted. Otherwise one hitting entry
+       gives the whole translation, and which one is free. The entries may
        hold different walker answers of one page.
    * - A9
      - A lookup and an install to one set
