@@ -3,7 +3,7 @@
 # Tool commands for synthesis and layout
 # ----------------------------------------------------------------------------
 
-THREADS       ?= 8
+THREADS       ?= 7
 
 # Versions
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
