@@ -526,11 +526,11 @@ include eco/recover.mk
 CI_DIR       := build/ci
 CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
-# Two branches run side by side in each phase, 8 threads for the layout
+# Two branches run side by side in each phase, 7 threads for the layout
 # and 4 for the rest, which stays within the machine's 15 cores. The
-# layout branch keeps 8 threads, since the flow and the recovery repeat
-# exactly only at a fixed thread count.
-CI_LAYOUT_THREADS := 8
+# layout branch keeps the flow's 7 threads, since the flow and the
+# recovery repeat exactly only at a fixed thread count.
+CI_LAYOUT_THREADS := 7
 CI_OTHER_THREADS  := 4
 CI_FIRST_LAYOUT   := flow
 CI_FIRST_OTHER    := ci-function collision collision-bad
