@@ -818,8 +818,9 @@
     retire_pct   = 100;
     skip_pct     = 0;
     installed_seen = '{1'b0, 1'b0};
-    for (int k = -4; k <= 8; k++) begin
+    for (int k = -4; k <= 12; k++) begin
       settle();
+      wait_installs();
       target    = fresh_page(2'd1, 16'd3);
       old       = model.table_h.walk(target.domain, target.asid, target.vpn);
       retire_on = 1'b0;
@@ -2499,7 +2500,6 @@
         merge_ticket = lookup(1'b1, fresh.domain, fresh.asid, fresh.vpn);
         while (directed[1].size() != 0 || presented[1].valid) @(negedge clk_core);
         cycles(8);
-        fresh_walks = walk_count(fresh.vpn);
         walker_hold_vpn.delete();
         wait_ticket(first_ticket);
         foreach (tickets[i]) begin
@@ -2511,6 +2511,7 @@
           end
         end
         wait_ticket(merge_ticket);
+        fresh_walks = walk_count(fresh.vpn);
         while (inv_running) @(negedge clk_core);
         if (lead < 4 && fresh_walks != 1) begin
           model.fail($sformatf("entry of %h allocated in cycle %0d, after the invalidation's acceptance in cycle %0d, %s: %0d walks",
