@@ -27,31 +27,31 @@ edge and steer the drivers through queues and settings.
 
 The testbench has the parts below.
 
-=====================  =======================================================
-Part                   Behaviour
-=====================  =======================================================
-Clocks                 ``clk_core`` at the period given by ``+period_ns``,
-                       ``clk_axi`` at half rate, rising with every other
-                       rising edge of ``clk_core``
-L1 drivers             one per port, with directed requests and streams from
-                       a page pool at a set rate
-ROB                    allocates tags in order, skips tags of instructions
-                       without lookups, retires only answered tags and
-                       squashes at random or on demand, reissuing the tags
-Walker                 samples the page table when it accepts a walk, answers
-                       after a random delay in any order, can hold or time
-                       answers, and answers walks of an earlier reset before
-                       it acknowledges the flush
-Invalidation requester one request at a time, of every kind
-AXI4-Lite master       one transfer at a time, address and data in either
-                       order, random ready on the response channels, random
-                       waits that a test can switch off so that a write's
-                       timing repeats
-Resets                 asserted and released between clock edges at the
-                       minimum lengths, alone and together
-Watchdogs              per lookup, per AXI transfer, per invalidation, for a
-                       ready held low and for the whole run
-=====================  =======================================================
+======================  ======================================================
+Part                    Behaviour
+======================  ======================================================
+Clocks                  ``clk_core`` at the period given by ``+period_ns``,
+                        ``clk_axi`` at half rate, rising with every other
+                        rising edge of ``clk_core``
+L1 drivers              one per port, with directed requests and streams from
+                        a page pool at a set rate
+ROB                     allocates tags in order, skips tags of instructions
+                        without lookups, retires only answered tags and
+                        squashes at random or on demand, reissuing the tags
+Walker                  samples the page table when it accepts a walk, answers
+                        after a random delay in any order, can hold or time
+                        answers, and answers walks of an earlier reset before
+                        it acknowledges the flush
+Invalidation requester  one request at a time, of every kind
+AXI4-Lite master        one transfer at a time, address and data in either
+                        order, random ready on the response channels, random
+                        waits that a test can switch off so that a write's
+                        timing repeats
+Resets                  asserted and released between clock edges at the
+                        minimum lengths, alone and together
+Watchdogs               per lookup, per AXI transfer, per invalidation, for a
+                        ready held low and for the whole run
+======================  ======================================================
 
 2 Reference model
 =================
@@ -156,7 +156,7 @@ review.
        behind hits at acceptance, a secondary of a squashed primary, a
        walker answer across the probe's write, a resident page hit in
        every cycle, and an install met by a page invalidation from four
-       cycles before its retire to eight after, or by lookups in every
+       cycles before its retire to twelve after, or by lookups in every
        cycle
      - R2, R5, R6, S1, S2, S4
    * - ``+test=rekey``
@@ -219,6 +219,62 @@ review.
        second install finds the equal entry and skips its write
      - none
 
+Three runs end with the programs below, each after a core reset at the
+minimum length, so that it starts from the reset masks, keys and
+large-page flags and an empty array. Each program can also be run alone
+as ``+test=`` and its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Program
+     - Covers
+     - Run
+   * - ``poison_timing``
+     - A request's entry is walking, or filled and answered but not retired.
+       A lookup of its request on the instruction port and a miss of
+       another page of its 1 GB region on the data port, in the other
+       bank, transfer in cycle t. A page invalidation under another ASID,
+       which matches the entry on VPN[35:18], is accepted in cycle t + 1
+       to t + 4. Up to t + 3 the lookup must walk, the other page's entry,
+       allocated after acceptance, must take a merge from a second miss,
+       and both new entries must install (``INSTALLS`` rises by two). At
+       t + 4 that entry is allocated in the acceptance cycle, so it must be
+       poisoned, and the second miss must walk again.
+     - ``+test=invalidate``
+   * - ``rekey_invalidate``
+     - An ASID, a domain and a sweeping page invalidation of domain 0,
+       each accepted 40 cycles after the response of the domain's
+       ``REKEY`` write, must join the rekey pass and raise ``inv_done``
+       within 600 cycles. Pages filled after the rekey must walk again
+       where the kind covers them and hit where it does not. Page probes
+       of domains 1 to 3 are then accepted in each cycle from the issue of
+       a ``REKEY`` write of their domain to its response, so that the
+       rekey edge falls before, inside and after the probe's first cycles,
+       and each must end within 600 cycles.
+     - ``+test=rekey``
+   * - ``mask_handover``
+     - Way 2 is handed from domain 1 to domain 3. In eight rounds a
+       ``WAYMASK`` write removes a way of one domain and starts a mask
+       sweep, while a page of the other domain sits in a way that it keeps.
+       A page probe of that page is accepted from 3 cycles after the
+       write starts to 4 cycles before, and must clear the page. The
+       second of two installs of one request, whose first copy is in that
+       way, retires from 1 cycle before the write starts to 6 after, and
+       must skip its write. Lookups of domain 3 in way 2 of both banks, on
+       both ports in every cycle across a write that removes a way of
+       domain 0, must all hit.
+     - ``+test=rekey``
+   * - ``buffer_versions``
+     - Two misses in one 2 MB or 1 GB page, one on each port, walk
+       separately with retirement held, and the page is remapped between
+       the two walker answers, with either answer first. Lookups of two
+       other VPNs of the page on both ports then hit both entries, and
+       each response must carry one of the two answers whole, with its
+       PPN for its own VPN.
+     - ``+test=buffer_full``
+
 4 Figures
 =========
 
@@ -241,10 +297,11 @@ Figure                     Measured                             Goal
 ================
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic,
-and the bench must catch 26 and 14 of them. With the runs of section 3 it
-catches 26 of 30 and 17 of 20. The cases below were added for five
-mutants that changed behaviour at the ports, and each was also seen to
-fail on the same change made by hand in a copy of the RTL.
+and the bench must catch 26 and 14 of them. In the function checks of the
+sign-off command on commit b875bff, the runs of section 3 catch 27 of 30
+(90.0%) and 18 of 20 (90.0%), and they cover 1,158 of 1,158 lines and
+399 of 399 branches of the RTL. The directed cases below catch mutants
+that change behaviour at the ports in one narrow case.
 
 .. list-table::
    :header-rows: 1
@@ -253,6 +310,10 @@ fail on the same change made by hand in a copy of the RTL.
    * - Mutant
      - Change
      - Caught by
+   * - 0
+     - bit 55 of domain 2's key stuck at 1
+     - ``+test=placement``: the keyed steps find that bit 55 changes which
+       pages share a set, and a page expected to walk is answered as a hit
    * - 16
      - one entry never counts as older in one bit of the oldest-entry
        search
@@ -277,14 +338,8 @@ fail on the same change made by hand in a copy of the RTL.
        except its own
      - ``+test=placement``: a page that was touched last is replaced
 
-The mutants that survive in release 1.1 are listed below with the reason
-that no port-level test sees them. In the bench of release 1.2
-(``eco/hash.patch``) the keyed steps of ``+test=placement`` catch mutant 0,
-because there bit 55 of the key changes which pages share a set (ERROR
-"domain 2: expected a new walk, answered as a hit"). With it the bench
-catches 27 of 30 and 17 of 20 on the patched RTL, and mutants 13, 26, 28,
-92, 103 and 106 survive for the reasons below. These figures are from a
-run of the sign-off's function checks on the patched copy.
+Mutants 13, 26, 28, 92 and 103 survive. The table gives the reason that
+no port-level test sees them.
 
 .. list-table::
    :header-rows: 1
@@ -293,11 +348,6 @@ run of the sign-off's function checks on the patched copy.
    * - Mutant
      - Change
      - Reason
-   * - 0
-     - bit 55 of domain 2's key stuck at 1
-     - The set index of domain 2 is permuted, and every reader of the hash
-       takes the same key register, so pages that share a set still share
-       one.
    * - 13
      - one bit of the walk queue's pointer stuck at 0
      - One entry walks later in the round, and the order of walks is free
@@ -308,10 +358,11 @@ run of the sign-off's function checks on the patched copy.
        it.
    * - 28
      - bit 3 of the sweep's pair counter inverted
-     - Odd sets are visited in another order, and the order of a pass is
-       free. A simulation of the sweep engine alone showed every set read
-       and then written once in each compare pass, cleared once in each
-       write-only pass, and read once by a sweep that joins.
+     - Sets are visited in another order, and the order of a pass is
+       free. A simulation of the sweep engine alone, with rekeys, mask
+       sweeps and invalidations started at random, showed every set read
+       and then written once in each compare pass and cleared once in each
+       write-only pass, also for sweeps that join a running pass.
    * - 92
      - bank 1's install offer withdrawn when it is not taken at once
      - The offer returns at the bank's next turn, so an install starts a
@@ -323,10 +374,6 @@ run of the sign-off's function checks on the patched copy.
        never matches a lookup. A false hit needs a lookup of domain 3 whose
        compare follows the sweep's read of its own page's set in that way,
        which the bench cannot aim at because the sweep's order is free.
-   * - 106
-     - reset value of the poison pulse
-     - The pulse after reset finds every fill buffer entry free, because
-       lookups wait for init.
 
 6 Limits of the checks
 ======================
@@ -354,7 +401,9 @@ same-cycle misses of both ports need the ``REKEY`` write to take the same
 number of cycles to its edge each time. The ready pattern shows whether
 each pair met the edge, and the run fails if three tries miss it. The
 shared-walk and install cases of the invalidation run also fail when the
-design's timing stops them from reaching their scenario. The install's
+design's timing stops them from reaching their scenario, and
+``poison_timing``, ``rekey_invalidate`` and ``mask_handover`` fail when a
+request misses its planned cycle. The install's
 cancel of a poisoned entry is not seen at the ports, because the page
 probe follows any accepted install in the bank's engine and clears the
 entry. In the secondary and walker-answer cases around ``inv_done``, the
