@@ -411,10 +411,10 @@ check for the old PPN compares with the translation from before the
 remap, which no walk returned, so only the model's check of every hit
 against withdrawn translations covers those cases after ``inv_done``.
 
-6 Four-state check
+7 Four-state check
 ==================
 
-6.1 Bench
+7.1 Bench
 ---------
 
 A second, short testbench (``tb/l2tlb_xcheck_tb.sv``, top
@@ -458,7 +458,7 @@ unknown on, so an unknown enable would otherwise go unseen. A wait for a
 ready, a response, an invalidation or an AXI transfer that runs past 1,000
 cycles fails the run.
 
-6.2 Targets
+7.2 Targets
 -----------
 
 The check runs at two levels, and once on a design that must fail, as the
@@ -480,7 +480,7 @@ The PDK has Verilog models of its RVT cells only. The netlist run renames
 the LVT and SLVT cells of a copy of the netlist to their RVT twins, which
 have the same functions.
 
-6.3 Results
+7.3 Results
 -----------
 
 The runs below were made on the RTL of this revision and on a placed
@@ -500,7 +500,7 @@ Target               Result
                      loaded only by a replacement record
 ===================  ==========================================================
 
-6.4 Limits
+7.4 Limits
 ----------
 
 The check tells known from unknown only. Levels, handshakes and the
@@ -519,10 +519,10 @@ asserted at one phase of the clocks, from one start state, and the cycles
 before the power-on resets release are not checked. Scan mode is not
 exercised.
 
-7 Scan shift test
+8 Scan shift test
 =================
 
-7.1 Bench
+8.1 Bench
 ---------
 
 ``make scan-shift`` simulates the layout netlist in shift mode. By default
@@ -546,7 +546,7 @@ no delay, so a flop whose clock arrives some delta cycles late still takes
 the old bit. The macros run on ``model/fakeram_256x128.sv`` and
 ``model/fakeram_256x64.sv``.
 
-7.2 Expected output
+8.2 Expected output
 -------------------
 
 The chain table is derived from the netlist and the order file as follows.
@@ -566,7 +566,7 @@ After n rising edges, ``scan_out`` of a chain must show the bit that
 entered its ``scan_in`` n minus its shift count edges earlier, inverted
 when the inversion parity is odd. Every edge from the shift count to the
 end is compared in four states, which is at least the longest chain plus
-65 bits (1,599 for the chains of section 6.4), so a whole load of every
+65 bits (1,599 for the chains of section 8.4), so a whole load of every
 chain is unloaded. A lockup latch is transparent while its launching
 clock is low, so with both clocks in phase it adds no shift. The test
 fails on any mismatch or unknown bit.
@@ -578,7 +578,7 @@ the chain report, when a chain has not exactly one lockup latch for each
 change of domain in the order, or when a lockup latch is not transparent
 while its clock is low.
 
-7.3 Faulty netlists
+8.3 Faulty netlists
 -------------------
 
 ``make scan-shift-bad`` runs the same test on four copies of the netlist
@@ -596,7 +596,7 @@ Fault       Change                                      Chains failed
 ``invert``  inverter added on the scan input            0 (every bit)
 ==========  ==========================================  =====================
 
-7.4 Results
+8.4 Results
 -----------
 
 The test was run on the placed netlist of that flow run and on the clock
@@ -628,7 +628,7 @@ Chain  Flops  Latches  Inversion  Bits checked
 7      1,534  0        even       1,599
 =====  =====  =======  =========  ============
 
-7.5 Limits
+8.5 Limits
 ----------
 
 The test checks the order, length and polarity of the chains, not their
