@@ -319,22 +319,22 @@ With every key at its reset value of zero, consecutive VPNs alternate
 banks. The set index hashes the VPN alone, so a global entry is found from
 every ASID.
 
-This is the hash of release 1.2. Release 1.1, the layout that the 1.2 ECO
-starts from, has the same bank bit and round one, and folds
+The collision figures of section 5.3.2 compare this hash with the set hash
+of release 1.1. That hash has the same bank bit and round one, and folds
 ``B = M xor K[63:28]`` without the second ``chi`` step:
 
-``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]``
+``set[j] = B[j] xor B[j+8] xor B[j+16] xor B[j+24] xor B[j+32]`` for
+j = 0 to 7, where ``B[j+32]`` counts only for j below 4.
 
-In 1.1, key bits 63:36 shift every page of a domain by the same XOR and
-never change which pages collide (section 15.1). Its fold adds ``B[j+32]``
-to set bits 3:0.
+Its round two is linear, so key bits 63:36 enter only as a constant XORed
+into the set index. They move every page of a domain by the same XOR and
+never change which pages collide.
 
 5.3.1 Users of the hash
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The functions are computed at the places below. Each reads only key bits
-that its stage held in release 1.1, so the change of round two adds no
-register and no stage.
+The functions are computed at the places below, each from the key bits
+that its own stage holds.
 
 =====================  =====  ====================  ==========================
 Place                  Stage  Computes              Key bits held
@@ -379,18 +379,16 @@ nonzero ``D``. Most random ``D`` give ``fold(L(.))`` rank 8, so about 1 in
 flipped bit gives rank 2, so about a quarter of them still collide. Key bits 35:0
 enter round one ahead of both nonlinear steps and the bank bit.
 
-The figures below are measured on the reference model (section 14.3 names
-the script and the run). A pair collides when both pages have the same
-bank bit and set index.
-
 The script ``scripts/collision_figures.sv`` (``make collision``) measures
-them on the reference model's own functions with a fixed seed, and
-``make collision-bad`` shows that the 1.1 hash fails them. The figures
-below are from run c2 (runs/eco_hash/collision.rst).
+the figures below on the reference model's own functions with a fixed
+seed. ``make collision-bad`` restores the hash of release 1.1 in a copy of
+the model, by taking back the model's part of ``eco/hash.patch``, and
+passes only when that copy fails the bars. The figures are those of run c2
+(runs/eco_hash/collision.rst).
 
-=======================================================  ========  ==========  =====
-Figure                                                   Bar       1.2 hash    1.1
-=======================================================  ========  ==========  =====
+=======================================================  ========  ==========  ========
+Figure                                                   Bar       Design      1.1 hash
+=======================================================  ========  ==========  ========
 Key pairs differing in bits 63:36 only (100 pairs,       <= 5%     0.46%       100%
 1,000,326 colliding pairs), share still colliding
 The same, worst key pair                                 <= 5%     1.72%       100%
@@ -399,22 +397,22 @@ pairs a bit), worst bit                                            (bit 39)    (
 Single flipped bit, bits 63:36                                     24.8-25.2%  100%
 Single flipped bit, bits 35:28                                     2.1-4.8%
 Single flipped bit, bits 27:0                                      7.7-10.0%
-=======================================================  ========  ==========  =====
+=======================================================  ========  ==========  ========
+
+Chance is 1 in 256 (0.39%), because an upper-bit rekey leaves the bank bit
+as it was (section 15.1).
 
 The script also reports, without a bar, the pages of a contiguous window
 beyond the two ways that the reset masks give a domain in a bank and set.
 
-=================================================  ========  =====
-Window                                             1.2 hash  1.1
-=================================================  ========  =====
+=================================================  ========  ========
+Window                                             Design    1.1 hash
+=================================================  ========  ========
 64 pages from VPN 0x400, zero keys                 0         0
 512 pages from VPN 0x400, zero keys                31        4
 64 pages, 200 random keys and bases, mean (worst)  0.01 (1)  0.18 (2)
 512 pages, 200 random keys and bases, mean         23.3      28.3
-=================================================  ========  =====
-
-A single upper bit keeps about a quarter of the pairs, as the rank of 2
-predicts. Chance is 1 in 256 (0.39%), since the bank bit stays.
+=================================================  ========  ========
 
 6 Translation
 =============
@@ -579,8 +577,9 @@ its current set and leave after a full circle.
 One invalidation runs at a time. Every kind poisons the matching fill
 buffer entries in the acceptance cycle, including entries allocated or
 filled in that cycle. A walker answer in the acceptance cycle counts as
-given before it. A poisoned entry neither hits, nor accepts a merge, nor
-installs, and a walk in flight answers its own requester only.
+given before it. Searches and merges see the poison from the next cycle
+on. A poisoned entry neither hits, nor accepts a merge, nor installs, and
+a walk in flight answers its own requester only.
 
 =========  ===========================================  ======================
 Kind       Array                                        Fill buffer poisoned
@@ -714,12 +713,12 @@ Core area                          58,525 um2      4.00 to 1
 Utilization                        62.2%           estimate
 =================================  ==============  ===========================
 
-The RTL is frozen at commit dfb5d8f, and the outline is fixed from its
-netlist. The floorplan stage counts 9,512.5 um2 of standard cells with
-every flop at the size of its scan twin, which with the macros gives the
-outline below at a starting utilization of 62.0%. The die keeps a margin
-of 1.35 um (five rows) around the core, and the macros stand 42 nm above
-the core's south edge so that their pins lie on the M4 tracks.
+The RTL froze at commit dfb5d8f, and the outline is fixed from that
+commit's netlist. The floorplan stage counts 9,512.5 um2 of standard cells
+with every flop at the size of its scan twin, which with the macros gives
+the outline below at a starting utilization of 62.0%. The die keeps a
+margin of 1.35 um (five rows) around the core, and the macros stand 42 nm
+above the core's south edge so that their pins lie on the M4 tracks.
 
 =================================  ==============  ===========================
 Frozen outline                     Value           Basis
@@ -938,25 +937,20 @@ supply stacks' pads on their tracks and stepped round them on M5 and M4.
 Like every signal wire, a trunk keeps the layer's spacing from the reserved
 tracks, which the rule report checks.
 
-The tree builder balances gated branches coarsely. Once routed and
-extracted, every leaf buffer or clock gate whose earliest register comes
-more than 29 ps before the mean arrival gets one buffer at its clock input,
-in two passes around the repair of the ECO stage.
+The tree builder balances gated branches coarsely. The flow's last stage
+(``make eco``) repairs the routed and extracted database. In it, every leaf
+buffer or clock gate whose earliest register comes more than 29 ps before
+the mean arrival gets one buffer at its clock input, in two passes around
+the stage's first repair round.
 
 In the north strip the fill buffer's trunks run side by side on M6 among
 the signal wires. Where a trunk changes M6 track and a long signal wire
 holds the M7 column of the jog, the router steps through M5 instead. The
-ECO stage finds every trunk wire below M6 that lies more than 0.5 um from
+last stage finds every trunk wire below M6 that lies more than 0.5 um from
 a pin of its net, and reroutes that trunk together with the signal nets
 that have wires on M5 to M7 near the step, clearing 1 um further in each
 pass, up to four passes. A repair round follows, since the reroute moves
 the fill buffer's clocks by a few picoseconds.
-
-Hold is repaired to a margin of 20 ps in every stage. Half of it covers
-the wires still to come and the loss when the block is timed flat in the
-core. The other half covers the sign-off's own extraction, which reads
-hold at FF up to 9.6 ps lower than the flow's on the same wires, mostly
-through a later ``clk_core`` capture on the long trunks.
 
 12.2 Power grid
 ---------------
@@ -1004,29 +998,38 @@ LVT is the base. Timing repair and the clock tree may use SLVT, up to 25%
 of instances. The clock tree needs an estimated 2,000 SLVT buffers, which
 is 2.4% of the instances.
 
-From release 1.3 the data path also uses RVT. The power recovery moves
-each combinational cell of the data path to the highest threshold that
-its setup slack at SS allows, SLVT to LVT and then LVT to RVT, in place
-and with the same footprint. The clock tree, registers, latches, clock
-gates, macros and port buffers keep their threshold. At SS an SLVT cell
-leaks about 6.4 times as much as its LVT twin (BUFx2: 71.3 against
-11.1 nW), and LVT about 7 times as much as RVT. The RVT exclusive-or
-cells stay at LVT, because their FF view has an arc that the SS view
-lacks (tools/README.rst). SLVT stays within 25% of instances.
+The data path also uses RVT. A recovery stage on the flow's final database
+(``build/l2tlb/final``) moves each combinational cell of the data path to
+the highest threshold that its setup slack at SS allows, SLVT to LVT and
+then LVT to RVT, in place and with the same footprint. It then removes the
+hold cells that the hold margin of section 12.4 does not need, and writes
+``build/rec/final``. The clock tree,
+registers, latches, clock gates, macros and port buffers keep their
+threshold. At SS an SLVT cell leaks about 6.4 times as much as its LVT twin
+(BUFx2: 71.3 against 11.1 nW), and LVT about 7 times as much as RVT. The
+RVT exclusive-or cells stay at LVT, because their FF view has an arc that
+the SS view lacks (tools/README.rst). SLVT stays within 25% of instances.
 
-12.4 Timing margins
--------------------
+12.4 Timing repair and margins
+------------------------------
 
-The flow repairs hold to 20 ps in its own timing (section 12.1), since its
-extraction reads hold up to 9.6 ps higher than sign-off's.
+Every layout session lets repair trade area for slack more freely (area
+per period 20) and lets timing-driven placement rebuild cones of logic.
+The flow runs at 7 threads, because its results repeat exactly only at a
+fixed thread count.
 
-The power recovery of release 1.3 times its changes on the extraction that
-sign-off runs, and its timing must agree with sign-off's within 3 ps at
-every endpoint that a change reaches (runs/correlation.rst). When the
-block is timed flat in the core, hold inside it reads 4 to 6 ps worse
-than in the block alone. Both margins of the recovery are the sum of the
-two allowances, so they hold for any timing that meets the correlation
-bar.
+The flow repairs hold to a margin of 20 ps in every stage. Half of it
+covers the wires still to come and the loss when the block is timed flat
+in the core. The other half covers sign-off's own extraction, which reads
+hold at FF up to 9.6 ps lower than the flow's on the same wires, mostly
+through a later ``clk_core`` capture on the long trunks.
+
+The recovery times its changes on the extraction that sign-off runs, and
+its timing must agree with sign-off's within 3 ps at every endpoint that a
+change reaches (runs/correlation.rst). When the block is timed flat in the
+core, hold inside it reads 4 to 6 ps worse than in the block alone. Both
+margins of the recovery are the sum of the two allowances, so they hold
+for any timing that meets the correlation bar.
 
 ==================  =========  ==========================================
 Margin              Value      Applies to
@@ -1127,9 +1130,8 @@ Stage  Path                                         Estimate   Left   Margin
 L0     port register, hash round one (100 ps) in    230        675    445
        parallel with arbitration and credit
        (200 ps), wire in the center (30 ps)
-L1     hash round two (300 ps, 200 ps in 1.1),      450        650    200
-       200 um of buffered drive (150 ps), to
-       macro address
+L1     hash round two (300 ps), 200 um of           450        650    200
+       buffered drive (150 ps), to macro address
 L2     compare (200 ps) and channel wire (20 ps)    220        530    310
        after the macro read
 L3     fill buffer search (450 ps), merge and       600        675    75
@@ -1138,12 +1140,10 @@ L3     fill buffer search (450 ps), merge and       600        675    75
 L4     response register to the north pins          60         305    245
 =====  ===========================================  =========  =====  ======
 
-The second ``chi`` step of release 1.2 adds one AND-NOT and one XOR level
-ahead of the fold. At the table's own rates of 33 to 50 ps a level that
-costs 67 to 100 ps, so the L1 row's margin rests on the estimate alone.
-Release 1.1 as routed (run r11) met its worst macro address path with
-129.9 ps to spare at SS, which leaves 30 to 63 ps for the ECO's placement
-and wires. The ECO's routed figures are in runs/eco_hash.
+The second ``chi`` step of round two puts one AND-NOT and one XOR level
+ahead of the fold, which at the table's rates of 33 to 50 ps a level
+costs 67 to 100 ps of the 300 ps. As routed, the flow's own timing meets
+setup at SS on every path, L1 included (worst slack 7.3 ps in run f2b).
 
 L3 is the critical stage, with no spare cycle behind it. The hit bound
 leaves no room for a wire stage, so it must close in one cycle as
@@ -1219,17 +1219,16 @@ Run                       Content
                           misses
 ========================  ====================================================
 
-The bench of release 1.2, in ``eco/hash.patch``, adds keyed steps to
-``+test=placement``, so the bench keeps its twelve runs. For each domain,
-with known keys, it fills the domain's two ways of a bank and set with
-pages that the model says collide under one key and not under a key that
-differs in bits 63:36 only (domain 2's bit 55 among them), installs a
-third, and checks at the ports which page was evicted. It then places
-pages under random keys, before and after such a rekey, and checks that
-each page invalidation removes exactly the page that a lookup would hit,
-which ties the sweep engine's probe to the lookup's bank and set. These
-steps fail on the RTL of release 1.1 and with bit 55 of domain 2's key
-held at 0 or at 1.
+``+test=placement`` ends with keyed steps, so that the bench keeps its
+twelve runs. For each domain, with known keys, it fills the domain's two
+ways of a bank and set with pages that the model says collide under one
+key and not under a key that differs in bits 63:36 only (domain 2's bit 55
+among them), installs a third, and checks at the ports which page was
+evicted. It then places pages under random keys, before and after such a
+rekey, and checks that each page invalidation removes exactly the page
+that a lookup would hit, which ties the sweep engine's probe to the
+lookup's bank and set. These steps fail on the RTL of release 1.1 and with
+bit 55 of domain 2's key held at 0 or at 1.
 
 14.3 Figures
 ------------
@@ -1257,8 +1256,9 @@ upper bound on the sweep's own length.
 14.4 Sign-off and the project's checks
 --------------------------------------
 
-Sign-off measures most targets. The project's own scripts cover the rest,
-as the table shows.
+Sign-off runs under ``signoff/l2tlb.toml`` on the recovered database
+(``build/rec/final``, section 12.3) and measures most targets. The project's own scripts cover
+the rest, as the table shows.
 
 =========================================  ===================================
 Target                                     Measured by
@@ -1290,54 +1290,33 @@ the drop of the levels above it.
 15 Limits
 =========
 
-15.1 Key bits of the set hash in release 1.1
---------------------------------------------
+15.1 Key bits of the bank bit
+-----------------------------
 
-This limit holds for release 1.1, the frozen base of the 1.2 ECO, and is
-removed by release 1.2 (section 5.3).
-
-In release 1.1 the bank bit takes key bits 35:0 only. The set hash takes
-bits 35:0 in round one, ahead of the nonlinear step, and bits 63:28 in
-round two, which is linear. Bits 63:36 therefore enter only as a constant
-that is XORed into the folded set index. For two keys ``K`` and ``K'`` of
-one domain with equal bits 35:0, every VPN ``V`` has the same bank under
-both keys and
-
-``set(V, K') = set(V, K) xor c``, with ``D = (K xor K')[63:28]`` and
-``c[j] = D[j+8] xor D[j+16] xor D[j+24] xor D[j+32]`` for j = 0 to 7,
-
-where ``D[j+32]`` counts only for j below 4 and ``D[7:0]`` is zero. Key
-bits 63:36 move every page of the domain to another set by the same XOR,
-but never change which pages share a bank and a set. A domain's collisions
-take at most 2^36 forms, not 2^64. The collision script measures 100% of
-colliding pairs kept for every upper-bit rekey (run c1). The mutant that
-forces bit 55 of domain 2's key survived the mutant run of release 1.1.
-
-In release 1.2 the upper bits pass the second ``chi`` step, and an
-upper-bit rekey keeps 0.4% of colliding pairs. The bank bit still takes key
-bits 35:0 only, so pages keep their bank under an upper-bit rekey, and
-software must still draw all 64 key bits at every rekey
-(doc/integration.rst).
+The bank bit takes key bits 35:0 only. A rekey that changes bits 63:36
+alone keeps every page in its bank and splits colliding pairs through the
+set index only (section 5.3.2). Software must therefore draw all 64 key
+bits at every rekey (doc/integration.rst).
 
 15.2 Replacement log drops
 --------------------------
 
-The workload run reports ``log_dropped_pct`` as 57.8 (sign-off of run z)
-on the 1.1 hash, and 59.3 on the 1.2 hash (sign-off of run r13), because
-the new hash puts the workload's pages in other sets. The counts below are
-those of the 1.1 hash and were not taken again on 1.2.
-Every dropped record is a lost update and not a coalesced duplicate,
-because a full log discards the record without comparing it (section 7.4).
-A lost update leaves the set's pseudo-LRU tree for the domain as the last
-kept record of that set and domain left it. Until the next kept record, an
-install into that set may then evict the way that was hit most recently.
-Under the reset way masks each domain has two ways in a bank, so the
-evicted entry is the more recent of the domain's two pages in that set.
+The workload run reports ``log_dropped_pct`` as 59.3 in the sign-off of
+release 1.3 (run r14). Every dropped record is a lost update and not a
+coalesced duplicate, because a full log discards the record without
+comparing it (section 7.4). A lost update leaves the set's pseudo-LRU tree
+for the domain as the last kept record of that set and domain left it.
+Until the next kept record, an install into that set may then evict the way
+that was hit most recently. Under the reset way masks each domain has two
+ways in a bank, so the evicted entry is the more recent of the domain's two
+pages in that set.
 
 Whether a loss changes the order depends on what the record repeats. The
-counts below were taken on the frozen RTL with the workload run at seed 1,
-which gives the same figures as the sign-off of run z (2000, 6, 522 and
-57.8). A monitor bound into each bank's log, in a scratch build of the
+counts below were taken on the RTL of commit dfb5d8f, which has the set
+hash of release 1.1, with the workload run at seed 1. That run gives the
+figures of run z's sign-off (2000, 6, 522 and 57.8). The present hash puts
+the workload's pages in other sets, and the counts were not taken again
+with it. A monitor bound into each bank's log, in a scratch build of the
 testbench outside the repository, sorted every dropped record against the
 previous record of the same bank, set and domain that reached the log. It
 also kept two pseudo-LRU trees for each set and domain, one updated by
