@@ -10,11 +10,12 @@ set_effort high
 
 # Repair trades area for slack more freely than by default, and
 # timing-driven placement may rebuild cones of logic. The repair rounds of
-# run f1 stopped where 1% of the period was worth 1.2% of the cell area,
-# with a quarter of the core still free. The area setting alone overflowed
-# global routing (run f2a); with the rebuilt cones, run f2b met setup after
-# detailed routing (runs/release_1_4.rst). The settings live in the design,
-# so they are made again whenever a session loads one.
+# runs t0 and f1 stopped where 1% of the period was worth 1.2% and 2.3% of
+# the cell area, with more free area in the core than the cells took. The
+# area setting alone overflowed global routing (run f2a); with the rebuilt
+# cones, run f2b met setup after detailed routing (runs/release_1_4.rst).
+# The settings live in the design, so they are made again whenever a
+# session loads one.
 proc repair_settings {args} {
     set_opt_config -area_per_period 20 -placement_remap 1
 }
