@@ -420,3 +420,54 @@ against sign-off's, paths between ``clk_core`` and ``clk_axi``, reset
 paths, the clock network's exclusion, chains of hold cells within a round,
 endpoints in several path groups, fill and tap cells, and hold at SS,
 which never binds.
+
+6 Review of the fault repairs of release 1.4
+=============================================
+
+The four repairs of release 1.4 (fill buffer pick, poison in the acceptance
+cycle, the mask sweep's ways in its start cycle, an invalidation joining
+its own domain's rekey pass) and the registered per-domain sweep flags were
+reviewed once, by a reviewer who had no part in them, against the interface
+and the specification. The review worked cases cycle by cycle in throw-away
+simulations: every invalidation kind accepted from three cycles before to
+three after a walker answer, 80 invalidations joining a rekey pass at pairs
+2 to 107 with a rekey edge in every cycle around the probe's decision, two
+answers of one page hitting on both ports, resets in mid-sweep, and an
+every-cycle comparison of the registered sweep flags with their former
+combinational form. It found no serious or moderate fault. Findings R1 to
+R3 are listed below with their cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 32 32 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - minor
+     - A merged entry 0 waits on walk 39 while entry 1 holds walk 1's
+       answer of the same page. A lookup that hits both gets walk 39's
+       answer, which interface A8 did not allow (it named the lowest walk
+       id).
+     - A8 leaves the choice among hitting fill buffer entries free, as the
+       ports cannot see entry indices.
+     - ``buffer_versions`` program (either answer, composed for the
+       requested VPN)
+   * - R2
+     - minor
+     - The comment on the probe-or-sweep decision counted from the former
+       poison cycle, one cycle late.
+     - The comment counts from the acceptance.
+     - none needed (comment only; the synthesized netlist is unchanged)
+   * - R3
+     - minor
+     - The port budget table gave the walker and invalidation inputs a
+       pin register path of 50 ps. The invalidation request now also sets
+       the fill buffer's poison registers and the sweep flags, and the
+       walker answer reaches the entries' state.
+     - The table names the paths and gives the slack measured on the
+       final layout (specification, section 13.4).
+     - whole sign-off of the release (slack)

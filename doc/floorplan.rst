@@ -35,7 +35,9 @@ utilization of 62%, and the die is 4:1 with a 1.35 um margin (five rows,
 
 At RTL freeze (commit dfb5d8f) the stage counted 9,512.5 um2 of cells,
 which gives a core of 468.18 x 115.02 um and a die of 470.88 x 117.72 um.
-These figures are fixed in the specification (section 11.1).
+These figures are fixed in the specification (section 11.1). The stage
+counts the netlist it reads, and on release 1.4's netlist (9,405.2 um2)
+it gives a core of 466.722 x 115.02 um and a die of 469.422 x 117.72 um.
 
 2. Regions
 ==========

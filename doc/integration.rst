@@ -11,7 +11,7 @@ Opossum-L2TLB integration notes
 ========
 
 Opossum-L2TLB is the second-level TLB of the secure client core. It is a
-flat ASAP7 block (``l2tlb``) of 470.88 x 117.72 um that runs at 1.15 GHz and
+flat ASAP7 block (``l2tlb``) of 469.422 x 117.72 um that runs at 1.15 GHz and
 holds 16 ``fakeram_256x128`` and 2 ``fakeram_256x64`` macros. The SoC places
 one block in each of its eight cores, with the load-store unit beyond its
 north edge and the L2 cache with its page walker beyond its south edge.
@@ -22,17 +22,18 @@ block.
 The behaviour at the ports is specified in ``doc/interface.rst`` and the
 design in ``doc/spec.rst``. These notes give what the chip needs to place,
 connect, time and test the block. Coordinates are in um from the south-west
-corner of the die. Layout figures are taken from run z, which is the routed
-layout of commit 9759373, unless another run is named.
+corner of the die. Layout figures are taken from run r15, the whole
+sign-off of release 1.4, unless another run is named.
 
-These notes describe release 1.3, the power and area recovery on the
-layout of release 1.2, which is the set hash ECO on the layout of release
-1.1 (``doc/spec.rst``, sections 5.3, 12.3 and 12.4). The recovery moves
-data-path cells to a higher threshold in place and removes hold cells;
-pins, outline, clock tree, function and the place of every remaining cell
-are unchanged. The state of the whole sign-off of run r14 is given in
-section 11. Figures of release 1.2 (run r13) are given beside them where
-they differ.
+These notes describe release 1.4, one new run of the flow from the RTL
+followed by the threshold and hold cell recovery on its final database
+(``doc/spec.rst``, sections 12.3 and 12.4). The floorplan sizes the core
+for 62% utilization of the netlist, so the die of release 1.4 is 1.458 um
+narrower than the 470.88 um of releases 1.1 to 1.3, and the macros of bank
+1 stand 1.458 um further west. The M9 supply straps are unchanged. Pins,
+placement, clock tree and scan chains come from the new run, so the pin
+order and the chains differ from release 1.3's. The state of the whole
+sign-off is given in section 11.
 
 2 Pins
 ======
@@ -49,8 +50,8 @@ The edges are summarized below.
 =========  =====  ======  ====================  ==============================
 Edge       Layer  Pins    Span (um)             Interfaces
 =========  =====  ======  ====================  ==============================
-North      M5     280     x 206.892 to 263.628  ``ilk_``, ``rob_``, ``dlk_``
-South      M5     185     x 218.988 to 263.340  ``ptw_``, ``inv_``
+North      M5     280     x 204.012 to 277.452  ``ilk_``, ``rob_``, ``dlk_``
+South      M5     185     x 204.012 to 264.012  ``ptw_``, ``inv_``
 West       M4     134     y 0.780 to 116.940    ``axi_``, ``clk_``, ``rst_``,
                                                 ``scan_``
 East                      none
@@ -68,36 +69,36 @@ The lookup and retire pins lie over the center region, at y = 117.678 um.
 ======================  ===  =====  ====================
 Bus                     Dir  Width  x span (um)
 ======================  ===  =====  ====================
-``ilk_req_vpn``         in   36     206.892 to 216.972
-``ilk_req_rob``         in   9      210.732 to 211.692
-``ilk_req_ready``       out  1      215.916
-``ilk_req_valid``       in   1      216.108
-``ilk_req_domain``      in   2      216.204 to 216.300
-``ilk_rsp_rob``         out  9      221.580 to 225.228
-``ilk_rsp_valid``       out  1      221.676
-``ilk_rsp_attr``        out  8      226.092 to 237.516
-``ilk_rsp_ppn``         out  40     226.284 to 236.652
-``ilk_rsp_size``        out  2      232.140 to 232.332
-``ilk_req_asid``        in   16     234.924 to 236.460
-``ilk_rsp_perm``        out  4      236.748 to 237.228
-``ilk_rsp_fault``       out  1      237.612
-``rob_retire_tag``      in   9      237.708 to 239.436
-``rob_squash_valid``    in   1      237.996
-``rob_squash_tag``      in   9      238.188 to 239.532
-``rob_retire_valid``    in   1      239.052
-``dlk_req_domain``      in   2      245.196 to 245.292
-``dlk_req_ready``       out  1      245.388
-``dlk_req_rob``         in   9      245.484 to 246.252
-``dlk_req_valid``       in   1      246.348
-``dlk_req_vpn``         in   36     246.444 to 249.804
-``dlk_rsp_attr``        out  8      249.900 to 260.748
-``dlk_rsp_ppn``         out  40     249.996 to 262.860
-``dlk_req_asid``        in   16     251.628 to 255.660
-``dlk_rsp_rob``         out  9      254.220 to 255.948
-``dlk_rsp_size``        out  2      256.044 to 256.140
-``dlk_rsp_valid``       out  1      256.236
-``dlk_rsp_perm``        out  4      258.156 to 263.628
-``dlk_rsp_fault``       out  1      261.708
+``ilk_req_vpn``         in   36     204.012 to 207.564
+``ilk_req_domain``      in   2      204.108 to 206.412
+``ilk_rsp_ppn``         out  40     223.980 to 233.388
+``ilk_rsp_valid``       out  1      229.452
+``ilk_rsp_size``        out  2      229.740 to 229.836
+``ilk_rsp_rob``         out  9      229.932 to 230.700
+``ilk_rsp_attr``        out  8      232.908 to 236.076
+``ilk_req_asid``        in   16     233.292 to 235.980
+``ilk_rsp_perm``        out  4      233.484 to 233.772
+``ilk_rsp_fault``       out  1      233.868
+``ilk_req_ready``       out  1      235.596
+``ilk_req_rob``         in   9      235.692 to 236.940
+``ilk_req_valid``       in   1      236.172
+``rob_retire_valid``    in   1      238.572
+``rob_retire_tag``      in   9      241.836 to 243.468
+``rob_squash_tag``      in   9      242.700 to 244.236
+``rob_squash_valid``    in   1      244.332
+``dlk_req_asid``        in   16     244.428 to 271.980
+``dlk_req_domain``      in   2      245.388 to 245.484
+``dlk_req_vpn``         in   36     245.580 to 249.036
+``dlk_rsp_attr``        out  8      249.132 to 267.468
+``dlk_rsp_perm``        out  4      249.324 to 259.788
+``dlk_rsp_ppn``         out  40     249.516 to 268.620
+``dlk_rsp_size``        out  2      262.092 to 265.548
+``dlk_rsp_valid``       out  1      275.436
+``dlk_rsp_rob``         out  9      275.532 to 276.588
+``dlk_req_valid``       in   1      276.108
+``dlk_req_ready``       out  1      276.300
+``dlk_rsp_fault``       out  1      276.396
+``dlk_req_rob``         in   9      276.684 to 277.452
 ======================  ===  =====  ====================
 
 2.3 South edge
@@ -109,28 +110,28 @@ as the north pins.
 ======================  ===  =====  ====================
 Bus                     Dir  Width  x span (um)
 ======================  ===  =====  ====================
-``ptw_rsp_valid``       in   1      218.988
-``ptw_rsp_ppn``         in   40     225.900 to 243.180
-``ptw_rsp_attr``        in   8      226.284 to 244.908
-``ptw_req_vpn``         out  36     230.796 to 246.636
-``ptw_flush_ack``       in   1      239.724
-``ptw_req_ready``       in   1      240.492
-``ptw_flush_req``       out  1      240.588
-``ptw_req_valid``       out  1      240.780
-``ptw_rsp_perm``        in   4      241.548 to 241.836
-``ptw_rsp_size``        in   2      243.276 to 243.372
-``ptw_rsp_id``          in   6      243.468 to 244.140
-``ptw_rsp_fault``       in   1      244.236
-``ptw_req_id``          out  6      246.732 to 247.212
-``ptw_req_domain``      out  2      247.308 to 247.404
-``ptw_req_asid``        out  16     247.500 to 248.940
-``inv_done``            out  1      249.036
-``inv_req_domain``      in   2      249.132 to 249.228
-``inv_req_kind``        in   2      249.324 to 249.420
-``inv_req_ready``       out  1      249.516
-``inv_req_valid``       in   1      249.612
-``inv_req_vpn``         in   36     249.708 to 263.340
-``inv_req_asid``        in   16     250.092 to 263.244
+``ptw_flush_ack``       in   1      204.012
+``ptw_flush_req``       out  1      214.188
+``ptw_rsp_ppn``         in   40     220.716 to 243.180
+``ptw_req_vpn``         out  36     221.772 to 247.116
+``ptw_rsp_attr``        in   8      234.636 to 245.676
+``ptw_rsp_perm``        in   4      240.300 to 243.468
+``ptw_rsp_valid``       in   1      241.260
+``ptw_rsp_size``        in   2      241.356 to 241.452
+``ptw_req_asid``        out  16     242.796 to 247.980
+``ptw_rsp_id``          in   6      243.660 to 244.524
+``ptw_rsp_fault``       in   1      244.620
+``ptw_req_valid``       out  1      245.292
+``ptw_req_ready``       in   1      245.388
+``ptw_req_id``          out  6      246.156 to 247.596
+``ptw_req_domain``      out  2      247.692 to 247.788
+``inv_done``            out  1      248.076
+``inv_req_asid``        in   16     248.172 to 264.012
+``inv_req_ready``       out  1      248.460
+``inv_req_domain``      in   2      248.556 to 248.652
+``inv_req_valid``       in   1      248.748
+``inv_req_vpn``         in   36     248.844 to 259.884
+``inv_req_kind``        in   2      248.940 to 249.132
 ======================  ===  =====  ====================
 
 2.4 West edge
@@ -143,30 +144,30 @@ clocks enter at mid-height, 0.384 um apart.
 Bus                     Dir  Width  y span (um)
 ======================  ===  =====  ====================
 ``scan_in``             in   8      0.780 to 115.308
+``scan_out``            out  8      57.132 to 66.732
 ``clk_axi``             in   1      58.476
 ``clk_core``            in   1      58.860
-``scan_out``            out  8      59.628 to 70.572
-``axi_wdata``           in   32     90.252 to 97.644
-``axi_wstrb``           in   4      91.308 to 94.572
-``rst_core_n``          in   1      93.420
 ``scan_en``             in   1      93.996
-``axi_wvalid``          in   1      95.820
-``axi_wready``          out  1      96.588
-``axi_awaddr``          in   12     97.452 to 115.788
-``axi_bready``          in   1      97.740
-``axi_bresp``           out  2      97.836 to 98.412
-``axi_bvalid``          out  1      98.700
-``axi_rdata``           out  32     99.756 to 108.492
-``axi_awvalid``         in   1      100.044
-``axi_araddr``          in   12     100.332 to 116.940
-``scan_mode``           in   1      100.812
-``axi_awready``         out  1      100.908
-``axi_arvalid``         in   1      102.156
-``axi_arready``         out  1      102.252
-``rst_axi_n``           in   1      102.924
-``axi_rready``          in   1      104.652
-``axi_rvalid``          out  1      105.708
-``axi_rresp``           out  2      105.996 to 106.764
+``axi_wdata``           in   32     94.476 to 100.140
+``axi_awaddr``          in   12     94.956 to 115.788
+``rst_core_n``          in   1      96.972
+``axi_bvalid``          out  1      97.068
+``axi_awready``         out  1      97.164
+``axi_wready``          out  1      97.356
+``axi_wstrb``           in   4      97.740 to 99.948
+``axi_wvalid``          in   1      97.836
+``axi_awvalid``         in   1      98.316
+``axi_bready``          in   1      98.412
+``scan_mode``           in   1      98.892
+``axi_bresp``           out  2      98.988 to 99.180
+``axi_arready``         out  1      99.372
+``axi_arvalid``         in   1      99.564
+``axi_rready``          in   1      100.044
+``rst_axi_n``           in   1      100.236
+``axi_rresp``           out  2      100.332 to 100.908
+``axi_rdata``           out  32     100.428 to 104.844
+``axi_rvalid``          out  1      100.716
+``axi_araddr``          in   12     101.868 to 116.940
 ``axi_awprot``          in   3      115.404 to 115.596
 ``axi_arprot``          in   3      115.884 to 116.076
 ======================  ===  =====  ====================
@@ -331,32 +332,32 @@ through, so the tester controls both resets directly.
 6 Scan
 ======
 
-The block has full scan in eight chains. The flops are ``SDFHx1`` scan
-flops, which have only an inverted output, so the data inverts at every
-flop and the tester's patterns must take the order and polarity from the
-final netlist. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. A chain
-that crosses from ``clk_axi`` to ``clk_core`` starts with its ``clk_axi``
-section, and a low-transparent lockup latch clocked by ``clk_axi``
-(``DLLx1``, ``DLLx3`` on chain 4 after repair) stands where the domain
-changes. The chains of run z are listed below.
+The block has full scan in eight chains. The flops are ``SDFH`` scan
+flops (``SDFHx1`` to ``SDFHx4``), which have only an inverted output, so the
+data inverts at every flop and the tester's patterns must take the order
+and polarity from the final netlist. Chain n runs from ``scan_in[n]`` to
+``scan_out[n]``. A chain that crosses from ``clk_axi`` to ``clk_core``
+starts with its ``clk_axi`` section, and a low-transparent lockup latch
+clocked by ``clk_axi`` (``DLLx1``, ``DLLx2`` on chain 4 after repair)
+stands where the domain changes. The chains of run r15 are listed below.
 
 =====  =============  ==============  ======  =======  ======  ========
 Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
        (um)           (um)                    flops    latch   flops
 =====  =============  ==============  ======  =======  ======  ========
-0      115.308        68.652          1,618   0        none    1,618
-1      1.356          70.572          1,618   0        none    1,618
-2      1.260          70.380          1,618   0        none    1,618
-3      1.164          70.284          1,618   5        1       1,613
-4      1.068          59.628          1,617   55       1       1,562
-5      0.972          59.820          1,618   26       1       1,592
-6      0.876          61.548          1,618   15       1       1,603
-7      0.780          69.516          1,618   3        1       1,615
+0      115.308        57.132          1,623   0        none    1,623
+1      1.356          66.732          1,623   0        none    1,623
+2      1.260          57.420          1,622   0        none    1,622
+3      1.164          66.060          1,623   9        1       1,614
+4      1.068          65.772          1,623   62       1       1,561
+5      0.972          65.484          1,623   31       1       1,592
+6      0.876          66.348          1,622   2        1       1,620
+7      0.780          57.612          1,623   0        none    1,623
 =====  =============  ==============  ======  =======  ======  ========
 
-The chains hold 12,943 flops. The longest chain takes 1,618 shift cycles,
-or 16.18 us at 100 MHz. The project's scan shift simulation flushes all
-eight chains on the final netlist of run z.
+The chains hold 12,982 flops. The longest chain takes 1,623 shift cycles,
+or 16.23 us at 100 MHz. The project's scan shift simulation flushes all
+eight chains on the final netlist of run r15.
 
 7 Power
 =======
@@ -405,17 +406,11 @@ and M7.
 =======================
 
 The set index is hashed under each domain's 64-bit key in two rounds
-(``doc/spec.rst``, section 5.3). In release 1.2 key bits 63 to 36 pass the
-second round's nonlinear step, so every key bit changes which pages share a
-set. The bank bit takes key bits 35 to 0 only, so a rekey that changes only
+(``doc/spec.rst``, section 5.3). Key bits 63 to 36 pass the second
+round's nonlinear step, so every key bit changes which pages share a set. The bank bit takes key bits 35 to 0 only, so a rekey that changes only
 bits 63 to 36 keeps every page in its bank. Software that rekeys a domain
 must therefore write all 64 bits of ``KEY_NEXT`` with fresh random values
 before each ``REKEY``.
-
-Release 1.1 folds key bits 63 to 36 in linearly, so there they only move
-every page of a domain by one constant and never change which pages
-collide (``doc/spec.rst``, section 15.1). The rule above covers both
-releases.
 
 10 Views
 ========

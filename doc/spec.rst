@@ -735,6 +735,11 @@ Die area                           55,432 um2
 From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test.
 
+The floorplan stage derives the outline from the netlist that it reads.
+Release 1.4's netlist counts 9,405.2 um2 of cells at scan size, so its core
+is 466.722 x 115.02 um and its die 469.422 x 117.72 um (55,260 um2), within
+the frozen die area but 1.458 um narrower than the frozen outline.
+
 The pins sit on the die edge and the macros stand flush with the south
 core edge. Coordinates below are in um from
 the die origin at the south-west corner.
@@ -1153,30 +1158,37 @@ placed and routed.
 -----------------
 
 The port budgets leave the time below inside the block, after 25 ps (50 ps
-for AXI) of uncertainty, setup or clock to output, and OCV.
+for AXI) of uncertainty, setup or clock to output, and OCV. The last column
+gives the worst slack of each group in ps, at SS in func mode, on the final
+layout of release 1.4 (OpenROAD's timer on OpenROAD's extraction, run q5,
+whose DEF run r15 rebuilt).
 
-=============================  =========  ======  ==========  =====  ======
-Port                           Budget     Left    Path        Est.   Margin
-=============================  =========  ======  ==========  =====  ======
-Lookup request in              390 ps     410     parity and  340    70
-                                                  ready
-Lookup response out            435 ps     305     pin wire    60     245
-Retire and squash in           480 ps     320     squash      240    80
-                                                  kill
-Walker, invalidation in        350 ps     450     pin         50     400
-                                                  register
-Walker, invalidation out       350 ps     390     pin wire    60     330
-AXI in (on ``clk_axi``)        700 ps     940     pin         50     890
-                                                  register
-AXI out (on ``clk_axi``)       700 ps     874     pin wire    60     814
-=============================  =========  ======  ==========  =====  ======
+=============================  =======  =====  ==============  =====  ======  =======
+Port                           Budget   Left   Path            Est.   Margin  Slack
+=============================  =======  =====  ==============  =====  ======  =======
+Lookup request in              390 ps   410    parity and      340    70      7.9
+                                               ready
+Lookup response out            435 ps   305    pin wire        60     245     83.1
+Retire and squash in           480 ps   320    squash kill     240    80      16.6
+Walker, invalidation in        350 ps   450    ready, entry    50     400     11.3
+                                               state, poison
+Walker, invalidation out       350 ps   390    pin wire        60     330     74.4
+AXI in (on ``clk_axi``)        700 ps   940    pin register    50     890     547.1
+AXI out (on ``clk_axi``)       700 ps   874    pin wire        60     814     802.9
+=============================  =======  =====  ==============  =====  ======  =======
 
 The lookup input path is the tightest. A request's bank parity (280 ps
 with the domain's key select) feeds both the port register and the
 conflict check that sets the registered ready for the next cycle (60 ps).
 The squash path reaches the response register, because a squash stops a
 response due in the next cycle. Entries and log records take the
-registered squash a cycle later.
+registered squash a cycle later. A walker answer reaches the entries'
+state and both ports' registered ready, which is low in the cycle after
+every answer, and its worst path ends at the instruction port's ready. An
+accepted invalidation sets the fill buffer's poison registers and the
+sweep's per-domain flags at its acceptance edge. The estimate of 50 ps
+counts the pin register alone, so that row's margin does not hold for
+these paths. Their measured slack is in the last column.
 
 14 Verification
 ===============

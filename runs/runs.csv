@@ -74,3 +74,10 @@ q3,recovery final (make rec at 7cba8fc),5.1 (OpenROAD timer),0.0,10.3 FF / 21.2 
 q4,recovery final (make rec at 24d8b54),5.0 (sign-off),0.0,10.3 FF / 21.2 SS,none,0,"q3 with untimed cells kept and tiers to 27 ps; 50,545 swaps, 6,577 hold cells removed, none put back; gate PASS, 31 endpoints within 20 ps; signoff --only electrical,slack,frozen passes",9.9,recovery.rst
 g4,recovery swaps (signoff --only slack electrical),7.3,0.0,15.9 FF,none,not run,"signoff run --only slack,electrical on q4's swap layout; 36 of 36 and 13 of 13 items pass",9.9,recovery.rst
 r14,recovery final (make signoff at 24d8b54),5.0,0.0,10.3 FF / 21.2 SS,none,0,"make signoff --record in a clean clone with the lock beside it; 1.1, 1.2 and 1.3 DEFs equal r13, r13 and q4; SIGNOFF PASS with lock and [frozen] (record N/A: first rows); rec-checks and collision pass; power 132.63 mW, cell area 11,660.5 um2, leakage 27.2% under 1.2",9.9,signoff_r14.rst
+t0,final (filled),-107.5,-12090.8,33.1 SS / 17.0 FF,none,0,"flow of release 1.1 on the RTL with the set hash folded in, no repairs; 8 threads; 72,190 synthesized cells; 400 endpoints under zero, worst at ports (lookup VPN to req_ready -109.3 ps on the final extraction)",12.4,release_1_4.rst
+f1,final (filled),-39.8,-1297.3,31.0 SS / 20.0 FF,none,0,"t0 with the four repairs; 8 threads; 69,354 synthesized cells; global route -160.1 ps on the sweep's domain register to the install registers",11.9,release_1_4.rst
+f2a,global route (failed),,,,overflow (GRT-0116),not routed,"f1 with the sweep's busy flags registered and repair at an area per period of 20; 7 threads; tree stage -208.7 ps",,release_1_4.rst
+f2b,final (filled),7.3,0.0,30.5 SS / 20.0 FF,none,0,"f2a with cone rebuilding in timing-driven placement; 7 threads; 70,024 synthesized cells; tree stage -5.6 ps, global route -1.6 ps, detailed route 7.0 ps",15.1,release_1_4.rst
+f2c,clock tree (stopped),,,,,not routed,"f2b's settings at 8 threads; stopped to free the cores once f2b met",,release_1_4.rst
+q5,recovery final (make rec on f2b),7.9 (OpenROAD timer),0.0,10.5 FF / 21.2 SS,none,0,"53,399 swaps, 5,608 hold cells removed and 1 put back (11,892 to 6,284); gate PASS, 4 setup endpoints within 20 ps at SS (start 4)",5.8,release_1_4.rst
+g5,recovery final (signoff --only slack electrical),7.9,0.0,10.5 FF,none,not run,"signoff run --only slack,electrical on q5's layout, 4 jobs; 36 of 36 and 13 of 13 items pass",5.8,release_1_4.rst
