@@ -435,28 +435,18 @@ SDC                               func and shift                the modes of
 ================================  ============================  ==================
 
 The kit has one set of extraction rules, so the two SPEF views carry the
-same wire parasitics (227.1 pF of wire capacitance at every corner in the
-sign-off of run r13, 222.8 pF in release 1.1). The views of release 1.2
-come from ``make eco-handoff``, which builds them from the ECO's final
-database. They were read back as those of release 1.1 were
-(``runs/handoff_readback.rst``, section 10): the pins, supply pins and
-reserved-track obstructions are unchanged, and the Liberty models agree
-with the flat block within 17.9 ps at SS and 9.8 ps at FF, the model being
-the more pessimistic side except for up to 2.6 ps on ``ptw_rsp_id`` inputs
-with about 840 ps of slack. The SDC in ``constraints/`` takes the mean clock
-arrival from the sign-off tools when it is read, so the hand-off SDC must
-carry that arrival as a number.
-
-The views of release 1.3 come from ``make rec-handoff``, which adds the
-RVT cell views to the same rules. They were read back with those views
-(``runs/handoff_readback.rst``, section 11): pins, supply pins and the
-reserved-track obstructions are unchanged, the netlist has 6,577 cells
-fewer (the removed hold cells), and the Liberty models agree with the flat
-block within 25.7 ps at SS and 12.5 ps at FF, on hold of invalidation
-inputs where the model is the pessimistic side. The models are up to
-2.3 ps optimistic on ``ptw_rsp_id`` inputs with about 850 ps of slack.
-The chip's timing and LVS need the kit's RVT Liberty, LEF and GDS besides
-the LVT and SLVT ones.
+same wire parasitics. The views of release 1.4 come from
+``make rec-handoff``, which builds them from the recovered database with
+the RVT cell views added to the rules. They were read back
+(``runs/handoff_readback.rst``, section 12): the abstract is 469.422 um
+wide, every pin lies on its edge, the supply pins and the reserved-track
+obstructions cover what they must, and the Liberty models agree with the
+flat block within 5.8 ps at SS and 7.5 ps at FF, with the model the more
+pessimistic side except for up to 1.4 ps on setup at SS. The SDC in
+``constraints/`` takes the mean clock arrival from the sign-off tools when
+it is read, so the hand-off SDC must carry that arrival as a number. The
+chip's timing and LVS need the kit's RVT Liberty, LEF and GDS besides the
+LVT and SLVT ones.
 
 11 Open at release
 ==================

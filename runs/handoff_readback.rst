@@ -392,3 +392,50 @@ Not checked on release 1.3:
   by the router's LEF reader for the abstract, the hand-off SDC read for its
   clocks only, the FF SPEF a copy of the SS one, and DRC, LVS and the GDS
   against the final DEF left to sign-off.
+
+12. Release 1.4
+===============
+
+``make rec-handoff`` built release 1.4's views from the recovered database
+of run q5, whose final DEF run r15 rebuilt, in the checkout at three
+threads. Its rule report ended in CHECK PASS with no open item (0 trunk
+wires below M6 on 542 trunk nets, 0 of 242,799 M6 and 0 of 116,925 M7
+signal shapes on a reserved track, padding clean on 41,426 padded cells).
+The readback ran with the RVT views, as for release 1.3:
+
+::
+
+   PYTHON_EXE=/path/to/python-with-klayout THREADS=3 CELL_VTS="LVT SLVT RVT" \
+   runs/readback/readback.sh build/rec/handoff OUT_DIR
+
+The figures below compare with those of release 1.3 (section 11).
+
+.. table:: Readback of release 1.4 against release 1.3
+
+   ===============================  ========================  ========================
+   Figure                           Release 1.3               Release 1.4
+   ===============================  ========================  ========================
+   Outline                          470.880 x 117.720 um      469.422 x 117.720 um
+   Pins by edge (N, S, W, E)        280, 185, 134, 0          280, 185, 134, 0
+   Pins off their specified edge    0                         0
+   Supply pins on M9                183 shapes                183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,839               459 / 1,833
+   Obstruction cover M6 / M7        30.7% / 21.8%             29.4% / 21.0%
+   GDS placed cells                 677,202                   674,239
+   Reserved tracks with metal       0 / 0                     0 / 0
+   Model vs flat, SS, largest       25.7 ps (input hold)      5.8 ps (input setup)
+   Model vs flat, FF, largest       12.5 ps (input hold)      7.5 ps (input hold)
+   Model vs flat, outputs           within 0.7 ps             within 0.9 ps
+   Model most optimistic            2.3 ps (SS input setup)   1.4 ps (SS input setup)
+   l2tlb.v instances / nets         93,523 / 96,164           91,919 / 94,530
+   ===============================  ========================  ========================
+
+The die is 1.458 um narrower, because the floorplan sizes the core for the
+netlist that it reads (doc/spec.rst, section 11.1). M7 has six reserved
+tracks fewer for that reason. Pins keep their edges and counts, but their
+order along each edge comes from the new placement. The largest model
+differences are on ``ptw_rsp_fault`` (setup at SS) and ``ptw_rsp_attr[4]``
+(hold at FF), with the model the more pessimistic side. The model is at
+most 1.4 ps optimistic, on setup at SS.
+
+Not checked on release 1.4: the items of section 7, as on release 1.3.
