@@ -232,12 +232,11 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run r14 (release 1.3) met these budgets at every
-corner. The worst setup path at SS runs from ``ilk_req_vpn[21]`` to the
-instruction port's ready register with 5.0 ps of slack (release 1.2:
-7.3 ps). Of the loss, 1.45 ps is the constraints' reference register for
-port delays, which the recovery's rerouting changed (section 4). The worst
-hold path at FF has 10.3 ps (release 1.2: 8.5 ps).
+The whole sign-off of run r15 (release 1.4) met these budgets at every
+corner. The worst setup path at SS runs from a lookup VPN input to the
+instruction port's ready register with 7.9 ps of slack (release 1.3:
+5.0 ps). The worst hold path at FF has 10.5 ps (release 1.3: 10.3 ps).
+``doc/spec.rst``, section 13.4, gives the worst slack of each port group.
 
 3.2 Scan shift mode
 -------------------
@@ -263,33 +262,27 @@ them at the pins comes off the slack of those paths.
 The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
-sink, macro clock pins included (run r13, release 1.2).
+sink, macro clock pins included, on OpenROAD's extraction of the final
+layout (run r15).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
-clk_core     869.565 ps  12,857    SS         383.6 ps         357.7 to  53.5 ps
-                                                               411.2
-clk_core                           FF         258.8 ps         236.5 to  39.3 ps
-                                                               275.9
-clk_axi      1739.13 ps  109       SS         380.8 ps         378.3 to  5.3 ps
-                                                               383.5
-clk_axi                            FF         230.0 ps         227.4 to  4.4 ps
-                                                               231.8
+clk_core     869.565 ps  12,896    SS         385.9 ps         365.1 to  53.5 ps
+                                                               418.6
+clk_core                           FF         255.1 ps         239.8 to  43.7 ps
+                                                               283.5
+clk_axi      1739.13 ps  108       SS         366.4 ps         360.8 to  6.3 ps
+                                                               367.1
+clk_axi                            FF         222.5 ps         219.5 to  4.4 ps
+                                                               223.9
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
-count the 5 scan lockup latches. The skew target is 60 ps. The ECO of
-release 1.2 and the recovery of release 1.3 leave the tree as it was (the
-sign-off's frozen clock tree check passes), and release 1.1 read 380.2 ps
-and 54.6 ps for ``clk_core`` at SS. On release 1.3 the project's clock
-script reads OpenROAD's extraction, and gives ``clk_core`` 392.0 ps and
-56.6 ps at SS with the same tree; the sign-off reads 56.5 ps of skew on
-both releases. The recovery's rerouting moved the clock arrivals by tenths
-of a ps, which made another register the one nearest the mean: port
-delays now count from a clock 1.45 ps later at SS than in release 1.2. The port
-budgets of section 3 count from the mean arrival at the registers alone,
-which the constraints take from the layout when they are read.
+count the 4 scan lockup latches. The skew target is 60 ps. The recovery
+leaves the tree's cells as they are. The port budgets of section 3 count
+from the mean arrival at the registers alone, which the constraints take
+from the layout when they are read.
 
 Scan shift runs both clocks at 100 MHz, in phase, and only in scan mode
 (``scan_mode`` and ``scan_en`` high). In functional mode both controls are
@@ -379,11 +372,11 @@ drop. In a hierarchy the IR-drop limit is therefore shared out between the
 levels, and the chip must budget the drop to the straps in addition to the
 block's 2%.
 
-Release 1.3 moved data-path cells to higher thresholds and removed hold
+The recovery moves data-path cells to higher thresholds and removes hold
 cells. The project's leakage script on the sign-off's power table reads
-standard-cell leakage at SS of 1.582 mW in run r14, against 2.172 mW in
-release 1.2 (27.2% less); the macros' 2.320 mW are unchanged. The eight
-blocks of the SoC thus leak 4.8 mW less at SS.
+standard-cell leakage at SS of 1.261 mW in run r15, against 2.172 mW in
+release 1.2 (42.0% less) and 1.582 mW in release 1.3; the macros' 2.320 mW
+are unchanged.
 
 8 Reserved tracks
 =================
@@ -399,7 +392,7 @@ The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
 clock wires and its supply via stacks keep off them (rule report of run
-r11), so the core's wires on these tracks meet no metal of the block on M6
+r15), so the core's wires on these tracks meet no metal of the block on M6
 and M7.
 
 9 Keys and the set hash
