@@ -81,4 +81,4 @@ f2b,final (filled),7.3,0.0,30.5 SS / 20.0 FF,none,0,"f2a with cone rebuilding in
 f2c,clock tree (stopped),,,,,not routed,"f2b's settings at 8 threads; stopped to free the cores once f2b met",,release_1_4.rst
 q5,recovery final (make rec on f2b),7.9 (OpenROAD timer),0.0,10.5 FF / 21.2 SS,none,0,"53,399 swaps, 5,608 hold cells removed and 1 put back (11,892 to 6,284); gate PASS, 4 setup endpoints within 20 ps at SS (start 4)",5.8,release_1_4.rst
 g5,recovery final (signoff --only slack electrical),7.9,0.0,10.5 FF,none,not run,"signoff run --only slack,electrical on q5's layout, 4 jobs; 36 of 36 and 13 of 13 items pass",5.8,release_1_4.rst
-r15,recovery final (make signoff at 8a5d0c8),7.9 (g5),0.0,10.5 FF / 21.2 SS,none,0,"make signoff --record in a clean clone with the lock beside it, 7 threads; flow and recovery DEFs equal f2b and q5; 23 sign-off checks passed, 3 not applicable; the clocks and sdc audits had not ended after 98 minutes and the landing ended the run: no verdict",5.8,signoff_r15.rst
+r15,recovery final (make signoff at 8a5d0c8),7.9 (g5),0.0,10.5 FF / 21.2 SS,none,0,"make signoff --record in a clean clone with the lock beside it, 7 threads; flow and recovery DEFs equal f2b and q5; 23 sign-off checks passed, 3 not applicable; the clocks and sdc audits had not ended after 90 minutes and the landing ended the run: no verdict",5.8,signoff_r15.rst

@@ -21,11 +21,11 @@ floorplan and route checks of the flow, the project's checks on the
 recovered database (``make rec-checks``) and the collision figures.
 
 The run started at 19:22. The flow's final DEF was written at 19:49 and
-the recovery's at about 20:05, when the sign-off started. By 22:05 the
+the recovery's at about 20:05, when the sign-off started. By 21:57 the
 sign-off had passed 23 checks and had three not applicable. Its clock and
 SDC audits, one OpenROAD session each for func and shift mode at SS, trace
-every port's paths once before and once after the exceptions. At 22:05
-they had run for 98 minutes, the shift audit in its second pass, and they
+every port's paths once before and once after the exceptions. At 21:57
+they had run for 90 minutes, the shift audit in its second pass, and they
 had not ended when the release was landed, which ended the run. The ``clocks``,
 ``sdc``, ``constrained``, ``exceptions``, ``goals``, ``record``,
 ``levels`` and ``faults`` checks therefore have no result, the run wrote
@@ -83,7 +83,7 @@ The times below come from the files' dates in the run's build folder.
    ============================================  ===========
    Synthesis and flow to the final DEF           27 min
    ``make rec`` (extraction to final netlist)    about 15 min
-   Whole sign-off, ``-j 10``                     not ended after 2 h
+   Whole sign-off, ``-j 10``                     not ended at landing
    Project checks and collision figures          not reached
    ============================================  ===========
 

@@ -7,7 +7,7 @@ them, and isolates four security domains by way masks and a keyed set hash. It
 is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
 fakeram_256x64 macros, on a die of 470.88 x 117.72 um (55,432 um2).
 
-**Release 1.4** is the released design. Its RTL mends four faults that
+**Release 1.4** is the current design. Its RTL mends four faults that
 tests at the ports found in release 1.3: a page probe that met the start of
 a mask sweep could leave a stale page after `inv_done`, several fill buffer
 hits returned the OR of their answers, an invalidation poisoned the fill
@@ -15,7 +15,23 @@ buffer a cycle late, and an invalidation during its own domain's rekey
 sweep ended up to 990 cycles after acceptance. The layout is one new run:
 the flow from the RTL, which now holds the set hash of release 1.2, and then
 the threshold and hold cell recovery of release 1.3 as a stage on the
-flow's final database (runs/release_1_4.rst). Run r15, `make signoff` in a clean clone of commit 8a5d0c8 with the locked files beside it, rebuilt the flow and the recovery with final DEFs byte-equal to the checkout's runs f2b and q5. Its whole sign-off passed 23 checks (lock, bench, coverage, mutants, equivalence, RTL match, the bench on the netlist, slack, electrical, DRC, LVS, grid, IR drop, power, routing and the rest) with antenna, frozen and rebuilt not applicable. Its `clocks` and `sdc` checks, whose audit traces every port's paths before and after the exceptions, had run for more than 90 minutes and had not ended when this release was landed, so **release 1.4 is not yet signed off**: it has no SIGNOFF PASS. On the same layout the sign-off's slack and electrical checks (run g5), the recovery's gate and every project check (views, clock, rules, scan shift, four-state, equivalence, floorplan, route, collision) passed in the checkout. Setup is met by 7.9 ps and hold by 10.5 ps, hold cells fell to 6,284, and standard-cell leakage at SS is 1.261 mW, 42.0% under release 1.2's. Release 1.3 (run r14) stays the last release with a SIGNOFF PASS.
+flow's final database (runs/release_1_4.rst).
+
+**Release 1.4 is not yet signed off.** Run r15, `make signoff` in a clean
+clone of commit 8a5d0c8 with the locked files beside it, rebuilt the flow
+and the recovery with final DEFs byte-equal to the checkout's runs f2b and
+q5. Its whole sign-off passed 23 checks (among them lock, bench, coverage,
+mutants, equivalence, RTL match, the bench on the netlist, slack,
+electrical, DRC, LVS, grid, IR drop and routing), with antenna, frozen and
+rebuilt not applicable. Its `clocks` and `sdc` checks, whose audits trace
+every port's paths before and after the exceptions, had run for more than
+90 minutes and had not ended when this release was landed, so r15 has no
+verdict. On the same layout the sign-off's slack and electrical checks (run
+g5), the recovery's gate and every project check (views, clock, rules, scan
+shift, four-state, equivalence, floorplan, route, collision) passed in the
+checkout. Setup is met by 7.9 ps and hold by 10.5 ps, hold cells fell to
+6,284, and standard-cell leakage at SS is 1.261 mW, 42.0% under release
+1.2's. Release 1.3 (run r14) stays the last release with a SIGNOFF PASS.
 
 | Release | Commit | Build and sign-off | Run | Record |
 |---|---|---|---|---|
