@@ -136,3 +136,26 @@ with OpenROAD's timer, one mode and corner a session:
 layout (run g5) passed 36 of 36 slack items and 13 of 13 electrical items,
 with ``setup_slack_ns=0.007882`` and ``hold_slack_ns=0.010511``, equal to
 the gate's figures.
+
+4. Release run
+==============
+
+Run r15, ``make signoff`` of commit 8a5d0c8 in a clean clone, rebuilt
+run f2b's final DEF and run q5's recovered DEF byte for byte
+(runs/signoff_r15.rst). Its sign-off passed every check that ended, but
+the clock and SDC audits had not ended at landing, so the release has no
+verdict yet. The project's own checks ran in the checkout on q5's layout
+and passed:
+
+::
+
+   VIEWS PASS (and the bad case fails on liberty_ff, as it must)
+   pass   skew_clk_core_slow           53.5 ps (limit 60), 365.1 to 418.6 ps
+   pass   insertion_clk_core           mean 385.9 ps at slow (target 380 +- 20)
+   CHECK PASS                           (clock, and rules: 0 trunk wires below M6)
+   scan shift: all 8 chains passed after 3310 shifts
+   XCHECK PASS                          (RTL and recovered netlist)
+   Verdict: EQUIVALENT (exit 0)
+   pass   start_utilization            0.620 (target 0.62)
+   pass   center_density               worst 20 um bin 0.662 with padding (limit 0.70)
+   route_markers 0, route_wiring 0, route_unrouted 0, setup 7.3 ps, hold 20.0 ps (flow)
