@@ -159,3 +159,9 @@ and passed:
    pass   start_utilization            0.620 (target 0.62)
    pass   center_density               worst 20 um bin 0.662 with padding (limit 0.70)
    route_markers 0, route_wiring 0, route_unrouted 0, setup 7.3 ps, hold 20.0 ps (flow)
+
+CI's early sign-off (``make ci-early``) on the flow's detailed placement of
+the same run passed its five checks, ``sdc`` among them with 21 of 21 items
+in 327 s, and the bad cases of the floorplan, clock, rule and route checks
+failed as they must (``make check-floorplan-bad check-clock-bad
+check-rules-bad check-route-bad``).
