@@ -444,14 +444,15 @@ LVT and SLVT ones.
 11 Open at release
 ==================
 
-Release 1.3 is the layout of run r14, whose whole sign-off ends in
-SIGNOFF PASS with the lock and the [frozen] table passing. The rule report that goes
-with the views is clean: no clock trunk wire lies below M6, no leaf wire
-above M5, and no signal or supply shape on a reserved M6 or M7 track.
-Setup and hold, the clock skew and insertion, the static drop and the
-port buffers meet their limits. The one open item is the recovery's own
-leakage target: standard-cell leakage at SS is 27.2% under release 1.2's,
-against the 30% asked for (``signoff/pending``). The whole sign-off of run
-r14 and the project's checks are recorded in ``runs/signoff_r14.rst``.
-Releases 1.1 and 1.2 remain buildable with ``make signoff-1.1`` and
-``make signoff-1.2``.
+Release 1.4 is the layout of run r15, which rebuilt the checkout's runs
+f2b and q5 byte for byte. Its whole sign-off passed every check that ended
+(among them slack, electrical, DRC, LVS, grid, IR drop, routing,
+equivalence and the bench on the netlist), but its clock and SDC audits
+had not ended when the release was landed, so the release is not yet
+signed off (``runs/signoff_r15.rst``). Until a whole run ends, the
+sign-off's port register skew and clock slew items are unjudged; the
+project's clock check on the same layout passes (section 4). The rule
+report that goes with the views is clean: no clock trunk wire lies below
+M6, no leaf wire above M5, and no signal or supply shape on a reserved M6
+or M7 track. The die is 1.458 um narrower than the outline frozen at RTL
+freeze (section 1). Releases 1.1 to 1.3 build at commit 87cbd7a.
