@@ -528,17 +528,16 @@ CI_FUNCTION  ?= lock,design,bench,coverage,mutants
 
 # Two branches run side by side in each phase, 7 threads for the layout
 # and 4 for the rest, which stays within the machine's 15 cores. The
-# layout branch keeps the flow's 7 threads, since the flow and the
-# recovery repeat exactly only at a fixed thread count.
+# layout branch keeps the flow's 7 threads, since the flow repeats exactly
+# only at a fixed thread count. The recovery, its gate and its checks run
+# in make signoff only.
 CI_LAYOUT_THREADS := 7
 CI_OTHER_THREADS  := 4
 CI_FIRST_LAYOUT   := flow
-CI_FIRST_OTHER    := ci-function collision collision-bad
-CI_SECOND_LAYOUT  := rec
-CI_SECOND_OTHER   := ci-early check-floorplan check-floorplan-bad check-clock-bad check-rules-bad \
-                     check-route check-route-bad scan-shift-bad x-check x-check-bad
-CI_THIRD_LAYOUT   := rec-gate
-CI_THIRD_OTHER    := rec-layout-checks
+CI_FIRST_OTHER    := ci-function collision collision-bad x-check x-check-bad \
+                     check-floorplan-bad check-clock-bad check-rules-bad check-route-bad
+CI_SECOND_LAYOUT  := equivalence check-views check-views-bad check-clock check-rules
+CI_SECOND_OTHER   := ci-early check-floorplan check-route scan-shift scan-shift-bad x-check-netlist
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(CI_FUNCTION) --out $(CI_DIR)/function
@@ -546,10 +545,9 @@ ci-function:
 ci-early: $(BUILD)/6_dplace.odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/6_dplace.def --out $(CI_DIR)/early
 
-# The first phase builds the flow beside the function checks, the second
-# runs the recovery beside the checks of the flow's placement and routing
-# and the checks' bad cases, and the third times the recovered layout
-# beside its own checks, the equivalence proof among them.
+# The first phase builds the flow beside the function checks and the
+# checks' bad cases, and the second checks the flow's layout, the
+# equivalence proof among them.
 ci:
 	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
 	@ci_start=$$(date +%s); \
@@ -559,16 +557,11 @@ ci:
 	scripts/ci_steps.sh $(CI_DIR) second_layout $(CI_LAYOUT_THREADS) $(CI_SECOND_LAYOUT) & \
 	scripts/ci_steps.sh $(CI_DIR) second_other $(CI_OTHER_THREADS) $(CI_SECOND_OTHER); \
 	wait; \
-	scripts/ci_steps.sh $(CI_DIR) third_layout $(CI_LAYOUT_THREADS) $(CI_THIRD_LAYOUT) & \
-	scripts/ci_steps.sh $(CI_DIR) third_other $(CI_OTHER_THREADS) $(CI_THIRD_OTHER); \
-	wait; \
 	cat $(CI_DIR)/first_layout.result $(CI_DIR)/first_other.result \
-	    $(CI_DIR)/second_layout.result $(CI_DIR)/second_other.result \
-	    $(CI_DIR)/third_layout.result $(CI_DIR)/third_other.result > $(CI_DIR)/summary.txt; \
+	    $(CI_DIR)/second_layout.result $(CI_DIR)/second_other.result > $(CI_DIR)/summary.txt; \
 	passed=$$(grep -c '^pass' $(CI_DIR)/summary.txt); \
 	failed=$$(grep -vc '^pass' $(CI_DIR)/summary.txt); \
-	steps=$$(echo $(CI_FIRST_LAYOUT) $(CI_FIRST_OTHER) $(CI_SECOND_LAYOUT) $(CI_SECOND_OTHER) \
-	    $(CI_THIRD_LAYOUT) $(CI_THIRD_OTHER) | wc -w); \
+	steps=$$(echo $(CI_FIRST_LAYOUT) $(CI_FIRST_OTHER) $(CI_SECOND_LAYOUT) $(CI_SECOND_OTHER) | wc -w); \
 	if [ $$((passed + failed)) -ne $$steps ]; then failed=$$((steps - passed)); fi; \
 	echo "$$passed passed, $$failed failed in $$(($$(date +%s) - ci_start)) s" | tee -a $(CI_DIR)/summary.txt; \
 	test $$failed -eq 0

@@ -182,9 +182,13 @@ probes:
 - Sign-off's `rtl` check rests 6 of its 41,565 compare points on 20,000
   random cycles (fill buffer free-entry flags) rather than a proof; the
   equivalence proof of `make equivalence` covers the netlist against the RTL.
-- CI now builds the flow (27 min at 7 threads in r15), the recovery (about
-  15 min) and the recovery's gate and checks (about 10 min) in turn, about
-  50 minutes against the 30-minute aim. It was not measured.
+- CI takes longer than its 30-minute aim. The CI service took 3,810 s for
+  release 1.4's landing, which built the flow, the recovery and the
+  recovery's checks in turn (runs/ci_4757407.rst). CI now checks the flow's
+  own layout and leaves the recovery to `make signoff`; a trial in a clean
+  clone passed in 2,224 s with other runs beside it, of which the flow took
+  1,906 s. The recovery's scripts are therefore exercised only by
+  `make signoff`.
 - Mutants 13, 26, 28, 92 and 103 survive; doc/verification.rst, section 5,
   gives the reason for each.
 
@@ -212,7 +216,7 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | Command | Result |
 |---|---|
 | `bash .ci/run` | the test command: installs what it uses and runs `make ci` |
-| `make ci` | in three phases of two branches side by side (7 and 4 threads): the flow to the GDS beside the function checks of the sign-off and the collision figures; then the recovery beside early sign-off, the floorplan and route checks and the bad cases of the project's checks; then the recovery's gate beside the view, clock, rule, scan shift, four-state and equivalence checks of the recovered database |
+| `make ci` | in two phases of two branches side by side (7 and 4 threads): the flow to the GDS beside the function checks of the sign-off, the collision figures, the four-state check on the RTL and the bad cases of the project's checks; then the equivalence proof, the view, clock and rule checks, early sign-off, the floorplan and route checks, scan shift and the four-state check on the flow's final layout |
 | `make flow` | synthesis to the routed, filled database and the GDS under `build/l2tlb/` |
 | `make rec` | the recovery on the flow's final database, to `build/rec/final/` |
 | `make signoff` | the flow, the recovery, the whole sign-off of `signoff/l2tlb.toml`, the floorplan and route checks, `make rec-checks` (the gate and the project's checks on the recovered database) and the collision figures; `SIGNOFF_JOBS` sets the sign-off's jobs apart from the flow's `THREADS`, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
