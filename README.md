@@ -166,6 +166,12 @@ probes:
   smaller, so the die is 1.458 um narrower (469.422 um) and bank 1's macros
   stand 1.458 um further west. The die area stays within the frozen 55,432
   um2. Pins keep their edges, but their order comes from the new placement.
+  Run out2 held the frozen outline on the same RTL, with port buffers kept
+  in every stage. It closed, and passed the recovery's gate and sign-off's
+  slack, electrical and power checks, but with 32 setup endpoints within
+  20 ps (4 on release 1.4), 11.5% SLVT and a total power 0.08 mW over
+  release 1.3's (runs/outline.rst). It is not in the flow, because its
+  layout has no whole sign-off yet.
 - Timing closure rests on one placement. Run f2a, with only the area
   setting, overflowed global routing, and runs t0 and f1, which differ only
   in the repaired logic, ended 67 ps apart. A later RTL change may need
