@@ -576,7 +576,8 @@ ci:
 .PHONY: signoff
 
 # The sign-off's jobs are set apart from the flow's threads, which fix the
-# layout. Its clock checks took 3,680 s at 10 jobs (runs/signoff_h4.rst).
+# layout. Its clock and SDC audits ran past 120 minutes on release 1.4
+# (runs/signoff_r16.rst).
 SIGNOFF_JOBS ?= $(THREADS)
 
 # The flow, the recovery on its final database, and the configuration with

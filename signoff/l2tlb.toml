@@ -3,9 +3,14 @@
 # Sign-off configuration of the flat l2tlb block
 # ----------------------------------------------------------------------------
 
-include = "signoff/l2tlb.limits.toml"
-design  = "design.json"
-patience = 2
+include  = "signoff/l2tlb.limits.toml"
+design   = "design.json"
+
+# The clock and SDC audits trace every port once before and once after the
+# exceptions, in one timer session a mode. On release 1.4 the first pass
+# alone took close to two hours, and patience 2 stopped both sessions at
+# 120 minutes (run r16).
+patience = 5
 
 # clk_axi is divided from the same source and rises with every other clk_core edge
 related_clocks = [["clk_core", "clk_axi"]]
