@@ -22,8 +22,8 @@ block.
 The behaviour at the ports is specified in ``doc/interface.rst`` and the
 design in ``doc/spec.rst``. These notes give what the chip needs to place,
 connect, time and test the block. Coordinates are in um from the south-west
-corner of the die. Layout figures are taken from run r15, the whole
-sign-off of release 1.4, unless another run is named.
+corner of the die. Layout figures are taken from run r16, the release
+run of release 1.4, unless another run is named.
 
 These notes describe release 1.4, one new run of the flow from the RTL
 followed by the threshold and hold cell recovery on its final database
@@ -232,7 +232,7 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The whole sign-off of run r15 (release 1.4) met these budgets at every
+The slack check of run r16 (release 1.4) met these budgets at every
 corner. The worst setup path at SS runs from a lookup VPN input to the
 instruction port's ready register with 7.9 ps of slack (release 1.3:
 5.0 ps). The worst hold path at FF has 10.5 ps (release 1.3: 10.3 ps).
@@ -263,7 +263,7 @@ The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
 sink, macro clock pins included, on OpenROAD's extraction of the final
-layout (run r15).
+layout (run r16).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
@@ -332,7 +332,7 @@ and polarity from the final netlist. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. A chain that crosses from ``clk_axi`` to ``clk_core``
 starts with its ``clk_axi`` section, and a low-transparent lockup latch
 clocked by ``clk_axi`` (``DLLx1``, ``DLLx2`` on chain 4 after repair)
-stands where the domain changes. The chains of run r15 are listed below.
+stands where the domain changes. The chains of run r16 are listed below.
 
 =====  =============  ==============  ======  =======  ======  ========
 Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
@@ -350,7 +350,7 @@ Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
 
 The chains hold 12,982 flops. The longest chain takes 1,623 shift cycles,
 or 16.23 us at 100 MHz. The project's scan shift simulation flushes all
-eight chains on the final netlist of run r15.
+eight chains on the final netlist of run r16.
 
 7 Power
 =======
@@ -374,7 +374,7 @@ block's 2%.
 
 The recovery moves data-path cells to higher thresholds and removes hold
 cells. The project's leakage script on the sign-off's power table reads
-standard-cell leakage at SS of 1.261 mW in run r15, against 2.172 mW in
+standard-cell leakage at SS of 1.261 mW in run r16, against 2.172 mW in
 release 1.2 (42.0% less) and 1.582 mW in release 1.3; the macros' 2.320 mW
 are unchanged.
 
@@ -392,7 +392,7 @@ The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
 clock wires and its supply via stacks keep off them (rule report of run
-r15), so the core's wires on these tracks meet no metal of the block on M6
+r16), so the core's wires on these tracks meet no metal of the block on M6
 and M7.
 
 9 Keys and the set hash
@@ -444,15 +444,17 @@ LVT and SLVT ones.
 11 Open at release
 ==================
 
-Release 1.4 is the layout of run r15, which rebuilt the checkout's runs
-f2b and q5 byte for byte. Its whole sign-off passed every check that ended
-(among them slack, electrical, DRC, LVS, grid, IR drop, routing,
-equivalence and the bench on the netlist), but its clock and SDC audits
-had not ended when the release was landed, so the release is not yet
-signed off (``runs/signoff_r15.rst``). Until a whole run ends, the
-sign-off's port register skew and clock slew items are unjudged; the
-project's clock check on the same layout passes (section 4). The rule
-report that goes with the views is clean: no clock trunk wire lies below
-M6, no leaf wire above M5, and no signal or supply shape on a reserved M6
-or M7 track. The die is 1.458 um narrower than the outline frozen at RTL
-freeze (section 1). Releases 1.1 to 1.3 build at commit 87cbd7a.
+Release 1.4 is the layout of run r16, which rebuilt the checkout's runs
+f2b and q5 byte for byte. Its sign-off passed every check that ran to its
+end (among them slack, electrical, power, DRC, LVS, grid, IR drop,
+routing, equivalence and the bench on the netlist), and the project's
+checks passed. Its clock and SDC audits were stopped by the sign-off's
+time-out of 120 minutes, so the release is not yet signed off
+(``runs/signoff_r16.rst``). Until a whole run ends, the sign-off's port
+register skew, clock slew, exception and constrained-endpoint items are
+unjudged; the project's clock check on the same layout passes (section 4).
+The rule report that goes with the views is clean: no clock trunk wire
+lies below M6, no leaf wire above M5, and no signal or supply shape on a
+reserved M6 or M7 track. The die is 1.458 um narrower than the outline
+frozen at RTL freeze (section 1). Releases 1.1 to 1.3 build at commit
+87cbd7a.

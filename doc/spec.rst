@@ -1161,7 +1161,7 @@ The port budgets leave the time below inside the block, after 25 ps (50 ps
 for AXI) of uncertainty, setup or clock to output, and OCV. The last column
 gives the worst slack of each group in ps, at SS in func mode, on the final
 layout of release 1.4 (OpenROAD's timer on OpenROAD's extraction, run q5,
-whose DEF run r15 rebuilt).
+whose DEF runs r15 and r16 rebuilt).
 
 =============================  =======  =====  ==============  =====  ======  =======
 Port                           Budget   Left   Path            Est.   Margin  Slack

@@ -17,25 +17,26 @@ the flow from the RTL, which now holds the set hash of release 1.2, and then
 the threshold and hold cell recovery of release 1.3 as a stage on the
 flow's final database (runs/release_1_4.rst).
 
-**Release 1.4 is not yet signed off.** Run r15, `make signoff` in a clean
-clone of commit 8a5d0c8 with the locked files beside it, rebuilt the flow
-and the recovery with final DEFs byte-equal to the checkout's runs f2b and
-q5. Its whole sign-off passed 23 checks (among them lock, bench, coverage,
-mutants, equivalence, RTL match, the bench on the netlist, slack,
-electrical, DRC, LVS, grid, IR drop and routing), with antenna, frozen and
-rebuilt not applicable. Its `clocks` and `sdc` checks, whose audits trace
-every port's paths before and after the exceptions, had run for more than
-90 minutes and had not ended when this release was landed, so r15 has no
-verdict. On the same layout the sign-off's slack and electrical checks (run
-g5), the recovery's gate and every project check (views, clock, rules, scan
-shift, four-state, equivalence, floorplan, route, collision) passed in the
-checkout. Setup is met by 7.9 ps and hold by 10.5 ps, hold cells fell to
-6,284, and standard-cell leakage at SS is 1.261 mW, 42.0% under release
-1.2's. Release 1.3 (run r14) stays the last release with a SIGNOFF PASS.
+**Release 1.4 is not yet signed off.** Run r16, `make signoff` in a clean
+clone of commit 4757407 with the locked files beside it, rebuilt the flow
+and the recovery with final DEFs byte-equal to runs f2b and q5 and ran to
+its end in 219 minutes. Its sign-off passed 24 checks (among them lock,
+bench, coverage, mutants, equivalence, RTL match, the bench on the netlist,
+slack, electrical, power, DRC, LVS, grid, IR drop, routing and goals), and
+every project check passed (gate, views, clock, rules, scan shift,
+four-state, equivalence, floorplan, route, collision). The `clocks`, `sdc`,
+`constrained` and `exceptions` checks failed without a finding: their
+audits, which trace every port's paths before and after the exceptions,
+were stopped by the sign-off's time-out of 120 minutes, and would have
+needed about three hours (runs/signoff_r16.rst). The sign-off
+configuration now allows 300 minutes (patience 5). Setup is met by 7.9 ps
+and hold by 10.5 ps, hold cells fell to 6,284, power is 132.12 mW and
+standard-cell leakage at SS 1.261 mW, 42.0% under release 1.2's. Release
+1.3 (run r14) stays the last release with a SIGNOFF PASS.
 
 | Release | Commit | Build and sign-off | Run | Record |
 |---|---|---|---|---|
-| 1.4 | 8a5d0c8 (flow and recovery stage from the RTL) | `make signoff` | r15 (clocks and sdc checks not ended) | runs/signoff_r15.rst |
+| 1.4 | 4757407 (flow and recovery stage from the RTL; RTL and layout as at 8a5d0c8) | `make signoff` | r16 (SIGNOFF FAIL: four checks stopped by the audits' time-out; r15 did not end) | runs/signoff_r16.rst, runs/signoff_r15.rst |
 | 1.3 | 24d8b54 (recovery on 1.2's database) | `make signoff` at 87cbd7a | r14 | runs/signoff_r14.rst |
 | 1.2 | 02e4dee (hash ECO on 1.1's database) | `make signoff-1.2` at 87cbd7a | r13 | runs/signoff_r13.rst |
 | 1.1 | f7d99b7 (RTL frozen at dfb5d8f) | `make signoff-1.1` at 87cbd7a | r11 | runs/signoff_r11.rst |
@@ -48,34 +49,33 @@ search and layout stage (`eco/hash.patch`, `eco/design.json`,
 `signoff/l2tlb_eco.toml` and `signoff/l2tlb_rec.toml` stay in the tree
 for them, outside the build and CI.
 
-![Release 1.4 (run r15): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
+![Release 1.4 (runs q5, r15 and r16): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r15 is
-`make signoff THREADS=7 SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record` in a clean
-clone of commit 8a5d0c8, with build/ on an empty cache folder and the
-locked files beside the clone (runs/signoff_r15.rst). Run r14 is release
-1.3's run of the same kind (runs/signoff_r14.rst). The project's own checks
-(gate, views, clock, rules, scan shift, four-state, equivalence, floorplan,
-route) ran in the checkout on the layout of runs f2b and q5, whose final
-DEFs r15 rebuilt byte for byte, because r15 had not reached them.
+in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r16 is
+`make signoff THREADS=7 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
+clone of commit 4757407, with build/ on an empty cache folder and the
+locked files beside the clone (runs/signoff_r16.rst). It ran the project's
+own checks (gate, views, clock, rules, scan shift, four-state, equivalence,
+floorplan, route, collision) after the sign-off. Run r14 is release 1.3's
+run of the same kind (runs/signoff_r14.rst).
 
-| Target | Specification | Release 1.4 (8a5d0c8, r15) | Release 1.3 (24d8b54, r14) | State |
+| Target | Specification | Release 1.4 (4757407, r16) | Release 1.3 (24d8b54, r14) | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.9 ps in func mode at SS (run g5 on the same layout); r15's slack check passed at every corner in both modes | 5.0 ps | met |
-| Hold, all corners | no negative slack | 10.5 ps at FF, 21.2 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
-| Instances | about 85,000 | 70,024 synthesized; 91,901 placed cells at sign-off | 72,172; 93,505 | met at placement |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.9 ps in func mode at SS; r16's slack check passed at every corner in both modes (36 of 36 items) | 5.0 ps | met |
+| Hold, all corners | no negative slack | 10.5 ps at FF (sign-off), 21.2 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
+| Instances | about 85,000 | 70,006 synthesized (sign-off's count); 91,901 placed cells | 72,172; 93,505 | met at placement |
 | Fill buffer entries | 48 asked, 16 to 56 accepted | 40 built, the size nearest 85,000 instances that passes the center check (doc/spec.rst, section 13.2) | 40 | within the accepted range |
 | Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | 62.0% of release 1.4's netlist; die 469.422 x 117.72 um (55,260 um2), 1.458 um narrower than the outline of the freeze, within its area | 470.88 x 117.72 um, kept | die area met; outline not kept |
 | SLVT share | at most 25% | 5.8% of standard cells after the recovery (15.1% in the flow's final) | 9.9% | met |
-| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r15, 16 of 16 items) | 2000, 6, 522 | met |
-| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in the checkout) | 0.46% (worst pair 1.72%); 25.23% | met |
+| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r16, 16 of 16 items) | 2000, 6, 522 | met |
+| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r16) | 0.46% (worst pair 1.72%); 25.23% | met |
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass; `make equivalence` on the recovered netlist: EQUIVALENT | pass; EQUIVALENT | met |
 | Bench on the netlist | passes | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 100% lines, 100% branches; 90.0% and 90.0% (survivors 13, 26, 28, 92, 103) | 100 / 99.75%; 90.0 / 85.0% | met |
-| Clock insertion and skew | 380 ps, 60 ps | `make check-clock` on the recovered layout (run q5, equal to r15): clk_core 385.9 ps at SS, skew 53.5 ps SS and 43.7 ps FF; clk_axi 366.4 ps, 6.3 ps. Sign-off's `clocks` check (port register skew, clock slew) had not ended in r15 | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | met by the project's check; sign-off's check not ended |
+| Clock insertion and skew | 380 ps, 60 ps | `make check-clock` on the recovered layout in r16: clk_core 385.9 ps at SS, skew 53.5 ps SS and 43.7 ps FF; clk_axi 366.4 ps, 6.3 ps. Sign-off's `clocks` check (port register skew, clock slew) was stopped by its time-out in r16 | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | met by the project's check; sign-off's check open |
 | Detailed routing | no marker, no open | 0 router markers, 0 wiring faults, 0 unrouted nets in the flow (`make check-route`); sign-off's routing passes | 0, 0 | met |
 | DRC, LVS, grid | clean, in one piece | drc, lvs and grid pass | all pass | met |
 | Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes (13 of 13 items) | passes | met |
@@ -83,9 +83,9 @@ DEFs r15 rebuilt byte for byte, because r15 had not reached them.
 | Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | CHECK PASS: no trunk wire below M6 on 542 trunk nets, no leaf wire above M5, nothing on a reserved track, padding clean on 41,426 padded cells | CHECK PASS | met |
 | Scan shift | every chain flushes | 8 of 8 chains on the recovered netlist (3,310 shifts) | 8 of 8 | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and on the recovered netlist | passes | met |
-| Whole sign-off | SIGNOFF PASS | not ended: 23 checks passed, antenna, frozen and rebuilt not applicable, clocks, sdc and the checks after them still running at landing (runs/signoff_r15.rst) | SIGNOFF PASS on r14 | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in r16: 24 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; clocks, sdc, constrained and exceptions stopped by the 120-minute time-out of their audits (runs/signoff_r16.rst) | SIGNOFF PASS on r14 | open |
 
-Open: the whole sign-off of release 1.4 (run r15 did not end before the landing; the next step is `make signoff` once more, which takes about three hours with its clock audit), the release's power and cell area figures, which that run writes at its end, the outline (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only. tb/pending lists no open item: the leakage target of release 1.3 is met by release 1.4.
+Open: the whole sign-off of release 1.4, whose clock and SDC audits need about three hours against the 120 minutes that the configuration allowed in r16 (now 300 minutes; the next step is `make signoff` once more, about five hours in all), the outline (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only. tb/pending lists no open item: the leakage target of release 1.3 is met by release 1.4.
 
 ## The fault repairs
 
@@ -143,17 +143,17 @@ runs/release_1_4.rst section 3).
   same extraction, endpoint by endpoint.
 
 The table below gives the recovery's own targets on release 1.4 against
-release 1.3, from run r15 unless another run is named. The hold cell and
+release 1.3, from runs r15 and r16 unless another run is named. The hold cell and
 leakage bars are those set for release 1.3.
 
 | Target | Bar | Release 1.4 | Release 1.3 (r14) | State |
 |---|---|---|---|---|
 | Hold cells | at least 2,000 fewer than the start | 6,284 left of 11,892, 5,608 fewer (1 put back); every endpoint keeps the 9 ps hold margin (10.5 ps at FF, 21.2 ps at SS) | 7,295 left of 13,872 | met |
-| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.261 mW, 42.0% under (scripts/leakage.py on r15's power table, runs/recovery/leakage_r15.txt) | 1.582 mW, 27.2% under | met |
-| Total power (power_mw) | under release 1.3's 132.63 mW | not read (the run's figures are written at its end) | 132.63 mW | open |
-| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | not read (as above) | 11,660.5 um2 | open |
+| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.261 mW, 42.0% under (scripts/leakage.py on the power tables of r15 and r16, runs/recovery/leakage_r15.txt) | 1.582 mW, 27.2% under | met |
+| Total power (power_mw) | under release 1.3's 132.63 mW | 132.12 mW (r16) | 132.63 mW | met |
+| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | 11,516.1 um2 (r16) | 11,660.5 um2 | met |
 | Setup endpoints within 20 ps at SS | at most twice the start's count | 4 (start 4, `make rec-gate`) | 31 (start 21) | met |
-| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | the gate's worst setup and hold, 7.88 and 10.51 ps, equal sign-off's (run g5) | 0.00 ps at every endpoint (run q4) | met at the worst endpoints; not compared endpoint by endpoint |
+| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | the gate's worst setup and hold, 7.88 and 10.51 ps, equal sign-off's (runs g5 and r16) | 0.00 ps at every endpoint (run q4) | met at the worst endpoints; not compared endpoint by endpoint |
 | SLVT share | at most 25% | 5.8% of standard cells | 9.9% | met |
 | Stage figures | recorded | 53,399 cells swapped, 47,952 resized in place, 5,608 removed, 0 added, 0 moved, 5,610 nets rerouted; about 15 min in r15 | 50,545 swapped, 6,577 removed | recorded |
 
@@ -195,6 +195,11 @@ probes:
   clone passed in 2,224 s with other runs beside it, of which the flow took
   1,906 s. The recovery's scripts are therefore exercised only by
   `make signoff`.
+- Sign-off's clock and SDC audits take about three times as long on
+  release 1.4's netlist as on release 1.3's: about three hours against 61
+  minutes, with each port traced in turn (runs/signoff_r16.rst). The cause
+  within the netlist was not found, and a whole `make signoff` now takes
+  about five hours.
 - Mutants 13, 26, 28, 92 and 103 survive; doc/verification.rst, section 5,
   gives the reason for each.
 
