@@ -5,7 +5,7 @@ instruction and a data lookup port from 4,096 entries in two banks of eight
 ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash. It
 is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
-fakeram_256x64 macros, on a die of 470.88 x 117.72 um (55,432 um2).
+fakeram_256x64 macros, on a die of 469.422 x 117.72 um (55,260 um2).
 
 **Release 1.4** is the current design. Its RTL mends four faults that
 tests at the ports found in release 1.3: a page probe that met the start of
@@ -68,7 +68,7 @@ run of the same kind (runs/signoff_r14.rst).
 | Hold, all corners | no negative slack | 10.5 ps at FF (sign-off), 21.2 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
 | Instances | about 85,000 | 70,006 synthesized (sign-off's count); 91,901 placed cells | 72,172; 93,505 | met at placement |
 | Fill buffer entries | 48 asked, 16 to 56 accepted | 40 built, the size nearest 85,000 instances that passes the center check (doc/spec.rst, section 13.2) | 40 | within the accepted range |
-| Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | 62.0% of release 1.4's netlist; die 469.422 x 117.72 um (55,260 um2), 1.458 um narrower than the outline of the freeze, within its area | 470.88 x 117.72 um, kept | die area met; outline not kept |
+| Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | 62.0% of release 1.4's netlist; die 469.422 x 117.72 um (55,260 um2), 1.458 um narrower than the outline of the freeze, within its area; trial run out2 held the frozen outline and closed, but is not in the flow (runs/outline.rst) | 470.88 x 117.72 um, kept | die area met; outline not kept |
 | SLVT share | at most 25% | 5.8% of standard cells after the recovery (15.1% in the flow's final) | 9.9% | met |
 | Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r16, 16 of 16 items) | 2000, 6, 522 | met |
 | Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r16) | 0.46% (worst pair 1.72%); 25.23% | met |
