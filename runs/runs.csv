@@ -86,3 +86,4 @@ out1,ECO stage (stopped),0.6 (detailed route),0.0,,none,0,"f2b's settings with t
 out2,recovery final (make rec-gate),7.65 (OpenROAD timer),0.0,10.40 FF / 16.47 SS,none,0,"out1 with port buffers kept in every stage; flow final 1.4 ps, hold 23.6 SS / 20.1 FF; hold cells 13,370 to 7,032; gate PASS, 32 endpoints within 20 ps (start 32); not landed",11.5,outline.rst
 g6,recovery final (signoff --only slack electrical power),7.6,0.0,10.4 FF,none,not run,"signoff run --only slack,electrical,power on out2's layout, 4 jobs; 36 of 36, 13 of 13 and 4 of 4 items pass; power 132.71 mW, standard-cell leakage 1.495 mW",11.5,outline.rst
 r16,recovery final (make signoff at 4757407),7.9,0.0,10.5 FF / 21.2 SS,none,0,"make signoff --record in a clean clone with the lock beside it, 7 threads, 8 sign-off jobs; flow and recovery DEFs equal f2b and q5; SIGNOFF FAIL: 24 checks passed, clocks, sdc, constrained and exceptions stopped by the 120-minute time-out of their audits; every project check and the collision figures pass; power 132.12 mW, cell area 11,516.1 um2; 219 min",5.8,signoff_r16.rst
+r16a,recovery final (signoff --only clocks sdc constrained exceptions),,,,none,not run,"r16's layout with patience 5, 4 jobs, alone on the machine; ended before the landing in the audits' first pass (func 509 of 575 ports, shift 533 of 594 after 79 minutes); no verdict",5.8,signoff_r16.rst

@@ -98,10 +98,25 @@ the sign-off's start. In run r15 they were still in their first pass after
 90 minutes, so the slowdown belongs to release 1.4's netlist, not to this
 run's load. The cause within the netlist was not found.
 
-``signoff/l2tlb.toml`` now sets patience 5, which allows 300 minutes. An
-audit-only run on r16's layout with that setting (``signoff run --only
-clocks,sdc,constrained,exceptions``, run r16a) was started after r16 and
-had not ended when this record was written; section 5 gives its state.
+``signoff/l2tlb.toml`` now sets patience 5, which allows 300 minutes.
+Run r16a, ``signoff run --only clocks,sdc,constrained,exceptions -j 4``
+with that setting on r16's layout and alone on the machine, started its
+audit sessions at 03:25, and both read their constraints by 03:37. It was
+ended at 04:44, before the landing, with no verdict. Its first pass had
+then reached the port counts below.
+
+.. table:: First pass of run r16a
+
+   =====  =====  =====  =====  =====
+   Mode   03:55  04:24  04:44  Ports
+   =====  =====  =====  =====  =====
+   func   64     271    509    575
+   shift  52     362    533    594
+   =====  =====  =====  =====  =====
+
+The first pass thus takes about 90 minutes alone on the machine, and with
+a second pass of about 65 minutes, each audit needs close to three hours,
+within the 300 minutes now allowed.
 
 3. Rebuilt layouts
 ==================
@@ -165,5 +180,5 @@ endpoints, maximum delays).
   clock slew, the SDC's exceptions and the constrained endpoints have no
   sign-off verdict on release 1.4. The project's clock check passes on the
   same layout.
-- Whether patience 5 is enough. Run r16a had written AUDIT_STATE when this
-  record was written, and it was ended before the landing.
+- Whether patience 5 is enough: run r16a was ended in its first pass
+  (section 2).
