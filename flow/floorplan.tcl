@@ -33,8 +33,6 @@ proc snap_near {value step} {
 # Outline
 # ============================================================================
 
-set utilization  0.62
-set aspect       4.0
 set core_margin  1.35
 
 # Cell area as after scan: each flop is counted at the size of its scan twin.
@@ -56,13 +54,18 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
-# A 4:1 die around a core that holds cells and macros at the starting
-# utilization.
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# The outline fixed at RTL freeze: 62% starting utilization of the frozen
+# netlist at 4:1 (doc/floorplan.rst, section 1). A later netlist keeps it.
+set core_width  468.18
+set core_height 115.02
 set m $core_margin
-set die_height [expr {(10.0 * $m + sqrt(100.0 * $m * $m - 16.0 * (4.0 * $m * $m - $core_target))) / 8.0}]
-set core_height [snap_near [expr {$die_height - 2 * $m}] [expr {2 * $row_height}]]
-set core_width  [snap_near [expr {$core_target / $core_height}] $site_width]
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+    error "core width $core_width is off the site grid"
+}
+set pair [expr {$core_height / (2 * $row_height)}]
+if {abs($pair - round($pair)) > 1e-6} {
+    error "core height $core_height is off the row-pair grid"
+}
 set die_width   [expr {$core_width + 2 * $m}]
 set die_height  [expr {$core_height + 2 * $m}]
 
