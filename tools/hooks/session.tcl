@@ -14,10 +14,12 @@ set_effort high
 # the cell area, with more free area in the core than the cells took. The
 # area setting alone overflowed global routing (run f2a); with the rebuilt
 # cones, run f2b met setup after detailed routing (runs/release_1_4.rst).
-# The settings live in the design, so they are made again whenever a
-# session loads one.
+# Port buffers are kept in every stage: on the frozen outline, the
+# detailed placement repair of run out1 rebuilt the cone behind an input
+# port and took in its buffer (runs/outline.rst). The settings live in the
+# design, so they are made again whenever a session loads one.
 proc repair_settings {args} {
-    set_opt_config -area_per_period 20 -placement_remap 1
+    set_opt_config -area_per_period 20 -placement_remap 1 -keep_port_buffers 1
 }
 trace add execution read_db leave repair_settings
 trace add execution link_design leave repair_settings
