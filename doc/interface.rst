@@ -76,7 +76,8 @@ Ready is low in every cycle in which one of the following holds, and high
 in every other cycle:
 
 - the port register will still be occupied, because its request lost bank
-  arbitration,
+  arbitration. The prediction leaves out the squash of the transfer cycle,
+  so ready may also be low for a loss that such a squash removes,
 - fewer than three fill buffer entries are free of reservation,
 - a fill answer waits on the port and the port opens a response slot for
   it,
@@ -98,7 +99,8 @@ predict every conflict from the keys it wrote.
 
 A request that a squash removes in its transfer cycle takes no part in
 arbitration. A request in its port register in the squash cycle still
-takes part in that cycle's arbitration and counts for the alternation.
+takes part in that cycle's arbitration and counts for the alternation, and
+it leaves the register at the end of the squash cycle.
 
 2.3 Responses
 -------------

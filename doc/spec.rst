@@ -244,7 +244,10 @@ latency is six cycles.
 
 Ready is registered. It is low in a cycle when any of the following holds:
 
-- the port register will still be occupied (its request lost arbitration),
+- the port register will still be occupied (its request lost arbitration).
+  The prediction leaves out the squash of the transfer cycle, because the
+  squash inputs arrive late (section 13.4), so ready may also be low for a
+  loss that such a squash removes,
 - fewer than three fill buffer entries are free of reservation,
 - a fill response waits on the port and the port opens a response slot,
 - an install, a probe or an engine access waits for a bank slot (both
@@ -493,7 +496,9 @@ retired tag, and may reuse a squashed tag at once.
 
 A squash in cycle c removes every younger lookup whose response would
 leave after cycle c, and a response driven in cycle c itself is still
-sent. A lookup that transfers in cycle c is removed too. The retire and
+sent. A lookup that transfers in cycle c is removed too, and a lookup
+held in its port register in cycle c leaves the register at the end of
+that cycle. The retire and
 squash inputs are also registered, and entries and log records follow one
 cycle later, so in the cycle after a squash a lookup in L3 may still hit a
 filled entry that it covers, and a miss squashed in its L3 cycle still
