@@ -1,0 +1,32 @@
+..
+   ----------------------------------------------------------------------------
+   ci_8db24fc.rst
+   CI run at commit 8db24fc: the first landing of two-phase CI
+   ----------------------------------------------------------------------------
+
+========================
+CI run at commit 8db24fc
+========================
+
+``bash .ci/run`` passed on commit 8db24fc in 2,198 s (36.6 minutes), as
+the CI service reported it. It is the first landing with CI in two phases
+on the flow's own layout (runs/ci_4757407.rst, second section), and it
+took 1,612 s less than the three-phase CI of commit 4757407. It is 26 s
+under the trial of 2,224 s in a clean clone, and 398 s over the aim of
+30 minutes. The service keeps no output of a run that passes, so its
+step times are not on record.
+
+The table below sets it beside the earlier figures.
+
+==============  ===========  =============================================
+Commit          CI time      Where measured
+==============  ===========  =============================================
+fea0599         1,956 s      CI service (hash ECO, one branch of checks)
+1b078ff         1,505 s      CI service (release 1.2, two phases)
+87cbd7a         2,281 s      CI service (release 1.3, three phases)
+4757407         3,810 s      CI service (release 1.4, three phases)
+8db24fc         2,198 s      CI service (release 1.4, two phases)
+==============  ===========  =============================================
+
+The flow took 1,906 s of the trial, so CI cannot reach its aim while it
+builds the layout at full size through detailed routing.

@@ -188,13 +188,11 @@ probes:
 - Sign-off's `rtl` check rests 6 of its 41,565 compare points on 20,000
   random cycles (fill buffer free-entry flags) rather than a proof; the
   equivalence proof of `make equivalence` covers the netlist against the RTL.
-- CI takes longer than its 30-minute aim. The CI service took 3,810 s for
-  release 1.4's landing, which built the flow, the recovery and the
-  recovery's checks in turn (runs/ci_4757407.rst). CI now checks the flow's
-  own layout and leaves the recovery to `make signoff`; a trial in a clean
-  clone passed in 2,224 s with other runs beside it, of which the flow took
-  1,906 s. The recovery's scripts are therefore exercised only by
-  `make signoff`.
+- CI takes longer than its 30-minute aim. It checks the flow's own layout
+  and leaves the recovery to `make signoff`, and the CI service took 2,198 s
+  for commit 8db24fc (runs/ci_8db24fc.rst). The flow alone took 1,906 s of
+  a trial in a clean clone. The recovery's scripts are therefore exercised
+  only by `make signoff`.
 - Sign-off's clock and SDC audits take about three times as long on
   release 1.4's netlist as on release 1.3's: about three hours against 61
   minutes, with each port traced in turn (runs/signoff_r16.rst). The cause
