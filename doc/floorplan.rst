@@ -11,33 +11,33 @@ L2 TLB floorplan derivations
 1. Outline
 ==========
 
-The outline is derived by the floorplan stage from the synthesized netlist.
-Each flop is counted at the area of its scan twin, since the flops are swapped
-after the floorplan. Cells and macros fill the core at the starting
-utilization of 62%, and the die is 4:1 with a 1.35 um margin (five rows,
-25 sites) on every side. The figures below are those of the netlist of
-71,936 cells at commit 3fcdade (run ci_3fcdade in runs/).
+The outline was derived from the synthesized netlist at RTL freeze and is
+fixed from then on, so the floorplan stage sets it and counts the netlist
+only to report the starting utilization. Each flop is counted at the area
+of its scan twin, since the flops are swapped after the floorplan. Cells
+and macros fill the core at the starting utilization of 62%, and the die
+is 4:1 with a 1.35 um margin (five rows, 25 sites) on every side. The
+figures below are those of the netlist at RTL freeze (commit dfb5d8f).
 
 .. table:: Outline derivation
 
    ==================================  ============  ===================================
    Quantity                            Value         Source
    ==================================  ============  ===================================
-   Standard cells after scan           9,254 um2     netlist, flops at SDFH size
+   Standard cells after scan           9,512.5 um2   netlist, flops at SDFH size
    Way macros                          22,472 um2    16 x 16.72 x 84.00 um
    Metadata macros                     1,404 um2     2 x 16.72 x 42.00 um
-   Core area at 62%                    53,436 um2    (cells + macros) / 0.62
-   Core                                466.78 x      height on a two-row grid,
-                                       114.48 um     width on the site grid
-   Die                                 469.48 x      core plus margins, 4.01:1
-                                       117.18 um
+   Core area at 62%                    53,853 um2    (cells + macros) / 0.62
+   Core                                468.18 x      height on a two-row grid,
+                                       115.02 um     width on the site grid
+   Die                                 470.88 x      core plus margins, 4.0:1
+                                       117.72 um
    ==================================  ============  ===================================
 
-At RTL freeze (commit dfb5d8f) the stage counted 9,512.5 um2 of cells,
-which gives a core of 468.18 x 115.02 um and a die of 470.88 x 117.72 um.
 These figures are fixed in the specification (section 11.1). The stage
-counts the netlist it reads, and on release 1.4's netlist (9,405.2 um2)
-it gives a core of 466.722 x 115.02 um and a die of 469.422 x 117.72 um.
+stops if the core leaves the site or row-pair grid. Release 1.4's netlist
+counts 9,405.2 um2 of cells at scan size, which fills 61.8% of the frozen
+core.
 
 2. Regions
 ==========

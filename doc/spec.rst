@@ -740,10 +740,8 @@ Die area                           55,432 um2
 From the freeze on, an RTL change needs a reason from a report, a review or
 a failing test.
 
-The floorplan stage derives the outline from the netlist that it reads.
-Release 1.4's netlist counts 9,405.2 um2 of cells at scan size, so its core
-is 466.722 x 115.02 um and its die 469.422 x 117.72 um (55,260 um2), within
-the frozen die area but 1.458 um narrower than the frozen outline.
+The floorplan stage sets the frozen outline. Release 1.4's netlist counts
+9,405.2 um2 of cells at scan size, which fills 61.8% of the frozen core.
 
 The pins sit on the die edge and the macros stand flush with the south
 core edge. Coordinates below are in um from
