@@ -1151,7 +1151,7 @@ L4     response register to the north pins          60         305    245
 The second ``chi`` step of round two puts one AND-NOT and one XOR level
 ahead of the fold, which at the table's rates of 33 to 50 ps a level
 costs 67 to 100 ps of the 300 ps. As routed, the flow's own timing meets
-setup at SS on every path, L1 included (worst slack 7.3 ps in run f2b).
+setup at SS on every path, L1 included (worst slack 1.4 ps in run r17).
 
 L3 is the critical stage, with no spare cycle behind it. The hit bound
 leaves no room for a wire stage, so it must close in one cycle as
@@ -1163,35 +1163,35 @@ placed and routed.
 The port budgets leave the time below inside the block, after 25 ps (50 ps
 for AXI) of uncertainty, setup or clock to output, and OCV. The last column
 gives the worst slack of each group in ps, at SS in func mode, on the final
-layout of release 1.4 (OpenROAD's timer on OpenROAD's extraction, run q5,
-whose DEF runs r15 and r16 rebuilt).
+layout of release 1.4 (OpenROAD's timer on OpenROAD's extraction,
+``make rec-port-slack`` on the layout of run r17).
 
 =============================  =======  =====  ==============  =====  ======  =======
 Port                           Budget   Left   Path            Est.   Margin  Slack
 =============================  =======  =====  ==============  =====  ======  =======
-Lookup request in              390 ps   410    parity and      340    70      7.9
+Lookup request in              390 ps   410    parity and      340    70      9.9
                                                ready
-Lookup response out            435 ps   305    pin wire        60     245     83.1
-Retire and squash in           480 ps   320    squash kill     240    80      16.6
-Walker, invalidation in        350 ps   450    ready, entry    50     400     11.3
+Lookup response out            435 ps   305    pin wire        60     245     80.7
+Retire and squash in           480 ps   320    squash kill     240    80      10.6
+Walker, invalidation in        350 ps   450    ready, entry    50     400     7.6
                                                state, poison
-Walker, invalidation out       350 ps   390    pin wire        60     330     74.4
-AXI in (on ``clk_axi``)        700 ps   940    pin register    50     890     547.1
-AXI out (on ``clk_axi``)       700 ps   874    pin wire        60     814     802.9
+Walker, invalidation out       350 ps   390    pin wire        60     330     91.0
+AXI in (on ``clk_axi``)        700 ps   940    pin register    50     890     569.2
+AXI out (on ``clk_axi``)       700 ps   874    pin wire        60     814     789.5
 =============================  =======  =====  ==============  =====  ======  =======
 
-The lookup input path is the tightest. A request's bank parity (280 ps
-with the domain's key select) feeds both the port register and the
-conflict check that sets the registered ready for the next cycle (60 ps).
-The squash path reaches the response register, because a squash stops a
-response due in the next cycle. Entries and log records take the
-registered squash a cycle later. A walker answer reaches the entries'
-state and both ports' registered ready, which is low in the cycle after
-every answer, and its worst path ends at the instruction port's ready. An
-accepted invalidation sets the fill buffer's poison registers and the
-sweep's per-domain flags at its acceptance edge. The estimate of 50 ps
-counts the pin register alone, so that row's margin does not hold for
-these paths. Their measured slack is in the last column.
+The input paths of the invalidation, lookup and squash ports are the
+tightest. An accepted invalidation sets the fill buffer's poison registers
+and the sweep's per-domain flags at its acceptance edge, and its worst path
+runs from the invalidation kind to those flags. A walker answer reaches the
+entries' state and both ports' registered ready, which is low in the cycle
+after every answer. The estimate of 50 ps counts the pin register alone,
+so that row's margin does not hold for these paths. Their measured slack
+is in the last column. A request's bank parity (280 ps with the domain's
+key select) feeds both the port register and the conflict check that sets
+the registered ready for the next cycle (60 ps). The squash path reaches
+the response register, because a squash stops a response due in the next
+cycle. Entries and log records take the registered squash a cycle later.
 
 14 Verification
 ===============

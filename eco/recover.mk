@@ -10,7 +10,7 @@ REC_REPORTS     := $(REC_BUILD)/reports
 REC_FINAL       := $(REC_BUILD)/final/$(DESIGN)
 REC_CONFIG      := signoff/$(DESIGN).toml
 
-.PHONY: rec rec-swap rec-hold rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff
+.PHONY: rec rec-swap rec-hold rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff rec-port-slack
 
 # ============================================================================
 # Views and margins
@@ -173,6 +173,14 @@ $(REC_ENDPOINTS): $(REC_FINAL).def $(REC_FINAL).spef $(REC_SEQ_LIBS) eco/recover
 	$(call rec_time,$(REC_FINAL).def,$(REC_FINAL).spef,all,$@)
 
 rec-timing: $(REC_START_ENDPOINTS) $(REC_ENDPOINTS)
+
+# Worst setup slack of each port group, for the specification's budget table
+rec-port-slack: $(REC_FINAL).def $(REC_FINAL).spef $(REC_SEQ_LIBS) eco/port_slack.tcl
+	@mkdir -p $(REC_TIMING)
+	REC_SEQ_DIR=$(REC_SEQ_DIR) REC_TIME_DEF=$(REC_FINAL).def REC_TIME_SPEF=$(REC_FINAL).spef \
+	REC_PORT_SLACK=$(REC_TIMING)/port_slack.txt \
+	openroad -exit -no_splash -threads 1 -log $(REC_TIMING)/port_slack.log eco/port_slack.tcl > /dev/null
+	cat $(REC_TIMING)/port_slack.txt
 
 # Margins and near-critical count of the final layout against the flow's. The
 # two tables are timed side by side, eight sessions of one thread.
