@@ -1022,8 +1022,8 @@ the SS view lacks (tools/README.rst). SLVT stays within 25% of instances.
 ------------------------------
 
 Every layout session lets repair trade area for slack more freely (area
-per period 20) and lets timing-driven placement rebuild cones of logic.
-The flow runs at 7 threads, because its results repeat exactly only at a
+per period 20) and lets timing-driven placement rebuild cones of logic,
+but keeps the buffer at every port. The flow runs at 7 threads, because its results repeat exactly only at a
 fixed thread count.
 
 The flow repairs hold to a margin of 20 ps in every stage. Half of it

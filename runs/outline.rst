@@ -117,3 +117,14 @@ point of its repair.
 - The whole sign-off and the project's checks on out2's layout.
 - A third placement, to judge whether out2's margins are typical of the
   frozen outline or of one placement.
+
+6. In the flow
+==============
+
+The floorplan stage now sets the frozen core and margins, and the session
+hook keeps port buffers in every stage, as in out2. Release run r17 ran
+the flow and the recovery from the RTL in a clean clone of commit 3a8d519.
+Its floorplan, placement, tree, routed, ECO and recovered DEFs equal out2's
+byte for byte (flow ECO DEF MD5 e2fac32d212eaba47e71d6e4a9296c95,
+recovered DEF MD5 78816d51c5ee5421f2b40639be858063), so the figures of
+sections 2 and 3 are release 1.4's (runs/signoff_r17.rst).
