@@ -11,7 +11,7 @@ Opossum-L2TLB integration notes
 ========
 
 Opossum-L2TLB is the second-level TLB of the secure client core. It is a
-flat ASAP7 block (``l2tlb``) of 469.422 x 117.72 um that runs at 1.15 GHz and
+flat ASAP7 block (``l2tlb``) of 470.88 x 117.72 um that runs at 1.15 GHz and
 holds 16 ``fakeram_256x128`` and 2 ``fakeram_256x64`` macros. The SoC places
 one block in each of its eight cores, with the load-store unit beyond its
 north edge and the L2 cache with its page walker beyond its south edge.
@@ -22,18 +22,16 @@ block.
 The behaviour at the ports is specified in ``doc/interface.rst`` and the
 design in ``doc/spec.rst``. These notes give what the chip needs to place,
 connect, time and test the block. Coordinates are in um from the south-west
-corner of the die. Layout figures are taken from run r16, the release
+corner of the die. Layout figures are taken from run r17, the release
 run of release 1.4, unless another run is named.
 
 These notes describe release 1.4, one new run of the flow from the RTL
 followed by the threshold and hold cell recovery on its final database
-(``doc/spec.rst``, sections 12.3 and 12.4). The floorplan sizes the core
-for 62% utilization of the netlist, so the die of release 1.4 is 1.458 um
-narrower than the 470.88 um of releases 1.1 to 1.3, and the macros of bank
-1 stand 1.458 um further west. The M9 supply straps are unchanged. Pins,
-placement, clock tree and scan chains come from the new run, so the pin
-order and the chains differ from release 1.3's. The state of the whole
-sign-off is given in section 11.
+(``doc/spec.rst``, sections 12.3 and 12.4). The die keeps the outline
+fixed at RTL freeze, so the macros and the M9 supply straps stand where
+they did in releases 1.1 to 1.3. Pins, placement, clock tree and scan
+chains come from the new run, so the pin order and the chains differ from
+release 1.3's. The state of the whole sign-off is given in section 11.
 
 2 Pins
 ======
@@ -50,8 +48,8 @@ The edges are summarized below.
 =========  =====  ======  ====================  ==============================
 Edge       Layer  Pins    Span (um)             Interfaces
 =========  =====  ======  ====================  ==============================
-North      M5     280     x 204.012 to 277.452  ``ilk_``, ``rob_``, ``dlk_``
-South      M5     185     x 204.012 to 264.012  ``ptw_``, ``inv_``
+North      M5     280     x 204.012 to 278.892  ``ilk_``, ``rob_``, ``dlk_``
+South      M5     185     x 204.012 to 266.316  ``ptw_``, ``inv_``
 West       M4     134     y 0.780 to 116.940    ``axi_``, ``clk_``, ``rst_``,
                                                 ``scan_``
 East                      none
@@ -69,36 +67,36 @@ The lookup and retire pins lie over the center region, at y = 117.678 um.
 ======================  ===  =====  ====================
 Bus                     Dir  Width  x span (um)
 ======================  ===  =====  ====================
-``ilk_req_vpn``         in   36     204.012 to 207.564
-``ilk_req_domain``      in   2      204.108 to 206.412
-``ilk_rsp_ppn``         out  40     223.980 to 233.388
-``ilk_rsp_valid``       out  1      229.452
-``ilk_rsp_size``        out  2      229.740 to 229.836
-``ilk_rsp_rob``         out  9      229.932 to 230.700
-``ilk_rsp_attr``        out  8      232.908 to 236.076
-``ilk_req_asid``        in   16     233.292 to 235.980
-``ilk_rsp_perm``        out  4      233.484 to 233.772
-``ilk_rsp_fault``       out  1      233.868
-``ilk_req_ready``       out  1      235.596
-``ilk_req_rob``         in   9      235.692 to 236.940
-``ilk_req_valid``       in   1      236.172
-``rob_retire_valid``    in   1      238.572
-``rob_retire_tag``      in   9      241.836 to 243.468
-``rob_squash_tag``      in   9      242.700 to 244.236
-``rob_squash_valid``    in   1      244.332
-``dlk_req_asid``        in   16     244.428 to 271.980
-``dlk_req_domain``      in   2      245.388 to 245.484
-``dlk_req_vpn``         in   36     245.580 to 249.036
-``dlk_rsp_attr``        out  8      249.132 to 267.468
-``dlk_rsp_perm``        out  4      249.324 to 259.788
-``dlk_rsp_ppn``         out  40     249.516 to 268.620
-``dlk_rsp_size``        out  2      262.092 to 265.548
-``dlk_rsp_valid``       out  1      275.436
-``dlk_rsp_rob``         out  9      275.532 to 276.588
-``dlk_req_valid``       in   1      276.108
-``dlk_req_ready``       out  1      276.300
-``dlk_rsp_fault``       out  1      276.396
-``dlk_req_rob``         in   9      276.684 to 277.452
+``ilk_req_vpn``         in   36     204.012 to 208.716
+``ilk_req_domain``      in   2      205.548 to 205.932
+``ilk_rsp_valid``       out  1      228.876
+``ilk_rsp_size``        out  2      228.972 to 229.068
+``ilk_rsp_rob``         out  9      229.164 to 230.604
+``ilk_rsp_ppn``         out  40     229.356 to 234.348
+``ilk_req_asid``        in   16     233.196 to 237.612
+``ilk_rsp_attr``        out  8      233.868 to 235.692
+``ilk_rsp_perm``        out  4      233.964 to 234.828
+``ilk_rsp_fault``       out  1      235.020
+``ilk_req_valid``       in   1      235.788
+``ilk_req_rob``         in   9      235.884 to 236.940
+``ilk_req_ready``       out  1      237.228
+``rob_retire_tag``      in   9      237.708 to 245.004
+``rob_retire_valid``    in   1      238.476
+``rob_squash_tag``      in   9      244.140 to 244.908
+``rob_squash_valid``    in   1      245.100
+``dlk_req_asid``        in   16     245.196 to 273.612
+``dlk_req_domain``      in   2      246.156 to 246.252
+``dlk_req_vpn``         in   36     246.348 to 249.708
+``dlk_rsp_attr``        out  8      249.804 to 270.156
+``dlk_rsp_perm``        out  4      249.996 to 259.596
+``dlk_rsp_ppn``         out  40     250.188 to 273.324
+``dlk_rsp_size``        out  2      270.060 to 271.308
+``dlk_rsp_fault``       out  1      276.300
+``dlk_rsp_valid``       out  1      276.972
+``dlk_rsp_rob``         out  9      277.068 to 278.028
+``dlk_req_valid``       in   1      277.644
+``dlk_req_ready``       out  1      277.836
+``dlk_req_rob``         in   9      278.124 to 278.892
 ======================  ===  =====  ====================
 
 2.3 South edge
@@ -112,26 +110,26 @@ Bus                     Dir  Width  x span (um)
 ======================  ===  =====  ====================
 ``ptw_flush_ack``       in   1      204.012
 ``ptw_flush_req``       out  1      214.188
-``ptw_rsp_ppn``         in   40     220.716 to 243.180
-``ptw_req_vpn``         out  36     221.772 to 247.116
-``ptw_rsp_attr``        in   8      234.636 to 245.676
-``ptw_rsp_perm``        in   4      240.300 to 243.468
-``ptw_rsp_valid``       in   1      241.260
-``ptw_rsp_size``        in   2      241.356 to 241.452
-``ptw_req_asid``        out  16     242.796 to 247.980
-``ptw_rsp_id``          in   6      243.660 to 244.524
-``ptw_rsp_fault``       in   1      244.620
-``ptw_req_valid``       out  1      245.292
-``ptw_req_ready``       in   1      245.388
-``ptw_req_id``          out  6      246.156 to 247.596
-``ptw_req_domain``      out  2      247.692 to 247.788
-``inv_done``            out  1      248.076
-``inv_req_asid``        in   16     248.172 to 264.012
-``inv_req_ready``       out  1      248.460
-``inv_req_domain``      in   2      248.556 to 248.652
-``inv_req_valid``       in   1      248.748
-``inv_req_vpn``         in   36     248.844 to 259.884
-``inv_req_kind``        in   2      248.940 to 249.132
+``ptw_req_vpn``         out  36     214.956 to 248.844
+``ptw_rsp_ppn``         in   40     226.956 to 244.428
+``ptw_rsp_attr``        in   8      237.228 to 248.556
+``ptw_rsp_perm``        in   4      240.972 to 244.620
+``ptw_rsp_valid``       in   1      241.932
+``ptw_rsp_size``        in   2      242.124 to 242.220
+``ptw_req_asid``        out  16     243.084 to 248.364
+``ptw_rsp_id``          in   6      244.716 to 246.828
+``ptw_req_valid``       out  1      245.100
+``ptw_req_ready``       in   1      245.196
+``ptw_req_id``          out  6      246.252 to 248.940
+``ptw_rsp_fault``       in   1      246.924
+``ptw_req_domain``      out  2      247.884 to 248.460
+``inv_done``            out  1      249.036
+``inv_req_asid``        in   16     249.132 to 266.316
+``inv_req_kind``        in   2      249.516 to 249.612
+``inv_req_domain``      in   2      249.708 to 249.804
+``inv_req_ready``       out  1      249.900
+``inv_req_valid``       in   1      249.996
+``inv_req_vpn``         in   36     250.092 to 261.228
 ======================  ===  =====  ====================
 
 2.4 West edge
@@ -144,30 +142,30 @@ clocks enter at mid-height, 0.384 um apart.
 Bus                     Dir  Width  y span (um)
 ======================  ===  =====  ====================
 ``scan_in``             in   8      0.780 to 115.308
-``scan_out``            out  8      57.132 to 66.732
 ``clk_axi``             in   1      58.476
 ``clk_core``            in   1      58.860
-``scan_en``             in   1      93.996
-``axi_wdata``           in   32     94.476 to 100.140
-``axi_awaddr``          in   12     94.956 to 115.788
-``rst_core_n``          in   1      96.972
-``axi_bvalid``          out  1      97.068
-``axi_awready``         out  1      97.164
-``axi_wready``          out  1      97.356
-``axi_wstrb``           in   4      97.740 to 99.948
-``axi_wvalid``          in   1      97.836
-``axi_awvalid``         in   1      98.316
-``axi_bready``          in   1      98.412
-``scan_mode``           in   1      98.892
-``axi_bresp``           out  2      98.988 to 99.180
-``axi_arready``         out  1      99.372
-``axi_arvalid``         in   1      99.564
-``axi_rready``          in   1      100.044
-``rst_axi_n``           in   1      100.236
-``axi_rresp``           out  2      100.332 to 100.908
-``axi_rdata``           out  32     100.428 to 104.844
-``axi_rvalid``          out  1      100.716
-``axi_araddr``          in   12     101.868 to 116.940
+``scan_out``            out  8      59.052 to 67.500
+``axi_awaddr``          in   12     92.844 to 115.788
+``scan_en``             in   1      94.092
+``rst_core_n``          in   1      94.188
+``axi_rresp``           out  2      94.284 to 96.972
+``axi_bresp``           out  2      94.380 to 94.668
+``rst_axi_n``           in   1      94.476
+``scan_mode``           in   1      94.572
+``axi_wdata``           in   32     94.764 to 102.732
+``axi_arready``         out  1      94.860
+``axi_bvalid``          out  1      94.956
+``axi_arvalid``         in   1      95.052
+``axi_rvalid``          out  1      95.148
+``axi_awready``         out  1      95.244
+``axi_awvalid``         in   1      95.340
+``axi_bready``          in   1      95.436
+``axi_wready``          out  1      95.628
+``axi_wvalid``          in   1      95.724
+``axi_rready``          in   1      95.820
+``axi_rdata``           out  32     96.204 to 106.572
+``axi_wstrb``           in   4      96.396 to 102.444
+``axi_araddr``          in   12     96.492 to 116.940
 ``axi_awprot``          in   3      115.404 to 115.596
 ``axi_arprot``          in   3      115.884 to 116.076
 ======================  ===  =====  ====================
@@ -232,10 +230,11 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The slack check of run r16 (release 1.4) met these budgets at every
-corner. The worst setup path at SS runs from a lookup VPN input to the
-instruction port's ready register with 7.9 ps of slack (release 1.3:
-5.0 ps). The worst hold path at FF has 10.5 ps (release 1.3: 10.3 ps).
+The slack check of run r17 (release 1.4) met these budgets at every
+corner. The worst setup path at SS runs from the invalidation kind input
+to the sweep's per-domain flags with 7.6 ps of slack (release 1.3:
+5.0 ps). The worst hold path at FF, a scan input in bank 1, has 10.4 ps
+(release 1.3: 10.3 ps).
 ``doc/spec.rst``, section 13.4, gives the worst slack of each port group.
 
 3.2 Scan shift mode
@@ -263,19 +262,19 @@ The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
 sink, macro clock pins included, on OpenROAD's extraction of the final
-layout (run r16).
+layout (run r17).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
-clk_core     869.565 ps  12,896    SS         385.9 ps         365.1 to  53.5 ps
-                                                               418.6
-clk_core                           FF         255.1 ps         239.8 to  43.7 ps
-                                                               283.5
-clk_axi      1739.13 ps  108       SS         366.4 ps         360.8 to  6.3 ps
-                                                               367.1
-clk_axi                            FF         222.5 ps         219.5 to  4.4 ps
-                                                               223.9
+clk_core     869.565 ps  12,896    SS         376.3 ps         353.3 to  56.7 ps
+                                                               410.0
+clk_core                           FF         249.7 ps         231.2 to  50.6 ps
+                                                               281.8
+clk_axi      1739.13 ps  108       SS         374.6 ps         370.8 to  5.5 ps
+                                                               376.3
+clk_axi                            FF         228.5 ps         226.4 to  3.1 ps
+                                                               229.6
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
@@ -331,26 +330,26 @@ data inverts at every flop and the tester's patterns must take the order
 and polarity from the final netlist. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. A chain that crosses from ``clk_axi`` to ``clk_core``
 starts with its ``clk_axi`` section, and a low-transparent lockup latch
-clocked by ``clk_axi`` (``DLLx1``, ``DLLx2`` on chain 4 after repair)
-stands where the domain changes. The chains of run r16 are listed below.
+clocked by ``clk_axi`` (``DLLx1``) stands where the domain changes. The
+chains of run r17 are listed below.
 
 =====  =============  ==============  ======  =======  ======  ========
 Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
        (um)           (um)                    flops    latch   flops
 =====  =============  ==============  ======  =======  ======  ========
-0      115.308        57.132          1,623   0        none    1,623
-1      1.356          66.732          1,623   0        none    1,623
-2      1.260          57.420          1,622   0        none    1,622
-3      1.164          66.060          1,623   9        1       1,614
-4      1.068          65.772          1,623   62       1       1,561
-5      0.972          65.484          1,623   31       1       1,592
-6      0.876          66.348          1,622   2        1       1,620
-7      0.780          57.612          1,623   0        none    1,623
+0      115.308        59.052          1,623   0        none    1,623
+1      1.356          67.500          1,623   0        none    1,623
+2      1.260          59.628          1,622   6        1       1,616
+3      1.164          65.964          1,623   38       1       1,585
+4      1.068          65.580          1,623   31       1       1,592
+5      0.972          65.196          1,623   29       1       1,594
+6      0.876          67.308          1,622   0        none    1,622
+7      0.780          60.012          1,623   0        none    1,623
 =====  =============  ==============  ======  =======  ======  ========
 
 The chains hold 12,982 flops. The longest chain takes 1,623 shift cycles,
 or 16.23 us at 100 MHz. The project's scan shift simulation flushes all
-eight chains on the final netlist of run r16.
+eight chains on the final netlist of run r17.
 
 7 Power
 =======
@@ -374,8 +373,8 @@ block's 2%.
 
 The recovery moves data-path cells to higher thresholds and removes hold
 cells. The project's leakage script on the sign-off's power table reads
-standard-cell leakage at SS of 1.261 mW in run r16, against 2.172 mW in
-release 1.2 (42.0% less) and 1.582 mW in release 1.3; the macros' 2.320 mW
+standard-cell leakage at SS of 1.495 mW in run r17, against 2.172 mW in
+release 1.2 (31.2% less) and 1.582 mW in release 1.3. The macros' 2.320 mW
 are unchanged.
 
 8 Reserved tracks
@@ -392,7 +391,7 @@ The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
 clock wires and its supply via stacks keep off them (rule report of run
-r16), so the core's wires on these tracks meet no metal of the block on M6
+r17), so the core's wires on these tracks meet no metal of the block on M6
 and M7.
 
 9 Keys and the set hash
@@ -431,11 +430,11 @@ The kit has one set of extraction rules, so the two SPEF views carry the
 same wire parasitics. The views of release 1.4 come from
 ``make rec-handoff``, which builds them from the recovered database with
 the RVT cell views added to the rules. They were read back
-(``runs/handoff_readback.rst``, section 12): the abstract is 469.422 um
+(``runs/handoff_readback.rst``, section 13): the abstract is 470.88 um
 wide, every pin lies on its edge, the supply pins and the reserved-track
 obstructions cover what they must, and the Liberty models agree with the
-flat block within 5.8 ps at SS and 7.5 ps at FF, with the model the more
-pessimistic side except for up to 1.4 ps on setup at SS. The SDC in
+flat block within 8.6 ps at SS and 1.8 ps at FF, with the model the more
+pessimistic side except for up to 1.8 ps on setup at SS. The SDC in
 ``constraints/`` takes the mean clock arrival from the sign-off tools when
 it is read, so the hand-off SDC must carry that arrival as a number. The
 chip's timing and LVS need the kit's RVT Liberty, LEF and GDS besides the
@@ -444,17 +443,17 @@ LVT and SLVT ones.
 11 Open at release
 ==================
 
-Release 1.4 is the layout of run r16, which rebuilt the checkout's runs
-f2b and q5 byte for byte. Its sign-off passed every check that ran to its
-end (among them slack, electrical, power, DRC, LVS, grid, IR drop,
-routing, equivalence and the bench on the netlist), and the project's
-checks passed. Its clock and SDC audits were stopped by the sign-off's
-time-out of 120 minutes, so the release is not yet signed off
-(``runs/signoff_r16.rst``). Until a whole run ends, the sign-off's port
-register skew, clock slew, exception and constrained-endpoint items are
-unjudged; the project's clock check on the same layout passes (section 4).
-The rule report that goes with the views is clean: no clock trunk wire
-lies below M6, no leaf wire above M5, and no signal or supply shape on a
-reserved M6 or M7 track. The die is 1.458 um narrower than the outline
-frozen at RTL freeze (section 1). Releases 1.1 to 1.3 build at commit
-87cbd7a.
+Release 1.4 is the layout of run r17, on the outline fixed at RTL freeze.
+Its sign-off passed every check but one item (among them slack,
+electrical, power, DRC, LVS, grid, IR drop, routing, equivalence, the bench
+on the netlist, the SDC audit, the exceptions and the constrained
+endpoints), and the project's checks passed (``runs/signoff_r17.rst``).
+The clocks check failed on the clock slew of one register:
+``u_response.g_port[0].l3_lookup[54]`` has 92.4 ps of slew at its clock
+pin at TT against the limit of 60 ps, because it stands west of bank 0 and
+its leaf clock wire runs around the westmost way macro. The release is
+therefore not yet signed off. The port register skew of the same check
+passes (25.4 ps on ``clk_core`` at SS against 43.5 ps). The rule report
+that goes with the views is clean: no clock trunk wire lies below M6, no
+leaf wire above M5, and no signal or supply shape on a reserved M6 or M7
+track. Releases 1.1 to 1.3 build at commit 87cbd7a.

@@ -439,3 +439,47 @@ differences are on ``ptw_rsp_fault`` (setup at SS) and ``ptw_rsp_attr[4]``
 most 1.4 ps optimistic, on setup at SS.
 
 Not checked on release 1.4: the items of section 7, as on release 1.3.
+
+13. Release 1.4 on the frozen outline
+=====================================
+
+``make rec-handoff`` built the views again in the checkout at commit
+ca51aa1, at four threads, from a copy of run r17's flow and recovery
+databases, whose final DEFs equal runs out2's (``runs/outline.rst``). The
+floorplan now sets the outline fixed at RTL freeze. ``make
+rec-layout-checks`` on the same copy gave the rule report CHECK PASS: 0
+trunk wires below M6 on 543 trunk nets, 0 of 235,958 M6 and 0 of 117,294
+M7 signal shapes on a reserved track, padding clean on 40,991 padded cells.
+The readback ran with the command of section 12.
+
+The figures below compare with those of section 12.
+
+.. table:: Readback of release 1.4 on the frozen outline
+
+   ===============================  ========================  ========================
+   Figure                           Release 1.4, q5           Release 1.4, r17
+   ===============================  ========================  ========================
+   Outline                          469.422 x 117.720 um      470.880 x 117.720 um
+   Pins by edge (N, S, W, E)        280, 185, 134, 0          280, 185, 134, 0
+   Pins off their specified edge    0                         0
+   Supply pins on M9                183 shapes                183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,833               459 / 1,839
+   Obstruction cover M6 / M7        29.4% / 21.0%             29.8% / 21.2%
+   GDS placed cells                 674,239                   681,859
+   Reserved tracks with metal       0 / 0                     0 / 0
+   Model vs flat, SS, largest       5.8 ps (input setup)      8.6 ps (input hold)
+   Model vs flat, FF, largest       7.5 ps (input hold)       1.8 ps (input hold)
+   Model vs flat, outputs           within 0.9 ps             within 0.8 ps
+   Model most optimistic            1.4 ps (SS input setup)   1.8 ps (SS input setup)
+   l2tlb.v instances / nets         91,919 / 94,530           94,647 / 97,253
+   ===============================  ========================  ========================
+
+The abstract is again 470.88 um wide and covers all 1,839 reserved M7
+tracks. The largest model difference is on ``ptw_req_ready`` (hold at SS),
+with the model the more pessimistic side. The model is at most 1.8 ps
+optimistic, on setup at SS on the same input. The netlist holds 2,728 more
+instances than q5's. Counted by cell family in the two recovered DEFs, it
+has 1,108 more buffers, 1,418 more two-input NAND and NOR gates and 661
+fewer inverters, and the recovery left 7,032 hold cells against 6,284.
+
+Not checked on release 1.4: the items of section 7, as on release 1.3.
