@@ -5,7 +5,8 @@ instruction and a data lookup port from 4,096 entries in two banks of eight
 ways, keeps speculative walker answers in a fill buffer until the ROB retires
 them, and isolates four security domains by way masks and a keyed set hash. It
 is implemented flat on ASAP7 at 1.15 GHz with 16 fakeram_256x128 and 2
-fakeram_256x64 macros, on a die of 469.422 x 117.72 um (55,260 um2).
+fakeram_256x64 macros, on a die of 470.88 x 117.72 um (55,432 um2), the
+outline fixed at RTL freeze.
 
 **Release 1.4** is the current design. Its RTL mends four faults that
 tests at the ports found in release 1.3: a page probe that met the start of
@@ -15,28 +16,25 @@ buffer a cycle late, and an invalidation during its own domain's rekey
 sweep ended up to 990 cycles after acceptance. The layout is one new run:
 the flow from the RTL, which now holds the set hash of release 1.2, and then
 the threshold and hold cell recovery of release 1.3 as a stage on the
-flow's final database (runs/release_1_4.rst).
+flow's final database (runs/release_1_4.rst), on the outline fixed at RTL
+freeze with port buffers kept in every stage (runs/outline.rst).
 
-**Release 1.4 is not yet signed off.** Run r16, `make signoff` in a clean
-clone of commit 4757407 with the locked files beside it, rebuilt the flow
-and the recovery with final DEFs byte-equal to runs f2b and q5 and ran to
-its end in 219 minutes. Its sign-off passed 24 checks (among them lock,
-bench, coverage, mutants, equivalence, RTL match, the bench on the netlist,
-slack, electrical, power, DRC, LVS, grid, IR drop, routing and goals), and
-every project check passed (gate, views, clock, rules, scan shift,
-four-state, equivalence, floorplan, route, collision). The `clocks`, `sdc`,
-`constrained` and `exceptions` checks failed without a finding: their
-audits, which trace every port's paths before and after the exceptions,
-were stopped by the sign-off's time-out of 120 minutes, and would have
-needed about three hours (runs/signoff_r16.rst). The sign-off
-configuration now allows 300 minutes (patience 5). Setup is met by 7.9 ps
-and hold by 10.5 ps, hold cells fell to 6,284, power is 132.12 mW and
-standard-cell leakage at SS 1.261 mW, 42.0% under release 1.2's. Release
-1.3 (run r14) stays the last release with a SIGNOFF PASS.
+**Release 1.4 is not yet signed off.** Run r17, `make signoff` in a clean
+clone of commit 3a8d519 with the locked files beside it, built the flow and
+the recovery on the frozen outline, with DEFs byte-equal to run out2's
+(runs/signoff_r17.rst). Its sign-off passed 27 checks, the clock and SDC
+audits among them, and failed one item of the `clocks` check: one register
+clock pin of 12,986, `u_response.g_port[0].l3_lookup[54]`, has a slew of
+92.4 ps at TT against 60 ps. Placement put that register in the
+configuration column, west of bank 0, and its leaf clock wire runs some
+155 um around the westmost way macro. Every project check passed. Setup is
+met by 7.6 ps and hold by 10.4 ps, hold cells fell to 7,032, power is
+132.71 mW and standard-cell leakage at SS 1.495 mW, 31.2% under release
+1.2's. Release 1.3 (run r14) stays the last release with a SIGNOFF PASS.
 
 | Release | Commit | Build and sign-off | Run | Record |
 |---|---|---|---|---|
-| 1.4 | 4757407 (flow and recovery stage from the RTL; RTL and layout as at 8a5d0c8) | `make signoff` | r16 (SIGNOFF FAIL: four checks stopped by the audits' time-out; r15 did not end) | runs/signoff_r16.rst, runs/signoff_r15.rst |
+| 1.4 | 3a8d519 (flow and recovery stage from the RTL on the frozen outline; RTL as at 8a5d0c8) | `make signoff` | r17 (SIGNOFF FAIL: one clock pin's slew at TT; r16 on the derived outline stopped by the audits' time-out) | runs/signoff_r17.rst, runs/signoff_r16.rst |
 | 1.3 | 24d8b54 (recovery on 1.2's database) | `make signoff` at 87cbd7a | r14 | runs/signoff_r14.rst |
 | 1.2 | 02e4dee (hash ECO on 1.1's database) | `make signoff-1.2` at 87cbd7a | r13 | runs/signoff_r13.rst |
 | 1.1 | f7d99b7 (RTL frozen at dfb5d8f) | `make signoff-1.1` at 87cbd7a | r11 | runs/signoff_r11.rst |
@@ -49,43 +47,43 @@ search and layout stage (`eco/hash.patch`, `eco/design.json`,
 `signoff/l2tlb_eco.toml` and `signoff/l2tlb_rec.toml` stay in the tree
 for them, outside the build and CI.
 
-![Release 1.4 (runs q5, r15 and r16): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
+![Release 1.4 (runs out2 and r17): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r16 is
+in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r17 is
 `make signoff THREADS=7 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
-clone of commit 4757407, with build/ on an empty cache folder and the
-locked files beside the clone (runs/signoff_r16.rst). It ran the project's
+clone of commit 3a8d519, with build/ on an empty cache folder and the
+locked files beside the clone (runs/signoff_r17.rst). It ran the project's
 own checks (gate, views, clock, rules, scan shift, four-state, equivalence,
 floorplan, route, collision) after the sign-off. Run r14 is release 1.3's
 run of the same kind (runs/signoff_r14.rst).
 
-| Target | Specification | Release 1.4 (4757407, r16) | Release 1.3 (24d8b54, r14) | State |
+| Target | Specification | Release 1.4 (3a8d519, r17) | Release 1.3 (24d8b54, r14) | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.9 ps in func mode at SS; r16's slack check passed at every corner in both modes (36 of 36 items) | 5.0 ps | met |
-| Hold, all corners | no negative slack | 10.5 ps at FF (sign-off), 21.2 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
-| Instances | about 85,000 | 70,006 synthesized (sign-off's count); 91,901 placed cells | 72,172; 93,505 | met at placement |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.6 ps in func mode at SS; r17's slack check passed at every corner in both modes (36 of 36 items) | 5.0 ps | met |
+| Hold, all corners | no negative slack | 10.4 ps at FF (sign-off), 16.5 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
+| Instances | about 85,000 | 70,006 synthesized (sign-off's count); 94,629 placed cells | 72,172; 93,505 | met at placement |
 | Fill buffer entries | 48 asked, 16 to 56 accepted | 40 built, the size nearest 85,000 instances that passes the center check (doc/spec.rst, section 13.2) | 40 | within the accepted range |
-| Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | 62.0% of release 1.4's netlist; die 469.422 x 117.72 um (55,260 um2), 1.458 um narrower than the outline of the freeze, within its area; trial run out2 held the frozen outline and closed, but is not in the flow (runs/outline.rst) | 470.88 x 117.72 um, kept | die area met; outline not kept |
-| SLVT share | at most 25% | 5.8% of standard cells after the recovery (15.1% in the flow's final) | 9.9% | met |
-| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r16, 16 of 16 items) | 2000, 6, 522 | met |
-| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r16) | 0.46% (worst pair 1.72%); 25.23% | met |
+| Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | the frozen outline, 470.88 x 117.72 um (55,432 um2), which release 1.4's netlist fills to 61.8% | 470.88 x 117.72 um, kept | met |
+| SLVT share | at most 25% | 11.5% of standard cells after the recovery (18.0% in the flow's final) | 9.9% | met |
+| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r17, 16 of 16 items) | 2000, 6, 522 | met |
+| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r17) | 0.46% (worst pair 1.72%); 25.23% | met |
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass; `make equivalence` on the recovered netlist: EQUIVALENT | pass; EQUIVALENT | met |
 | Bench on the netlist | passes | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 100% lines, 100% branches; 90.0% and 90.0% (survivors 13, 26, 28, 92, 103) | 100 / 99.75%; 90.0 / 85.0% | met |
-| Clock insertion and skew | 380 ps, 60 ps | `make check-clock` on the recovered layout in r16: clk_core 385.9 ps at SS, skew 53.5 ps SS and 43.7 ps FF; clk_axi 366.4 ps, 6.3 ps. Sign-off's `clocks` check (port register skew, clock slew) was stopped by its time-out in r16 | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | met by the project's check; sign-off's check open |
+| Clock insertion, skew and slew | 380 ps, 60 ps; sign-off's port register skew and clock slew limits | `make check-clock` on the recovered layout in r17: clk_core 376.3 ps at SS, skew 56.7 ps SS and 50.6 ps FF; clk_axi 374.6 ps, 5.5 ps. Sign-off's `clocks` check: port registers within 25.4 ps at SS (limit 43.5 ps), but one register clock pin has 92.4 ps of slew at TT against 60 ps | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | insertion and skew met; clock slew missed at one pin |
 | Detailed routing | no marker, no open | 0 router markers, 0 wiring faults, 0 unrouted nets in the flow (`make check-route`); sign-off's routing passes | 0, 0 | met |
 | DRC, LVS, grid | clean, in one piece | drc, lvs and grid pass | all pass | met |
 | Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes (13 of 13 items) | passes | met |
-| Static IR drop | 2% per rail | 1.28% on each rail (8.09 mV of 630 mV on VDD, 8.06 mV on VSS) | 1.28% | met |
-| Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | CHECK PASS: no trunk wire below M6 on 542 trunk nets, no leaf wire above M5, nothing on a reserved track, padding clean on 41,426 padded cells | CHECK PASS | met |
+| Static IR drop | 2% per rail | 1.28% on each rail (8.08 mV of 630 mV on VDD, 8.05 mV on VSS) | 1.28% | met |
+| Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | CHECK PASS: no trunk wire below M6 on 543 trunk nets, no leaf wire above M5, nothing on a reserved track, padding clean on 40,991 padded cells | CHECK PASS | met |
 | Scan shift | every chain flushes | 8 of 8 chains on the recovered netlist (3,310 shifts) | 8 of 8 | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and on the recovered netlist | passes | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in r16: 24 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; clocks, sdc, constrained and exceptions stopped by the 120-minute time-out of their audits (runs/signoff_r16.rst) | SIGNOFF PASS on r14 | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in r17: 27 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; clocks failed on one pin's slew at TT (runs/signoff_r17.rst) | SIGNOFF PASS on r14 | open |
 
-Open: the whole sign-off of release 1.4, whose clock and SDC audits need about three hours against the 120 minutes that the configuration allowed in r16 (now 300 minutes; the next step is `make signoff` once more, about five hours in all), the outline (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only. tb/pending lists no open item: the leakage target of release 1.3 is met by release 1.4.
+Open: the whole sign-off of release 1.4, which misses the clock slew limit at one register clock pin (tb/pending lists it with its figure; the fix is an ECO on the routed database that keeps each leaf clock net on its sinks' side of the macros, followed by `make signoff`, about four hours), the recovery's power bar (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only.
 
 ## The fault repairs
 
@@ -143,39 +141,35 @@ runs/release_1_4.rst section 3).
   same extraction, endpoint by endpoint.
 
 The table below gives the recovery's own targets on release 1.4 against
-release 1.3, from runs r15 and r16 unless another run is named. The hold cell and
+release 1.3, from run r17 unless another run is named. The hold cell and
 leakage bars are those set for release 1.3.
 
 | Target | Bar | Release 1.4 | Release 1.3 (r14) | State |
 |---|---|---|---|---|
-| Hold cells | at least 2,000 fewer than the start | 6,284 left of 11,892, 5,608 fewer (1 put back); every endpoint keeps the 9 ps hold margin (10.5 ps at FF, 21.2 ps at SS) | 7,295 left of 13,872 | met |
-| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.261 mW, 42.0% under (scripts/leakage.py on the power tables of r15 and r16, runs/recovery/leakage_r15.txt) | 1.582 mW, 27.2% under | met |
-| Total power (power_mw) | under release 1.3's 132.63 mW | 132.12 mW (r16) | 132.63 mW | met |
-| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | 11,516.1 um2 (r16) | 11,660.5 um2 | met |
-| Setup endpoints within 20 ps at SS | at most twice the start's count | 4 (start 4, `make rec-gate`) | 31 (start 21) | met |
-| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | the gate's worst setup and hold, 7.88 and 10.51 ps, equal sign-off's (runs g5 and r16) | 0.00 ps at every endpoint (run q4) | met at the worst endpoints; not compared endpoint by endpoint |
-| SLVT share | at most 25% | 5.8% of standard cells | 9.9% | met |
-| Stage figures | recorded | 53,399 cells swapped, 47,952 resized in place, 5,608 removed, 0 added, 0 moved, 5,610 nets rerouted; about 15 min in r15 | 50,545 swapped, 6,577 removed | recorded |
+| Hold cells | at least 2,000 fewer than the start | 7,032 left of 13,370, 6,338 fewer (1 put back); every endpoint keeps the 9 ps hold margin (10.4 ps at FF, 16.5 ps at SS) | 7,295 left of 13,872 | met |
+| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.495 mW, 31.2% under (scripts/leakage.py on r17's power table, runs/recovery/leakage_r17.txt) | 1.582 mW, 27.2% under | met |
+| Total power (power_mw) | under release 1.3's 132.63 mW | 132.71 mW (r17); 132.12 mW on the derived outline (r16) | 132.63 mW | missed by 0.08 mW |
+| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | 11,572 um2 (r17) | 11,660.5 um2 | met |
+| Setup endpoints within 20 ps at SS | at most twice the start's count | 32 (start 32, `make rec-gate`) | 31 (start 21) | met |
+| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | the gate's worst setup and hold, 7.65 and 10.40 ps, equal sign-off's (7.648 and 10.401 ps in r17) | 0.00 ps at every endpoint (run q4) | met at the worst endpoints; not compared endpoint by endpoint |
+| SLVT share | at most 25% | 11.5% of standard cells | 9.9% | met |
+| Stage figures | recorded | 51,099 cells swapped, 44,995 resized in place, 6,338 removed, 0 added, 0 moved, 6,340 nets rerouted | 50,545 swapped, 6,577 removed | recorded |
 
 ## Weaknesses
 
 Weaknesses of release 1.4, found by the review, the runs and the helpers'
 probes:
-- The outline is not the one frozen at RTL freeze. The floorplan sizes the
-  core for 62% of the netlist that it reads, and release 1.4's netlist is
-  smaller, so the die is 1.458 um narrower (469.422 um) and bank 1's macros
-  stand 1.458 um further west. The die area stays within the frozen 55,432
-  um2. Pins keep their edges, but their order comes from the new placement.
-  Run out2 held the frozen outline on the same RTL, with port buffers kept
-  in every stage. It closed, and passed the recovery's gate and sign-off's
-  slack, electrical and power checks, but with 32 setup endpoints within
-  20 ps (4 on release 1.4), 11.5% SLVT and a total power 0.08 mW over
-  release 1.3's (runs/outline.rst). It is not in the flow, because its
-  layout has no whole sign-off yet.
+- On the frozen outline release 1.4 has less timing room than the derived
+  outline of run r16 gave: 32 setup endpoints within 20 ps at SS against
+  4, twice the SLVT share (11.5% against 5.8%), and standard-cell leakage
+  of 1.495 mW against 1.261 mW (runs/outline.rst). Its total power is
+  0.08 mW over release 1.3's, which the recovery's power bar asks to stay
+  under.
 - Timing closure rests on one placement. Run f2a, with only the area
-  setting, overflowed global routing, and runs t0 and f1, which differ only
-  in the repaired logic, ended 67 ps apart. A later RTL change may need
-  another closure round.
+  setting, overflowed global routing, runs t0 and f1, which differ only
+  in the repaired logic, ended 67 ps apart, and on the frozen outline run
+  out1 missed setup by 190 ps after detailed placement until port buffers
+  were kept (out2). A later RTL change may need another closure round.
 - The stage's timing was compared with sign-off at its worst setup and hold
   endpoints only (equal to the picosecond), not endpoint by endpoint as for
   release 1.3 (`make rec-correlation` was not run).
@@ -193,11 +187,13 @@ probes:
   for commit 8db24fc (runs/ci_8db24fc.rst). The flow alone took 1,906 s of
   a trial in a clean clone. The recovery's scripts are therefore exercised
   only by `make signoff`.
-- Sign-off's clock and SDC audits take about three times as long on
-  release 1.4's netlist as on release 1.3's: about three hours against 61
-  minutes, with each port traced in turn (runs/signoff_r16.rst). The cause
-  within the netlist was not found, and a whole `make signoff` now takes
-  about five hours.
+- Sign-off's clock and SDC audits take close to three hours on release
+  1.4's netlist (2 h 37 min and 2 h 54 min in r17), against 61 minutes for
+  release 1.3 in r14. With the same sign-off command, a scratch audit of
+  release 1.3's rebuilt layout ended its first pass of func ports in 61
+  minutes, against about 98 for release 1.4 (runs/signoff_r17.rst, section
+  4), so the slowdown belongs to the netlist. Its cause within the netlist was not
+  found, and a whole `make signoff` takes about four and a half hours.
 - Mutants 13, 26, 28, 92 and 103 survive; doc/verification.rst, section 5,
   gives the reason for each.
 
