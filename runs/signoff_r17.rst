@@ -98,11 +98,49 @@ down on M5, some 155 um for one sink. In release 1.4's layout on the
 derived outline (runs q5 and r16) the same register stood in the center,
 at x = 212.76 um.
 
-The fix belongs in an ECO stage on the routed database that keeps every
-leaf clock net on one side of the macros, for example by moving such a
-leaf buffer or its register to the sink's side. It was not made in this
-run, and the project's clock check, which judges insertion and skew but
-not slew, passes on the layout.
+The project's clock check, which judges insertion and skew but not slew,
+passes on the layout.
+
+A trial after the run moved that register alone on a copy of r17's
+recovered database (``runs/clock_slew/move_register.tcl``, in a layout
+session with the recovery stage's environment), rerouted its five nets
+and extracted the result with ``eco/rcx.tcl``. Moves toward the leaf
+buffer's channel were refused by the legalizer, which kept the register in
+the configuration column, and the leaf buffer could not be moved into the
+configuration column either. The register was then set into the north
+strip above the first channel, where it landed at x = 30.348 um,
+y = 86.4 um, and the router reported no violation. Its D input comes from
+a buffer at x = 17.8 um, y = 86.1 um in the same strip. The figures below
+are OpenROAD's timer on OpenROAD's extraction in func mode
+(``runs/clock_slew/clock_slew.tcl``), before and after the move.
+
+.. table:: Trial move of the register, OpenROAD's timer, func mode
+
+   ====================================  =================  =================
+   Figure                                Before (r17)       After the move
+   ====================================  =================  =================
+   Register clock slew, SS / FF          97.8 / 90.0 ps     25.1 / 19.4 ps
+   Register clock arrival, SS / FF       431.6 / 299.6 ps   404.7 / 274.9 ps
+   Worst register clock slew, SS / FF    97.8 / 90.0 ps     48.0 / 42.9 ps
+   Worst setup, clk_core, SS             7.65 ps            7.66 ps
+   Worst hold, clk_core, SS / FF         16.47 / 10.40 ps   16.49 / 10.40 ps
+   Setup through the register, SS        29.5 ps            51.2 ps
+   Hold through the register, FF         50.7 ps            39.9 ps
+   Setup and hold at its D input, SS     553.2 / 151.7 ps   580.9 / 146.5 ps
+   ====================================  =================  =================
+
+After the move the worst register clock slew, 48.0 ps at SS, is that of
+``u_bank1.g_pair[2].sweep_vpn_q[6]``. The register had been the latest
+sink of ``clk_core`` at FF in the project's clock check, and its arrival
+falls by 25 ps while it stays above the earliest sink's, so the move
+cannot widen the skew. The project's clock check was not run on the
+trial layout.
+
+The move is a hand repair of one register. It was not put into the flow,
+and the trial layout has no sign-off. The flow needs an ECO stage on the
+routed database that finds every register whose leaf clock wire crosses a
+macro and moves it, or its leaf buffer, to one side, followed by a whole
+sign-off.
 
 3. Rebuilt layouts
 ==================
@@ -190,6 +228,8 @@ not taken into the checkout, because the run failed.
 6. Not checked
 ==============
 
-- The clock slew fix (section 2): no ECO was made or timed.
+- The clock slew fix (section 2) exists only as a trial on a copy, timed by
+  OpenROAD's timer at SS and FF; sign-off's slew at TT and its other
+  checks were not run on it.
 - The scratch audit of release 1.3 (section 4) was ended after its first
   func pass, before its verdict and before its shift session started.

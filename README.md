@@ -83,7 +83,7 @@ run of the same kind (runs/signoff_r14.rst).
 | Four-state check | no control output unknown after reset | passes on the RTL and on the recovered netlist | passes | met |
 | Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in r17: 27 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; clocks failed on one pin's slew at TT (runs/signoff_r17.rst) | SIGNOFF PASS on r14 | open |
 
-Open: the whole sign-off of release 1.4, which misses the clock slew limit at one register clock pin (tb/pending lists it with its figure; the fix is an ECO on the routed database that keeps each leaf clock net on its sinks' side of the macros, followed by `make signoff`, about four hours), the recovery's power bar (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only.
+Open: the whole sign-off of release 1.4, which misses the clock slew limit at one register clock pin (tb/pending lists it with its figure; a trial that moved the register beside its leaf buffer's channel took the pin from 97.8 to 25.1 ps of slew at SS on OpenROAD's timer with setup and hold unchanged, runs/signoff_r17.rst section 2, but the flow has no such ECO stage yet, and a whole `make signoff` takes about four and a quarter hours), the recovery's power bar (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only.
 
 ## The fault repairs
 
