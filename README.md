@@ -226,6 +226,7 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | `make rec` | the recovery on the flow's final database, to `build/rec/final/` |
 | `make signoff` | the flow, the recovery, the whole sign-off of `signoff/l2tlb.toml`, the floorplan and route checks, `make rec-checks` (the gate and the project's checks on the recovered database) and the collision figures; `SIGNOFF_JOBS` sets the sign-off's jobs apart from the flow's `THREADS`, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make rec-timing`, `make rec-gate`, `make rec-correlation REC_SIGNOFF_OUT=DIR` | the stage's endpoint timing of the flow's and the recovered layouts, the gate, and the comparison with a sign-off folder |
+| `make rec-port-slack` | the worst setup slack of each port group on the recovered layout (doc/spec.rst, section 13.4) |
 | `make rec-handoff`, `make rec-picture` | the hand-off views under `build/rec/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode, rule report), and the layout picture |
 | `python3 scripts/leakage.py TABLE [TABLE]` | standard-cell leakage by class from sign-off power tables |
 | `make collision`, `make collision-bad` | the set collision figures of the reference model, and their failure on a copy with release 1.1's hash |
