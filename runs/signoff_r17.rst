@@ -154,10 +154,11 @@ recovered DEF MD5 78816d51c5ee5421f2b40639be858063.
 =============
 
 Both audit sessions started 29 minutes into the sign-off and read their
-constraints within ten minutes. The shift session ended after 2 hours and
+constraints within 11 minutes. The shift session ended after 2 hours and
 37 minutes, and the func session after 2 hours and 54 minutes, with the
-other checks beside them for their first 28 minutes. Run r16a had taken about 90
-minutes for the first pass alone, as had this run.
+other checks beside them for their first 28 minutes. The func session's
+first pass took about 98 minutes, against about 90 in run r16a, which ran
+alone on the machine.
 
 To judge whether the slowdown against release 1.3 comes from the netlist
 or from the sign-off command, which was installed on this machine after
@@ -218,8 +219,8 @@ sign-off's clocks check.
    Clock skew, clk_core SS / FF    56.7 / 50.6 ps   53.5 / 43.7 ps   56.6 / 37.6 ps
    Port register skew, clk_core    25.4 ps          no verdict       28.9 ps
    Clock slew at TT, worst pin     92.4 ps          no verdict       within 60 ps
-   Timed endpoints                 56,908           no verdict
-   SDC exceptions, endpoints       6, 8             no verdict
+   Timed endpoints                 56,908           no verdict       not recorded
+   SDC exceptions, endpoints       6, 8             no verdict       not recorded
    ==============================  ===============  ===============  ===============
 
 The run wrote 17 figures into the clone's ``runs/signoff.csv``. They were
