@@ -30,3 +30,13 @@ fea0599         1,956 s      CI service (hash ECO, one branch of checks)
 
 The flow took 1,906 s of the trial, so CI cannot reach its aim while it
 builds the layout at full size through detailed routing.
+
+Trial on the frozen outline
+===========================
+
+``HOME= bash .ci/run`` at commit 46bae4e, whose flow holds the frozen
+outline and keeps port buffers in every stage, ran in a clean clone with
+the locked files beside it, alone on the machine but for a few short
+timing sessions. It passed 21 steps in 2,043 s, of which the flow took
+1,688 s, the function checks 816 s beside it, the equivalence proof 127 s
+and early sign-off 282 s.

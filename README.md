@@ -184,8 +184,8 @@ probes:
   equivalence proof of `make equivalence` covers the netlist against the RTL.
 - CI takes longer than its 30-minute aim. It checks the flow's own layout
   and leaves the recovery to `make signoff`, and the CI service took 2,198 s
-  for commit 8db24fc (runs/ci_8db24fc.rst). The flow alone took 1,906 s of
-  a trial in a clean clone. The recovery's scripts are therefore exercised
+  for commit 8db24fc (runs/ci_8db24fc.rst). A trial in a clean clone on the
+  frozen outline passed in 2,043 s, of which the flow took 1,688 s. The recovery's scripts are therefore exercised
   only by `make signoff`.
 - Sign-off's clock and SDC audits take close to three hours on release
   1.4's netlist (2 h 37 min and 2 h 54 min in r17), against 61 minutes for
