@@ -960,6 +960,20 @@ that have wires on M5 to M7 near the step, clearing 1 um further in each
 pass, up to four passes. A repair round follows, since the reroute moves
 the fill buffer's clocks by a few picoseconds.
 
+A final buffer net stays on M2 to M5, under the macros. Where placement
+puts a register on one side of a macro and the tree its final buffer on
+the other, the net runs round the macro's end and the register's clock pin
+sees a slow edge. The recovery's last step (section 12.3) therefore times
+every register clock pin at SS on its own extraction. A register over
+50 ps moves, with nothing else, to the nearest free site within 80 um of
+its final buffer from which a straight line to the buffer crosses no
+macro and no channel fence that it does not belong to. Its nets are routed
+again and the layout is extracted again, and the step fails if any
+register clock pin is still over 50 ps. Sign-off's bar is 60 ps at TT.
+OpenROAD's timer read run r17's one slow pin at 97.8 ps at SS, where
+sign-off read 92.4 ps at TT, so the step's bar keeps about 10 ps under
+sign-off's.
+
 12.2 Power grid
 ---------------
 
@@ -1010,8 +1024,9 @@ The data path also uses RVT. A recovery stage on the flow's final database
 (``build/l2tlb/final``) moves each combinational cell of the data path to
 the highest threshold that its setup slack at SS allows, SLVT to LVT and
 then LVT to RVT, in place and with the same footprint. It then removes the
-hold cells that the hold margin of section 12.4 does not need, and writes
-``build/rec/final``. The clock tree,
+hold cells that the hold margin of section 12.4 does not need, moves any
+register with a slow clock pin beside its final buffer (section 12.1), and
+writes ``build/rec/final``. The clock tree,
 registers, latches, clock gates, macros and port buffers keep their
 threshold. At SS an SLVT cell leaks about 6.4 times as much as its LVT twin
 (BUFx2: 71.3 against 11.1 nW), and LVT about 7 times as much as RVT. The

@@ -52,7 +52,8 @@ for path in sys.argv[3:]:
 
 added = sorted(name for name, (master, _) in final.items() if name not in start and not is_fill(master))
 removed = sorted(name for name, (master, _) in start.items() if name not in final and not is_fill(master))
-resized = sorted(name for name in final if name in start and final[name][0] != start[name][0])
+resized = sorted(name for name in final if name in start and final[name][0] != start[name][0]
+                 and not is_fill(final[name][0]) and not is_fill(start[name][0]))
 moved = sorted(name for name in final if name in start and not is_fill(final[name][0])
                and final[name][1] != start[name][1])
 

@@ -10,7 +10,7 @@ REC_REPORTS     := $(REC_BUILD)/reports
 REC_FINAL       := $(REC_BUILD)/final/$(DESIGN)
 REC_CONFIG      := signoff/$(DESIGN).toml
 
-.PHONY: rec rec-swap rec-hold rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff rec-port-slack
+.PHONY: rec rec-swap rec-hold rec-clock rec-clock-check-before rec-netlist rec-gds rec-timing rec-gate rec-layout-checks rec-checks rec-signoff rec-correlation rec-picture rec-handoff rec-port-slack
 
 # ============================================================================
 # Views and margins
@@ -106,18 +106,67 @@ $(foreach round,$(REC_ROUNDS),$(eval $(call rec_round,$(round),$(call rec_previo
 rec-hold: $(REC_BUILD)/13_hold_$(REC_LAST).odb
 
 # ============================================================================
+# Register clock pin slew
+# ============================================================================
+
+# Registers whose clock pin slew at SS is over the bar move beside their
+# leaf buffers, within a reach in um, trying the nearest free places in
+# turn (recover_clock.tcl gives the reason). Sign-off's bar is 60 ps at TT.
+# OpenROAD's timer read run r17's one miss at 97.8 ps at SS where sign-off
+# read 92.4 ps at TT, so the SS bar of 50 ps keeps 10 ps under sign-off's.
+# The layout is then extracted again, and the stage fails, leaving no
+# database, if any register clock pin is still over the bar.
+REC_CLOCK_SLEW  := 50
+REC_CLOCK_REACH := 80
+REC_CLOCK_TRIES := 20
+REC_CLOCK       := $(REC_BUILD)/13_clock
+REC_HOLD_LAST   := $(REC_BUILD)/13_hold_$(REC_LAST)
+
+export REC_CLOCK_SLEW REC_CLOCK_REACH REC_CLOCK_TRIES
+
+KEY_REC_CLOCK := $(call stage_key,rec_clock,$(KEY_REC_HOLD) eco/clock_pins.tcl eco/recover_clock.tcl \
+                 eco/recover_clock_check.tcl,$(REC_CLOCK_SLEW) $(REC_CLOCK_REACH) $(REC_CLOCK_TRIES))
+
+$(REC_CLOCK).odb: $(KEY_REC_CLOCK) $(REC_HOLD_LAST).odb
+	rm -f $(REC_CLOCK).spef
+	$(REC_ENV) REC_IN_ODB=$(REC_HOLD_LAST).odb REC_IN_SPEF=$(REC_HOLD_LAST).spef REC_OUT_ODB=$@ \
+	$(PNR_RUN) $(PNR_LOG) $(REC_CLOCK).log eco/recover_clock.tcl > /dev/null
+	if [ "$$(awk '/^registers_moved / {print $$2}' $(REC_REPORTS)/13_clock.txt)" = 0 ]; then \
+	    cp $(REC_HOLD_LAST).spef $(REC_CLOCK).spef; \
+	else \
+	    RCX_DEF=$(REC_CLOCK).def RCX_SPEF=$(REC_CLOCK).spef CELL_LEFS="$(CELL_LEFS) $(REC_CELL_LEFS)" \
+	    $(VIEW_RUN) $(VIEW_LOG) $(REC_CLOCK)_rcx.log eco/rcx.tcl > /dev/null || { rm -f $@; exit 1; }; \
+	fi
+	$(REC_ENV) REC_IN_ODB=$@ REC_IN_SPEF=$(REC_CLOCK).spef REC_CLOCK_CHECK=$(REC_REPORTS)/13_clock_check.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REC_CLOCK)_check.log eco/recover_clock_check.tcl > /dev/null \
+	    || { cat $(REC_REPORTS)/13_clock_check.txt; rm -f $@; exit 1; }
+	cat $(REC_REPORTS)/13_clock.txt $(REC_REPORTS)/13_clock_check.txt
+
+rec-clock: $(REC_CLOCK).odb
+
+# The same check on the last hold round, before any move, to see it fail
+# on a layout with a slow register clock pin. It exits 1 there when the
+# stage moved a register.
+rec-clock-check-before: $(REC_HOLD_LAST).odb
+	$(REC_ENV) REC_IN_ODB=$(REC_HOLD_LAST).odb REC_IN_SPEF=$(REC_HOLD_LAST).spef \
+	REC_CLOCK_CHECK=$(REC_REPORTS)/13_clock_check_before.txt \
+	$(PNR_RUN) $(PNR_LOG) $(REC_BUILD)/13_clock_check_before.log eco/recover_clock_check.tcl > /dev/null; \
+	status=$$?; cat $(REC_REPORTS)/13_clock_check_before.txt; exit $$status
+
+# ============================================================================
 # Final views
 # ============================================================================
 
-# The last round is the final database. Its extraction is the final one.
+# The clock pin stage's layout is the final database. Its extraction is
+# the final one.
 ifneq ($(BUILD),$(REC_BUILD))
-$(REC_FINAL).odb $(REC_FINAL).def $(REC_FINAL).spef &: $(REC_BUILD)/13_hold_$(REC_LAST).odb
+$(REC_FINAL).odb $(REC_FINAL).def $(REC_FINAL).spef &: $(REC_CLOCK).odb
 	@mkdir -p $(REC_BUILD)/final
-	cp $(REC_BUILD)/13_hold_$(REC_LAST).odb $(REC_FINAL).odb
-	cp $(REC_BUILD)/13_hold_$(REC_LAST).def $(REC_FINAL).def
-	cp $(REC_BUILD)/13_hold_$(REC_LAST).spef $(REC_FINAL).spef
+	cp $(REC_CLOCK).odb $(REC_FINAL).odb
+	cp $(REC_CLOCK).def $(REC_FINAL).def
+	cp $(REC_CLOCK).spef $(REC_FINAL).spef
 	python3 eco/rec_figures.py $(REC_BASE).def $(REC_FINAL).def $(REC_REPORTS)/13_hold_*_nets.txt \
-	    > $(REC_REPORTS)/13_rec_edits.txt
+	    $(REC_REPORTS)/13_clock_nets.txt > $(REC_REPORTS)/13_rec_edits.txt
 
 $(REC_FINAL).gds: $(REC_FINAL).def flow/gds.py
 	GDS_DEF=$(REC_FINAL).def GDS_OUT=$@ LAYOUT_TECH=$(LAYOUT_TECH) CELL_GDS="$(CELL_GDS) $(REC_CELL_GDS)" \

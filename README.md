@@ -137,6 +137,13 @@ runs/release_1_4.rst section 3).
   driver keeps the hold margin, less its own delay and a 3 ps guard, at FF
   and SS in both modes. A second round puts back what the new extraction
   finds under the margin.
+- Clock pins. A register whose clock pin slew at SS is over 50 ps moves
+  beside its leaf buffer, to the nearest free site with a straight run to
+  the buffer that crosses no macro, and its nets are routed again
+  (`make rec-clock`, doc/spec.rst section 12.1). The stage fails if any
+  register clock pin is still over 50 ps after extraction;
+  `make rec-clock-check-before` runs the same check on the hold rounds'
+  layout.
 - Gate. `make rec-gate` compares the final timing with the flow's on the
   same extraction, endpoint by endpoint.
 
@@ -226,6 +233,7 @@ project's sign-off, and the tools listed in [tools/README.rst](tools/README.rst)
 | `make rec` | the recovery on the flow's final database, to `build/rec/final/` |
 | `make signoff` | the flow, the recovery, the whole sign-off of `signoff/l2tlb.toml`, the floorplan and route checks, `make rec-checks` (the gate and the project's checks on the recovered database) and the collision figures; `SIGNOFF_JOBS` sets the sign-off's jobs apart from the flow's `THREADS`, and `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make rec-timing`, `make rec-gate`, `make rec-correlation REC_SIGNOFF_OUT=DIR` | the stage's endpoint timing of the flow's and the recovered layouts, the gate, and the comparison with a sign-off folder |
+| `make rec-clock`, `make rec-clock-check-before` | the recovery's clock pin step (registers with a slow clock pin moved beside their leaf buffers, then checked), and its check run on the layout before the step, where it fails if the step had a register to move |
 | `make rec-port-slack` | the worst setup slack of each port group on the recovered layout (doc/spec.rst, section 13.4) |
 | `make rec-handoff`, `make rec-picture` | the hand-off views under `build/rec/handoff/` (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC of each mode, rule report), and the layout picture |
 | `python3 scripts/leakage.py TABLE [TABLE]` | standard-cell leakage by class from sign-off power tables |
