@@ -26,6 +26,8 @@ fea0599         1,956 s      CI service (hash ECO, one branch of checks)
 87cbd7a         2,281 s      CI service (release 1.3, three phases)
 4757407         3,810 s      CI service (release 1.4, three phases)
 8db24fc         2,198 s      CI service (release 1.4, two phases)
+8dabb40         2,014 s      CI service (release 1.4, two phases, frozen
+                             outline)
 ==============  ===========  =============================================
 
 The flow took 1,906 s of the trial, so CI cannot reach its aim while it
@@ -40,3 +42,7 @@ the locked files beside it, alone on the machine but for a few short
 timing sessions. It passed 21 steps in 2,043 s, of which the flow took
 1,688 s, the function checks 816 s beside it, the equivalence proof 127 s
 and early sign-off 282 s.
+
+The CI service then passed commit 8dabb40, the first landing with the
+frozen outline in the flow, in 2,014 s (33.6 minutes): 29 s under the
+trial at 46bae4e and 214 s over the aim.
