@@ -142,6 +142,13 @@ routed database that finds every register whose leaf clock wire crosses a
 macro and moves it, or its leaf buffer, to one side, followed by a whole
 sign-off.
 
+The recovery's clock pin step (``make rec-clock``, commit 4f1d630) now
+makes this move as a scripted stage. On r17's databases it moved the same
+register to x = 31.32 um, y = 85.86 um, with no router violation; the
+worst register clock slew was then 48.1 ps at SS, and the recovery's gate
+passed with setup 7.65 ps and hold 10.40 ps at FF
+(runs/recovery/clock_step_r17.txt).
+
 3. Rebuilt layouts
 ==================
 
