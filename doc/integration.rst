@@ -22,12 +22,13 @@ block.
 The behaviour at the ports is specified in ``doc/interface.rst`` and the
 design in ``doc/spec.rst``. These notes give what the chip needs to place,
 connect, time and test the block. Coordinates are in um from the south-west
-corner of the die. Layout figures are taken from run r17, the release
+corner of the die. Layout figures are taken from run r18, the release
 run of release 1.4, unless another run is named.
 
 These notes describe release 1.4, one new run of the flow from the RTL
-followed by the threshold and hold cell recovery on its final database
-(``doc/spec.rst``, sections 12.3 and 12.4). The die keeps the outline
+followed by the threshold and hold cell recovery on its final database,
+which ends by moving any register with a slow clock pin beside its leaf
+buffer (``doc/spec.rst``, sections 12.1, 12.3 and 12.4). The die keeps the outline
 fixed at RTL freeze, so the macros and the M9 supply straps stand where
 they did in releases 1.1 to 1.3. Pins, placement, clock tree and scan
 chains come from the new run, so the pin order and the chains differ from
@@ -230,7 +231,7 @@ only. Every input is driven by a ``BUFx2_ASAP7_75t_L`` and every output
 loaded with 10 fF. A weaker driver or a larger load at the chip comes off
 the slack of the port paths.
 
-The slack check of run r17 (release 1.4) met these budgets at every
+The slack check of run r18 (release 1.4) met these budgets at every
 corner. The worst setup path at SS runs from the invalidation kind input
 to the sweep's per-domain flags with 7.6 ps of slack (release 1.3:
 5.0 ps). The worst hold path at FF, a scan input in bank 1, has 10.4 ps
@@ -262,26 +263,28 @@ The clock tree of each domain is built to an insertion delay of 380 ps,
 which balances the block with its neighbours. The clocks are listed below
 with the insertion that the project's clock script measured over every
 sink, macro clock pins included, on OpenROAD's extraction of the final
-layout (run r17).
+layout (run r18).
 
 ===========  ==========  ========  =========  ===============  ========  =======
 Clock        Period      Sinks     Corner     Mean insertion   Range     Skew
 ===========  ==========  ========  =========  ===============  ========  =======
 clk_core     869.565 ps  12,896    SS         376.3 ps         353.3 to  56.7 ps
                                                                410.0
-clk_core                           FF         249.7 ps         231.2 to  50.6 ps
-                                                               281.8
-clk_axi      1739.13 ps  108       SS         374.6 ps         370.8 to  5.5 ps
-                                                               376.3
-clk_axi                            FF         228.5 ps         226.4 to  3.1 ps
-                                                               229.6
+clk_core                           FF         249.7 ps         231.2 to  42.9 ps
+                                                               274.1
+clk_axi      1739.13 ps  108       SS         373.4 ps         369.6 to  5.5 ps
+                                                               375.1
+clk_axi                            FF         227.9 ps         225.9 to  3.1 ps
+                                                               229.0
 ===========  ==========  ========  =========  ===============  ========  =======
 
 The ``clk_core`` count includes the 18 macro clock pins and the ``clk_axi``
 count the 4 scan lockup latches. The skew target is 60 ps. The recovery
 leaves the tree's cells as they are. The port budgets of section 3 count
 from the mean arrival at the registers alone, which the constraints take
-from the layout when they are read.
+from the layout when they are read. Sign-off's clocks check of run r18
+reads the worst register clock slew at TT as 44.4 ps, at
+``u_bank1.g_pair[2].sweep_vpn_q[6]``, against its limit of 60 ps.
 
 Scan shift runs both clocks at 100 MHz, in phase, and only in scan mode
 (``scan_mode`` and ``scan_en`` high). In functional mode both controls are
@@ -331,7 +334,8 @@ and polarity from the final netlist. Chain n runs from ``scan_in[n]`` to
 ``scan_out[n]``. A chain that crosses from ``clk_axi`` to ``clk_core``
 starts with its ``clk_axi`` section, and a low-transparent lockup latch
 clocked by ``clk_axi`` (``DLLx1``) stands where the domain changes. The
-chains of run r17 are listed below.
+chains of run r18 are listed below; they are those of run r17, since the
+recovery changes no connection.
 
 =====  =============  ==============  ======  =======  ======  ========
 Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
@@ -349,7 +353,7 @@ Chain  ``scan_in`` y  ``scan_out`` y  Flops   clk_axi  Lockup  clk_core
 
 The chains hold 12,982 flops. The longest chain takes 1,623 shift cycles,
 or 16.23 us at 100 MHz. The project's scan shift simulation flushes all
-eight chains on the final netlist of run r17.
+eight chains on the final netlist of run r18.
 
 7 Power
 =======
@@ -373,7 +377,7 @@ block's 2%.
 
 The recovery moves data-path cells to higher thresholds and removes hold
 cells. The project's leakage script on the sign-off's power table reads
-standard-cell leakage at SS of 1.495 mW in run r17, against 2.172 mW in
+standard-cell leakage at SS of 1.495 mW in run r18, against 2.172 mW in
 release 1.2 (31.2% less) and 1.582 mW in release 1.3. The macros' 2.320 mW
 are unchanged.
 
@@ -391,7 +395,7 @@ The LEF abstract draws each reserved M6 and M7 track as an obstruction
 across the block, as the specification asks. The obstructions mark the
 tracks that the core's routes over the block use. The block's own signal and
 clock wires and its supply via stacks keep off them (rule report of run
-r17), so the core's wires on these tracks meet no metal of the block on M6
+r18), so the core's wires on these tracks meet no metal of the block on M6
 and M7.
 
 9 Keys and the set hash
@@ -429,8 +433,11 @@ SDC                               func and shift                the modes of
 The kit has one set of extraction rules, so the two SPEF views carry the
 same wire parasitics. The views of release 1.4 come from
 ``make rec-handoff``, which builds them from the recovered database with
-the RVT cell views added to the rules. They were read back
-(``runs/handoff_readback.rst``, section 13): the abstract is 470.88 um
+the RVT cell views added to the rules. They were read back on run r17's
+layout (``runs/handoff_readback.rst``, section 13), which differs from
+run r18's only in the place and wires of the one register that the clock
+pin step moved; the final netlists of both runs are byte-equal, and the
+views were not read back again. On r17's views the abstract is 470.88 um
 wide, every pin lies on its edge, the supply pins and the reserved-track
 obstructions cover what they must, and the Liberty models agree with the
 flat block within 8.6 ps at SS and 1.8 ps at FF, with the model the more
@@ -443,17 +450,16 @@ LVT and SLVT ones.
 11 Open at release
 ==================
 
-Release 1.4 is the layout of run r17, on the outline fixed at RTL freeze.
-Its sign-off passed every check but one item (among them slack,
-electrical, power, DRC, LVS, grid, IR drop, routing, equivalence, the bench
-on the netlist, the SDC audit, the exceptions and the constrained
-endpoints), and the project's checks passed (``runs/signoff_r17.rst``).
-The clocks check failed on the clock slew of one register:
-``u_response.g_port[0].l3_lookup[54]`` has 92.4 ps of slew at its clock
-pin at TT against the limit of 60 ps, because it stands west of bank 0 and
-its leaf clock wire runs around the westmost way macro. The release is
-therefore not yet signed off. The port register skew of the same check
-passes (25.4 ps on ``clk_core`` at SS against 43.5 ps). The rule report
+Release 1.4 is the layout of run r18, on the outline fixed at RTL freeze.
+Its whole sign-off ended in SIGNOFF PASS with 28 checks passed (among them
+slack, electrical, power, DRC, LVS, grid, IR drop, routing, clocks,
+equivalence, the bench on the netlist, the SDC audit, the exceptions and
+the constrained endpoints), and the project's checks passed
+(``runs/signoff_r18.rst``). Its total power at SS, 132.706 mW, is
+0.074 mW over release 1.3's, which the recovery's own power bar asked to
+stay under. The clocks check reads a port register skew of 25.4 ps on
+``clk_core`` at SS against 43.5 ps, and a worst register clock slew of
+44.4 ps at TT against 60 ps. The rule report
 that goes with the views is clean: no clock trunk wire lies below M6, no
 leaf wire above M5, and no signal or supply shape on a reserved M6 or M7
 track. Releases 1.1 to 1.3 build at commit 87cbd7a.

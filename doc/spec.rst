@@ -1166,7 +1166,8 @@ L4     response register to the north pins          60         305    245
 The second ``chi`` step of round two puts one AND-NOT and one XOR level
 ahead of the fold, which at the table's rates of 33 to 50 ps a level
 costs 67 to 100 ps of the 300 ps. As routed, the flow's own timing meets
-setup at SS on every path, L1 included (worst slack 1.4 ps in run r17).
+setup at SS on every path, L1 included (worst slack 1.4 ps in runs r17 and
+r18).
 
 L3 is the critical stage, with no spare cycle behind it. The hit bound
 leaves no room for a wire stage, so it must close in one cycle as
@@ -1179,7 +1180,7 @@ The port budgets leave the time below inside the block, after 25 ps (50 ps
 for AXI) of uncertainty, setup or clock to output, and OCV. The last column
 gives the worst slack of each group in ps, at SS in func mode, on the final
 layout of release 1.4 (OpenROAD's timer on OpenROAD's extraction,
-``make rec-port-slack`` on the layout of run r17).
+``make rec-port-slack`` on the layout of run r18).
 
 =============================  =======  =====  ==============  =====  ======  =======
 Port                           Budget   Left   Path            Est.   Margin  Slack
@@ -1192,7 +1193,7 @@ Walker, invalidation in        350 ps   450    ready, entry    50     400     7.
                                                state, poison
 Walker, invalidation out       350 ps   390    pin wire        60     330     91.0
 AXI in (on ``clk_axi``)        700 ps   940    pin register    50     890     569.2
-AXI out (on ``clk_axi``)       700 ps   874    pin wire        60     814     789.5
+AXI out (on ``clk_axi``)       700 ps   874    pin wire        60     814     789.6
 =============================  =======  =====  ==============  =====  ======  =======
 
 The input paths of the invalidation, lookup and squash ports are the

@@ -89,3 +89,4 @@ r16,recovery final (make signoff at 4757407),7.9,0.0,10.5 FF / 21.2 SS,none,0,"m
 r16a,recovery final (signoff --only clocks sdc constrained exceptions),,,,none,not run,"r16's layout with patience 5, 4 jobs, alone on the machine; ended before the landing in the audits' first pass (func 509 of 575 ports, shift 533 of 594 after 79 minutes); no verdict",5.8,signoff_r16.rst
 r17,recovery final (make signoff at 3a8d519),7.6,0.0,10.4 FF / 16.5 SS,none,0,"make signoff --record in a clean clone with the lock beside it, 7 threads, 8 sign-off jobs, frozen outline and port buffers kept; flow and recovery DEFs equal out2; SIGNOFF FAIL: 27 checks passed, clocks failed on one register clock pin's slew at TT (92.4 ps against 60 ps, u_response.g_port[0].l3_lookup[54]); audits 2 h 37 min and 2 h 54 min; every project check and the collision figures pass; power 132.71 mW, cell area 11,572 um2",11.5,signoff_r17.rst
 d13,release 1.3 recovered (signoff --only clocks sdc constrained exceptions),,,,none,not run,"scratch rebuild of release 1.3 at 87cbd7a (recovered DEF equal to r14) beside run r17; audit with the current sign-off command, 2 jobs; func first pass over 575 ports in 61 minutes against about 98 for release 1.4 in r17; ended after that pass, before its verdict",9.9,signoff_r17.rst
+r18,recovery final with the clock pin step (make signoff at 87b473b fast-forwarded to e98d250),7.6,0.0,10.4 FF / 16.5 SS,none,0,"make signoff --record in a clean clone with the lock beside it, 7 threads, 8 sign-off jobs; flow and hold round DEFs equal r17; the clock pin step moved u_response.g_port[0].l3_lookup[54] beside its leaf buffer; SIGNOFF PASS: 28 checks passed, worst register clock slew 44.4 ps at TT; every project check and the collision figures pass; make rec-correlation 0.00 ps at every endpoint; power 132.706 mW, cell area 11,571.7 um2; 244 min",11.5,signoff_r18.rst

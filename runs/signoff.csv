@@ -1,21 +1,21 @@
 name,figure,value
 l2tlb,bench_hit_latency_max,6
-l2tlb,bench_log_dropped_pct,57.8
+l2tlb,bench_log_dropped_pct,59.3
 l2tlb,bench_lookups_per_kcycle,2000
 l2tlb,bench_sweep_cycles_max,522
-l2tlb,cell_area_um2,11779.7
+l2tlb,cell_area_um2,11571.7
 l2tlb,core_area_um2,53850.1
 l2tlb,die_area_um2,55432
 l2tlb,excepted_endpoints,8
 l2tlb,exceptions,6
-l2tlb,hold_slack_ns,0.001192
+l2tlb,hold_slack_ns,0.010401
 l2tlb,max_delays_ns,0.6
 l2tlb,period_ns,0.869565
-l2tlb,power_mw,133.583
-l2tlb,setup_slack_ns,0.007163
-l2tlb,synth_cells,72654
-l2tlb,timed_endpoints,56754
-l2tlb,wire_length_um,1.27597e+06
+l2tlb,power_mw,132.706
+l2tlb,setup_slack_ns,0.007649
+l2tlb,synth_cells,70006
+l2tlb,timed_endpoints,56908
+l2tlb,wire_length_um,1.25771e+06
 l2tlb_eco,bench_hit_latency_max,6
 l2tlb_eco,bench_log_dropped_pct,59.3
 l2tlb_eco,bench_lookups_per_kcycle,2000

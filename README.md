@@ -19,22 +19,22 @@ the threshold and hold cell recovery of release 1.3 as a stage on the
 flow's final database (runs/release_1_4.rst), on the outline fixed at RTL
 freeze with port buffers kept in every stage (runs/outline.rst).
 
-**Release 1.4 is not yet signed off.** Run r17, `make signoff` in a clean
-clone of commit 3a8d519 with the locked files beside it, built the flow and
-the recovery on the frozen outline, with DEFs byte-equal to run out2's
-(runs/signoff_r17.rst). Its sign-off passed 27 checks, the clock and SDC
-audits among them, and failed one item of the `clocks` check: one register
-clock pin of 12,986, `u_response.g_port[0].l3_lookup[54]`, has a slew of
-92.4 ps at TT against 60 ps. Placement put that register in the
-configuration column, west of bank 0, and its leaf clock wire runs some
-155 um around the westmost way macro. Every project check passed. Setup is
-met by 7.6 ps and hold by 10.4 ps, hold cells fell to 7,032, power is
-132.71 mW and standard-cell leakage at SS 1.495 mW, 31.2% under release
-1.2's. Release 1.3 (run r14) stays the last release with a SIGNOFF PASS.
+**Release 1.4 is signed off.** Run r18, `make signoff` in a clean clone
+with the locked files beside it (commit 87b473b, fast-forwarded to e98d250
+during the flow; the commits between change only the README, run records
+and `tb/pending`, read after the fast-forward), ended in **SIGNOFF PASS** with
+28 checks passed, and every project check passed (runs/signoff_r18.rst).
+The recovery now ends with a clock pin step that moves a register whose
+clock pin slew at SS is over 50 ps beside its leaf buffer. It moved the one
+register that failed r17's clock slew limit, whose leaf wire ran some
+155 um around the westmost way macro, and the worst register clock slew at
+TT fell from 92.4 to 44.4 ps against 60 ps. Setup is met by 7.6 ps and hold
+by 10.4 ps, hold cells fell to 7,032, power is 132.706 mW and standard-cell
+leakage at SS 1.495 mW, 31.2% under release 1.2's.
 
 | Release | Commit | Build and sign-off | Run | Record |
 |---|---|---|---|---|
-| 1.4 | 3a8d519 (flow and recovery stage from the RTL on the frozen outline; RTL as at 8a5d0c8) | `make signoff` | r17 (SIGNOFF FAIL: one clock pin's slew at TT; r16 on the derived outline stopped by the audits' time-out) | runs/signoff_r17.rst, runs/signoff_r16.rst |
+| 1.4 | e98d250 (flow, recovery stage and its clock pin step from the RTL on the frozen outline; RTL as at 8a5d0c8) | `make signoff` | r18 (r17 at 3a8d519 failed on one clock pin's slew at TT; r16 on the derived outline stopped by the audits' time-out) | runs/signoff_r18.rst, runs/signoff_r17.rst, runs/signoff_r16.rst |
 | 1.3 | 24d8b54 (recovery on 1.2's database) | `make signoff` at 87cbd7a | r14 | runs/signoff_r14.rst |
 | 1.2 | 02e4dee (hash ECO on 1.1's database) | `make signoff-1.2` at 87cbd7a | r13 | runs/signoff_r13.rst |
 | 1.1 | f7d99b7 (RTL frozen at dfb5d8f) | `make signoff-1.1` at 87cbd7a | r11 | runs/signoff_r11.rst |
@@ -47,33 +47,34 @@ search and layout stage (`eco/hash.patch`, `eco/design.json`,
 `signoff/l2tlb_eco.toml` and `signoff/l2tlb_rec.toml` stay in the tree
 for them, outside the build and CI.
 
-![Release 1.4 (runs out2 and r17): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
+![Release 1.4 (run r18): cells moved to RVT in green, from SLVT to LVT in yellow, removed hold cells in red at their places in the flow's layout](runs/layout_1_4.png)
 
 ## Targets and results
 
 Each figure names the commit and the run that produced it. Runs are recorded
-in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r17 is
+in [runs/](runs/), with the table of runs in `runs/runs.csv`. Run r18 is
 `make signoff THREADS=7 SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record` in a clean
-clone of commit 3a8d519, with build/ on an empty cache folder and the
-locked files beside the clone (runs/signoff_r17.rst). It ran the project's
+clone of commit e98d250 (made at 87b473b and fast-forwarded during the
+flow), with build/ on an empty cache folder and the locked files beside
+the clone (runs/signoff_r18.rst). It ran the project's
 own checks (gate, views, clock, rules, scan shift, four-state, equivalence,
 floorplan, route, collision) after the sign-off. Run r14 is release 1.3's
 run of the same kind (runs/signoff_r14.rst).
 
-| Target | Specification | Release 1.4 (3a8d519, r17) | Release 1.3 (24d8b54, r14) | State |
+| Target | Specification | Release 1.4 (e98d250, r18) | Release 1.3 (24d8b54, r14) | State |
 |---|---|---|---|---|
-| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.6 ps in func mode at SS; r17's slack check passed at every corner in both modes (36 of 36 items) | 5.0 ps | met |
+| Setup, SS, 5% OCV, extracted | no negative slack at 869.565 ps | 7.6 ps in func mode at SS; r18's slack check passed at every corner in both modes (36 of 36 items) | 5.0 ps | met |
 | Hold, all corners | no negative slack | 10.4 ps at FF (sign-off), 16.5 ps at SS (`make rec-gate`) | 10.3 ps at FF, 21.2 ps at SS | met |
 | Instances | about 85,000 | 70,006 synthesized (sign-off's count); 94,629 placed cells | 72,172; 93,505 | met at placement |
 | Fill buffer entries | 48 asked, 16 to 56 accepted | 40 built, the size nearest 85,000 instances that passes the center check (doc/spec.rst, section 13.2) | 40 | within the accepted range |
 | Starting utilization and outline | 62%, 4:1, outline fixed at RTL freeze | the frozen outline, 470.88 x 117.72 um (55,432 um2), which release 1.4's netlist fills to 61.8% | 470.88 x 117.72 um, kept | met |
 | SLVT share | at most 25% | 11.5% of standard cells after the recovery (18.0% in the flow's final) | 9.9% | met |
-| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r17, 16 of 16 items) | 2000, 6, 522 | met |
-| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r17) | 0.46% (worst pair 1.72%); 25.23% | met |
+| Lookups per 1000 cycles, hit latency, sweep | at least 1980; at most 6 cycles; at most 600 cycles | 2000, 6, 522 (bench of r18, 16 of 16 items) | 2000, 6, 522 | met |
+| Collision figures of the set hash | at most 5% after an upper-bit rekey, at most 50% for one key bit | 0.46% (worst pair 1.72%); 25.23%, worst bit 39 (`make collision` in r18) | 0.46% (worst pair 1.72%); 25.23% | met |
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass; `make equivalence` on the recovered netlist: EQUIVALENT | pass; EQUIVALENT | met |
 | Bench on the netlist | passes | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 100% lines, 100% branches; 90.0% and 90.0% (survivors 13, 26, 28, 92, 103) | 100 / 99.75%; 90.0 / 85.0% | met |
-| Clock insertion, skew and slew | 380 ps, 60 ps; sign-off's port register skew and clock slew limits | `make check-clock` on the recovered layout in r17: clk_core 376.3 ps at SS, skew 56.7 ps SS and 50.6 ps FF; clk_axi 374.6 ps, 5.5 ps. Sign-off's `clocks` check: port registers within 25.4 ps at SS (limit 43.5 ps), but one register clock pin has 92.4 ps of slew at TT against 60 ps | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | insertion and skew met; clock slew missed at one pin |
+| Clock insertion, skew and slew | 380 ps, 60 ps; sign-off's port register skew and clock slew limits | `make check-clock` on the recovered layout in r18: clk_core 376.3 ps at SS, skew 56.7 ps SS and 42.9 ps FF; clk_axi 373.4 ps, 5.5 ps. Sign-off's `clocks` check, 16 of 16 items: port registers within 25.4 ps at SS (limit 43.5 ps), worst register clock slew 44.4 ps at TT (limit 60 ps) | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | insertion and skew met; clock slew missed at one pin |
 | Detailed routing | no marker, no open | 0 router markers, 0 wiring faults, 0 unrouted nets in the flow (`make check-route`); sign-off's routing passes | 0, 0 | met |
 | DRC, LVS, grid | clean, in one piece | drc, lvs and grid pass | all pass | met |
 | Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes (13 of 13 items) | passes | met |
@@ -81,9 +82,9 @@ run of the same kind (runs/signoff_r14.rst).
 | Rule report (clock trunk, leaf layers, reserved tracks, supply layers, padding) | clean | CHECK PASS: no trunk wire below M6 on 543 trunk nets, no leaf wire above M5, nothing on a reserved track, padding clean on 40,991 padded cells | CHECK PASS | met |
 | Scan shift | every chain flushes | 8 of 8 chains on the recovered netlist (3,310 shifts) | 8 of 8 | met |
 | Four-state check | no control output unknown after reset | passes on the RTL and on the recovered netlist | passes | met |
-| Whole sign-off | SIGNOFF PASS | SIGNOFF FAIL in r17: 27 checks passed, frozen, antenna, rebuilt, levels, faults and record not applicable; clocks failed on one pin's slew at TT (runs/signoff_r17.rst) | SIGNOFF PASS on r14 | open |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS in r18: 28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable (runs/signoff_r18.rst) | SIGNOFF PASS on r14 | met |
 
-Open: the whole sign-off of release 1.4, which misses the clock slew limit at one register clock pin (tb/pending lists it with its figure; a trial that moved the register beside its leaf buffer's channel took the pin from 97.8 to 25.1 ps of slew at SS on OpenROAD's timer with setup and hold unchanged, runs/signoff_r17.rst section 2, but the flow has no such ECO stage yet, and a whole `make signoff` takes about four and a quarter hours), the recovery's power bar (below), and CI's time (below). The macros' timing and power are estimates, because their views are typical only.
+Open: the recovery's power bar (below) and CI's time (below). The macros' timing and power are estimates, because their views are typical only.
 
 ## The fault repairs
 
@@ -148,19 +149,19 @@ runs/release_1_4.rst section 3).
   same extraction, endpoint by endpoint.
 
 The table below gives the recovery's own targets on release 1.4 against
-release 1.3, from run r17 unless another run is named. The hold cell and
+release 1.3, from run r18 unless another run is named. The hold cell and
 leakage bars are those set for release 1.3.
 
 | Target | Bar | Release 1.4 | Release 1.3 (r14) | State |
 |---|---|---|---|---|
 | Hold cells | at least 2,000 fewer than the start | 7,032 left of 13,370, 6,338 fewer (1 put back); every endpoint keeps the 9 ps hold margin (10.4 ps at FF, 16.5 ps at SS) | 7,295 left of 13,872 | met |
-| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.495 mW, 31.2% under (scripts/leakage.py on r17's power table, runs/recovery/leakage_r17.txt) | 1.582 mW, 27.2% under | met |
-| Total power (power_mw) | under release 1.3's 132.63 mW | 132.71 mW (r17); 132.12 mW on the derived outline (r16) | 132.63 mW | missed by 0.08 mW |
-| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | 11,572 um2 (r17) | 11,660.5 um2 | met |
+| Standard-cell leakage at SS | at least 30% under release 1.2's 2.172 mW | 1.495 mW, 31.2% under (scripts/leakage.py on r18's power table, runs/recovery/leakage_r18.txt, equal to r17's) | 1.582 mW, 27.2% under | met |
+| Total power (power_mw) | under release 1.3's 132.632 mW | 132.706 mW (r18); 132.12 mW on the derived outline (r16) | 132.632 mW | missed by 0.074 mW |
+| Cell area (cell_area_um2) | under release 1.3's 11,660.5 um2 | 11,571.7 um2 (r18) | 11,660.5 um2 | met |
 | Setup endpoints within 20 ps at SS | at most twice the start's count | 32 (start 32, `make rec-gate`) | 31 (start 21) | met |
-| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | the gate's worst setup and hold, 7.65 and 10.40 ps, equal sign-off's (7.648 and 10.401 ps in r17) | 0.00 ps at every endpoint (run q4) | met at the worst endpoints; not compared endpoint by endpoint |
+| Stage timing against sign-off | 99th percentile 2 ps, worst 3 ps | 0.00 ps at every endpoint in both modes, 28,447 to 28,457 endpoints a check (`make rec-correlation` on r18's sign-off folder, runs/recovery/correlation_r18.txt) | 0.00 ps at every endpoint (run q4) | met |
 | SLVT share | at most 25% | 11.5% of standard cells | 9.9% | met |
-| Stage figures | recorded | 51,099 cells swapped, 44,995 resized in place, 6,338 removed, 0 added, 0 moved, 6,340 nets rerouted | 50,545 swapped, 6,577 removed | recorded |
+| Stage figures | recorded | 51,099 cells swapped, 44,995 resized in place, 6,338 removed, 0 added, 1 register moved by the clock pin step, 6,344 nets rerouted | 50,545 swapped, 6,577 removed | recorded |
 
 ## Weaknesses
 
@@ -170,16 +171,18 @@ probes:
   outline of run r16 gave: 32 setup endpoints within 20 ps at SS against
   4, twice the SLVT share (11.5% against 5.8%), and standard-cell leakage
   of 1.495 mW against 1.261 mW (runs/outline.rst). Its total power is
-  0.08 mW over release 1.3's, which the recovery's power bar asks to stay
-  under.
+  0.074 mW over release 1.3's (r18), which the recovery's power bar asks
+  to stay under.
 - Timing closure rests on one placement. Run f2a, with only the area
   setting, overflowed global routing, runs t0 and f1, which differ only
   in the repaired logic, ended 67 ps apart, and on the frozen outline run
   out1 missed setup by 190 ps after detailed placement until port buffers
   were kept (out2). A later RTL change may need another closure round.
-- The stage's timing was compared with sign-off at its worst setup and hold
-  endpoints only (equal to the picosecond), not endpoint by endpoint as for
-  release 1.3 (`make rec-correlation` was not run).
+- The recovery's clock pin step was set from one case, r17's register: it
+  checks slew at SS in func mode only, on OpenROAD's extraction, and fails
+  rather than moves a register that has no free site within 80 um with a
+  straight run to its leaf buffer. Placement itself still can put a
+  register behind a macro from its leaf buffer.
 - The new bench programs sweep narrow windows (probe offsets -3 to +4,
   install retires -1 to +6 around the mask sweep's start). `mask_handover`
   relies on the rule that an install takes the lowest invalid way, so a
@@ -196,12 +199,14 @@ probes:
   2,043 s, of which the flow took 1,688 s. The recovery's scripts are
   therefore exercised only by `make signoff`.
 - Sign-off's clock and SDC audits take close to three hours on release
-  1.4's netlist (2 h 37 min and 2 h 54 min in r17), against 61 minutes for
+  1.4's netlist (2 h 37 min and 2 h 54 min in r17; the four audit checks
+  ended 10,795 s into r18's sign-off), against 61 minutes for
   release 1.3 in r14. With the same sign-off command, a scratch audit of
   release 1.3's rebuilt layout ended its first pass of func ports in 61
   minutes, against about 98 for release 1.4 (runs/signoff_r17.rst, section
   4), so the slowdown belongs to the netlist. Its cause within the netlist was not
-  found, and a whole `make signoff` takes about four and a half hours.
+  found, and a whole `make signoff` takes about four hours (244 minutes in
+  r18).
 - Mutants 13, 26, 28, 92 and 103 survive; doc/verification.rst, section 5,
   gives the reason for each.
 
