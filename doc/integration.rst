@@ -433,12 +433,9 @@ SDC                               func and shift                the modes of
 The kit has one set of extraction rules, so the two SPEF views carry the
 same wire parasitics. The views of release 1.4 come from
 ``make rec-handoff``, which builds them from the recovered database with
-the RVT cell views added to the rules. They were read back on run r17's
-layout (``runs/handoff_readback.rst``, section 13), which differs from
-run r18's only in the place and wires of the one register that the clock
-pin step moved; the final netlists of both runs are byte-equal, and the
-views were not read back again. On r17's views the abstract is 470.88 um
-wide, every pin lies on its edge, the supply pins and the reserved-track
+the RVT cell views added to the rules. They were read back on a layout
+byte-equal to run r18's (``runs/handoff_readback.rst``, section 14): the
+abstract is 470.88 um wide, every pin lies on its edge, the supply pins and the reserved-track
 obstructions cover what they must, and the Liberty models agree with the
 flat block within 8.6 ps at SS and 1.8 ps at FF, with the model the more
 pessimistic side except for up to 1.8 ps on setup at SS. The SDC in

@@ -483,3 +483,38 @@ has 1,108 more buffers, 1,418 more two-input NAND and NOR gates and 661
 fewer inverters, and the recovery left 7,032 hold cells against 6,284.
 
 Not checked on release 1.4: the items of section 7, as on release 1.3.
+
+14. Release 1.4 with the clock pin step
+=======================================
+
+``make rec-handoff`` built the views again in the checkout at commit
+4404cfc, at four threads, in 223 s, from a copy of run r17's flow and
+recovery databases to which the recovery's clock pin step had been applied
+(``runs/recovery/clock_step_r17.txt``). Its recovered DEF is byte-equal to
+run r18's (MD5 72ea84225338b212bfc23fa62a83f4d0), so these are release
+1.4's views. The rule report that goes with them gave CHECK PASS. The
+readback ran with the command of section 12 in 329 s.
+
+.. table:: Readback of release 1.4 before and after the clock pin step
+
+   ===============================  ========================  ========================
+   Figure                           Release 1.4, r17          Release 1.4, r18
+   ===============================  ========================  ========================
+   Outline                          470.880 x 117.720 um      470.880 x 117.720 um
+   Pins by edge (N, S, W, E)        280, 185, 134, 0          280, 185, 134, 0
+   Pins off their specified edge    0                         0
+   Supply pins on M9                183 shapes                183 shapes
+   Reserved M6 / M7 tracks covered  459 / 1,839               459 / 1,839
+   Obstruction cover M6 / M7        29.8% / 21.2%             29.8% / 21.2%
+   GDS placed cells                 681,859                   680,377
+   Reserved tracks with metal       0 / 0                     0 / 0
+   Model vs flat, SS, largest       8.6 ps (input hold)       8.6 ps (input hold)
+   Model vs flat, FF, largest       1.8 ps (input hold)       1.8 ps (input hold)
+   Model vs flat, outputs           within 0.8 ps             within 0.8 ps
+   Model most optimistic            1.8 ps (SS input setup)   1.8 ps (SS input setup)
+   l2tlb.v instances / nets         94,647 / 97,253           94,647 / 97,253
+   ===============================  ========================  ========================
+
+The GDS holds 1,482 fewer placed cells, all fill: the step took the fill
+out and placed it again after the move. The recovered netlist
+(``build/rec/final/l2tlb.v``) of run r18 is byte-equal to run r17's.
