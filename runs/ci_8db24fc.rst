@@ -28,6 +28,8 @@ fea0599         1,956 s      CI service (hash ECO, one branch of checks)
 8db24fc         2,198 s      CI service (release 1.4, two phases)
 8dabb40         2,014 s      CI service (release 1.4, two phases, frozen
                              outline)
+d55bbc7         2,115 s      CI service (release 1.4, two phases, frozen
+                             outline, after r18's sign-off)
 ==============  ===========  =============================================
 
 The flow took 1,906 s of the trial, so CI cannot reach its aim while it
@@ -46,3 +48,11 @@ and early sign-off 282 s.
 The CI service then passed commit 8dabb40, the first landing with the
 frozen outline in the flow, in 2,014 s (33.6 minutes): 29 s under the
 trial at 46bae4e and 214 s over the aim.
+
+The CI service passed commit d55bbc7, the landing after release 1.4's
+sign-off in run r18, in 2,115 s (35.3 minutes): 101 s over 8dabb40's
+2,014 s and 315 s over the aim. The commits between changed no RTL,
+constraint or flow script: they changed the recovery's scripts, which CI
+does not run, documents, run records and one row of ``tb/pending``. The
+service keeps no step times of a run that passes, so where the 101 s went
+is not on record.

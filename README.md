@@ -24,11 +24,9 @@ with the locked files beside it (commit 87b473b, fast-forwarded to e98d250
 during the flow; the commits between change only the README, run records
 and `tb/pending`, read after the fast-forward), ended in **SIGNOFF PASS** with
 28 checks passed, and every project check passed (runs/signoff_r18.rst).
-The recovery now ends with a clock pin step that moves a register whose
-clock pin slew at SS is over 50 ps beside its leaf buffer. It moved the one
-register that failed r17's clock slew limit, whose leaf wire ran some
-155 um around the westmost way macro, and the worst register clock slew at
-TT fell from 92.4 to 44.4 ps against 60 ps. Setup is met by 7.6 ps and hold
+The recovery ends with a clock pin step that moves a register whose
+clock pin slew at SS is over 50 ps beside its leaf buffer; the worst
+register clock slew at TT is 44.4 ps against 60 ps. Setup is met by 7.6 ps and hold
 by 10.4 ps, hold cells fell to 7,032, power is 132.706 mW and standard-cell
 leakage at SS 1.495 mW, 31.2% under release 1.2's.
 
@@ -74,7 +72,7 @@ run of the same kind (runs/signoff_r14.rst).
 | Equivalence and RTL match of the final netlist | proved | equiv and rtl pass; `make equivalence` on the recovered netlist: EQUIVALENT | pass; EQUIVALENT | met |
 | Bench on the netlist | passes | gatesim 24 of 24 items | gatesim 24 of 24 items | met |
 | Bench coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 in control | 100% lines, 100% branches; 90.0% and 90.0% (survivors 13, 26, 28, 92, 103) | 100 / 99.75%; 90.0 / 85.0% | met |
-| Clock insertion, skew and slew | 380 ps, 60 ps; sign-off's port register skew and clock slew limits | `make check-clock` on the recovered layout in r18: clk_core 376.3 ps at SS, skew 56.7 ps SS and 42.9 ps FF; clk_axi 373.4 ps, 5.5 ps. Sign-off's `clocks` check, 16 of 16 items: port registers within 25.4 ps at SS (limit 43.5 ps), worst register clock slew 44.4 ps at TT (limit 60 ps) | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | insertion and skew met; clock slew missed at one pin |
+| Clock insertion, skew and slew | 380 ps, 60 ps; sign-off's port register skew and clock slew limits | `make check-clock` on the recovered layout in r18: clk_core 376.3 ps at SS, skew 56.7 ps SS and 42.9 ps FF; clk_axi 373.4 ps, 5.5 ps. Sign-off's `clocks` check, 16 of 16 items: port registers within 25.4 ps at SS (limit 43.5 ps), worst register clock slew 44.4 ps at TT (limit 60 ps) | clk_core 391.9 ps at SS, skew 56.5 ps; port registers within 28.9 ps | met |
 | Detailed routing | no marker, no open | 0 router markers, 0 wiring faults, 0 unrouted nets in the flow (`make check-route`); sign-off's routing passes | 0, 0 | met |
 | DRC, LVS, grid | clean, in one piece | drc, lvs and grid pass | all pass | met |
 | Slew, capacitance, port buffers | Liberty's limits; a buffer at each switching port | electrical passes (13 of 13 items) | passes | met |
@@ -194,7 +192,8 @@ probes:
   equivalence proof of `make equivalence` covers the netlist against the RTL.
 - CI takes longer than its 30-minute aim. It checks the flow's own layout
   and leaves the recovery to `make signoff`. The CI service took 2,014 s
-  for commit 8dabb40, the first landing on the frozen outline
+  for commit 8dabb40, the first landing on the frozen outline, and
+  2,115 s for d55bbc7, the landing after release 1.4's sign-off
   (runs/ci_8db24fc.rst); a trial in a clean clone on that outline took
   2,043 s, of which the flow took 1,688 s. The recovery's scripts are
   therefore exercised only by `make signoff`.
